@@ -1,0 +1,77 @@
+# ============================================================================
+# stage.tcl  Views, settings and saving for every layout stage
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+
+set stage_dir  $::env(FLOW_DIR)
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(FLOW_THREADS)
+
+proc stage_read_views {} {
+    global kit_tech_lef kit_cell_lefs
+    read_lef $kit_tech_lef
+    foreach lef $kit_cell_lefs {
+        read_lef $lef
+    }
+    foreach liberty [kit_liberty SS] {
+        read_liberty $liberty
+    }
+}
+
+# Session settings that the database does not keep.
+proc stage_settings {} {
+    global design_sdc kit_dir kit_dont_use route_layers clock_layers
+    read_sdc $design_sdc
+    source $kit_dir/setRC.tcl
+    set_dont_use $kit_dont_use
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_routing_layers -signal $route_layers -clock $clock_layers
+    }
+}
+
+proc stage_open {name} {
+    global stage_dir
+    stage_read_views
+    read_db $stage_dir/$name.odb
+    stage_settings
+}
+
+proc stage_save {name} {
+    global stage_dir
+    write_def $stage_dir/$name.def
+    write_verilog $stage_dir/$name.v
+    write_db $stage_dir/$name.odb
+}
+
+# Setup and hold at the slow corner, with the worst paths by levels of logic.
+proc stage_report_timing {name} {
+    global report_dir
+    set file $report_dir/${name}_timing.txt
+    set paths [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack]
+    set out [open $file w]
+    puts $out [format "%-12s %10.1f ps" "setup_wns" [worst_slack -max]]
+    puts $out [format "%-12s %10.1f ps" "setup_tns" [total_negative_slack -max]]
+    puts $out [format "%-12s %10.1f ps" "hold_wns" [worst_slack -min]]
+    puts $out ""
+    puts $out [format "%9s  %6s  %-40s  %s" slack levels start end]
+    foreach path $paths {
+        set pins  [lreverse [[$path path] pins]]
+        set start [$path startpoint]
+        set pins  [lrange $pins [lsearch -exact $pins $start] end]
+        set cells {}
+        foreach pin $pins {
+            if {[$pin is_top_level_port]} continue
+            set inst [get_full_name [$pin instance]]
+            if {$inst ni $cells} { lappend cells $inst }
+        }
+        puts $out [format "%9.1f  %6d  %-40s  %s" [sta::time_sta_ui [$path slack]] \
+            [expr {max([llength $cells] - 2, 0)}] [get_full_name $start] [get_full_name [$path endpoint]]]
+    }
+    close $out
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -path_delay min -group_path_count 2 -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}

@@ -1,0 +1,17 @@
+// ============================================================================
+// floorplan_slvt_heavy.v  Netlist with too many SLVT cells
+// ============================================================================
+// Two of three cells are SLVT, so the share check must fail.
+
+module slvt_heavy (a, b, y);
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+
+  NAND2xp5_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_SL u_inv (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_R u_buf (.A(n2), .Y(y));
+  TAPCELL_ASAP7_75t_R u_tap ();
+endmodule
