@@ -1,0 +1,1707 @@
+// ============================================================================
+// qsf_slice_tb.sv  Self-checking testbench of one directory slice
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module qsf_slice_tb;
+
+  import qsf_slice_tb_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam logic [2:0] SLICE_ID     = 3'd5;
+  localparam int         ENTRIES      = 2048;
+  localparam int         GRACE        = 24;     // cycles a freed buffer entry may still retry
+  localparam int         LATE_LIMIT   = 16;
+  localparam int         LATE_BURST   = 200;
+  localparam int         MAX_RECORDS  = 8192;
+  localparam int         ERROR_PRINTS = 25;
+
+  localparam int ABSENT  = 0;
+  localparam int PRESENT = 1;
+  localparam int GONE    = 2;
+
+  // ==========================================================================
+  // Clocks and DUT
+  // ==========================================================================
+
+  real  core_period_ns;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 1.111;
+    end
+    forever begin
+      #(core_period_ns / 2.0) core_clk = 1'b1;
+      #(core_period_ns / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #5.0 ring_clk = 1'b1;
+      #5.0 ring_clk = 1'b0;
+    end
+  end
+
+  logic        core_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic        ring_rst_out_n;
+  logic        req_valid = 1'b0;
+  logic        req_ready;
+  logic [57:0] req_data = '0;
+  logic [1:0]  req_port = '0;
+  logic        rsp_valid;
+  logic        rsp_ready = 1'b1;
+  logic [29:0] rsp_data;
+  logic [1:0]  rsp_port;
+  logic        snp_valid;
+  logic        snp_ready = 1'b1;
+  logic [55:0] snp_data;
+  logic        cmp_valid = 1'b0;
+  logic        cmp_ready;
+  logic [17:0] cmp_data = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic        scan_en = 1'b0;
+  logic [1:0]  scan_in = '0;
+  logic [1:0]  scan_out;
+
+  qsf_slice dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_rst_out_n (ring_rst_out_n),
+    .slice_id       (SLICE_ID),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_data       (req_data),
+    .req_port       (req_port),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .rsp_port       (rsp_port),
+    .snp_valid      (snp_valid),
+    .snp_ready      (snp_ready),
+    .snp_data       (snp_data),
+    .cmp_valid      (cmp_valid),
+    .cmp_ready      (cmp_ready),
+    .cmp_data       (cmp_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Errors and random numbers
+  // ==========================================================================
+
+  int    errors = 0;
+  string test_name;
+  string cases;
+  bit    trace = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_PRINTS) begin
+      $display("ERROR %0t: %s", $time, message);
+    end
+  endfunction
+
+  logic [63:0] prng = 64'h9E3779B97F4A7C15;
+
+  function automatic logic [31:0] random32();
+    prng = prng ^ (prng << 13);
+    prng = prng ^ (prng >> 7);
+    prng = prng ^ (prng << 17);
+    return prng[47:16];
+  endfunction
+
+  function automatic int below(int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random32() % limit);
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard records
+  // ==========================================================================
+
+  class Request;
+    int          id;
+    logic [39:0] addr;
+    logic [2:0]  op;
+    logic [3:0]  host;
+    logic [10:0] tag;
+    logic [1:0]  port;
+    int          issue;
+    bit          late_ok;
+    int          accept;
+    bit          responded;
+    logic [2:0]  status;
+    logic [15:0] sharers;
+    int          rsp_cycle;
+    bit          fresh;
+    bit          exact;
+    logic [2:0]  exp_status;
+    logic [15:0] exp_sharers;
+  endclass
+
+  class Line;
+    logic [39:0] addr;
+    int          state;
+    logic [1:0]  dir_state;
+    logic [15:0] sharers;
+    Request      pending[$];
+    int          victim;
+    logic [15:0] cut_sharers;
+    int          evict_pending;
+    int          insert_rsp;
+  endclass
+
+  class Victim;
+    int          id;
+    logic [39:0] addr;
+    logic [11:0] bitag;
+    int          first_snoop;
+    bit          known;
+    logic [15:0] expected;
+    logic [15:0] snooped;
+    logic [15:0] completed;
+    int          last_host;
+    int          last_cmp;
+    bit          freed;
+    int          free_cycle;
+  endclass
+
+  typedef struct {
+    int          due;
+    logic [11:0] bitag;
+    logic [3:0]  host;
+    logic [1:0]  status;
+    bit          stale;
+    bit          free_entry;
+    int          victim;
+  } completion_t;
+
+  Line         lines[logic [39:0]];
+  Request      outstanding[int];
+  Victim       victims[int];
+  int          live_entry[16];
+  bit          generation_seen[16];
+  logic [4:0]  last_generation[16];
+  logic [39:0] present_list[$];
+  int          present_position[logic [39:0]];
+  completion_t completions[$];
+  int          free_tags[$];
+  Request      request_queue[$];
+
+  int  cycle = 0;
+  int  next_request_id = 0;
+  int  next_victim_id = 0;
+  int  accepted = 0;
+  int  responses = 0;
+  int  snoops = 0;
+  int  stale_sent = 0;
+  int  evictions = 0;
+  bit  allow_error = 1'b0;
+  int  agent_delay = 64;
+
+  // traffic mix of the random source
+  bit          traffic = 1'b0;
+  int          mix_insert = 25;
+  int          mix_release = 25;
+  bit          one_per_line = 1'b1;
+  int          odd_percent = 0;
+  int          collide_percent = 0;
+  int          stale_percent = 0;
+  bit          random_delay = 1'b0;
+  logic [39:0] recent[8];
+
+  // ==========================================================================
+  // Directed vectors
+  // ==========================================================================
+
+  logic [127:0] records [MAX_RECORDS];
+  int           files_played = 0;
+  int           snoop_records[$];
+  bit           snoop_used[$];
+  int           snoop_next = 0;
+  bit           strict_snoops = 1'b0;
+  int           victim_bitag[int];
+
+  // ==========================================================================
+  // Line bookkeeping
+  // ==========================================================================
+
+  function automatic Line get_line(logic [39:0] addr);
+    Line line;
+    if (lines.exists(addr)) begin
+      return lines[addr];
+    end
+    line = new();
+    line.addr          = addr;
+    line.state         = ABSENT;
+    line.dir_state     = 2'd0;
+    line.sharers       = '0;
+    line.victim        = -1;
+    line.evict_pending = -1;
+    line.insert_rsp    = -1000000;
+    lines[addr] = line;
+    return line;
+  endfunction
+
+  function automatic void add_present(logic [39:0] addr);
+    if (present_position.exists(addr)) begin
+      return;
+    end
+    present_position[addr] = present_list.size();
+    present_list.push_back(addr);
+  endfunction
+
+  function automatic void remove_present(logic [39:0] addr);
+    int          position;
+    logic [39:0] last;
+    if (!present_position.exists(addr)) begin
+      return;
+    end
+    position = present_position[addr];
+    last = present_list[present_list.size() - 1];
+    present_list[position] = last;
+    present_position[last] = position;
+    void'(present_list.pop_back());
+    present_position.delete(addr);
+  endfunction
+
+  // ==========================================================================
+  // Evaluation of one line's requests in acceptance order
+  // ==========================================================================
+
+  function automatic void check_victim_done(Victim victim);
+    if (victim.freed || !victim.known) begin
+      return;
+    end
+    if (victim.snooped == victim.expected && victim.completed == victim.expected) begin
+      victim.freed      = 1'b1;
+      victim.free_cycle = victim.last_cmp;
+      if (live_entry[victim.bitag[8:5]] == victim.id) begin
+        live_entry[victim.bitag[8:5]] = -1;
+      end
+    end
+  endfunction
+
+  function automatic void apply_cut(Line line, Victim victim);
+    if (line.state != PRESENT) begin
+      fail($sformatf("snoop for line %010h, which is not in the directory", line.addr));
+    end
+    victim.known    = 1'b1;
+    victim.expected = line.sharers;
+    if ((victim.snooped & ~victim.expected) != 0
+        || (victim.freed && victim.snooped != victim.expected)) begin
+      fail($sformatf("line %010h snooped hosts %04h, sharers are %04h",
+                     line.addr, victim.snooped, victim.expected));
+    end
+    line.state  = GONE;
+    line.victim = victim.id;
+    remove_present(line.addr);
+    check_victim_done(victim);
+  endfunction
+
+  function automatic void cut_by_retry(Line line);
+    if (line.evict_pending >= 0) begin
+      Victim victim = victims[line.evict_pending];
+      line.evict_pending = -1;
+      apply_cut(line, victim);
+      return;
+    end
+    line.state       = GONE;
+    line.victim      = -1;
+    line.cut_sharers = line.sharers;
+    remove_present(line.addr);
+  endfunction
+
+  function automatic void expect_response(Request request, logic [2:0] status, logic [15:0] sharers);
+    if (request.status != status || request.sharers != sharers) begin
+      fail($sformatf("%s %010h host %0d tag %0d accepted at cycle %0d: got %s %04h, expected %s %04h",
+                     op_name(request.op), request.addr, request.host, request.tag, request.accept,
+                     status_name(request.status), request.sharers, status_name(status), sharers));
+    end
+  endfunction
+
+  function automatic void handle_retry(Line line, Request request);
+    if (request.sharers != 0) begin
+      fail($sformatf("RETRY for %010h with sharers %04h", request.addr, request.sharers));
+    end
+    if (line.insert_rsp >= request.accept) begin
+      return;
+    end
+    case (line.state)
+      GONE: begin
+        Victim victim;
+        if (line.victim < 0) begin
+          return;
+        end
+        victim = victims[line.victim];
+        if (!victim.freed || request.accept < victim.free_cycle + GRACE) begin
+          return;
+        end
+        fail($sformatf("RETRY for %010h accepted at cycle %0d, its buffer entry was freed at cycle %0d",
+                       request.addr, request.accept, victim.free_cycle));
+      end
+      PRESENT: begin
+        cut_by_retry(line);
+      end
+      default: begin
+        fail($sformatf("RETRY for %010h (%s, cycle %0d) with no walk and not in the victim buffer",
+                       request.addr, op_name(request.op), request.accept));
+      end
+    endcase
+  endfunction
+
+  function automatic void evaluate(Line line, Request request);
+    bit reserved = request.op > OP_INVALIDATE;
+    if (request.addr[2:0] != SLICE_ID) begin
+      expect_response(request, ST_ERROR, 16'h0000);
+      return;
+    end
+    if (request.status == ST_ERROR && (reserved || allow_error)) begin
+      if (request.sharers != 0) begin
+        fail($sformatf("ERROR for %010h with sharers %04h", request.addr, request.sharers));
+      end
+      return;
+    end
+    if (request.status == ST_RETRY) begin
+      handle_retry(line, request);
+      return;
+    end
+    if (line.state == GONE) begin
+      bit open = line.victim < 0;
+      if (!open) begin
+        open = !victims[line.victim].freed || request.accept < victims[line.victim].free_cycle;
+      end
+      if (open) begin
+        fail($sformatf("%s %010h accepted at cycle %0d answered %s while the line is in the victim buffer",
+                       op_name(request.op), request.addr, request.accept, status_name(request.status)));
+        return;
+      end
+      line.state  = ABSENT;
+      line.victim = -1;
+    end
+    if (reserved) begin
+      expect_response(request, ST_ERROR, 16'h0000);
+      return;
+    end
+
+    if (line.state == ABSENT) begin
+      expect_response(request, ST_MISS, 16'h0000);
+      if (request.op == OP_READ_SHARED || request.op == OP_READ_OWN) begin
+        line.state      = PRESENT;
+        line.dir_state  = (request.op == OP_READ_SHARED) ? 2'd1 : 2'd2;
+        line.sharers    = 16'h0001 << request.host;
+        line.insert_rsp = request.rsp_cycle;
+        add_present(line.addr);
+      end
+      return;
+    end
+
+    expect_response(request, {1'b0, line.dir_state}, line.sharers);
+    case (request.op)
+      OP_READ_SHARED: begin
+        if (!(line.dir_state == 2'd2 && line.sharers == (16'h0001 << request.host))) begin
+          line.dir_state = 2'd1;
+          line.sharers   = line.sharers | (16'h0001 << request.host);
+        end
+      end
+      OP_READ_OWN: begin
+        line.dir_state = 2'd2;
+        line.sharers   = 16'h0001 << request.host;
+      end
+      OP_RELEASE: begin
+        line.sharers = line.sharers & ~(16'h0001 << request.host);
+      end
+      OP_INVALIDATE: begin
+        line.sharers = '0;
+      end
+      default: begin
+      end
+    endcase
+    if (line.sharers == 0) begin
+      line.state = ABSENT;
+      remove_present(line.addr);
+    end
+  endfunction
+
+  function automatic void try_resolve(Line line);
+    forever begin
+      bit cut_open = line.evict_pending >= 0;
+      int cut_cycle = cut_open ? victims[line.evict_pending].first_snoop : 0;
+      bit head_done = 1'b0;
+      bit head_before = 1'b0;
+      if (line.pending.size() > 0) begin
+        head_done   = line.pending[0].responded;
+        head_before = !cut_open || line.pending[0].accept < cut_cycle;
+      end
+      if (head_done && head_before) begin
+        Request request = line.pending.pop_front();
+        evaluate(line, request);
+        continue;
+      end
+      if (cut_open && !head_before) begin
+        Victim cut = victims[line.evict_pending];
+        line.evict_pending = -1;
+        apply_cut(line, cut);
+        continue;
+      end
+      break;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Transfers seen at the ports
+  // ==========================================================================
+
+  function automatic void on_accept(Request request);
+    Line line = get_line(request.addr);
+    request.accept = cycle;
+    if (request.issue >= 0) begin
+      if (cycle - request.issue > (request.late_ok ? LATE_BURST : LATE_LIMIT)) begin
+        fail($sformatf("request tag %0d scheduled for cycle %0d was accepted at cycle %0d",
+                       request.tag, request.issue, cycle));
+      end
+    end
+    if (outstanding.exists(int'(request.tag))) begin
+      fail($sformatf("transaction tag %0d sent again while outstanding", request.tag));
+    end
+    outstanding[int'(request.tag)] = request;
+    line.pending.push_back(request);
+    if (trace) begin
+      $display("%0d accept tag %0d %s %010h host %0d port %0d", cycle, request.tag, op_name(request.op),
+               request.addr, request.host, request.port);
+    end
+    accepted++;
+  endfunction
+
+  function automatic void on_response(logic [29:0] data, logic [1:0] port);
+    Request request;
+    Line    line;
+    int     tag = int'(data[29:19]);
+    if (!outstanding.exists(tag)) begin
+      fail($sformatf("response with tag %0d that no outstanding request carries", tag));
+      return;
+    end
+    request = outstanding[tag];
+    outstanding.delete(tag);
+    if (trace) begin
+      $display("%0d response tag %0d %s %04h", cycle, tag, status_name(data[18:16]), data[15:0]);
+    end
+    responses++;
+    request.responded = 1'b1;
+    request.status    = data[18:16];
+    request.sharers   = data[15:0];
+    request.rsp_cycle = cycle;
+    if (port != request.port) begin
+      fail($sformatf("response for tag %0d on port %0d, request came on port %0d", tag, port, request.port));
+    end
+    if (request.status > ST_ERROR) begin
+      fail($sformatf("reserved status %0d for tag %0d", request.status, tag));
+    end
+    if (request.exact) begin
+      expect_response(request, request.exp_status, request.exp_sharers);
+    end
+    line = lines[request.addr];
+    foreach (line.pending[i]) begin
+      if (line.pending[i] == request) begin
+        break;
+      end
+      if (!line.pending[i].responded && line.pending[i].port == request.port) begin
+        fail($sformatf("response for tag %0d passed tag %0d of the same line and port",
+                       tag, line.pending[i].tag));
+      end
+    end
+    if (request.issue < 0) begin
+      free_tags.push_back(tag);
+    end
+    try_resolve(line);
+  endfunction
+
+  function automatic void schedule_completions(Victim victim, logic [3:0] host, int delay,
+                                               logic [3:0] plan, logic [3:0] extra_host);
+    completion_t normal;
+    completion_t extra;
+    normal.due        = cycle + delay;
+    normal.bitag      = victim.bitag;
+    normal.host       = host;
+    normal.status     = 2'(random32());
+    normal.stale      = 1'b0;
+    normal.free_entry = 1'b0;
+    normal.victim     = victim.id;
+    completions.push_back(normal);
+    extra = normal;
+    extra.stale  = 1'b1;
+    extra.victim = -1;
+    case (plan)
+      CMP_DUPLICATE: begin
+        extra.due = normal.due + 3;
+        completions.push_back(extra);
+      end
+      CMP_WRONG_HOST: begin
+        extra.due  = normal.due + 1;
+        extra.host = extra_host;
+        completions.push_back(extra);
+      end
+      CMP_WRONG_GENERATION: begin
+        extra.due        = normal.due - 1;
+        extra.bitag[4:0] = victim.bitag[4:0] + 5'd1;
+        completions.push_back(extra);
+      end
+      CMP_FREE_ENTRY: begin
+        extra.due        = normal.due + 1;
+        extra.free_entry = 1'b1;
+        completions.push_back(extra);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Victims decided close together may send their snoops in either order,
+  // so a snoop may match the next expected snoop of any of the four oldest
+  // victims still open. Each victim's own snoops stay in order.
+  function automatic int find_snoop_record(logic [39:0] addr, logic [3:0] host);
+    int seen[int];
+    int oldest = -1;
+    for (int j = snoop_next; j < snoop_records.size(); j++) begin
+      logic [127:0] record = records[snoop_records[j]];
+      int           number = int'(record[123:108]);
+      if (snoop_used[j]) begin
+        continue;
+      end
+      if (oldest < 0) begin
+        oldest = number;
+      end
+      if (number > oldest + 3) begin
+        break;
+      end
+      if (seen.exists(number)) begin
+        continue;
+      end
+      seen[number] = 1;
+      if (record[107:68] == addr && record[67:64] == host) begin
+        return j;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void on_snoop(logic [55:0] data);
+    logic [39:0] addr  = data[55:16];
+    logic [3:0]  host  = data[15:12];
+    logic [11:0] bitag = data[11:0];
+    logic [3:0]  entry = bitag[8:5];
+    int          delay = agent_delay;
+    logic [3:0]  plan  = CMP_NORMAL;
+    logic [3:0]  extra = '0;
+    Victim       victim;
+    snoops++;
+    if (trace) begin
+      $display("%0d snoop %010h host %0d tag %03h", cycle, addr, host, bitag);
+    end
+    if (bitag[11:9] != SLICE_ID) begin
+      fail($sformatf("snoop tag %03h names slice %0d", bitag, bitag[11:9]));
+    end
+
+    // exact order from the vectors
+    if (strict_snoops) begin
+      int match = find_snoop_record(addr, host);
+      if (match < 0) begin
+        if (snoop_next < snoop_records.size()) begin
+          fail($sformatf("snoop %010h host %0d, expected %010h host %0d", addr, host,
+                         records[snoop_records[snoop_next]][107:68], records[snoop_records[snoop_next]][67:64]));
+        end else begin
+          fail($sformatf("unexpected snoop %010h host %0d", addr, host));
+        end
+      end else begin
+        logic [127:0] record = records[snoop_records[match]];
+        int           number = int'(record[123:108]);
+        snoop_used[match] = 1'b1;
+        while (snoop_next < snoop_records.size() && snoop_used[snoop_next]) begin
+          snoop_next++;
+        end
+        if (victim_bitag.exists(number) && victim_bitag[number] != int'(bitag)) begin
+          fail($sformatf("snoops of one victim carry tags %03h and %03h", victim_bitag[number], bitag));
+        end
+        victim_bitag[number] = int'(bitag);
+        delay = int'(record[63:48]);
+        plan  = record[47:44];
+        extra = record[43:40];
+      end
+    end else if (stale_percent > 0 && below(100) < stale_percent) begin
+      plan = (below(2) == 0) ? CMP_DUPLICATE : CMP_WRONG_GENERATION;
+      if (below(3) == 0) begin
+        plan = CMP_FREE_ENTRY;
+      end
+    end
+    if (random_delay) begin
+      delay = 8 + below(200);
+    end
+
+    if (live_entry[entry] >= 0) begin
+      victim = victims[live_entry[entry]];
+      if (victim.bitag != bitag && !victim.known && victim.completed == victim.snooped) begin
+        // Its sharers are not settled yet, but every snoop it sent has
+        // completed, so the slice may reuse the entry.
+        victim.freed      = 1'b1;
+        victim.free_cycle = victim.last_cmp;
+        live_entry[entry] = -1;
+      end
+    end
+    if (live_entry[entry] >= 0) begin
+      victim = victims[live_entry[entry]];
+      if (victim.bitag != bitag || victim.addr != addr) begin
+        fail($sformatf("snoop %010h tag %03h reuses buffer entry %0d of live victim %010h tag %03h",
+                       addr, bitag, entry, victim.addr, victim.bitag));
+        return;
+      end
+      if (int'(host) <= victim.last_host) begin
+        fail($sformatf("snoops of %010h not lowest host first: host %0d after %0d",
+                       addr, host, victim.last_host));
+      end
+      if (victim.known && !victim.expected[host]) begin
+        fail($sformatf("snoop of %010h to host %0d, sharers are %04h", addr, host, victim.expected));
+      end
+      victim.snooped[host] = 1'b1;
+      victim.last_host     = int'(host);
+      schedule_completions(victim, host, delay, plan, extra);
+      return;
+    end
+
+    if (generation_seen[entry] && bitag[4:0] != last_generation[entry] + 5'd1) begin
+      fail($sformatf("buffer entry %0d reused with generation %0d after %0d",
+                     entry, bitag[4:0], last_generation[entry]));
+    end
+    generation_seen[entry] = 1'b1;
+    last_generation[entry] = bitag[4:0];
+    evictions++;
+    victim = new();
+    victim.id          = next_victim_id++;
+    victim.addr        = addr;
+    victim.bitag       = bitag;
+    victim.first_snoop = cycle;
+    victim.snooped     = 16'h0001 << host;
+    victim.completed   = '0;
+    victim.last_host   = int'(host);
+    victim.last_cmp    = cycle;
+    victims[victim.id] = victim;
+    live_entry[entry]  = victim.id;
+    begin
+      Line line = get_line(addr);
+      if (line.state == GONE && line.victim < 0) begin
+        victim.known    = 1'b1;
+        victim.expected = line.cut_sharers;
+        line.victim     = victim.id;
+        if (!victim.expected[host]) begin
+          fail($sformatf("snoop of %010h to host %0d, sharers were %04h", addr, host, victim.expected));
+        end
+      end else if (line.state == GONE && !victims[line.victim].freed) begin
+        fail($sformatf("line %010h evicted again while in the victim buffer", addr));
+      end else begin
+        if (line.evict_pending >= 0) begin
+          fail($sformatf("line %010h has two victims open", addr));
+        end
+        line.evict_pending = victim.id;
+        try_resolve(line);
+      end
+    end
+    schedule_completions(victim, host, delay, plan, extra);
+  endfunction
+
+  function automatic void on_completion(completion_t completion);
+    if (trace) begin
+      $display("%0d completion tag %03h host %0d%s", cycle, completion.bitag, completion.host,
+               completion.stale ? " stale" : "");
+    end
+    if (completion.stale) begin
+      stale_sent++;
+      return;
+    end
+    if (victims.exists(completion.victim)) begin
+      Victim victim = victims[completion.victim];
+      victim.completed[completion.host] = 1'b1;
+      victim.last_cmp = cycle;
+      check_victim_done(victim);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Request source
+  // ==========================================================================
+
+  function automatic logic [39:0] fresh_line();
+    logic [31:0] high = random32();
+    logic [31:0] low = random32();
+    return {high[27:0], low[8:0], SLICE_ID};
+  endfunction
+
+  function automatic bit pick_present(output Line line);
+    for (int attempt = 0; attempt < 8 && present_list.size() > 0; attempt++) begin
+      line = lines[present_list[below(present_list.size())]];
+      if (line.state == PRESENT && line.evict_pending < 0
+          && (!one_per_line || line.pending.size() == 0)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic Request random_request();
+    Request      request = new();
+    Line         line;
+    int          choice = below(100);
+    logic [3:0]  host = 4'(below(16));
+    request.issue = -1;
+    request.port  = 2'(below(4));
+    request.tag   = 11'(free_tags.pop_front());
+    request.host  = host;
+    if (collide_percent > 0 && below(100) < collide_percent) begin
+      request.addr = recent[below(8)];
+      request.op   = 3'(below(5));
+    end else if (choice >= mix_insert && pick_present(line)) begin
+      request.addr = line.addr;
+      if (choice < mix_insert + mix_release) begin
+        logic [15:0] sharers = line.sharers;
+        int          start = below(16);
+        request.op = (below(10) == 0) ? OP_INVALIDATE : OP_RELEASE;
+        for (int k = 0; k < 16; k++) begin
+          if (sharers[(start + k) % 16]) begin
+            request.host = 4'((start + k) % 16);
+            break;
+          end
+        end
+      end else begin
+        int kind = below(10);
+        request.op = (kind < 4) ? OP_LOOKUP : (kind < 7) ? OP_READ_SHARED : OP_READ_OWN;
+      end
+    end else begin
+      request.addr  = fresh_line();
+      request.op    = (below(2) == 0) ? OP_READ_SHARED : OP_READ_OWN;
+      request.fresh = 1'b1;
+    end
+    if (odd_percent > 0 && below(100) < odd_percent) begin
+      if (below(2) == 0) begin
+        request.op = 3'(5 + below(3));
+      end else begin
+        request.addr[2:0] = SLICE_ID + 3'(1 + below(7));
+      end
+    end
+    recent[below(8)] = request.addr;
+    return request;
+  endfunction
+
+  // ==========================================================================
+  // Core-side monitor, driver and agent
+  // ==========================================================================
+
+  // Every input of the slice changes on a falling edge, and the transfers of
+  // the coming rising edge are taken from the values that stand then, so the
+  // testbench never races the clock edge.
+
+  Request      presented;
+  bit          presenting = 1'b0;
+
+  // issue cycle of the next queued request, -2 when none is queued
+  function automatic int head_issue();
+    if (request_queue.size() == 0) begin
+      return -2;
+    end
+    return request_queue[0].issue;
+  endfunction
+  completion_t offered;
+  bit          offering = 1'b0;
+  bit          hold_core_reset = 1'b1;
+  int          reset_age = 0;
+  bit          rsp_held = 1'b0;
+  bit          snp_held = 1'b0;
+  logic [31:0] rsp_last;
+  logic [55:0] snp_last;
+  int          cmp_low = 0;
+  bit          pressure = 1'b0;
+  int          pressure_left = 0;
+  bit          measure = 1'b0;
+  int          measure_cycles = 0;
+  int          measure_accepts = 0;
+  int          measure_inserts = 0;
+  int          measure_evictions = 0;
+
+  always @(negedge core_clk) begin
+    core_rst_n = !hold_core_reset;
+
+    if (!core_rst_n) begin
+      cycle = -1;
+      // The slice may register its reset input once, so its outputs fall
+      // one cycle later than a register reset directly would.
+      if (reset_age > 1 && (req_ready !== 1'b0 || rsp_valid !== 1'b0 || snp_valid !== 1'b0
+                            || cmp_ready !== 1'b0)) begin
+        fail($sformatf("outputs during core reset: req_ready %b rsp_valid %b snp_valid %b cmp_ready %b",
+                       req_ready, rsp_valid, snp_valid, cmp_ready));
+      end
+      reset_age++;
+      rsp_held  = 1'b0;
+      snp_held  = 1'b0;
+      cmp_valid = 1'b0;
+      offering  = 1'b0;
+      if (!presenting && head_issue() == -1) begin
+        presented  = request_queue.pop_front();
+        presenting = 1'b1;
+        req_data   = request_word(presented.addr, presented.op, presented.host, presented.tag);
+        req_port   = presented.port;
+      end
+      req_valid = presenting;
+    end else begin
+      cycle++;
+      reset_age = 0;
+
+      // outputs are known and hold until taken
+      if ($isunknown({req_ready, rsp_valid, snp_valid, cmp_ready})
+          || (rsp_valid && $isunknown({rsp_data, rsp_port})) || (snp_valid && $isunknown(snp_data))) begin
+        fail("unknown value on a slice output");
+      end
+      if (rsp_held && (rsp_valid !== 1'b1 || {rsp_port, rsp_data} !== rsp_last)) begin
+        fail("response changed or dropped before it was taken");
+      end
+      if (snp_held && (snp_valid !== 1'b1 || snp_data !== snp_last)) begin
+        fail("snoop changed or dropped before it was taken");
+      end
+      cmp_low = cmp_ready ? 0 : cmp_low + 1;
+      if (cmp_low == 64) begin
+        fail("cmp_ready low for 64 cycles");
+      end
+
+      // back-pressure in long stretches
+      if (pressure) begin
+        if (pressure_left == 0) begin
+          automatic int which = below(3);
+          rsp_ready = which != 1;
+          snp_ready = which != 2;
+          pressure_left = (which == 0) ? 10 + below(150) : 20 + below(300);
+        end else begin
+          pressure_left--;
+        end
+      end else begin
+        rsp_ready = 1'b1;
+        snp_ready = 1'b1;
+      end
+
+      // request for the coming edge
+      if (!presenting) begin
+        if (request_queue.size() > 0 && head_issue() <= cycle) begin
+          presented  = request_queue.pop_front();
+          presenting = 1'b1;
+        end else if (traffic && request_queue.size() == 0 && free_tags.size() > 0) begin
+          presented  = random_request();
+          presenting = 1'b1;
+        end
+        if (presenting) begin
+          presented.id = next_request_id++;
+          req_data = request_word(presented.addr, presented.op, presented.host, presented.tag);
+          req_port = presented.port;
+        end
+      end
+      req_valid = presenting;
+
+      // completion for the coming edge
+      if (!offering && completions.size() > 0) begin
+        automatic int best = -1;
+        foreach (completions[i]) begin
+          if (completions[i].due <= cycle && (best < 0 || completions[i].due < completions[best].due)) begin
+            best = i;
+          end
+        end
+        if (best >= 0) begin
+          offered = completions[best];
+          completions.delete(best);
+          if (offered.free_entry) begin
+            for (int e = 0; e < 16; e++) begin
+              if (live_entry[e] < 0 && generation_seen[e]) begin
+                offered.bitag = {SLICE_ID, 4'(e), last_generation[e]};
+                break;
+              end
+            end
+          end
+          offering = 1'b1;
+        end
+      end
+      cmp_valid = offering;
+      cmp_data  = {offered.bitag, offered.host, offered.status};
+
+      // transfers on the coming edge
+      rsp_held = rsp_valid && !rsp_ready;
+      rsp_last = {rsp_port, rsp_data};
+      snp_held = snp_valid && !snp_ready;
+      snp_last = snp_data;
+      if (req_valid && req_ready) begin
+        on_accept(presented);
+        if (measure) begin
+          measure_accepts++;
+          if (presented.fresh) begin
+            measure_inserts++;
+          end
+        end
+        presenting = 1'b0;
+      end
+      if (rsp_valid && rsp_ready) begin
+        on_response(rsp_data, rsp_port);
+      end
+      if (snp_valid && snp_ready) begin
+        automatic int evictions_before = evictions;
+        on_snoop(snp_data);
+        if (measure) begin
+          measure_evictions += evictions - evictions_before;
+        end
+      end
+      if (cmp_valid && cmp_ready) begin
+        on_completion(offered);
+        offering = 1'b0;
+      end
+      if (measure) begin
+        measure_cycles++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ring
+  // ==========================================================================
+
+  logic [7:0]  ring_bytes[$];
+  logic [47:0] ring_replies[$];
+  logic [47:0] ring_partial;
+  int          ring_count = 0;
+  realtime     ring_longest = 0.0;
+  bit          hold_ring_reset = 1'b1;
+  logic        ring_rst_sampled = 1'b0;
+  int          ring_edges = 0;
+
+  always @(negedge ring_clk) begin
+    ring_edges++;
+    if (ring_edges > 2 && ring_rst_out_n !== ring_rst_sampled) begin
+      fail("ring_rst_out_n does not follow ring_rst_n by one ring cycle");
+    end
+    if (!ring_rst_sampled && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid high during ring reset");
+    end
+    if (ring_out_valid === 1'b1) begin
+      ring_partial = {ring_partial[39:0], ring_out_data};
+      ring_count++;
+      if (ring_count == 6) begin
+        ring_replies.push_back(ring_partial);
+        ring_count = 0;
+      end
+    end else if (ring_count != 0) begin
+      fail($sformatf("ring message out stopped after %0d bytes", ring_count));
+      ring_count = 0;
+    end
+
+    ring_rst_n       = !hold_ring_reset;
+    ring_rst_sampled = ring_rst_n;
+    ring_in_valid    = ring_bytes.size() > 0;
+    if (ring_in_valid) begin
+      ring_in_data = ring_bytes.pop_front();
+    end
+  end
+
+  task automatic ring_send(input logic [47:0] message, input int bytes);
+    for (int i = 0; i < bytes; i++) begin
+      ring_bytes.push_back(message[47 - 8 * i -: 8]);
+    end
+    while (ring_bytes.size() > 0) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_access(input bit write, input logic [3:0] station, input logic [7:0] register,
+                             input logic [31:0] data, output logic [47:0] reply, output bit got);
+    logic [47:0] message = {1'b0, write, 2'b00, station, register, data};
+    realtime     start = $realtime;
+    ring_replies.delete();
+    ring_send(message, 6);
+    got = 1'b0;
+    for (int t = 0; t < 2000 && ring_replies.size() == 0; t++) begin
+      @(negedge ring_clk);
+    end
+    if (ring_replies.size() > 0) begin
+      reply = ring_replies.pop_front();
+      got   = 1'b1;
+      if ($realtime - start > ring_longest) begin
+        ring_longest = $realtime - start;
+      end
+    end
+  endtask
+
+  // Checks one access. A counter may exceed its expected value by slack.
+  task automatic ring_check(input bit write, input logic [3:0] station, input logic [7:0] register,
+                            input logic [31:0] data, input logic [1:0] status, input logic [31:0] value,
+                            input int slack);
+    logic [47:0] reply;
+    bit          got;
+    ring_access(write, station, register, data, reply, got);
+    if (!got) begin
+      fail($sformatf("no ring reply to %s of register %02h at station %0d",
+                     write ? "write" : "read", register, station));
+      return;
+    end
+    if (station != {1'b0, SLICE_ID}) begin
+      if (reply !== {1'b0, write, 2'b00, station, register, data}) begin
+        fail($sformatf("message to station %0d came back as %012h", station, reply));
+      end
+      return;
+    end
+    if (reply[47:40] !== {1'b1, write, status, station} || reply[39:32] !== register) begin
+      fail($sformatf("ring reply header %02h register %02h to %s of %02h, expected status %0d",
+                     reply[47:40], reply[39:32], write ? "write" : "read", register, status));
+    end
+    if (reply[31:0] < value || reply[31:0] - value > slack) begin
+      fail($sformatf("register %02h reads %08h, expected %08h%s", register, reply[31:0], value,
+                     slack != 0 ? $sformatf(" to %08h", value + slack) : ""));
+    end
+  endtask
+
+  task automatic ring_read(input logic [7:0] register, output logic [31:0] value);
+    logic [47:0] reply;
+    bit          got;
+    ring_access(1'b0, {1'b0, SLICE_ID}, register, 32'h0, reply, got);
+    value = reply[31:0];
+    if (!got || reply[47:40] !== {2'b10, RING_OK, 1'b0, SLICE_ID}) begin
+      fail($sformatf("ring read of register %02h failed (%012h)", register, reply));
+    end
+  endtask
+
+  task automatic ring_write(input logic [7:0] register, input logic [31:0] data, output logic [1:0] status);
+    logic [47:0] reply;
+    bit          got;
+    ring_access(1'b1, {1'b0, SLICE_ID}, register, data, reply, got);
+    status = reply[45:44];
+    if (!got) begin
+      fail($sformatf("no reply to the write of register %02h", register));
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic void clear_scoreboard();
+    lines.delete();
+    outstanding.delete();
+    victims.delete();
+    present_list.delete();
+    present_position.delete();
+    completions.delete();
+    request_queue.delete();
+    free_tags.delete();
+    for (int t = 0; t < 2048; t++) begin
+      free_tags.push_back(t);
+    end
+    for (int e = 0; e < 16; e++) begin
+      live_entry[e]      = -1;
+      generation_seen[e] = 1'b0;
+    end
+    presenting  = 1'b0;
+    offering    = 1'b0;
+    allow_error = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      recent[i] = fresh_line();
+    end
+  endfunction
+
+  task automatic core_reset(input int length);
+    hold_core_reset = 1'b1;
+    clear_scoreboard();
+    core_cycles(length + 1);
+    clear_scoreboard();
+    hold_core_reset = 1'b0;
+    core_cycles(1);
+  endtask
+
+  task automatic wait_ready(input int limit);
+    int waited = 0;
+    while (req_ready !== 1'b1 && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (req_ready !== 1'b1) begin
+      fail($sformatf("req_ready still low %0d cycles after reset", limit));
+    end
+  endtask
+
+  function automatic int open_victims();
+    int count = 0;
+    foreach (victims[i]) begin
+      if (!victims[i].freed) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic drain(input int limit);
+    int waited = 0;
+    traffic = 1'b0;
+    while ((outstanding.size() > 0 || request_queue.size() > 0 || presenting
+            || open_victims() > 0 || completions.size() > 0 || offering) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("not quiet after %0d cycles: %0d requests, %0d victims, %0d completions open",
+                     limit, outstanding.size(), open_victims(), completions.size()));
+      foreach (outstanding[tag]) begin
+        $display("  open: tag %0d %s %010h accepted at cycle %0d", tag, op_name(outstanding[tag].op),
+                 outstanding[tag].addr, outstanding[tag].accept);
+        break;
+      end
+    end
+    core_cycles(40);
+  endtask
+
+  task automatic check_counters(input int stale, input int rejected);
+    logic [31:0] value;
+    ring_read(REG_VALID, value);
+    if (value != present_list.size()) begin
+      fail($sformatf("VALID reads %0d, the directory holds %0d lines", value, present_list.size()));
+    end
+    ring_read(REG_STALE_CMP, value);
+    if (value != stale) begin
+      fail($sformatf("STALE_CMP reads %0d, %0d stale completions were sent", value, stale));
+    end
+    ring_read(REG_REJECTED, value);
+    if (value != rejected) begin
+      fail($sformatf("REJECTED reads %0d, expected %0d", value, rejected));
+    end
+    if (!allow_error) begin
+      ring_read(REG_ECC_CORR, value);
+      if (value != 0) begin
+        fail($sformatf("ECC_CORR reads %0d without injected errors", value));
+      end
+      ring_read(REG_ECC_UNCORR, value);
+      if (value != 0) begin
+        fail($sformatf("ECC_UNCORR reads %0d without injected errors", value));
+      end
+    end
+  endtask
+
+  task automatic fill_to(input int target, input int limit);
+    int start = cycle;
+    mix_insert  = 100;
+    mix_release = 0;
+    traffic     = 1'b1;
+    while (present_list.size() < target && cycle - start < limit) begin
+      @(negedge core_clk);
+    end
+    if (present_list.size() < target) begin
+      fail($sformatf("directory holds %0d lines after %0d cycles of inserts, %0d wanted",
+                     present_list.size(), limit, target));
+    end
+  endtask
+
+  function automatic Request make_request(logic [39:0] addr, logic [2:0] op, logic [3:0] host,
+                                          logic [1:0] port);
+    Request request = new();
+    request.addr  = addr;
+    request.op    = op;
+    request.host  = host;
+    request.port  = port;
+    request.tag   = 11'(free_tags.pop_front());
+    request.issue = -1;
+    return request;
+  endfunction
+
+  task automatic send(input logic [39:0] addr, input logic [2:0] op, input logic [3:0] host);
+    Request request = make_request(addr, op, host, 2'(below(4)));
+    request.issue = -1;
+    request_queue.push_back(request);
+  endtask
+
+  task automatic settle(input int limit);
+    int waited = 0;
+    while ((outstanding.size() > 0 || request_queue.size() > 0 || presenting) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload(input bit evict_all);
+    real figure;
+    int  target = evict_all ? ENTRIES : (ENTRIES * 9 + 9) / 10;
+    agent_delay = 64;
+    fill_to(target, evict_all ? 60000 : 30000);
+    mix_insert  = 25;
+    mix_release = evict_all ? 0 : 25;
+    core_cycles(1500);
+    measure = 1'b1;
+    core_cycles(6000);
+    measure = 1'b0;
+    figure = real'(measure_accepts) / real'(measure_cycles);
+    $display("window of %0d cycles: %0d requests, %0d inserts, %0d evictions, directory %0d lines",
+             measure_cycles, measure_accepts, measure_inserts, measure_evictions, present_list.size());
+    if (evict_all) begin
+      if (measure_evictions < measure_inserts - 40) begin
+        fail($sformatf("only %0d of %0d inserts evicted", measure_evictions, measure_inserts));
+      end
+      $display("FIGURE evict_all_throughput %0.3f", figure);
+    end else begin
+      $display("FIGURE slice_throughput %0.3f", figure);
+    end
+    drain(20000);
+    check_counters(0, 0);
+    if (evict_all && present_list.size() != ENTRIES) begin
+      fail($sformatf("directory holds %0d lines after the all-evicting run", present_list.size()));
+    end
+  endtask
+
+  task automatic play(input string path);
+    logic [127:0] header;
+    int           count;
+    records[0] = '0;
+    $readmemh(path, records);
+    header = records[0];
+    count  = int'(header[31:0]);
+    if (header[127:124] != REC_HEADER || header[95:64] != REC_MAGIC || header[63:56] != 8'(SLICE_ID)
+        || count < 2 || count > MAX_RECORDS) begin
+      fail($sformatf("%s is not a vector file for slice %0d", path, SLICE_ID));
+      return;
+    end
+    snoop_records.delete();
+    snoop_used.delete();
+    for (int i = 1; i < count; i++) begin
+      if (records[i][127:124] == REC_SNP) begin
+        snoop_records.push_back(i);
+        snoop_used.push_back(1'b0);
+      end
+    end
+    snoop_next    = 0;
+    strict_snoops = 1'b1;
+    victim_bitag.delete();
+    if (files_played == 0) begin
+      minimum = 0;
+    end
+    files_played++;
+    for (int i = 1; i < count; i++) begin
+      if (records[i][127:124] == REC_REQ) begin
+        minimum++;
+      end
+    end
+
+    for (int i = 1; i < count; i++) begin
+      logic [127:0] record = records[i];
+      int           when   = int'(record[123:92]);
+      case (record[127:124])
+        REC_REQ: begin
+          Request request = new();
+          while (cycle < when - 2) begin
+            @(negedge core_clk);
+          end
+          request.addr        = record[89:50];
+          request.op          = record[49:47];
+          request.host        = record[46:43];
+          request.tag         = record[42:32];
+          request.port        = record[91:90];
+          request.issue       = when;
+          request.late_ok     = record[29];
+          request.exact       = record[31:30] == 2'd0;
+          request.exp_status  = record[18:16];
+          request.exp_sharers = record[15:0];
+          request_queue.push_back(request);
+        end
+        REC_RING: begin
+          while (cycle < when) begin
+            @(negedge core_clk);
+          end
+          if (record[83:76] == REG_INJECT && record[91] && (record[50] || record[58])) begin
+            allow_error = 1'b1;
+          end
+          ring_check(record[91], record[87:84], record[83:76], record[75:44], record[43:42],
+                     record[41:10], int'(record[9:0]));
+        end
+        REC_RESET: begin
+          while (cycle < when) begin
+            @(negedge core_clk);
+          end
+          if (outstanding.size() > 0 || open_victims() > 0) begin
+            fail($sformatf("record %0d: reset with %0d requests and %0d victims open",
+                           i, outstanding.size(), open_victims()));
+          end
+          while (snoop_next < snoop_records.size() && snoop_records[snoop_next] < i) begin
+            if (!snoop_used[snoop_next]) begin
+              fail($sformatf("expected snoop %010h host %0d never came",
+                             records[snoop_records[snoop_next]][107:68],
+                             records[snoop_records[snoop_next]][67:64]));
+            end
+            snoop_next++;
+          end
+          strict_snoops = 1'b1;
+          agent_delay   = 64;
+          core_reset(int'(record[91:76]));
+        end
+        REC_LOOSE: begin
+          strict_snoops = 1'b0;
+          agent_delay   = int'(record[63:48]);
+        end
+        REC_END: begin
+          while (cycle < when) begin
+            @(negedge core_clk);
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+    drain(20000);
+    if (snoop_next < snoop_records.size()) begin
+      fail($sformatf("%0d expected snoops never came, the first %010h host %0d",
+                     snoop_records.size() - snoop_next, records[snoop_records[snoop_next]][107:68],
+                     records[snoop_records[snoop_next]][67:64]));
+    end
+  endtask
+
+  task automatic run_backpressure();
+    logic [31:0] value;
+    int          shared_lines = 0;
+
+    // the oldest lines are held by all 16 hosts
+    for (int k = 0; k < 12; k++) begin
+      logic [39:0] addr = fresh_line();
+      for (int h = 0; h < 16; h++) begin
+        send(addr, OP_READ_SHARED, 4'(h));
+      end
+    end
+    settle(4000);
+    agent_delay = 64;
+    fill_to(1740, 30000);
+
+    agent_delay     = 300;
+    stale_percent   = 5;
+    mix_insert      = 30;
+    mix_release     = 10;
+    collide_percent = 5;
+    pressure        = 1'b1;
+    traffic         = 1'b1;
+    core_cycles(9000);
+    pressure = 1'b0;
+    traffic  = 1'b0;
+    agent_delay   = 30;
+    stale_percent = 0;
+    drain(40000);
+    check_counters(stale_sent, 0);
+  endtask
+
+  task automatic run_ecc_ring();
+    logic [31:0] value;
+    logic [1:0]  status;
+    int          rejected = 0;
+    int          accepted_seeds = 0;
+    logic [27:0] seed [4];
+    for (int w = 0; w < 4; w++) begin
+      seed[w] = RESET_SEED[w];
+    end
+
+    // seed writes racing an insert into the empty directory
+    for (int trial = 0; trial < 24; trial++) begin
+      logic [39:0] addr = fresh_line();
+      logic [31:0] drawn = random32();
+      logic [27:0] value28 = drawn[27:0];
+      int          way = trial % 4;
+      int          offset = trial * 11;
+      fork
+        begin
+          core_cycles(offset);
+          send(addr, OP_READ_SHARED, 4'(trial % 16));
+        end
+        begin
+          ring_write(REG_SEED0 + 8'(way), {4'h0, value28}, status);
+        end
+      join
+      settle(2000);
+      if (status == RING_OK) begin
+        seed[way] = value28;
+        accepted_seeds++;
+      end else if (status == RING_REJECTED) begin
+        rejected++;
+      end else begin
+        fail($sformatf("seed write answered status %0d", status));
+      end
+      ring_read(REG_SEED0 + 8'(way), value);
+      if (value != {4'h0, seed[way]}) begin
+        fail($sformatf("SEED%0d reads %07h after a write answered %0d", way, value, status));
+      end
+      send(addr, OP_LOOKUP, 4'(trial % 16));
+      send(addr, OP_INVALIDATE, 4'(trial % 16));
+      send(addr, OP_LOOKUP, 4'(trial % 16));
+      settle(2000);
+    end
+    $display("seed writes racing an insert: %0d taken, %0d rejected", accepted_seeds, rejected);
+
+    // rejected while lines are held
+    for (int k = 0; k < 20; k++) begin
+      send(fresh_line(), OP_READ_OWN, 4'(k));
+    end
+    settle(2000);
+    ring_write(REG_SEED0 + 8'd1, 32'h0123456, status);
+    if (status != RING_REJECTED) begin
+      fail("seed write with valid lines was not rejected");
+    end
+    rejected++;
+
+    // single-bit errors under traffic stay invisible
+    agent_delay = 64;
+    fill_to(1000, 20000);
+    mix_insert  = 25;
+    mix_release = 25;
+    traffic     = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      ring_write(REG_INJECT, {25'h0, 1'b1, 6'(below(64))}, status);
+      core_cycles(200);
+    end
+    traffic = 1'b0;
+    drain(20000);
+    ring_read(REG_ECC_CORR, value);
+    $display("corrected errors seen under traffic: %0d", value);
+    ring_read(REG_ECC_UNCORR, value);
+    if (value != 0) begin
+      fail($sformatf("ECC_UNCORR reads %0d after single-bit injections", value));
+    end
+    ring_write(REG_ECC_CORR, 32'h0, status);
+    check_counters(0, rejected);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [1:0]  status;
+    logic [47:0] reply;
+    bit          got;
+    int          waited;
+    Request      early;
+    logic [39:0] held[$];
+
+    // core reset in mid-traffic, with victims and snoops open
+    ring_write(REG_WALK, 32'h0000_0000, status);
+    agent_delay = 120;
+    fill_to(1700, 20000);
+    mix_insert  = 25;
+    mix_release = 25;
+    traffic     = 1'b1;
+    core_cycles(300 + below(200));
+    traffic         = 1'b0;
+    hold_core_reset = 1'b1;
+    held            = present_list;
+    clear_scoreboard();
+    early = make_request(fresh_line(), OP_READ_OWN, 4'd9, 2'd2);
+    request_queue.push_back(early);
+    core_cycles(12);
+    hold_core_reset = 1'b0;
+    core_cycles(1);
+    waited = 0;
+    while (early.accept == 0 && !outstanding.exists(int'(early.tag)) && waited < 3000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited < 256) begin
+      fail($sformatf("request accepted %0d cycles after core reset, before the init sweep ends", waited));
+    end
+    $display("first request after core reset accepted after %0d cycles", waited);
+    begin
+      completion_t old;
+      old.due = cycle; old.bitag = {SLICE_ID, 4'd3, 5'd0}; old.host = 4'd1; old.status = 2'd0;
+      old.stale = 1'b1; old.free_entry = 1'b0; old.victim = -1;
+      completions.push_back(old);
+    end
+    settle(2000);
+
+    // every line held before the reset is gone
+    foreach (held[i]) begin
+      send(held[i], OP_LOOKUP, 4'(i));
+    end
+    settle(6000);
+    ring_read(REG_WALK, value);
+    if (value != 32'h2210) begin
+      fail($sformatf("WALK reads %08h after core reset", value));
+    end
+    check_counters(1, 0);
+    stale_sent = 0;
+    ring_write(REG_STALE_CMP, 32'h0, status);
+
+    // a ring access that meets a core reset
+    hold_core_reset = 1'b1;
+    clear_scoreboard();
+    core_cycles(20);
+    ring_access(1'b0, {1'b0, SLICE_ID}, REG_WALK, 32'h0, reply, got);
+    if (!got || reply[45:44] != RING_RESET_ABORT) begin
+      fail($sformatf("ring access during core reset answered %012h", reply));
+    end
+    clear_scoreboard();
+    hold_core_reset = 1'b0;
+    wait_ready(3000);
+
+    // ring reset in mid-traffic, a lost message and an access in its first cycle
+    ring_write(REG_WALK, 32'h0000_020C, status);
+    fill_to(700, 20000);
+    mix_insert  = 25;
+    mix_release = 25;
+    traffic     = 1'b1;
+    core_cycles(200);
+    for (int i = 0; i < 6; i++) begin
+      logic [47:0] message = {2'b01, 2'b00, 1'b0, SLICE_ID, REG_WALK, 32'h0000_0003};
+      ring_bytes.push_back(message[47 - 8 * i -: 8]);
+    end
+    repeat (3) @(negedge ring_clk);
+    hold_ring_reset = 1'b1;
+    ring_bytes.delete();
+    repeat (8) @(negedge ring_clk);
+    if (ring_replies.size() != 0) begin
+      fail("a message cut off by ring reset was answered");
+    end
+    ring_replies.delete();
+    for (int i = 0; i < 6; i++) begin
+      logic [47:0] message = {2'b00, 2'b00, 1'b0, SLICE_ID, REG_WALK, 32'h0};
+      ring_bytes.push_back(message[47 - 8 * i -: 8]);
+    end
+    hold_ring_reset = 1'b0;
+    for (int t = 0; t < 2000 && ring_replies.size() == 0; t++) begin
+      @(negedge ring_clk);
+    end
+    reply = (ring_replies.size() > 0) ? ring_replies.pop_front() : 48'h0;
+    if (reply !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_WALK, 32'h0000_020C}) begin
+      fail($sformatf("ring access in the first cycle after ring reset answered %012h", reply));
+    end
+    core_cycles(2000);
+    traffic = 1'b0;
+    drain(20000);
+    check_counters(0, 0);
+  endtask
+
+  task automatic run_random();
+    logic [1:0] status;
+    odd_percent     = 2;
+    collide_percent = 8;
+    stale_percent   = 3;
+    random_delay    = 1'b1;
+    fill_to(1300 + below(700), 30000);
+    mix_insert  = 15 + below(30);
+    mix_release = 10 + below(30);
+    pressure    = 1'b1;
+    traffic     = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      ring_write(REG_WALK, {17'h0, 3'(below(3)), 2'b00, 2'(below(4)), 3'b000, 5'(below(32))}, status);
+      core_cycles(2000);
+    end
+    pressure = 1'b0;
+    traffic  = 1'b0;
+    drain(40000);
+    check_counters(stale_sent, 0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  int watchdog_cycles = 400000;
+  int minimum = 400;
+
+  initial begin
+    int seed_value;
+    $timeformat(-9, 1, " ns", 12);
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "directed";
+    end
+    if ($value$plusargs("seed=%d", seed_value)) begin
+      prng = prng ^ {32'h0, seed_value} ^ ({32'h0, seed_value} << 29);
+      void'(random32());
+    end
+    clear_scoreboard();
+
+    repeat (4) @(negedge ring_clk);
+    hold_ring_reset = 1'b0;
+    core_cycles(8);
+    hold_core_reset = 1'b0;
+    @(negedge core_clk);
+
+    case (test_name)
+      "workload":     run_workload(1'b0);
+      "evict_all":    run_workload(1'b1);
+      "directed": begin
+        play({cases, "/slice_directed.hex"});
+        core_reset(16);
+        play({cases, "/slice_ageing.hex"});
+      end
+      "collide":      play({cases, "/slice_collide.hex"});
+      "walk_race":    play({cases, "/slice_walk_race.hex"});
+      "backpressure": run_backpressure();
+      "ecc_ring": begin
+        run_ecc_ring();
+        core_reset(16);
+        play({cases, "/slice_ecc.hex"});
+      end
+      "resets":       run_resets();
+      "random":       run_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    foreach (lines[addr]) begin
+      if (lines[addr].state == GONE && lines[addr].victim < 0) begin
+        fail($sformatf("line %010h answered RETRY as if evicted but was never snooped", addr));
+      end
+    end
+    $display("longest ring access %0.0f ns", ring_longest);
+    $display("%s: %0d requests, %0d responses, %0d snoops, %0d evictions, %0d stale completions, %0d cycles",
+             test_name, accepted, responses, snoops, evictions, stale_sent, cycle);
+    if (responses < minimum) begin
+      fail($sformatf("only %0d responses seen", responses));
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    int total;
+    total = 0;
+    forever begin
+      @(negedge core_clk);
+      total++;
+      if (total == watchdog_cycles) begin
+        $display("ERROR: watchdog expired after %0d core cycles", total);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  end
+
+endmodule
