@@ -1,0 +1,25 @@
+# ============================================================================
+# Makefile  Queanbeyan-SF build, checks and sign-off
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+BUILD        ?= build
+THREADS      ?= 8
+
+.PHONY: all ci test model signoff handoff clean
+all: ci
+
+include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: ci-function ci-flow ci-early
+
+test: ci
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,53 @@
+# ============================================================================
+# ci.mk  Checks run at every landing
+# ============================================================================
+
+.PHONY: ci-function ci-function-slice ci-function-top ci-flow ci-early \
+        check-placed-slice check-placed-cases
+
+CI_CHECKS     ?= lock,design,bench,mutants
+
+# ----------------------------------------------------------------------------
+# Function: lock, design, bench and mutants at both levels
+# ----------------------------------------------------------------------------
+
+ci-function: ci-function-slice ci-function-top
+
+ci-function-slice:
+	signoff run signoff/qsf_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_qsf_slice
+
+ci-function-top:
+	signoff run signoff/qsf_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_qsf_top
+
+# ----------------------------------------------------------------------------
+# Flow of the slice through placement, with its checks and proof
+# ----------------------------------------------------------------------------
+
+CHECK_PLACED  := FLOW_BLOCK=qsf_slice FLOW_DIR=$(SLICE_DIR) FLOW_THREADS=$(THREADS) FLOW_STAGE=4_scan_stitch
+
+check-placed-slice: $(SLICE_DIR)/4_scan_stitch.odb
+	$(CHECK_PLACED) $(PNR_RUN) flow/checks/placed_design.tcl > $(SLICE_DIR)/logs/check_placed.log 2>&1 \
+	    || { grep -h 'FAIL' $(SLICE_DIR)/logs/check_placed.log; tail -n 5 $(SLICE_DIR)/logs/check_placed.log; exit 1; }
+	@tail -n 1 $(SLICE_DIR)/logs/check_placed.log
+
+# Each damaged case must make the check fail with its own message.
+check-placed-cases: $(SLICE_DIR)/4_scan_stitch.odb
+	@for case in "CHECK_SDC=tests/cases/placed_bad_name.sdc:matches nothing:STA-0366" \
+	             "CHECK_SDC=tests/cases/placed_clocks_only.sdc:unconstrained:unconstrained endpoints" \
+	             "CHECK_DAMAGE=tests/cases/placed_damage.tcl:illegal macro:overlap" \
+	             "CHECK_DAMAGE=tests/cases/placed_damage.tcl:unconnected supply:not on a POWER net"; do \
+	    setting=$${case%%:*}; rest=$${case#*:}; what=$${rest%%:*}; says=$${rest#*:}; \
+	    log=$(SLICE_DIR)/logs/check_placed_case.log; \
+	    if env $$setting $(CHECK_PLACED) $(PNR_RUN) flow/checks/placed_design.tcl > $$log 2>&1; then \
+	        echo "placed check passed a design with $$what"; exit 1; fi; \
+	    grep -q "$$says" $$log || { echo "placed check failed without naming $$what"; tail -n 5 $$log; exit 1; }; \
+	    echo "placed check fails on $$what"; \
+	done
+
+ci-flow: check-placed-slice check-placed-cases equiv-slice check-floorplan check-floorplan-cases
+
+# ----------------------------------------------------------------------------
+# Early sign-off of constraints and taps at both levels
+# ----------------------------------------------------------------------------
+
+ci-early: early-slice early-top
