@@ -65,7 +65,13 @@
   "seconds": 30,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=routing",
+   "+test=core_reset",
+   "+test=ring",
+   "+test=backpressure",
+   "+test=overtake",
+   "+test=random +seed=1"
   ]
  },
  "spec": "doc/interface.rst",

@@ -238,3 +238,253 @@ uncorrectable candidate deeper than the first level, error injection into a
 write of a walk that moves entries, and counter saturation are not exercised.
 The hold of new requests after two walk restarts is driven but not measured
 at ``req_ready``.
+
+2 Top testbench
+===============
+
+The top testbench ``qsf_top_tb`` drives ``qsf_top`` through its ports alone:
+the four host ports, the register ring and both resets. It holds an agent for
+the four host ports, a ring driver and a scoreboard written from the
+interface specification. It has no vectors and no knowledge of where the
+slices place lines. A run ends with ``BENCH PASS`` only when no check failed
+and the run drained.
+
+The testbench is made of ``tb/qsf_top_tb_pkg.sv`` (codes, the way hashes, a
+line solver and the entry rules of Table 3-1) and ``tb/qsf_top_tb.sv`` (the
+top module). It is built with the RTL files of ``designs/qsf_top.json``, the
+SRAM model ``tb/fakeram_256x64.v`` and the kit's sequential cell models, which
+define the clock-gate cell. It writes no file, uses no DPI and does not reach
+into the design.
+
+2.1 Clocks and stimulus
+-----------------------
+
+``core_clk`` runs at the period of ``+period_ns`` (1.111 ns when it is absent)
+and ``ring_clk`` at 10 ns. The first ring edge is delayed by a phase between
+0.137 ns and 9.137 ns taken from the run's name and seed, so no two runs meet
+the clocks in the same alignment. Inputs change on falling edges, and the
+transfers of the next rising edge are decided from the values that stand at
+the falling edge. Latencies are counted in rising edges of ``core_clk``.
+
+Resets are asserted and released at random points inside a cycle and held
+for 20 cycles of their clock or longer. The testbench uses its own random
+generator, seeded from the run's name and ``+seed``, so a run repeats in any
+simulator. ``+trace=LINE`` (the line address in hexadecimal) prints every
+request, response and snoop of one line.
+
+2.2 Agent
+---------
+
+Each host port has a queue of requests and allocates 11-bit tags that are
+unique among the port's open requests. A traffic generator keeps the queues
+filled from a weighted mix of inserts of fresh lines, releases by a sharer,
+lookups, ``READ_SHARED`` and ``READ_OWN`` from any host, invalidations and
+reserved opcodes, with a weight for every slice. Only one request to a line is
+open at a time, except in the directed cases of one line sent back to back
+from one port or from four ports in one cycle.
+
+The agent takes every snoop at once, outside the back-pressure phases, and
+sends its completion after a programmable delay on a port drawn at random.
+It follows the interface rules:
+
+* A snoop to host h for a line marks h's open allocating requests to that
+  line. Their grants are discarded and the requests are sent again
+  (section 5.1 of the interface specification).
+* At a core reset the requests in flight are dropped, completions of earlier
+  snoops are dropped, and nothing is taken while ``core_rst_n`` is low.
+
+The agent also records which hosts hold which lines, from grants, releases,
+invalidations and snoops. At the end of a run every recorded holder must be a
+sharer in the directory model, and up to 12 held lines are looked up again.
+
+2.3 Evictions on demand
+-----------------------
+
+A random fill evicts only when a slice is nearly full, so most runs make
+evictions with clusters instead. A cluster fixes bits [8:2] of the set index
+of all four ways, which gives four slots in each way. Because the hashes are
+linear over GF(2), lines whose four slots all fall in the cluster are found
+by solving the index equations, with the slice's current seeds. Every walk
+from a cluster line stays in the cluster, so once it holds 16 lines each
+further cluster insert evicts one of them. A line can also be pinned to a
+given way-0 slot, which makes an older line its first candidate.
+
+2.4 Scoreboard
+--------------
+
+The scoreboard keeps a directory model of every line (state and sharers), the
+open requests of each line in acceptance order, and the victims seen. A
+victim is identified by its first snoop. Its line leaves the model then, and
+its sharers are those of the model. When a request to the line was still open
+at the first snoop, the victim's sharers are decided by that request's
+response: before the request, after it, or freed before it arrived. Table 2-1
+lists the checks.
+
+.. table:: Table 2-1. Checks of the top scoreboard
+
+   ===================================  ==========================================================
+   check                                fails when
+   ===================================  ==========================================================
+   response value                       status or sharers differ from the model before the
+                                        request; a reserved opcode gets anything but ``ERROR`` 0
+   response routing and order           the tag is not open on the port that carries the
+                                        response, or a response passes an older request of the
+                                        same line and port
+   concurrent requests                  responses of four ``READ_SHARED`` sent in one cycle fit
+                                        no order of the four
+   ``RETRY``                            it carries sharers, or no eviction of the line nor a
+                                        concurrent request explains it (an eviction whose first
+                                        snoop came within 400 cycles of the response, 2,000 and
+                                        20,000 in the runs with back-pressure, and whose last
+                                        completion came at most 32 cycles before the request)
+   request to a victim                  a request taken after a victim's first snoop and
+                                        answered before its last completion is not ``RETRY``
+   snoop                                it leaves on a port other than ``host[1:0]``, its bitag
+                                        slice is not ``addr[2:0]``, its host is not a sharer,
+                                        it repeats a host, or a port's snoops of one victim are
+                                        not lowest host first
+   victim                               the snooped hosts differ from the sharers at the end
+   buffer entry                         an entry is reused before all its completions were
+                                        taken, or its generation is not the last one plus one
+   holding                              a response or snoop changes or falls before it is taken
+   core reset                           from the fourth edge after ``core_rst_n`` falls a
+                                        ``req_ready``, ``rsp_valid``, ``snp_valid`` or
+                                        ``cmp_ready`` is not low; ``req_ready`` rises within
+                                        256 cycles of the release; ``cmp_ready`` is low 6 or more
+                                        cycles after the release; ``ring_in_ready`` is high 5 or
+                                        more ring cycles into the reset; a request or ring byte
+                                        waiting through the reset is not taken on the first
+                                        ready cycle
+   ring reset                           from the fourth edge after ``ring_rst_n`` falls
+                                        ``ring_in_ready`` or ``ring_out_valid`` is high; a
+                                        message cut by the reset gets a reply
+   ring protocol                        ``ring_in_ready`` falls inside a message or is high
+                                        between a message's last byte and its reply's last byte;
+                                        a reply byte comes with no message open; a reply is not
+                                        six consecutive bytes; the header, address, status or
+                                        value of a reply is wrong; no reply within 600 ring cycles
+   counters                             ``VALID`` differs from the model, ``STALE_CMP`` from the
+                                        stale completions sent, ``REJECTED`` from the refused seed
+                                        writes, or the ECC counters from the injected errors
+   holders                              a host recorded by the agent is not a sharer
+   liveness                             the run is not idle for 100 cycles in a row within 8,000
+                                        cycles after traffic stops, or the watchdog of 60 us
+                                        expires
+   ===================================  ==========================================================
+
+Stale completions are sent on purpose in four runs: one from before a core
+reset, duplicates of taken completions, completions for another generation of
+a live entry and for a host that the victim never had. Each must be counted
+and change nothing.
+
+2.5 Runs
+--------
+
+Every run first reads the top ``ID`` register and measures the farthest-slice
+latency. Table 2-2 lists the runs, each selected by ``+test=NAME``.
+
+.. table:: Table 2-2. Top testbench runs
+
+   ================================  ===============================================================
+   plusargs                          content
+   ================================  ===============================================================
+   ``+test=workload``                slice 7 filled to 90% (1,844 lines) from all four ports, then
+                                     25% inserts, 25% releases and 50% lookups and updates with
+                                     snoops answered after 64 cycles; the other slices take one
+                                     request in 79; register reset values and write masks of
+                                     slices 4 to 7 during the fill
+   ``+test=routing``                 lookup latency from every port to every slice; four ports at
+                                     once to one slice and to four slices; reserved opcodes on
+                                     every port; ten requests to one line back to back from one
+                                     port; ``READ_SHARED`` of one line from four ports in one
+                                     cycle; cluster evictions in all slices until every host has
+                                     been snooped; a random mix; register sweep of slices 0 to 3
+   ``+test=core_reset``              core reset in mid-traffic with completions open, a
+                                     ring read cut by it (``RESET_ABORT``), a ring read and a
+                                     request on every port waiting through it, ``VALID`` after
+                                     it, a completion from before it, then traffic again
+   ``+test=ring``                    seed writes to an empty slice, messages to stations 9 to 15
+                                     and to unknown registers under traffic, ring reset in the
+                                     middle of a message and of a reply with traffic running and
+                                     an access in its first cycle, seed writes refused, single
+                                     and double ECC errors injected at slice 7, then a core reset
+                                     with a ring read waiting through it
+   ``+test=backpressure``            long random stretches of ``rsp_ready`` and ``snp_ready`` low
+                                     on every port with cluster evictions and stale completions,
+                                     every response channel stopped until every ingress queue is
+                                     full, snoops stopped until an insert waits for the full
+                                     victim buffer while other requests pass it, and a line held
+                                     by all 16 hosts evicted
+   ``+test=overtake``                at slices 5 and 7, the response of an insert is held while
+                                     its line is evicted, so the snoop overtakes the grant; the
+                                     agent voids the grant and must hold the line in the end
+   ``+test=random``                  every slice evicts from a cluster of its own while the mix
+                                     (with invalidations and reserved opcodes), walk limits written
+                                     over the ring, snoop delays of 1 to 150 cycles and short
+                                     stretches of ready low vary; one stale completion of each kind
+   ================================  ===============================================================
+
+2.6 Figures
+-----------
+
+``FIGURE far_slice_latency_cycles`` is the largest latency of a ``LOOKUP``
+that hits in slice 6 or 7, sent from each port in turn on an idle filter,
+from the rising edge that takes the request to the one that takes the
+response. Every run prints it and fails when it is above 12. The routing run
+also measures every slice and fails when a southern pair is slower than the
+northern one.
+
+``FIGURE slice_throughput`` is the number of requests to slice 7 taken at the
+ports in a window of 2,000 cycles and answered with a status other than
+``RETRY``, divided by the window. The window starts 400 cycles after the mix
+begins. The figure is printed whatever its value, and the goal of 0.5 is
+judged by sign-off.
+
+Table 2-3 gives the figures measured on the RTL. The seven runs take about
+60,000 core cycles and 14 s together in Verilator. All seven also pass in
+the four-state simulator, with the same figures.
+
+.. table:: Table 2-3. Measured figures
+
+   ==============================  ========  ================================================
+   figure                          value     note
+   ==============================  ========  ================================================
+   far_slice_latency_cycles        11        every run; pairs 0 to 3 take 9, 9, 11 and 11
+   slice_throughput                0.611     default seed; 0.582 to 0.630 over 16 seeds
+   ==============================  ========  ================================================
+
+2.7 Decisions where the interface leaves room
+---------------------------------------------
+
+The testbench takes the following readings.
+
+* Outputs are judged from the fourth rising edge after a reset falls, as
+  section 7 of the interface specification allows. The agent takes nothing
+  while a reset is low, so a request taken in the first edges stays on the bus
+  and is sent again after the reset.
+* ``cmp_ready`` must be high 6 cycles after ``core_rst_n`` rises, which
+  leaves room for the reset synchronizer. ``ring_in_ready`` may stay high for
+  4 ring cycles after ``core_rst_n`` falls, for the same reason.
+* The generation of a buffer entry's first use after a core reset is free.
+  Each reuse must add one.
+* A victim whose sharers still wait on an open request may be freed by the
+  filter once every snooped host has completed, and its line may be inserted
+  again by that request and evicted again. The snooped hosts are then taken as
+  its sharers, and the request must be answered as taken before the eviction
+  or after the victim was freed.
+* A ring access that meets a core reset gets ``RESET_ABORT`` whenever the
+  reset starts between the message's last byte and its reply. A reply with
+  ``NO_TARGET`` is not checked beyond its header.
+* Slices nearer the south edge may take as many cycles as the north pair, but
+  not more.
+* A write to a read-only register and counter saturation are not tested.
+
+2.8 Not checked
+---------------
+
+The scoreboard does not model placement, walks or victim choice, so it checks
+only that every victim's snoops match its sharers and never which line is
+chosen. A ``RETRY`` is checked against observed evictions with loose time
+windows. The final ``VALID`` and ``STALE_CMP`` reads cover the slices that the
+run used (two to four), not all eight. Hold of new requests after two walk
+restarts and the ageing sweep are not exercised by this testbench.
