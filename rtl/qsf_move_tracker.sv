@@ -205,11 +205,11 @@ module qsf_move_tracker (
   // ==========================================================================
 
   // A decision is taken only with every lane idle and three entries free
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) take |-> ready);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) take |-> ready);
 
   // An entry matched by a request that has not left S3 is never freed
   for (genvar e = 0; e < 8; e++) begin : g_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) valid[e] && entry_held[e] |=> valid[e]);
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) valid[e] && entry_held[e] |=> valid[e]);
   end
 
 endmodule

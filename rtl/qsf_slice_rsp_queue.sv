@@ -177,6 +177,6 @@ module qsf_slice_rsp_queue #(
     space = (reserved > 4'(DEPTH)) ? 4'd0 : 4'(DEPTH) - reserved;
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) count <= 4'(DEPTH));
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) count <= 4'(DEPTH));
 
 endmodule

@@ -259,6 +259,6 @@ module qsf_victim_buffer (
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) alloc_valid |-> space && alloc_sharers != 16'd0);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) alloc_valid |-> space && alloc_sharers != 16'd0);
 
 endmodule
