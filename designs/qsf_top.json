@@ -77,7 +77,8 @@
  "spec": "doc/interface.rst",
  "model": "model/qsf_ref.py",
  "macros": [
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "qsf_slice"
  ],
  "platform": "asap7",
  "flow": {
