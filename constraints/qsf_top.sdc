@@ -71,6 +71,13 @@ set_input_delay  {*}$core -min 0   [get_ports $scan_core_inputs]
 set_output_delay {*}$core -max 555 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
+# Scan data moves only in shift mode, which qsf_top_shift.sdc times at
+# 10 ns. Here scan_en holds every chain still, and the slices' chains run
+# from the south edge to the far pair, which no cycle of core_clk covers.
+set_false_path -from [get_ports scan_in*]
+# as above, for the chain ends
+set_false_path -to [get_ports scan_out*]
+
 # ----------------------------------------------------------------------------
 # Ring ports
 # ----------------------------------------------------------------------------
@@ -108,17 +115,8 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
-# The two clocks are asynchronous. Every path between them ends at the first
-# stage of a qsf_sync or at data held steady behind a synchronized request,
-# so each direction gets a bound of one core_clk period in place of a clock
-# group, and its hold check goes.
-
-# ring station request and held write data into the core registers
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# hold is meaningless between unrelated edges
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-
-# core acknowledge and held read data into the ring station
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# hold is meaningless between unrelated edges
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The two clocks are asynchronous, and at this level no path runs between
+# them. The top's ring station sees the core reset through its own
+# synchronizer, from the port, and every handshake with the core registers
+# lies inside a slice, whose own constraints bound it. So this file needs
+# no exception between the clocks.
