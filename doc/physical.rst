@@ -10,10 +10,11 @@ The directory slice ``qsf_slice`` is a hardened partition of eight copies.
 Its eight SRAMs stand in two rows along the north and south edges, its logic
 fills the band between them, and every port leaves the east edge, which
 faces the spine. The left slice of a pair is placed R0 and the right one MY,
-so one abstract serves both. The figures below come from run slice-p10 (RTL
-of 49,723 synthesized cells with ``N_CAND`` = 16) unless a section names
-another run, and rest on the typical-only SRAM model where they include the
-SRAMs.
+so one abstract serves both. The figures of sections 1 to 7.3 come from run
+slice-p10 (RTL of 49,723 synthesized cells with ``N_CAND`` = 16) and those of
+sections 7.4 to 7.7 from run slice-r8 (51,797 cells), unless a section names
+another run. Figures that include the SRAMs rest on their typical-only model
+and are estimates.
 
 1 Outline
 =========
@@ -56,13 +57,15 @@ holds bank b of way w, so the two banks of ways 0 and 1 stand to the south
 and those of ways 2 and 3 to the north. Each SRAM has
 all its pins on one 42 um edge on M4. The two banks of a way face each other
 across a channel of 8.1 um, pins inward, and the channel opens into the
-logic band between the rows. Back to back, the pairs abut. The south row is
+logic band between the rows. Back to back, the pairs stand one site
+(0.054 um) apart at least, because their M4 obstructions at 0.02 um broke
+the M4 spacing of 0.024 um (run slice-r3). The south row is
 flipped so that the read data pins, at the low end of the pin edge, sit at
 the mouth of the channel in both rows.
 
 Table 2 gives the orientation of each slot.
 
-.. table:: Table 2. SRAM slots
+.. table:: Table 2. SRAM slots (from run slice-r3)
 
    ======  ======  ============  =============  ===================
    slot    row     x (um)        orientation    pin edge faces
@@ -71,9 +74,9 @@ Table 2 gives the orientation of each slot.
            north
    1, 5    south,  25.920        MX, R0         west channel
            north
-   2, 6    south,  42.660        R180, MY       east channel
+   2, 6    south,  42.714        R180, MY       east channel
            north
-   3, 7    south,  67.500        MX, R0         west channel
+   3, 7    south,  67.554        MX, R0         west channel
            north
    ======  ======  ============  =============  ===================
 
@@ -86,6 +89,13 @@ Keep-outs are drawn as the plan asks: a placement blockage over each SRAM
 and a halo of 0.54 um, routing blockages on M1 to M3 over each SRAM, and on
 M4 over all but the 0.5 um strip at its pin edge, so that no wire crosses an
 SRAM below M5. Signal routing uses M2 to M5, clocks M4 and M5.
+
+The channels carry the 278 signal wires of their two SRAMs and nothing else.
+A placement blockage covers each channel, and its rows and taps are
+removed, since cells placed there overflowed global routing at the mouth
+(run slice-r2). The one exception is a pocket of 1.62 um at the closed end,
+under a soft blockage, where the clock tree places the buffer of each
+SRAM's clk pin (section 8).
 
 3 Pins
 ======
@@ -224,8 +234,8 @@ slice-p10.
    first stages found          77
    ==========================  ==========
 
-7 Placement results
-===================
+7 Layout results
+================
 
 7.1 Flow
 --------
@@ -249,12 +259,24 @@ thread count is fixed at 8.
    5_detail_place        port buffers, design repair, legal
                          placement
    6_place_repair        setup repair in a session of its own       place-slice
-   7_clock               clock trees, setup and hold repair         cts-slice
+   7_clock               clock trees, setup and hold repair at SS   cts-slice
+                         and FF
+   8_shift_hold          hold repair under the shift constraints
+   9_global_route        global routes, repair on their wires       grt-slice
+   10_detail_route       detailed routes, repair on extracted
+                         wires
+   11_final              fillers, final database, DEF, netlist      route-slice
+                         and SPEF
+   views                 LEF abstract, Liberty at SS, FF and TT     abstract-slice
+   timing                each mode and corner on the SPEF           timing-slice
+   GDS                   final DEF merged with the cell layouts     gds-slice
+   hand-off              views, netlist, SPEF, SDC and GDS          handoff-slice
    ====================  =========================================  ================
 
 The timing at placement is at the slow corner (SS, 0.63 V), with ideal
 clocks, scan flops and clock gates in place, 5% derates and 30 ps of setup
-uncertainty. Synthesis reads a copy of the RTL, and ``make equiv-slice``
+uncertainty. From the clock tree on, the stages load the slow and the fast
+corner (FF, 0.77 V) together and repair both. Synthesis reads a copy of the RTL, and ``make equiv-slice``
 proves the netlist of the last stage against that same copy, with
 ``scan_en`` held at 0 and the scan outputs left out.
 
@@ -284,7 +306,8 @@ walker's index registers, 13 levels of logic apart (+55.8 ps from
 ``u_regs.seed[65]`` to ``u_walker.g_engine[2].u_engine.idx[57]``). The
 first clock tree (stage 7, ``clock.tcl``) left +20.8 ps of setup, at the
 response queue behind ``rsp_ready``, and +18.1 ps of hold, with a
-``core_clk`` latency of 316 to 335 ps. Global routing was not tried.
+``core_clk`` latency of 316 to 335 ps. Global routing was not tried in that
+run.
 
 7.3 Cells and N_CAND
 --------------------
@@ -306,6 +329,144 @@ placement buffering and repair.
 
 No value comes near 26,000 cells a slice. The nearest is 8.
 
+7.4 Clock tree
+--------------
+
+Each clock gets its own tree of BUFx4 to BUFx12 cells, with a BUFx12 at the
+root, at most 24 sinks a leaf buffer and 25 ps of skew, and its wires priced
+on M5, where the trunks run. The SRAM clock pins sit behind their
+``qsf_clock_gate`` cells and are balanced with the registers. The buffer of
+each SRAM's clk pin stands in the pocket at the closed end of its channel,
+next to the pin (section 2). After the tree the constraints are read again,
+so that the port budgets count from the registers' mean clock arrival, and
+setup and hold (10 ps margin) are repaired at SS and FF. ``scan_en`` reaches
+its 8,422 SE pins, those of the flops and the clock gates, through a tree of
+370 buffers and inverters that repair builds, with 56 loads at most. The
+port is held by case analysis in both modes, so every design repair frees it
+for its run (run slice-r7).
+
+In shift mode both clocks come in phase, and the ``ring_clk`` tree is
+shorter than the ``core_clk`` tree by some 230 ps. The ring station's data
+paths into core registers end at scan flops' D pins, whose hold checks stand
+in shift too, so stage ``8_shift_hold`` repairs hold under the shift
+constraints (run slice-r4). Their functional bound of one ``core_clk``
+period leaves room for the padding.
+
+Table 8a gives the clock arrival at the routed slice, midway between early
+and late arrival, with the largest gap to the mean of any register on a
+port path and of any SRAM clk pin.
+
+.. table:: Table 8a. Clock arrival after routing (run slice-r8)
+
+   ======  ==========  =====  =========  ===========  ========  ========  ===========
+   corner  clock       sinks  mean (ps)  range (ps)   port reg  SRAM clk  slew (ps),
+                                                      gap (ps)  gap (ps)  reg / SRAM
+   ======  ==========  =====  =========  ===========  ========  ========  ===========
+   SS      core_clk    8,340  371.3      354.3-385.3  17.0      14.0      48.1 / 29.3
+   SS      ring_clk    74     137.4      136.9-138.0  0.6       -         20.7
+   FF      core_clk    8,340  196.4      185.4-205.1  11.0      9.2       25.2 / 15.7
+   FF      ring_clk    74     72.7       72.1-73.3    0.6       -         11.3
+   TT      core_clk    8,340  260.3      247.3-271.0  13.1      9.7       32.3 / 20.3
+   TT      ring_clk    74     96.3       95.9-96.9    0.6       -         14.4
+   ======  ==========  =====  =========  ===========  ========  ========  ===========
+
+The tree holds 427 buffers on ``core_clk``, nine levels deep, and 17 on
+``ring_clk``, four levels deep. The sinks are the registers, and the clock
+gates are left out.
+
+7.5 Routing
+-----------
+
+Signals route on M2 to M5 and clocks on M4 and M5, with no layer above M5.
+Global routing must end with no overflow, or the stage stops. The chains'
+order (run slice-r1) and the empty SRAM channels (run slice-r2) brought the
+overflow from 128,018 to none. After the detailed route the stage repairs
+timing and design rules on extracted wires and routes the changes. A route
+is accepted only when the router's own check of the finished wiring finds
+no marker, and fillers of all three threshold flavours go in after it. The
+kit's rules hold no antenna ratios, so the antenna check finds nothing to
+repair. The database, DEF and netlist are written before extraction, which
+drops the router's patches.
+
+Table 8b gives the routed slice.
+
+.. table:: Table 8b. Routed slice (run slice-r8)
+
+   ====================================  ================
+   figure                                value
+   ====================================  ================
+   die                                   130.464 x 190.080 um
+   cell area, SRAMs included, stage 9    13,848 um2
+   utilization (cells and SRAMs / core)  57%
+   global route usage, M2 to M5          29.0%
+   overflow                              0
+   detailed wire, M2 / M3 / M4 / M5      88 / 141 / 110 / 97 mm
+   vias                                  676,379
+   router markers, antenna faults        0, 0
+   scan chain links, chain 0 / 1         8,785 / 8,805 um
+   ====================================  ================
+
+7.6 Timing after routing
+------------------------
+
+Timing after routing reads the final database and its SPEF in one session
+for each mode and corner, as the sign-off does. The kit has one set of
+extraction rules, so one SPEF serves every corner. Limits on slew, load and
+fanout are counted with ``scan_en`` free of its case analysis, since
+sign-off holds the nets of its buffer tree to them too (run slice-r7).
+Table 8c gives the result. Setup in shift mode has about 4 ns to spare and
+is left out.
+
+.. table:: Table 8c. Timing after routing (run slice-r8)
+
+   =====  ======  ==========  ==========  ====================
+   mode   corner  setup WNS   hold WNS    slew, cap, fanout
+                  (ps)        (ps)        violations
+   =====  ======  ==========  ==========  ====================
+   func   SS      +4.5        +27.1       0
+   func   FF      +251.5      +10.4       0
+   func   TT      +175.5      +16.7       0
+   shift  SS      -           +27.1       0
+   shift  FF      -           +10.4       0
+   =====  ======  ==========  ==========  ====================
+
+Both modes have no failing end at any corner, and TNS is 0.
+
+7.7 Views and hand-off
+----------------------
+
+The LEF abstract and the timing views come from the latest stage there is,
+or from the stage that ``ABSTRACT_STAGE`` names. The abstract has the 205
+signal pins on the east edge on M4 as placed, the M5 straps as supply pins,
+and obstructions over the whole slice on M1 to M5. Each corner's Liberty is
+written in a session that has only that corner loaded, since with several
+loaded the fast view took the slow clock-to-output. The views are written
+from the functional constraints without ``set_driving_cell`` (the SDC tests
+``timing_view``), because the model writer counts the clock port's driving
+cell into every arc. On a routed stage the views read its SPEF.
+
+``make handoff-slice`` writes the views of the routed slice into
+``build/handoff/qsf_slice/``, with the files of Table 8d and their SHA-256
+sums.
+
+.. table:: Table 8d. Hand-off files
+
+   ==============================  =========================================
+   file                            contents
+   ==============================  =========================================
+   qsf_slice.lef                   abstract
+   qsf_slice_ss.lib, _ff, _tt      timing view per corner
+   qsf_slice.v                     final netlist, fillers left out
+   qsf_slice_ss.spef, _ff, _tt     parasitics (one extraction)
+   qsf_slice.sdc, _shift.sdc       constraints of both modes
+   qsf_slice.gds                   layout
+   ==============================  =========================================
+
+The GDS is the final DEF merged by KLayout with the cell layouts of the
+three flavours, through the platform's layer map. The platform ships no
+layout of ``fakeram_256x64``, so its cell is left empty, and the merge fails
+if any other cell has no layout.
+
 8 Checks
 ========
 
@@ -319,3 +480,291 @@ change a chain and only through a lockup latch, synchronizer stages together,
 and no chain ending on a first stage. ``scripts/slvt_share.py`` holds the
 SLVT share of a netlist to 28%. ``make check-floorplan-cases`` runs both on
 the damaged inputs in ``tests/cases/`` and requires each to fail.
+
+The routing stages stop on any marker of the router's check, any antenna
+fault or open wiring, and on overflow after global routing. ``make
+equiv-slice EQUIV_STAGE=11_final`` proves the routed netlist against the RTL
+copy of its synthesis. ``make timing-slice`` counts failing ends and limit
+violations for each mode and corner.
+
+9 Top level
+===========
+
+The top ``qsf_top`` places the eight slices as four mirrored pairs stacked
+from south to north, with the spine as a column between the two slices of
+each pair and a strip along the south edge for the ingress queues, the
+crossbar, the completion router, the port output registers, the ring station
+and the reset synchronizers. Slice 2k is the west slice of pair k, placed R0
+with its port edge east, and slice 2k+1 is its mirror image (MY) on the east,
+so that both port edges face the spine in the same pin order. Every size
+below is derived by ``flow/qsf_top/floorplan.tcl`` from the slice's abstract
+and the synthesized netlist, and is written to ``reports/outline.txt``. The
+figures are those of run top-p9 (RTL of 17,593 synthesized cells) and rest on
+the slice's abstract and timing views from its clock tree stage.
+
+9.1 Die
+-------
+
+The width is the two slices and the spine, with a margin of 2.16 um on each
+side. The height is the strip, four slices and three channels of 8.64 um,
+the widest multiple of the 2.16 um grid within the 10 um limit, with a
+margin of 2.16 um to the north. The core lies 1.08 um inside the die.
+
+Table 10 gives the derivation.
+
+.. table:: Table 10. Die of run top-p9
+
+   ==========================================  ======================
+   part                                        um
+   ==========================================  ======================
+   slice outline (abstract)                    133.488 x 194.400
+   margins, slices and spine                   2 x 2.16 + 2 x 133.488
+                                               + 45.792
+   width                                       317.088
+   south strip                                 21.60
+   four slices                                 4 x 194.40
+   three channels between pairs                3 x 8.64
+   north margin                                2.16
+   height                                      827.280
+   ==========================================  ======================
+
+The pairs stand at y = 21.60, 224.64, 427.68 and 630.72 um.
+
+9.2 Spine
+---------
+
+A slice pin counts as a spine wire when its net leaves the pair for the
+strip or a station, so clocks, tied pins and the ring hops from slice to
+slice are left out. The eight slices have 1,460 such wires, all of which pass
+the spine's base. The spine's vertical layers M3, M5 and M7 give 27.8, 20.8
+and 15.6 tracks per um (64.2 in all), and half of them are left to the M7
+straps, the stations' pin access and the breakouts to each pair's pins, so
+the spine needs 1,460 / (0.5 x 64.2) = 45.46 um, rounded up to 45.792 um on
+the 0.432 um grid.
+
+9.3 South strip and fences
+--------------------------
+
+The strip is set by the wires of the west ports or by its cells, whichever
+needs more. Ports 0 and 1 carry 340 wires east to the spine base on M4 and
+M6 (36.4 tracks per um), which at half the tracks needs 18.65 um. The strip's
+cells (1,675 um2 after the scan swap, estimated) fill 35% of a strip
+15.20 um tall. With the core margin the larger need rounds up to 21.60 um.
+
+Three exclusive fences hold the top's logic, filled after the scan swap from
+the register names and the gates among the registers. A gate joins a fence
+when registers of the fence lie in its fan-in or fan-out and the other side
+is a register of the fence, a slice pin or a station register. Cells that
+the repairs add join the fence in which they stand. The reset pipeline
+registers and the repeaters stay free in the spine. Without the strip fence
+the strip's logic drifted up the spine and left the port registers 300 um
+from their pins (run top-p1).
+
+Table 11 gives the fences.
+
+.. table:: Table 11. Fences of run top-p9
+
+   =======  =====================================  ================  ==========  ===========
+   fence    cells                                  y (um)            cells,      area,
+                                                                     stage 6     stage 6
+   =======  =====================================  ================  ==========  ===========
+   strip    everything else                        1.08 to 20.52     11,612      1,806 um2
+   return   response and snoop return arbiters:    234.36 to 260.28  4,804       630 um2
+            round-robin masks, arbiter registers
+            and their gates
+   station  the up and down stations of pairs 2    357.48 to 392.04  4,029       762 um2
+            and 3 (``gen_far``)
+   none     repeaters, reset pipeline              spine             6,115       650 um2
+   =======  =====================================  ================  ==========  ===========
+
+The station fence splits the way from the spine base to the mean pin height
+of pair 3 (727.8 um) into two equal segments of about 350 um. The return
+fence stands halfway between the mean pin height of pair 0 (118.7 um) and the
+stations. The return arbiters answer each lane's valid with its ready in the
+same cycle, so their loop crosses the spine twice, and in the strip it
+reached 1,000 um (run top-p3). Both spine fences are sized for 45% density
+across the spine's rows.
+
+9.4 Rows, grid and keep-outs
+----------------------------
+
+Slices stand on a 2.16 um grid in y (eight rows and 45 M4 tracks), so their
+M4 pins lie on the top's tracks in both orientations, and on a 0.432 um grid
+in x (eight sites, nine M5 tracks). Rows exist in the strip, across the full
+core width, and in the spine alone above it, 1.08 um clear of each slice. A
+hard placement blockage covers each slice with its 1.08 um halo and the
+margins and channels beside the spine, which are plain routing. Signals and
+clocks route on M2 to M7, and M8 and M9 carry power alone.
+
+9.5 Pins
+--------
+
+All 740 pins leave the south edge on M5 in the order of
+``pins/qsf_top.pins``, west to east, four M5 tracks (0.192 um) apart with
+twelve tracks between groups, centred on the spine. Host port 0 is at the
+west end, and each port's request, response, snoop and completion channels
+are grouped in that order. Between ports 1 and 2, at the foot of the spine,
+stand the ring ports, the clocks and resets (``core_clk`` at x = 156.828 um)
+and the scan ports. The ring leaves the south edge too, because the top's
+ring station sits in the strip and the ring's 5 ns outside budget lets it
+reach any edge, so the other three edges stay free of pins.
+
+Table 12 gives the span of the groups.
+
+.. table:: Table 12. Pin groups, west to east (run top-p9)
+
+   =========================================  =====  ===================
+   group                                      pins   x (um)
+   =========================================  =====  ===================
+   host ports 0 and 1                         340    82.332 to 151.452
+   ring, clocks, resets and scan              60     152.220 to 164.700
+   host ports 2 and 3                         340    165.468 to 234.588
+   =========================================  =====  ===================
+
+9.6 Power grid
+--------------
+
+Table 13 lists the top's grid. The M9 straps are the top's supply pins.
+
+.. table:: Table 13. Top power grid
+
+   ======  ====================  =========  ==================  =================================
+   layer   where                 width      pitch of each net   joined to
+   ======  ====================  =========  ==================  =================================
+   M1, M2  rows of strip, spine  0.018 um   every row           M7 by via stacks
+   M6      over each slice       0.288 um   4.32 um             slice's M5 pins, M7
+   M7      whole die             0.544 um   10.8 um             M8
+   M8, M9  whole die (mesh)      1.6 um     25.0 um             each other
+   ======  ====================  =========  ==================  =================================
+
+The cuts between M6 and M7 (also in the stacks from M2) stand 0.078 um
+apart and those between M8 and M9 0.114 um, wider than the grid generator's
+own arrays, which break the kit's via spacing rules.
+
+A hand estimate sizes the grid (est.). Each slice draws about 60 mW (36 mW of
+logic by its synthesis estimate and 8 x 3.0 mW of SRAMs), so the die draws
+about 490 mW, or 1.9 W/mm2, and 0.70 A at 0.7 V. With a feed point every
+50 um for each rail, each point carries 6.7 mA. Taking 0.4 ohm per square on
+M6 to M9, as the platform's wire values give for M6 and M7, the drop is
+about 2.6 mV along the M8 and M9 mesh, 1.7 mV along the M7 straps between M8
+crossings and 0.3 mV along the M6 straps over a slice, about 4.6 mV in all
+(0.7%) against the top's share of 2.0%. Sign-off's drop analysis has not
+been run on the top.
+
+9.7 Constraints
+---------------
+
+``constraints/qsf_top.sdc`` and ``qsf_top_shift.sdc`` follow section 5. In
+functional mode ``scan_in`` and ``scan_out`` are false paths, because the
+chains run from the south edge to the far pairs and carry data only in shift
+mode, where every port has half of the 10 ns period. Only the crossing from
+``ring_clk`` to ``core_clk`` has a bound at this level, because no top path
+runs the other way: the top's ring station sees the core reset through its
+own synchronizer. Before the top's clock
+tree is built, the timer takes each slice view's clock tree paths as a
+negative latency on the slice's clock pin, so the top's registers and those
+inside the slices see one ideal edge. No latency is added by the flow, which
+would count the insertion twice (run top-p7).
+
+9.8 Placement results
+---------------------
+
+The top flow runs as a sequence of stages like the slice's, each saving a
+database, a DEF and a netlist. Table 14 lists them with their make targets.
+The slice's scan swap serves the top unchanged. The top's own flops form two
+chains by location, ``scan_in[16]`` to ``scan_out[16]`` (2,217 flops,
+starting in the ring station and passing to ``core_clk`` once through a
+lockup latch) and ``scan_in[17]`` to ``scan_out[17]`` (2,218 flops). The
+slices' chains pass through their own scan pins.
+
+.. table:: Table 14. Top stages
+
+   ====================  =========================================  ================
+   stage                 work                                       target
+   ====================  =========================================  ================
+   synthesis             netlist with the slice as a black box      synth-top
+   1_floorplan           die, slices, rows, keep-outs, fences,      floorplan-top
+                         pins, taps, grid
+   2_scan_swap           plain flops to scan flops
+   3_global_place        fences filled, timing-driven placement
+   4_scan_stitch         the top's two chains by location           gpl-top
+   5_detail_place        port buffers, design repair, legal
+                         placement
+   6_place_repair        setup repair in a session of its own       place-top
+   7_clock               clock trees, setup and hold repair         cts-top
+   8_global_route        global routes, repair on their wires       grt-top
+   ====================  =========================================  ================
+
+Timing at placement is at the slow corner with the slice's SS view, ideal
+clocks, 5% derates and 30 ps of setup uncertainty. Table 15 gives the
+results.
+
+.. table:: Table 15. Placed top (run top-p9)
+
+   ======================================  ====================
+   figure                                  value
+   ======================================  ====================
+   top cells placed, taps aside            26,560
+   top cell area                           3,848 um2
+   tap and end cells                       8,049
+   global placement overflow               0.097
+   setup WNS / TNS, stage 5                -271.7 / -9,976 ps
+   setup WNS / TNS, stage 6                +48.9 / 0 ps
+   hold WNS, ideal clocks                  +46.0 ps
+   ======================================  ====================
+
+The worst ends are the return loop of section 9.3, now inside the return
+fence: +48.9 ps from ``u_slice1/rsp_port[1]`` to ``u_slice0/rsp_ready``,
+12 stages and 334 um of wire. A registered ready, or credits, on the return
+lanes would take this loop off the spine. The request lanes already have
+one. On a later RTL of 17,544 cells (run top-p11) the same flow ends at
+-9.3 ps on the same loop, within the target of -55 ps, and
+``runs/qsf_top_placed.png`` shows that placement.
+
+9.9 Clock tree and global route
+-------------------------------
+
+The first clock tree (``flow/qsf_top/clock.tcl``) is built from the
+``core_clk`` pin with the slices' insertion read from their views. Its trunk
+runs up the spine, and each pair's two slices hang on one tap. Table 16 gives
+the clock arrival at the top's registers and inside the slices (pin arrival
+plus the view's insertion of 353 ps at SS) after the tree.
+
+.. table:: Table 16. core_clk arrival, run top-p9, stage 7
+
+   =====  ===========================  =================  ================
+   scene  top registers, mean           top registers,     inside the
+          (ps)                          range (ps)         slices (ps)
+   =====  ===========================  =================  ================
+   SS     833.8                        798.7 to 872.5     793.6 to 823.9
+   FF     477.6                        451.5 to 518.2     442.8 to 465.4
+   =====  ===========================  =================  ================
+
+After the tree and repair at SS and FF, setup has +23.2 ps and hold +10.2 ps.
+Global routing on M2 to M7 ended with no gcell edge short of tracks. Its
+repair left -22.9 ps of setup (TNS -40.9 ps) and +11.9 ps of hold, after
+adding 13,394 buffers that the router's repair puts on nets into and over
+the slices against crosstalk, which no limit asks for. With that buffering
+turned off in a scratch trial the repair added 314 buffers and met setup
+(+1.3 ps). On the later RTL (run top-p11) the tree left the top's registers
+about 40 ps ahead of those inside the slices, and after global routing
+setup was -56.6 ps, hold -2.3 ps and one gcell edge one track short, in the
+strip near the foot of the spine. Detailed routing has not been run.
+
+9.10 Checks
+-----------
+
+``make check-top-floorplan`` holds the placed top to this section with
+``scripts/check_top_floorplan.py``: eight slices, each pair level with slice
+2k west (R0) and 2k+1 east (MY), every slice on the 2.16 um grid in y and on
+the site grid in x, the channels between pairs over 0 and at most 10 um, the
+pairs stacked in one column, no cell over a slice or its halo, signal and
+clock routing within M7, and every signal pin on the south edge on M5 in the
+order of the pin file. ``make check-top-floorplan-cases`` requires it to
+refuse each damaged input in ``tests/cases/topfloor_*``: a channel of
+12.96 um, an east slice left R0, a pair off the grid, ports 0 and 1 swapped in
+the pin file, and signal routing up to M9.
+
+The early sign-off check passed the constraints, exceptions and taps of the
+placed top of run top-p9 with the slice's abstract and views and the shift
+mode declared, which the top's sign-off configuration does not yet do.

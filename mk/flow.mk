@@ -10,7 +10,8 @@ THREADS       ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: synth-slice floorplan-slice gpl-slice place-slice cts-slice equiv-slice early-slice \
+.PHONY: synth-slice floorplan-slice gpl-slice place-slice cts-slice grt-slice route-slice abstract-slice \
+        timing-slice gds-slice handoff-slice picture-routed-slice equiv-slice early-slice \
         synth-top early-top check-floorplan check-floorplan-cases picture-slice cells-slice FORCE
 FORCE:
 
@@ -92,11 +93,111 @@ $(eval $(call slice_stage,4_scan_stitch,3_global_place,scan_stitch))
 $(eval $(call slice_stage,5_detail_place,4_scan_stitch,detail_place))
 $(eval $(call slice_stage,6_place_repair,5_detail_place,place_repair))
 $(eval $(call slice_stage,7_clock,6_place_repair,clock,flow/qsf_slice/clock.tcl))
+$(eval $(call slice_stage,8_shift_hold,7_clock,shift_hold,constraints/qsf_slice_shift.sdc))
+$(eval $(call slice_stage,9_global_route,8_shift_hold,global_route))
+$(eval $(call slice_stage,10_detail_route,9_global_route,detail_route))
+$(eval $(call slice_stage,11_final,10_detail_route,final))
 
 floorplan-slice: $(SLICE_DIR)/1_floorplan.odb
 gpl-slice:       $(SLICE_DIR)/4_scan_stitch.odb
 place-slice:     $(SLICE_DIR)/6_place_repair.odb
 cts-slice:       $(SLICE_DIR)/7_clock.odb
+grt-slice:       $(SLICE_DIR)/9_global_route.odb
+route-slice:     $(SLICE_DIR)/11_final.odb
+
+# ----------------------------------------------------------------------------
+# Routed slice timing, GDS and hand-off
+# ----------------------------------------------------------------------------
+# Timing is read one mode and corner a session, on the extracted parasitics.
+# The typical corner is read for the clock-pin slew.
+
+SLICE_FINAL    := $(SLICE_DIR)/11_final
+TIMING_RUNS    := func:SS func:FF func:TT shift:SS shift:FF
+KIT_DIR        := $(FLOW_HOME)/platforms/asap7
+
+$(SLICE_DIR)/timing.sha: $(SLICE_FINAL).odb FORCE
+	$(call content_stamp,$(SLICE_FINAL).odb $(SLICE_FINAL).spef $(SLICE_SETUP) \
+	    constraints/qsf_slice_shift.sdc flow/stages/report_timing.tcl,$(TIMING_RUNS))
+
+$(SLICE_DIR)/reports/11_final_timing.txt: $(SLICE_DIR)/timing.sha
+	@mkdir -p $(SLICE_DIR)/logs
+	@rm -f $@
+	@for run in $(TIMING_RUNS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    $(SLICE_STAGE_ENV) FLOW_STAGE=11_final FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	        $(PNR_RUN) flow/stages/report_timing.tcl > $(SLICE_DIR)/logs/timing_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 30 $(SLICE_DIR)/logs/timing_$${mode}_$$corner.log; exit 1; }; \
+	done
+	@for run in $(TIMING_RUNS); do \
+	    mode=$${run%:*}; corner=$$(echo $${run#*:} | tr A-Z a-z); \
+	    awk -v run="$$mode $$corner" 'NR > 3 {printf "%-10s %s\n", run, $$0}' \
+	        $(SLICE_DIR)/reports/11_final_$${mode}_$$corner.txt; \
+	done | tee $@.new
+	@mv $@.new $@
+
+timing-slice: $(SLICE_DIR)/reports/11_final_timing.txt
+
+$(SLICE_DIR)/gds.sha: $(SLICE_FINAL).odb FORCE
+	$(call content_stamp,$(SLICE_FINAL).def flow/stages/gds.py,)
+
+$(SLICE_FINAL).gds: $(SLICE_DIR)/gds.sha
+	klayout -zz -r flow/stages/gds.py -rd def_file=$(SLICE_FINAL).def -rd out=$@.new \
+	    -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd empty=fakeram_256x64 \
+	    -rd lefs="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	        $(KIT_DIR)/lef/fakeram_256x64.lef" \
+	    -rd layouts="$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	    > $(SLICE_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(SLICE_DIR)/logs/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -n 2 $(SLICE_DIR)/logs/gds.log
+
+gds-slice: $(SLICE_FINAL).gds
+
+picture-routed-slice: $(SLICE_FINAL).odb
+	klayout -zz -r flow/stages/picture.py -rd def_file=$(SLICE_FINAL).def \
+	    -rd out=runs/qsf_slice_routed.png -rd width=420 -rd height=600 \
+	    > $(SLICE_DIR)/logs/picture_routed.log 2>&1
+
+# The views of the hand-off are those of the routed slice, whatever stage the
+# abstract target last took.
+HANDOFF_SLICE  := $(BUILD)/handoff/qsf_slice
+
+handoff-slice: $(SLICE_FINAL).gds $(SLICE_DIR)/reports/11_final_timing.txt
+	$(MAKE) --no-print-directory abstract-slice ABSTRACT_STAGE=11_final
+	@grep -q 11_final $(SLICE_VIEWS)/inputs.sha.stage
+	rm -rf $(HANDOFF_SLICE) && mkdir -p $(HANDOFF_SLICE)
+	cp $(SLICE_VIEWS)/qsf_slice.lef $(SLICE_VIEWS)/qsf_slice_ss.lib $(SLICE_VIEWS)/qsf_slice_ff.lib \
+	    $(SLICE_VIEWS)/qsf_slice_tt.lib $(HANDOFF_SLICE)/
+	cp $(SLICE_FINAL).v $(HANDOFF_SLICE)/qsf_slice.v
+	cp $(SLICE_FINAL).gds $(HANDOFF_SLICE)/qsf_slice.gds
+	for corner in ss ff tt; do cp $(SLICE_FINAL).spef $(HANDOFF_SLICE)/qsf_slice_$$corner.spef; done
+	cp constraints/qsf_slice.sdc constraints/qsf_slice_shift.sdc $(HANDOFF_SLICE)/
+	cd $(HANDOFF_SLICE) && sha256sum * > SHA256SUMS
+
+# ----------------------------------------------------------------------------
+# Slice abstract and timing views
+# ----------------------------------------------------------------------------
+# The views come from the latest stage there is: routed, clock tree or placed.
+# Each corner is written in a session of its own.
+
+ABSTRACT_STAGE ?= $(lastword 6_place_repair $(basename $(notdir $(wildcard \
+                  $(SLICE_DIR)/7_clock.odb $(SLICE_DIR)/11_final.odb))))
+SLICE_VIEWS    := $(SLICE_DIR)/views
+
+$(SLICE_VIEWS)/inputs.sha: $(SLICE_DIR)/$(ABSTRACT_STAGE).odb FORCE
+	$(call content_stamp,$(SLICE_DIR)/$(ABSTRACT_STAGE).odb $(SLICE_SETUP) \
+	    flow/stages/abstract.tcl,$(ABSTRACT_STAGE))
+	@echo $(ABSTRACT_STAGE) > $@.stage
+
+$(SLICE_VIEWS)/qsf_slice.lef: $(SLICE_VIEWS)/inputs.sha
+	@mkdir -p $(SLICE_DIR)/logs
+	@for corner in SS FF TT; do \
+	    echo "views of $(ABSTRACT_STAGE), $$corner"; \
+	    $(SLICE_STAGE_ENV) FLOW_STAGE=$(ABSTRACT_STAGE) FLOW_CORNER=$$corner \
+	        $(PNR_RUN) flow/stages/abstract.tcl > $(SLICE_DIR)/logs/abstract_$$corner.log 2>&1 \
+	        || { tail -n 30 $(SLICE_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+abstract-slice: $(SLICE_VIEWS)/qsf_slice.lef
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last layout netlist to the RTL

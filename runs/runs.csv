@@ -12,3 +12,25 @@ slice-p10,7_clock,20.8,0,18.1,-,-,13867,later RTL of 49723 cells; placement +55.
 slice-p11,6_place_repair,47.1,0,19.1,-,-,-,RTL of 50865 cells; RTL edited during the run; equivalence gave no answer
 slice-p12,6_place_repair,61.1,0,17.7,-,-,15148,RTL of 59282 cells; synthesis and equivalence read one RTL copy; equivalent
 slice-p13,6_place_repair,39.1,0,20.0,-,-,14700,RTL of 55640 cells; final scripts; equivalent; checks pass
+top-p1,5_detail_place,-312.7,-6117,56.1,-,-,-,top on a scratch slice abstract; station fence only; strip logic drifted up the spine
+top-p2,5_detail_place,-748.7,-634338,22.8,-,-,-,strip fence added; gates on the stations' outputs left in the strip
+top-p3,6_place_repair,-119.2,-15116,47.0,-,-,-,station fence grown around its registers; scan ports false in func; return round trip through the strip
+top-p4,6_place_repair,-149.2,-13960,48.9,-,-,-,return fence halfway up the spine; arbiter gates left in the strip
+top-p5,6_place_repair,-280.5,-890,47.2,-,-,-,fences take the gates between their registers; request decode left in the strip
+top-p6,6_place_repair,69.8,0,48.8,-,-,-,fences also take the gates from and to the slices and stations
+top-p7,6_place_repair,-343.0,-2288,-120.3,-,-,-,slice views with their clock tree; insertion counted twice by an added latency
+top-p8,6_place_repair,56.8,0,47.9,-,-,-,slice views with their clock tree as given
+top-p9,6_place_repair,48.9,0,46.0,-,-,3848,RTL of 17593 cells; make place-top; checks pass
+top-p9,7_clock,23.2,0,10.2,-,-,3998,first top clock tree balanced to the slices' insertion
+top-p9,8_global_route,-22.9,-41,11.9,0,-,5134,13394 crosstalk buffers on nets into and over the slices; 150% demand at the return fence
+top-p10,8_global_route,1.3,0,11.9,0,-,-,scratch trial of top-p9 without the crosstalk buffering; 314 buffers
+top-p11,6_place_repair,-9.3,-9,49.8,-,-,3844,RTL of 17544 cells; same flow as top-p9; return loop 9 ps short
+top-p11,7_clock,-23.6,-31,10.0,-,-,4520,top registers 40 ps ahead of the slices' registers
+top-p11,8_global_route,-56.6,-193,-2.3,1,-,5722,15383 crosstalk buffers; one gcell edge short in the strip; snoop lanes of pair 3 detour
+slice-r1,8_global_route,-,-,-,128018,-,-,RTL of 55174 cells; scan chains ordered across stripes; global route 1.21 mm of wire; failed
+slice-r2,8_global_route,-,-,-,471,-,-,chains in stripe order; overflow in the channel of SRAMs 6 and 7; failed
+slice-r3,9_detail_route,-,-,-,0,2,-,channels blocked; router check: M4 spacing between back-to-back SRAMs; failed
+slice-r4,10_final,14.9,0,9.8,0,0,-,first routed slice; func met; shift hold -216.2 ps on 38 ends; 3 slew violations
+slice-r5,11_final,8.5,0,10.2,0,0,-,shift hold stage; 10 slew violations after routing; SRAM clk slew 57.2 ps at TT
+slice-r6,11_final,8.2,0,10.9,0,0,-,SRAM clock pockets and routed repair; timing met; floorplan check lost chain 1
+slice-r7,11_final,7.9,0,10.5,0,0,13844,RTL of 51797 cells; CKINVDC off data; timing met both modes; checks and equivalence pass

@@ -10,15 +10,32 @@ set report_dir $stage_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(FLOW_THREADS)
 
-proc stage_read_views {} {
+# One corner, or the slow and fast corners as two scenes named by corner.
+proc stage_read_views {{corners SS}} {
     global kit_tech_lef kit_cell_lefs
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
     read_lef $kit_tech_lef
     foreach lef $kit_cell_lefs {
         read_lef $lef
     }
-    foreach liberty [kit_liberty SS] {
-        read_liberty $liberty
+    foreach corner $corners {
+        foreach liberty [kit_liberty $corner] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $liberty
+            } else {
+                read_liberty $liberty
+            }
+        }
     }
+}
+
+# Stages from the clock tree on have propagated clocks, and their port budgets
+# count from the registers' mean clock arrival.
+proc stage_has_tree {name} {
+    regexp {^(\d+)_} $name -> number
+    expr {$number >= 7}
 }
 
 # Session settings that the database does not keep.
@@ -32,11 +49,47 @@ proc stage_settings {} {
     }
 }
 
-proc stage_open {name} {
+# Repair leaves nets held by case analysis alone, but their slew and load
+# still count at sign-off: the scan enable tree broke the slew limit by 60 ps.
+# The held ports are freed for the repair and the constraints read again.
+proc stage_free_held_ports {} {
+    global held_ports
+    foreach port $held_ports {
+        unset_case_analysis [get_ports $port]
+    }
+}
+
+proc stage_hold_ports_again {} {
+    global design_sdc
+    read_sdc $design_sdc
+}
+
+proc stage_repair_design {args} {
+    stage_free_held_ports
+    repair_design {*}$args
+    stage_hold_ports_again
+}
+
+proc stage_open {name {corners SS}} {
     global stage_dir
-    stage_read_views
+    stage_read_views $corners
     read_db $stage_dir/$name.odb
+    set ::clock_tree_built [stage_has_tree $name]
     stage_settings
+}
+
+# The router's own check of the wiring as it stands; the count of markers.
+proc stage_route_violations {file} {
+    detailed_route -check_only -output_drc $file
+    set count 0
+    set in [open $file]
+    foreach line [split [read $in] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $in
+    return $count
 }
 
 proc stage_save {name} {
@@ -46,7 +99,8 @@ proc stage_save {name} {
     write_db $stage_dir/$name.odb
 }
 
-# Setup and hold at the slow corner, with the worst paths by levels of logic.
+# Setup and hold over the corners loaded, with the worst paths by levels of
+# logic.
 proc stage_report_timing {name} {
     global report_dir
     set file $report_dir/${name}_timing.txt

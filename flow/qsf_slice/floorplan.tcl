@@ -104,7 +104,7 @@ set sram_x {}
 set x $core_llx
 for {set place 0} {$place < $sram_count / 2} {incr place} {
     lappend sram_x $x
-    set gap [expr {$place % 2 ? 0 : $sram_channel}]
+    set gap [expr {$place % 2 ? $sram_back_gap : $sram_channel}]
     set x [snap_up [expr {$x + $sram_width + $gap}] $kit_site_width]
 }
 
@@ -150,6 +150,38 @@ foreach place $sram_places {
     set x2 [expr {$pins_west ? $x + $sram_width : $x + $sram_width - 0.5}]
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M4] \
         [units $x1] [units $y] [units $x2] [units [expr {$y + $sram_height}]]
+}
+
+# The channel between two facing SRAMs holds no cells. Its tracks are needed
+# for the 278 signal wires of the pair: with cells in it, one channel
+# overflowed in global routing. A pocket at the closed end, under a soft
+# blockage, takes the clock buffer of each SRAM next to its clk pin: driven
+# from the mouth, 40 um away, the pin's slew was 57 ps at the typical corner.
+set channels {}
+foreach place $sram_places {
+    lassign $place inst x y
+    if {[$inst getOrient] ni {R180 MY}} continue
+    set x1 [expr {$x + $sram_width}]
+    set x2 [expr {$x1 + $sram_channel}]
+    foreach other $sram_places {
+        lassign $other peer peer_x peer_y
+        if {$peer_y == $y && $peer_x > $x1 && $peer_x < $x2 + 0.1} {
+            set x2 $peer_x
+        }
+    }
+    set y2 [expr {$y + $sram_height}]
+    lassign [[$inst findITerm clk] getAvgXY] -> clock_x clock_y
+    if {[microns $clock_y] > $y + $sram_height / 2} {
+        set pocket [list $x1 [expr {$y2 - $sram_clock_pocket}] $x2 $y2]
+        set y2 [lindex $pocket 1]
+    } else {
+        set pocket [list $x1 $y $x2 [expr {$y + $sram_clock_pocket}]]
+        set y [lindex $pocket 3]
+    }
+    lappend channels [list [units $x1] [units $y] [units $x2] [units $y2]]
+    odb::dbBlockage_create $block {*}[lindex $channels end]
+    set soft [odb::dbBlockage_create $block {*}[lmap value $pocket {units $value}]]
+    $soft setSoft
 }
 
 # ----------------------------------------------------------------------------
@@ -211,6 +243,25 @@ foreach pin $pin_order {
 
 tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \
     -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Row pieces in a channel go, with their taps, since no cell may use them.
+# A row that straddles the mouth of a channel lies in the halo too.
+proc inside {box channel} {
+    lassign $channel x1 y1 x2 y2
+    expr {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
+}
+foreach channel $channels {
+    foreach inst [$block getInsts] {
+        if {[inside [$inst getBBox] $channel]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach row [$block getRows] {
+        if {[inside [$row getBBox] $channel]} {
+            odb::dbRow_destroy $row
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Power grid

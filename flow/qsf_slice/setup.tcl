@@ -4,6 +4,8 @@
 
 set design               qsf_slice
 set design_sdc           constraints/qsf_slice.sdc
+set design_modes         {func constraints/qsf_slice.sdc shift constraints/qsf_slice_shift.sdc}
+set held_ports           {scan_en}
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -27,6 +29,11 @@ set core_margin          1.08
 set sram_count           8
 set sram_channel         8.1
 set sram_halo            0.54
+
+# Back-to-back SRAMs stand at least 0.054 um apart. At 0.02 um their M4
+# obstructions broke the M4 spacing rule of 0.024 um.
+set sram_back_gap        0.054
+set sram_clock_pocket    1.62
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -55,3 +62,4 @@ set route_layers         M2-M5
 set clock_layers         M4-M5
 set tap_distance         25
 set place_density        0.62
+set hold_margin          10

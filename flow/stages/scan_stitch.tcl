@@ -92,8 +92,9 @@ foreach unit $units {
         error "[[lindex $unit 0] getName] is clocked from '$clock'"
     }
 }
+# The sort is stable, so the stripe, sorted last, is the major key.
 proc serpentine {keyed} {
-    lmap item [lsort -integer -index {0 1} [lsort -integer -index {0 0} $keyed]] {lindex $item 1}
+    lmap item [lsort -integer -index {0 0} [lsort -integer -index {0 1} $keyed]] {lindex $item 1}
 }
 set ring_units [serpentine $ring_units]
 set core_units [serpentine $core_units]
@@ -138,6 +139,7 @@ for {set chain 0} {$chain < 2} {incr chain} {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set last_flop ""
     set length 0
+    set span 0
     foreach unit $chain_units($chain) {
         if {$unit eq "lockup"} {
             # Latch open while the ring clock is low, clocked as the flop before it.
@@ -154,6 +156,11 @@ for {set chain 0} {$chain < 2} {incr chain} {
             continue
         }
         foreach flop $unit {
+            if {$last_flop ne ""} {
+                lassign [$last_flop getLocation] x0 y0
+                lassign [$flop getLocation] x1 y1
+                incr span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            }
             [$flop findITerm SI] connect $previous
             set previous [[$flop findITerm QN] getNet]
             set last_flop $flop
@@ -179,7 +186,7 @@ for {set chain 0} {$chain < 2} {incr chain} {
     lassign [$last_flop getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "scan chain $chain: $length flops"
+    puts [format "scan chain %d: %d flops, %.0f um from flop to flop" $chain $length [expr {$span / double($dbu)}]]
 }
 close $report
 

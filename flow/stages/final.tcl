@@ -1,0 +1,44 @@
+# ============================================================================
+# final.tcl  Stage 11: fillers, final database, netlist and parasitics
+# ============================================================================
+
+source flow/lib/stage.tcl
+
+stage_open 10_detail_route
+
+# ----------------------------------------------------------------------------
+# Fillers
+# ----------------------------------------------------------------------------
+# Fillers carry only the rails, so the routing stays as it is.
+
+filler_placement $kit_fill
+global_connect
+check_placement -verbose
+
+set violations [stage_route_violations $report_dir/11_final_drc.txt]
+puts "router violations with fillers: $violations"
+if {$violations} {
+    error "$violations router violations with the fillers in place"
+}
+set wiring_faults [check_wiring]
+if {$wiring_faults} {
+    error "$wiring_faults wiring faults"
+}
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+# These are written before extraction, which drops the router's patches. The
+# netlist leaves the fillers out.
+
+write_db $stage_dir/11_final.odb
+write_def $stage_dir/11_final.def
+write_verilog -remove_cells $kit_fill $stage_dir/11_final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit's one set of rules serves every corner.
+
+extract_parasitics -ext_model_file $kit_rc_rules
+write_spef $stage_dir/11_final.spef
