@@ -330,9 +330,12 @@ earlier one's result exactly as if they had been sent far apart.
                                                              arrives after the snoop as void (section 5.1)
    9   completion for an entry and a new eviction            the completion is taken first; an entry is
        that wants the entry in the same cycle                reused only after it is freed
-   10  seed write while any entry is valid, or a request,    rejected with status REJECTED and counted in
-       walk or tracker entry is in flight                    ``REJECTED``
-   11  completion with the wrong host, generation or a       counted in ``STALE_CMP``, no change
+   10  seed write while any entry is valid                   rejected with status REJECTED and counted in
+                                                             ``REJECTED``
+   11  seed write with no valid entry while a request,       new requests are held, the write waits until
+       walk or tracker entry is in flight                    the slice is empty, then is made, or rejected
+                                                             if an entry has become valid
+   12  completion with the wrong host, generation or a       counted in ``STALE_CMP``, no change
        free entry
    ==  ====================================================  ==================================================
 
@@ -432,7 +435,10 @@ slice writes and then clears its enables. Bits outside the fields read as 0.
 ========
 
 Both resets are asynchronous at the top and synchronized there. A reset of
-one domain leaves the other domain's registers as they are.
+one domain leaves the other domain's registers as they are. A reset must be
+held low for at least 16 cycles of its running clock. Outputs of a domain
+take their reset values by the fourth rising edge of its clock after its
+reset falls, and keep them until the reset rises.
 
 **Core reset.** While ``core_rst_n`` is low and until each slice has written an
 invalid word into all rows of its eight SRAMs, every ``hp<p>_req_ready`` is
