@@ -18,27 +18,27 @@ was reviewed, and each fix is now part of the Queanbeyan-SF specification.
 Table 1-1 lists the findings, the first eleven from the first review and the
 last six from the second. Sections and rules in the fix column are those of
 the specification. The covering runs are tests of the slice and top
-testbenches and the two Murphi models that ``make model`` runs.
+testbenches and the cases of the two Murphi models, which ``make model-cases`` runs with each fix turned off in turn.
 
 .. table:: Table 1-1. Review findings
 
    ===  ========================================  ========  ======================================  ====================================
    #    failing case                              severity  fix                                     covered by
    ===  ========================================  ========  ======================================  ====================================
-   1    Before a walk decides, an insert fills a  high      The walk reserves the slots it has      ``make model`` (pipeline)
+   1    Before a walk decides, an insert fills a  high      The walk reserves the slots it has      ``make model-cases`` (pipeline)
         slot that it read as free, or an update             read, and a write to one restarts it    ``qsf_slice_tb +test=walk_race``
         adds a host to a candidate that it                  (section 3.4, rule 2). With the victim  ``qsf_slice_tb +test=backpressure``
         copied, and the chain then overwrites               buffer full the walk does not decide
         the newer word. A walk that waited on a             and starts again (section 3.5).
         full victim buffer evicts a stale copy
         of its victim.
-   2    A lookup in S0 on the decision edge       high      A walk decides only when no request in  ``make model`` (pipeline)
+   2    A lookup in S0 on the decision edge       high      A walk decides only when no request in  ``make model-cases`` (pipeline)
         reads the old slot, hits the moved                  S0 to S3 has read or will read a slot   ``qsf_slice_tb +test=walk_race``
         line's old entry and writes it back over            of its chain or victim, and its writes
         the line placed there. The victim-buffer            take the banks first (rule 3).
         compare in S2 has the same one-cycle
         gap.
-   3    A lookup matches a tracker entry in S0,   high      A tracker entry is freed only after     ``make model`` (pipeline)
+   3    A lookup matches a tracker entry in S0,   high      A tracker entry is freed only after     ``make model-cases`` (pipeline)
         the move lands and the entry is reused              all lookups that matched it have left   ``qsf_slice_tb +test=walk_race``
         for another line, and the lookup                    S3 (rule 5).
         forwards that line's entry in S3.
@@ -53,15 +53,15 @@ testbenches and the two Murphi models that ``make model`` runs.
                                                             3.5 and 3.6).
    6    With the configuration kept in both       high      The registers live in ``core_clk``      ``qsf_slice_tb +test=resets``
         domains, a ring reset restores the                  alone, are reset by core reset and      ``qsf_slice_tb +test=ecc_ring``
-        default seeds in the station, and the               have no copy in the station. A seed     ``qsf_top_tb +test=resets``
+        default seeds in the station, and the               have no copy in the station. A seed     ``qsf_top_tb +test=ring``      
         next handshake pushes them into the core            write needs an empty slice (section
         while other seeds are in use, so                    3.9).
         resident lines miss.
-   7    A ring write presented in the first       medium    ``ring_in_ready``, registered and low   ``qsf_top_tb +test=resets``
+   7    A ring write presented in the first       medium    ``ring_in_ready``, registered and low   ``qsf_top_tb +test=ring``      
         cycle after ring reset ends is taken by             until the reset has passed the whole    ``qsf_top_tb +test=ring``
         a station still in reset and lost                   ring, which carries the reset with the
         without a reply.                                    data (section 7).
-   8    A completion held across a core reset     medium    The agent drops completions of snoops   ``qsf_top_tb +test=resets``
+   8    A completion held across a core reset     medium    The agent drops completions of snoops   ``qsf_top_tb +test=core_reset``
         matches a reused tag (entry 0,                      sent before a core reset of the
         generation 0) and clears a host that                filter.
         still holds the line.
@@ -77,21 +77,21 @@ testbenches and the two Murphi models that ``make model`` runs.
         enable is set, and sign-off adds 1.5 mW             Liberty power plus 1.5 mW (sections 6
         a macro, so a grid sized for access                 and 10).
         power alone is too weak.
-   12   After two restarts a request held in S0   high      The slice lowers ``req_ready``          ``make model`` (pipeline)
+   12   After two restarts a request held in S0   high      The slice lowers ``req_ready``          ``make model-cases`` (pipeline)
         waits for the walk to end, while the                instead, so no request is held in S0    ``qsf_slice_tb +test=walk_race``
         walk cannot decide because that request             and the accepted ones drain (rule 2).
         will read a slot of its chain, so both
         wait for ever.
-   13   Two close inserts of different lines      high      Each request substitutes the writes     ``make model`` (pipeline)
+   13   Two close inserts of different lines      high      Each request substitutes the writes     ``make model-cases`` (pipeline)
         hash to one free slot. The address                  issued since its SRAM read before       ``qsf_slice_tb +test=collide``
         bypass does not apply because the lines             deciding hit and free slot (rule 7).
         differ, so both take the slot and one
         line is lost.
-   14   A second allocating request to a line     high      The line's address is held from S3      ``make model`` (pipeline)
+   14   A second allocating request to a line     high      The line's address is held from S3      ``make model-cases`` (pipeline)
         whose walk has not decided misses in the            until its tracker entry exists, and     ``qsf_slice_tb +test=collide``
         SRAM and in the tracker, and inserts a              requests to it get ``RETRY`` (rule 8).  ``qsf_slice_tb +test=walk_race``
         duplicate entry.
-   15   A back-invalidate snoop leaves on         high      Agent rule: a grant that arrives after  ``make model`` (messages)
+   15   A back-invalidate snoop leaves on         high      Agent rule: a grant that arrives after  ``make model-cases`` (messages)
         another port and overtakes the response             a snoop of the same line to the same    ``qsf_top_tb +test=overtake``
         that granted the line, so the host                  host is void, and the request is sent   ``qsf_top_tb +test=routing``
         caches a line that the filter no longer             again (section 4.3, and section 5.1 of
@@ -101,7 +101,7 @@ testbenches and the two Murphi models that ``make model`` runs.
         and the line lands where the new hashes             walker and tracker, and new requests
         never look.                                         are held meanwhile (section 3.9).
    17   The ring accepts an access while the      medium    One message at a time on the ring,      ``qsf_slice_tb +test=resets``
-        registers behind it are in core reset,              ``ring_in_ready`` low during core       ``qsf_top_tb +test=resets``
+        registers behind it are in core reset,              ``ring_in_ready`` low during core       ``qsf_top_tb +test=core_reset``
         and a later read is lost.                           reset, and ``RESET_ABORT`` for an
                                                             access that meets core reset (sections
                                                             3.9 and 7).

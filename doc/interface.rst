@@ -320,7 +320,9 @@ earlier one's result exactly as if they had been sent far apart.
    3   two inserts of different lines whose free slot is     in order: the second sees the slot taken and
        the same slot                                         picks another slot or walks
    4   request to a line whose insert walk has not decided   ``RETRY``
-   5   request to a line that the tracker holds in flight    in order, using the tracker's copy
+   5   request to a line that the tracker holds in flight    in order, using the tracker's copy, unless a
+                                                             younger write to the slot has landed since
+                                                             the request's read, which then wins
    6   request to a line in the victim buffer                ``RETRY``
    7   update or fill of a slot that a walk has read         the update lands; the walk restarts. After two
                                                              restarts the slice takes no new request until
@@ -342,11 +344,14 @@ earlier one's result exactly as if they had been sent far apart.
 5.1 Snoop and response order
 ----------------------------
 
-A snoop can overtake the response that granted the line, because they leave
-on different ports. The agent must complete the snoop at once, mark any of
-that host's allocating requests to the line that are still waiting for their
-response, and discard the grant of a marked request and send it again. The
-filter's own order is this: a line's entry is created before the response
+A snoop can overtake the response that granted the line, because the
+response and the snoop travel on separate channels, on different ports or on
+one. The agent must complete the snoop at once and void every grant of that
+line to that host that it has not yet passed to the host, including a grant
+that it holds while it collects its own invalidations. A voided grant is sent
+again as a new request, and the agent must still invalidate the sharers that
+the voided response reported, because the filter has already dropped them.
+The filter's own order is this: a line's entry is created before the response
 that reports the insert is sent, and a line is taken out of the directory
 before its first snoop is sent.
 
@@ -445,8 +450,9 @@ invalid word into all rows of its eight SRAMs, every ``hp<p>_req_ready`` is
 low. Requests, responses, snoops and walks in flight are dropped and every
 output valid is low. ``hp<p>_cmp_ready`` is low during the reset and high from
 the first cycle after it, and completions of snoops sent before the reset must
-be dropped by the agent. The directory is empty after the reset, and the slice
-registers take their reset values. A ring access that meets a core reset
+be dropped by the agent. The directory is empty after the reset, so the agent
+must invalidate every host copy of the window before its traffic resumes. The
+slice registers take their reset values. A ring access that meets a core reset
 replies ``RESET_ABORT``. ``ring_in_ready`` is low while the core is in reset.
 
 **Ring reset.** While ``ring_rst_n`` is low and until the reset has passed the
