@@ -53,11 +53,11 @@ testbenches and the cases of the two Murphi models, which ``make model-cases`` r
                                                             3.5 and 3.6).
    6    With the configuration kept in both       high      The registers live in ``core_clk``      ``qsf_slice_tb +test=resets``
         domains, a ring reset restores the                  alone, are reset by core reset and      ``qsf_slice_tb +test=ecc_ring``
-        default seeds in the station, and the               have no copy in the station. A seed     ``qsf_top_tb +test=ring``      
+        default seeds in the station, and the               have no copy in the station. A seed     ``qsf_top_tb +test=ring``
         next handshake pushes them into the core            write needs an empty slice (section
         while other seeds are in use, so                    3.9).
         resident lines miss.
-   7    A ring write presented in the first       medium    ``ring_in_ready``, registered and low   ``qsf_top_tb +test=ring``      
+   7    A ring write presented in the first       medium    ``ring_in_ready``, registered and low   ``qsf_slice_tb +test=resets``
         cycle after ring reset ends is taken by             until the reset has passed the whole    ``qsf_top_tb +test=ring``
         a station still in reset and lost                   ring, which carries the reset with the
         without a reply.                                    data (section 7).
