@@ -17,7 +17,9 @@ include $(sort $(wildcard mk/*.mk))
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: ci-function ci-flow ci-early
+# Every group runs even when an earlier one fails, so one landing shows all.
+ci:
+	$(MAKE) --no-print-directory -k ci-function ci-flow ci-early
 
 test: ci
 

@@ -233,7 +233,7 @@ threads and include the drain check, which takes most of the time.
    ===========  =====================  ==========  ============  =======  ======
    messages     Table 1-1              3,831,143   16,120,704    131 s    pass
    pipeline     Table 1-3              1,571,964   3,135,832     165 s    pass
-   pipeline     5 lines, 2 victim      5,902,153   12,741,655    185 s    pass
+   pipeline     5 lines, 2 victim      5,902,153   12,741,655    172 s    pass
                 entries, no drain
                 check
    ===========  =====================  ==========  ============  =======  ======
@@ -243,7 +243,7 @@ walk needs to evict while the first victim waits. It checks the safety
 properties alone, because the drain check of a trial run at this size had
 not ended when its 15-minute limit was reached. ``make model`` takes about
 six minutes in all, with the generation and compilation of both verifiers,
-and ``make model-cases`` about 40 minutes.
+and ``make model-cases`` about 35 minutes.
 
 5 Cases
 =======
