@@ -23,21 +23,22 @@ ci-function-top:
 # Flow of the slice through placement, with its checks and proof
 # ----------------------------------------------------------------------------
 
-CHECK_PLACED  := FLOW_BLOCK=qsf_slice FLOW_DIR=$(SLICE_DIR) FLOW_THREADS=$(THREADS) FLOW_STAGE=4_scan_stitch
+CI_SLICE_DIR  := $(BUILD)/flow/qsf_slice
+CHECK_PLACED  := FLOW_BLOCK=qsf_slice FLOW_DIR=$(CI_SLICE_DIR) FLOW_THREADS=$(THREADS) FLOW_STAGE=4_scan_stitch
 
-check-placed-slice: $(SLICE_DIR)/4_scan_stitch.odb
-	$(CHECK_PLACED) $(PNR_RUN) flow/checks/placed_design.tcl > $(SLICE_DIR)/logs/check_placed.log 2>&1 \
-	    || { grep -h 'FAIL' $(SLICE_DIR)/logs/check_placed.log; tail -n 5 $(SLICE_DIR)/logs/check_placed.log; exit 1; }
-	@tail -n 1 $(SLICE_DIR)/logs/check_placed.log
+check-placed-slice: $(CI_SLICE_DIR)/4_scan_stitch.odb
+	$(CHECK_PLACED) $(PNR_RUN) flow/checks/placed_design.tcl > $(CI_SLICE_DIR)/logs/check_placed.log 2>&1 \
+	    || { grep -h 'FAIL' $(CI_SLICE_DIR)/logs/check_placed.log; tail -n 5 $(CI_SLICE_DIR)/logs/check_placed.log; exit 1; }
+	@tail -n 1 $(CI_SLICE_DIR)/logs/check_placed.log
 
 # Each damaged case must make the check fail with its own message.
-check-placed-cases: $(SLICE_DIR)/4_scan_stitch.odb
+check-placed-cases: $(CI_SLICE_DIR)/4_scan_stitch.odb
 	@for case in "CHECK_SDC=tests/cases/placed_bad_name.sdc:matches nothing:STA-0366" \
 	             "CHECK_SDC=tests/cases/placed_clocks_only.sdc:unconstrained:unconstrained endpoints" \
 	             "CHECK_DAMAGE=tests/cases/placed_damage.tcl:illegal macro:overlap" \
 	             "CHECK_DAMAGE=tests/cases/placed_damage.tcl:unconnected supply:not on a POWER net"; do \
 	    setting=$${case%%:*}; rest=$${case#*:}; what=$${rest%%:*}; says=$${rest#*:}; \
-	    log=$(SLICE_DIR)/logs/check_placed_case.log; \
+	    log=$(CI_SLICE_DIR)/logs/check_placed_case.log; \
 	    if env $$setting $(CHECK_PLACED) $(PNR_RUN) flow/checks/placed_design.tcl > $$log 2>&1; then \
 	        echo "placed check passed a design with $$what"; exit 1; fi; \
 	    grep -q "$$says" $$log || { echo "placed check failed without naming $$what"; tail -n 5 $$log; exit 1; }; \
@@ -50,4 +51,8 @@ ci-flow: check-placed-slice check-placed-cases equiv-slice check-floorplan check
 # Early sign-off of constraints and taps at both levels
 # ----------------------------------------------------------------------------
 
-ci-early: early-slice early-top
+# The top reads the slice through its abstract and timing views, written
+# here from the legal placement that ci-flow builds.
+ci-early: early-slice
+	$(MAKE) --no-print-directory abstract-slice ABSTRACT_STAGE=5_detail_place
+	$(MAKE) --no-print-directory early-top
