@@ -19,7 +19,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # Every group runs even when an earlier one fails, so one landing shows all.
 ci:
-	$(MAKE) --no-print-directory -k ci-function ci-flow ci-early
+	$(MAKE) --no-print-directory -k -j 3 ci-function ci-flow ci-early
 
 test: ci
 

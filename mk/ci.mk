@@ -7,6 +7,10 @@
 
 CI_CHECKS     ?= lock,design,bench,mutants
 
+# The top's mutants go outside CI: one draw there takes over half an hour,
+# because every mutant rebuilds nothing but runs eight slices' worth of RTL.
+CI_TOP_CHECKS ?= lock,design,bench
+
 # ----------------------------------------------------------------------------
 # Function: lock, design, bench and mutants at both levels
 # ----------------------------------------------------------------------------
@@ -17,7 +21,7 @@ ci-function-slice:
 	signoff run signoff/qsf_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_qsf_slice
 
 ci-function-top:
-	signoff run signoff/qsf_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_qsf_top
+	signoff run signoff/qsf_top.toml --only $(CI_TOP_CHECKS) --out $(BUILD)/signoff/ci_qsf_top
 
 # ----------------------------------------------------------------------------
 # Flow of the slice through placement, with its checks and proof
@@ -53,6 +57,6 @@ ci-flow: check-placed-slice check-placed-cases equiv-slice check-floorplan check
 
 # The top reads the slice through its abstract and timing views, written
 # here from the legal placement that ci-flow builds.
-ci-early: early-slice
+ci-early: early-slice $(CI_SLICE_DIR)/5_detail_place.odb
 	$(MAKE) --no-print-directory abstract-slice ABSTRACT_STAGE=5_detail_place
 	$(MAKE) --no-print-directory early-top
