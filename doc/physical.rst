@@ -12,7 +12,7 @@ fills the band between them, and every port leaves the east edge, which
 faces the spine. The left slice of a pair is placed R0 and the right one MY,
 so one abstract serves both. The figures of sections 1 to 7.3 come from run
 slice-p10 (RTL of 49,723 synthesized cells with ``N_CAND`` = 16) and those of
-sections 7.4 to 7.7 from run slice-r8 (51,797 cells), unless a section names
+sections 7.4 to 7.7 from run slice-r9 (51,797 cells), unless a section names
 another run. Figures that include the SRAMs rest on their typical-only model
 and are estimates.
 
@@ -263,8 +263,7 @@ thread count is fixed at 8.
                          and FF
    8_shift_hold          hold repair under the shift constraints
    9_global_route        global routes, repair on their wires       grt-slice
-   10_detail_route       detailed routes, repair on extracted
-                         wires
+   10_detail_route       detailed routes and their check
    11_final              fillers, final database, DEF, netlist      route-slice
                          and SPEF
    views                 LEF abstract, Liberty at SS, FF and TT     abstract-slice
@@ -341,7 +340,7 @@ next to the pin (section 2). After the tree the constraints are read again,
 so that the port budgets count from the registers' mean clock arrival, and
 setup and hold (10 ps margin) are repaired at SS and FF. ``scan_en`` reaches
 its 8,422 SE pins, those of the flops and the clock gates, through a tree of
-370 buffers and inverters that repair builds, with 56 loads at most. The
+371 buffers and inverters that repair builds, with 56 loads at most. The
 port is held by case analysis in both modes, so every design repair frees it
 for its run (run slice-r7).
 
@@ -356,18 +355,18 @@ Table 8a gives the clock arrival at the routed slice, midway between early
 and late arrival, with the largest gap to the mean of any register on a
 port path and of any SRAM clk pin.
 
-.. table:: Table 8a. Clock arrival after routing (run slice-r8)
+.. table:: Table 8a. Clock arrival after routing (run slice-r9)
 
    ======  ==========  =====  =========  ===========  ========  ========  ===========
    corner  clock       sinks  mean (ps)  range (ps)   port reg  SRAM clk  slew (ps),
                                                       gap (ps)  gap (ps)  reg / SRAM
    ======  ==========  =====  =========  ===========  ========  ========  ===========
-   SS      core_clk    8,340  371.3      354.3-385.3  17.0      14.0      48.1 / 29.3
-   SS      ring_clk    74     137.4      136.9-138.0  0.6       -         20.7
-   FF      core_clk    8,340  196.4      185.4-205.1  11.0      9.2       25.2 / 15.7
-   FF      ring_clk    74     72.7       72.1-73.3    0.6       -         11.3
-   TT      core_clk    8,340  260.3      247.3-271.0  13.1      9.7       32.3 / 20.3
-   TT      ring_clk    74     96.3       95.9-96.9    0.6       -         14.4
+   SS      core_clk    8,340  367.0      353.2-381.2  13.8      11.0      47.7 / 29.3
+   SS      ring_clk    74     137.3      136.8-137.8  0.5       -         20.6
+   FF      core_clk    8,340  194.1      184.8-202.1  9.3       7.9       26.1 / 15.7
+   FF      ring_clk    74     72.6       72.1-73.2    0.6       -         11.2
+   TT      core_clk    8,340  257.3      246.5-267.3  10.8      7.6       33.0 / 20.3
+   TT      ring_clk    74     96.3       95.8-96.8    0.5       -         14.3
    ======  ==========  =====  =========  ===========  ========  ========  ===========
 
 The tree holds 427 buffers on ``core_clk``, nine levels deep, and 17 on
@@ -380,28 +379,29 @@ gates are left out.
 Signals route on M2 to M5 and clocks on M4 and M5, with no layer above M5.
 Global routing must end with no overflow, or the stage stops. The chains'
 order (run slice-r1) and the empty SRAM channels (run slice-r2) brought the
-overflow from 128,018 to none. After the detailed route the stage repairs
-timing and design rules on extracted wires and routes the changes. A route
-is accepted only when the router's own check of the finished wiring finds
-no marker, and fillers of all three threshold flavours go in after it. The
+overflow from 128,018 to none. Design rules are repaired again after the
+setup repair of the global route stage, so that new buffers are checked
+against the routed wires too. A route is accepted only when the router's
+own check of the finished wiring finds no marker, and fillers of all three
+threshold flavours go in after it. The
 kit's rules hold no antenna ratios, so the antenna check finds nothing to
 repair. The database, DEF and netlist are written before extraction, which
 drops the router's patches.
 
 Table 8b gives the routed slice.
 
-.. table:: Table 8b. Routed slice (run slice-r8)
+.. table:: Table 8b. Routed slice (run slice-r9)
 
    ====================================  ================
    figure                                value
    ====================================  ================
    die                                   130.464 x 190.080 um
-   cell area, SRAMs included, stage 9    13,848 um2
+   cell area, SRAMs included, stage 9    13,853 um2
    utilization (cells and SRAMs / core)  57%
    global route usage, M2 to M5          29.0%
    overflow                              0
-   detailed wire, M2 / M3 / M4 / M5      88 / 141 / 110 / 97 mm
-   vias                                  676,379
+   detailed wire, M2 / M3 / M4 / M5      83 / 141 / 114 / 97 mm
+   vias                                  658,206
    router markers, antenna faults        0, 0
    scan chain links, chain 0 / 1         8,785 / 8,805 um
    ====================================  ================
@@ -417,20 +417,23 @@ sign-off holds the nets of its buffer tree to them too (run slice-r7).
 Table 8c gives the result. Setup in shift mode has about 4 ns to spare and
 is left out.
 
-.. table:: Table 8c. Timing after routing (run slice-r8)
+.. table:: Table 8c. Timing after routing (run slice-r9)
 
    =====  ======  ==========  ==========  ====================
    mode   corner  setup WNS   hold WNS    slew, cap, fanout
                   (ps)        (ps)        violations
    =====  ======  ==========  ==========  ====================
-   func   SS      +4.5        +27.1       0
-   func   FF      +251.5      +10.4       0
-   func   TT      +175.5      +16.7       0
-   shift  SS      -           +27.1       0
-   shift  FF      -           +10.4       0
+   func   SS      +28.1       +27.3       0
+   func   FF      +247.8      +10.7       0
+   func   TT      +170.8      +16.8       0
+   shift  SS      -           +27.3       0
+   shift  FF      -           +10.7       0
    =====  ======  ==========  ==========  ====================
 
-Both modes have no failing end at any corner, and TNS is 0.
+Both modes have no failing end at any corner, and TNS is 0. Sign-off's own
+extraction read +46.0 ps of setup at SS and +10.4 ps of hold at FF, 13.7 ps
+as the largest gap of a port-path register to the mean arrival, and 31.4 ps
+of clock-pin slew at TT (run slice-r9).
 
 7.7 Views and hand-off
 ----------------------
@@ -481,8 +484,8 @@ and no chain ending on a first stage. ``scripts/slvt_share.py`` holds the
 SLVT share of a netlist to 28%. ``make check-floorplan-cases`` runs both on
 the damaged inputs in ``tests/cases/`` and requires each to fail.
 
-The routing stages stop on any marker of the router's check, any antenna
-fault or open wiring, and on overflow after global routing. ``make
+The routing stages stop on any marker of the router's check, on any
+antenna fault, and on overflow after global routing. ``make
 equiv-slice EQUIV_STAGE=11_final`` proves the routed netlist against the RTL
 copy of its synthesis. ``make timing-slice`` counts failing ends and limit
 violations for each mode and corner.

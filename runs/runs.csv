@@ -33,4 +33,6 @@ slice-r3,9_detail_route,-,-,-,0,2,-,channels blocked; router check: M4 spacing b
 slice-r4,10_final,14.9,0,9.8,0,0,-,first routed slice; func met; shift hold -216.2 ps on 38 ends; 3 slew violations
 slice-r5,11_final,8.5,0,10.2,0,0,-,shift hold stage; 10 slew violations after routing; SRAM clk slew 57.2 ps at TT
 slice-r6,11_final,8.2,0,10.9,0,0,-,SRAM clock pockets and routed repair; timing met; floorplan check lost chain 1
-slice-r7,11_final,7.9,0,10.5,0,0,13844,RTL of 51797 cells; CKINVDC off data; timing met both modes; checks and equivalence pass
+slice-r7,11_final,7.9,0,10.5,0,0,13844,RTL of 51797 cells; CKINVDC off data; timing met; sign-off: 22 slew violations in the scan_en tree
+slice-r8,11_final,4.5,0,10.4,0,0,13848,scan_en freed for design repair; five sign-off groups pass; checks and equivalence pass
+slice-r9,11_final,28.1,0,10.7,0,0,13853,OpenROAD commands alone; no routed repair; five sign-off groups pass; checks and equivalence pass

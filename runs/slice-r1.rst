@@ -15,7 +15,7 @@ than half of the die and twice the wire that the placement needs.
    M3              779667        648803           83.22%             0 / 10 / 69825
    M5              614040        403960           65.79%             0 /  6 / 56254
    Total          2682617       1730144           64.49%             5 / 16 / 128018
-   [WARNING GRT-9012] 54% of the die asks for more than detailed routing can fill,
+   (router) 54% of the die asks for more than detailed routing can fill,
    up to 222% near (79.8, 190.4) um.
    [INFO GRT-0018] Total wirelength: 1205931 um
 

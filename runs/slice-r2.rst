@@ -12,10 +12,10 @@ the north channel between ``u_sram[6]`` and ``u_sram[7]``.
 .. code-block:: text
 
    Total          2683251        922067           34.36%             2 /  3 / 471
-   [INFO GRT-9011] Tightest area (67.3, 158.5) (69.5, 160.7) um: 201% of what
+   (router) tightest area (67.3, 158.5) (69.5, 160.7) um: 201% of what
    detailed routing can fill
-   [WARNING GRT-1285] 528 nets must cross the edge of the area from (58.7, 151.6)
-   to (67.8, 194.4) um, but at these settings the router counts 400 tracks across it
+   (router) 528 nets must cross the edge of the area from (58.7, 151.6)
+   to (67.8, 194.4) um, against 400 tracks across it at these settings
 
 The two SRAMs of a channel have 278 signal pins on its walls, and every wire
 to them enters through the mouth of the channel, which is 8.1 um wide. The

@@ -24,7 +24,16 @@ to the site grid, 0.02 um beyond the first one's edge, and the M4
 obstructions of the two are then closer than the M4 spacing of 0.024 um.
 Back-to-back SRAMs now stand at least 0.054 um (one site) apart, which puts
 ``u_sram[2]`` and ``u_sram[6]`` at x = 42.714 um and ``u_sram[3]`` and
-``u_sram[7]`` at 67.554 um. The next route (slice-r4) left no marker.
+``u_sram[7]`` at 67.554 um.
+
+.. table:: Before and after
+
+   ===================================  ==============  ==============
+   figure                               slice-r3        slice-r4
+   ===================================  ==============  ==============
+   gap between back-to-back SRAMs       0.020 um        0.074 um
+   router check markers                 2               0
+   ===================================  ==============  ==============
 
 The count of markers reads the check's report. Moving ``u_sram[2]`` back by
 0.034 um on a clean routed database gave 2,953 markers, and the stage

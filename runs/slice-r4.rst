@@ -39,11 +39,11 @@ routing now repairs design rules with 15% margins on slew and capacitance.
 
 .. table:: Before and after
 
-   ===================================  ==============  ==============
-   figure                               slice-r4        slice-r5
-   ===================================  ==============  ==============
+   ===================================  ==================  ==================
+   figure                               slice-r4            slice-r5
+   ===================================  ==================  ==================
    shift hold WNS, SS / FF              -216.2 / -124.4 ps  +26.7 / +10.2 ps
-   shift hold failing ends              38              0
-   func setup WNS, SS                   +14.9 ps        +8.5 ps
-   max slew violations, SS              3               10
-   ===================================  ==============  ==============
+   shift hold failing ends              38                  0
+   func setup WNS, SS                   +14.9 ps            +8.5 ps
+   max slew violations, SS              3                   10
+   ===================================  ==================  ==================

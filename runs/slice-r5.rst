@@ -21,8 +21,9 @@ corner, and the clock pins of four SRAMs came within 3 ps of sign-off's
 The slow nets were driven by buffers that setup repair put in after the
 design-rule repair of the global route stage, so nothing checked their slew
 against routed wires. Design rules are now repaired again after setup
-repair, and after detailed routing the stage repairs timing and design rules
-on extracted parasitics and routes the changes.
+repair. slice-r6 to slice-r8 also repaired timing and design rules on
+extracted wires after the detailed route. It found nothing to change in
+any of them and has been taken out of the flow (slice-r9).
 
 Each SRAM's clk pin, 25 fF, sits at the closed end of its channel, and its
 clock buffer stood at the mouth, 40 um away. A soft blockage now keeps a

@@ -38,7 +38,7 @@ then counts 32 slew violations at SS.
    ===================================  ==============  ==============
    figure                               slice-r7        slice-r8
    ===================================  ==============  ==============
-   slew violations, sign-off, SS        22              see slice-r8
+   slew violations, sign-off, SS        22              0
    slew violations, flow report, SS     0 (held)        0 (free)
    func setup WNS, SS, flow report      +7.9 ps         +4.5 ps
    ===================================  ==============  ==============

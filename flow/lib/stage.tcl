@@ -80,7 +80,7 @@ proc stage_open {name {corners SS}} {
 
 # The router's own check of the wiring as it stands; the count of markers.
 proc stage_route_violations {file} {
-    detailed_route -check_only -output_drc $file
+    drt::check_drc -output_file $file
     set count 0
     set in [open $file]
     foreach line [split [read $in] \n] {

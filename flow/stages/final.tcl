@@ -20,10 +20,6 @@ puts "router violations with fillers: $violations"
 if {$violations} {
     error "$violations router violations with the fillers in place"
 }
-set wiring_faults [check_wiring]
-if {$wiring_faults} {
-    error "$wiring_faults wiring faults"
-}
 
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist

@@ -5,7 +5,6 @@
 source flow/lib/stage.tcl
 
 stage_open 8_shift_hold {SS FF}
-set_extraction_rules_file $kit_rc_rules
 
 # ----------------------------------------------------------------------------
 # Routes

@@ -6,7 +6,6 @@ source flow/qsf_top/procs.tcl
 source flow/lib/clocks.tcl
 
 top_open 7_clock {SS FF}
-set_extraction_rules_file $kit_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Routes
