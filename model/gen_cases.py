@@ -5,13 +5,15 @@
 """Write the directed vector files of the slice testbench into tests/cases/.
 
 Each file is read by $readmemh. It starts with a comment line naming this
-generator and the seed, followed by one 128-bit record a line (32 hex digits,
-then an optional // comment). Bits are listed from 127 down.
+generator, the seed and N_CAND, followed by one 128-bit record a line (32 hex
+digits, then an optional // comment, which names the case that starts there).
+Bits are listed from 127 down.
 
   kind [127:124]   record
   ---------------  -----------------------------------------------------------
   0  HEADER        [95:64] magic 32'h51534631, [63:56] slice id,
-                   [31:0] number of records including this one
+                   [55:48] N_CAND, [31:0] number of records including
+                   this one
   1  REQ           [123:92] issue cycle, [91:90] port, [89:32] request word,
                    [31:30] check (0 exact, 1 scoreboard only),
                    [29] late issue allowed, [18:16] status, [15:0] sharers
@@ -25,11 +27,15 @@ then an optional // comment). Bits are listed from 127 down.
   4  RESET         [123:92] cycle, [91:76] cycles held in core reset
   5  LOOSE         [123:92] cycle, [63:48] completion delay; until the next
                    RESET snoops are checked by the scoreboard alone
+  6  BURST         [123:92] cycle, [91:60] length; the testbench fills every
+                   cycle that no REQ takes with a lookup of a held line,
+                   checks the rate and the first lookup's latency
   15 END           [123:92] cycle at which the run ends
 
 Cycles count core clock edges from the first edge after core reset is
 released, and restart after every RESET record. A REQ is issued at its cycle,
-and its response is matched by transaction tag. SNP records list the expected
+and its response is matched by transaction tag. REQ records use the tags below
+BURST_TAGS, and bursts the rest. SNP records list the expected
 snoops in order, and the testbench's agent completes each after its delay
 following the plan (qsf_ref CMP_*). A RING record is sent at its cycle, or as
 soon as the previous ring access has replied; a message to another station
@@ -48,9 +54,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import qsf_ref as ref  # noqa: E402
 
-KIND_HEADER, KIND_REQ, KIND_SNP, KIND_RING, KIND_RESET, KIND_LOOSE, KIND_END = 0, 1, 2, 3, 4, 5, 15
+KIND_HEADER, KIND_REQ, KIND_SNP, KIND_RING, KIND_RESET, KIND_LOOSE, KIND_BURST = 0, 1, 2, 3, 4, 5, 6
+KIND_END = 15
 MAGIC = 0x51534631
 RING_BUDGET = 200
+BURST_TAGS = 1792
 FIRST_CYCLE = 600
 
 VARIANTS = [
@@ -78,13 +86,21 @@ def walk_word(cand, move, rate):
 class Builder:
     """Builds a stimulus list while a nominal model follows it."""
 
-    def __init__(self, seed, slice_id):
+    def __init__(self, seed, slice_id, n_cand):
         self.rng = random.Random(seed)
         self.slice_id = slice_id
-        self.model = ref.Slice(slice_id)
+        self.n_cand = n_cand
+        self.model = ref.Slice(slice_id, n_cand=n_cand)
         self.items = []
         self.cycle = FIRST_CYCLE
-        self.tags = itertools.cycle(range(2048))
+        # tags from BURST_TAGS up are the testbench's, for lookup bursts
+        self.tags = itertools.cycle(range(BURST_TAGS))
+
+        # Third-level candidates exist only beyond the twelve children of
+        # the first level. Cases at depth 3 need all three children of the
+        # first one, so below 15 they are built at depth 2.
+        self.depth = 3 if n_cand >= 15 else 2
+        self.deep = "free3" if self.depth == 3 else "free2"
 
     # ------------------------------------------------------------------
     # time
@@ -155,6 +171,17 @@ class Builder:
     def loose(self, delay=16):
         self.model.set_agent(delay)
         self.items.append(dict(kind="loose", cycle=self.cycle, delay=delay))
+
+    def mark(self, name):
+        """Name the case that starts here in the comment of its first record."""
+        self.items.append(dict(kind="mark", name=name))
+
+    def burst(self, length, at=None):
+        """Lookups in every free request cycle from at (default now) for
+        length cycles. Returns the first cycle after the burst."""
+        cycle = self.cycle if at is None else at
+        self.items.append(dict(kind="burst", cycle=cycle, length=length))
+        return cycle + length
 
     def reset(self, length=16):
         self.quiet()
@@ -249,7 +276,8 @@ class Builder:
                 self.occupy(slot)
             kind, tree, target = self.model.plan_walk(line)
             if want == "free2":
-                if kind == "free" and tree[target][1] == 2:
+                if (kind == "free" and tree[target][1] == 2
+                        and not any(slot in avoid for slot, _, _ in tree)):
                     return line, tree, target
                 continue
             for i, (slot, depth, _) in enumerate(tree):
@@ -348,8 +376,8 @@ class Builder:
 # Replay under every variant
 # ============================================================================
 
-def replay(items, slice_id, variant):
-    model = ref.Slice(slice_id, variant=variant)
+def replay(items, slice_id, n_cand, variant):
+    model = ref.Slice(slice_id, n_cand=n_cand, variant=variant)
     responses = {}
     snoops = []
     rings = {}
@@ -389,8 +417,8 @@ def replay(items, slice_id, variant):
     return responses, snoops, rings, model.ambiguous
 
 
-def verify(items, slice_id):
-    results = [replay(items, slice_id, variant) for variant in VARIANTS]
+def verify(items, slice_id, n_cand):
+    results = [replay(items, slice_id, n_cand, variant) for variant in VARIANTS]
     nominal = results[0]
     for variant, result in zip(VARIANTS, results):
         if result[3]:
@@ -417,14 +445,19 @@ def verify(items, slice_id):
 # Records
 # ============================================================================
 
-def records(items, slice_id, nominal):
+def records(items, slice_id, n_cand, nominal):
     responses, snoops, rings, _ = nominal
     by_position = {}
     for snoop in snoops:
         by_position.setdefault(snoop[0], []).append(snoop[1:])
     lines = []
+    label = None
     for position, item in enumerate(items):
         kind = item["kind"]
+        if kind == "mark":
+            label = item["name"]
+            continue
+        first = len(lines)
         if kind == "req":
             word = ref.request_word(item["addr"], item["op"], item["host"], item["tag"])
             check = 0 if item["check"] == "exact" else 1
@@ -458,6 +491,9 @@ def records(items, slice_id, nominal):
         elif kind == "loose":
             value = (KIND_LOOSE << 124) | (item["cycle"] << 92) | (item["delay"] << 48)
             lines.append((value, "snoops checked by the scoreboard alone until reset"))
+        elif kind == "burst":
+            value = (KIND_BURST << 124) | (item["cycle"] << 92) | (item["length"] << 60)
+            lines.append((value, "lookup burst c=%d for %d cycles" % (item["cycle"], item["length"])))
         elif kind == "end":
             value = (KIND_END << 124) | (item["cycle"] << 92)
             lines.append((value, "end c=%d" % item["cycle"]))
@@ -466,15 +502,20 @@ def records(items, slice_id, nominal):
                      | (delay << 48) | (plan << 44) | (extra << 40))
             lines.append((value, "snp victim %d %010x h%d delay %d plan %d" % (
                 number, addr, host, delay, plan)))
-    header = (KIND_HEADER << 124) | (MAGIC << 64) | (slice_id << 56) | (len(lines) + 1)
+        if label is not None and len(lines) > first:
+            lines[first] = (lines[first][0], "case %s: %s" % (label, lines[first][1]))
+            label = None
+    header = ((KIND_HEADER << 124) | (MAGIC << 64) | (slice_id << 56) | (n_cand << 48)
+              | (len(lines) + 1))
     return [(header, "header")] + lines
 
 
-def write_file(path, seed, slice_id, items):
-    nominal = verify(items, slice_id)
-    rows = records(items, slice_id, nominal)
+def write_file(path, seed, slice_id, n_cand, items):
+    nominal = verify(items, slice_id, n_cand)
+    rows = records(items, slice_id, n_cand, nominal)
     with open(path, "w") as out:
-        out.write("// generated by model/gen_cases.py, do not edit; seed %d\n" % seed)
+        out.write("// generated by model/gen_cases.py, do not edit; seed %d, N_CAND %d\n"
+                  % (seed, n_cand))
         for value, note in rows:
             out.write("%032x // %s\n" % (value, note))
     return len(rows)
@@ -540,7 +581,7 @@ def case_opcodes(b, lines):
 
 def case_walks(b):
     m = b.model
-    for want in ("free2", "free3", "free3"):
+    for want in ("free2", b.deep, b.deep):
         line, tree, target = b.build(want)
         moved = [b.occupant(tree[i][0]) for i in path_of(tree, target)[:-1]]
         b.insert(line)
@@ -593,7 +634,7 @@ def case_eviction(b, depth, delay=3000, sixteen=False, plan=None):
 
 
 def case_victim_buffer_retry(b):
-    line, victim = case_eviction(b, 3, delay=3000)
+    line, victim = case_eviction(b, b.depth, delay=3000)
     b.req(ref.LOOKUP, victim, 1)
     b.req(ref.READ_SHARED, victim, 1)
     b.req(ref.READ_OWN, victim, 2)
@@ -626,7 +667,7 @@ def case_limits(b):
     for _ in range(20):
         line, tree, target = b.build("evict")
         saved = m.cand_limit
-        m.cand_limit = 16
+        m.cand_limit = b.n_cand
         kind = m.plan_walk(line)[0]
         m.cand_limit = saved
         if kind == "free":
@@ -636,25 +677,39 @@ def case_limits(b):
     b.insert(line)
     b.quiet()
 
-    # one move allowed: a free slot and the oldest line at depth 3 are passed over
-    b.ring(True, ref.REG_WALK, walk_word(16, 1, 0))
-    line, tree, target = b.build("evict")
-    third = [i for i, (slot, depth, _) in enumerate(tree) if depth == 3]
-    b.occupy(tree[third[0]][0])
-    old3 = b.unique_position(tree, 3)
-    old2 = b.unique_position(tree, 2)
-    b.make_oldest(tree, old3[:1] + old2[-1:])
-    b.insert(line)
-    b.quiet()
+    # one move allowed
+    b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 1, 0))
+    if b.depth == 3:
+        # a free slot and the oldest line at depth 3 are passed over
+        line, tree, target = b.build("evict")
+        third = [i for i, (slot, depth, _) in enumerate(tree) if depth == 3]
+        b.occupy(tree[third[0]][0])
+        old3 = b.unique_position(tree, 3)
+        old2 = b.unique_position(tree, 2)
+        b.make_oldest(tree, old3[:1] + old2[-1:])
+        b.insert(line)
+        b.quiet()
+    else:
+        # the free slot at depth 2 is taken, and then the oldest line at
+        # depth 2 is evicted
+        line, tree, target = b.build("free2")
+        b.make_oldest(tree, [2])
+        b.insert(line)
+        b.quiet()
+        line, tree, target = b.build("evict")
+        b.make_oldest(tree, b.unique_position(tree, 2)[-1:])
+        b.agent(delay=30)
+        b.insert(line)
+        b.quiet()
 
     # no move allowed: only the first level is considered
-    b.ring(True, ref.REG_WALK, walk_word(16, 2, 0))
+    b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 2, 0))
     line, tree, target = b.build("free2")
     b.make_oldest(tree, [2])
-    b.ring(True, ref.REG_WALK, walk_word(16, 0, 0))
+    b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 0, 0))
     b.insert(line)
     b.quiet()
-    b.ring(True, ref.REG_WALK, walk_word(16, 2, 0))
+    b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 2, 0))
 
 
 def case_full_victim_buffer(b):
@@ -707,14 +762,16 @@ def case_full_victim_buffer(b):
     b.agent(delay=40)
     b.quiet()
     b.req(ref.LOOKUP, line, 4)
-    b.ring(True, ref.REG_WALK, walk_word(16, 2, 0))
+    b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 2, 0))
 
 
 def case_ring(b):
     b.ring(False, ref.REG_WALK)
     b.ring(True, ref.REG_WALK, 0xFFFFFFFF)
     b.ring(True, ref.REG_WALK, walk_word(31, 3, 0))
-    b.ring(True, ref.REG_WALK, walk_word(16, 2, 0) | 0xFFFF0000)
+    for cand in (b.n_cand + 1, b.n_cand, b.n_cand - 1):
+        b.ring(True, ref.REG_WALK, walk_word(cand, 1, 7))
+    b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 2, 0) | 0xFFFF0000)
     for reg in (0x06, 0x07, 0x0D, 0x0F, 0x40, 0xFF, 0x14, 0x24, 0x2C, 0x44, 0x48, 0x84, 0x8A):
         b.ring(False, reg)
     b.ring(True, 0x0E, 0x55)
@@ -747,6 +804,43 @@ def case_bad_candidate(b):
     b.insert(bad)
     if not m.slot_is_bad(slot):
         raise GenError("uncorrectable word not in the candidate slot")
+    b.forgive("walk read a word with an error")
+    b.agent(delay=30)
+    b.insert(line)
+    b.quiet()
+    b.req(ref.LOOKUP, line, 0)
+    b.req(ref.LOOKUP, bad, 0)
+
+
+def case_bad_candidate_alone(b):
+    """The last candidate allowed by CAND_LIMIT 7 is candidate 10, the only
+    read of its group. An uncorrectable word there is no victim even when
+    every other candidate was touched after it."""
+    m = b.model
+    b.ring(True, ref.REG_WALK, walk_word(7, 1, 0))
+    position = 10
+    for _ in range(40):
+        line, tree, _ = b.build("evict")
+        if position in b.unique_position(tree, 2):
+            break
+    else:
+        raise GenError("no walk with a lone candidate 10")
+    slot = tree[position][0]
+    b.req(ref.INVALIDATE, b.occupant(slot), 0)
+    bad = b.line_at(*slot)
+    for lower in range(slot[0]):
+        b.occupy((lower, m.index(lower, bad)))
+    b.ring(True, ref.REG_INJECT, 40 | (1 << 6) | (41 << 8) | (1 << 14))
+    b.insert(bad)
+    if not m.slot_is_bad(slot):
+        raise GenError("uncorrectable word not in candidate 10")
+    b.wait_ticks(2)
+    b.cycle = b.safe(b.cycle, 200)
+    for addr in b.tree_lines(tree):
+        b.touch(addr)
+    kind, tree, target = m.plan_walk(line)
+    if kind != "evict" or target == position:
+        raise GenError("walk does not evict a touched candidate")
     b.forgive("walk read a word with an error")
     b.agent(delay=30)
     b.insert(line)
@@ -845,29 +939,43 @@ def case_ecc(b):
     b.ring(False, ref.REG_REJECTED)
 
 
-def directed(seed, slice_id):
-    b = Builder(seed, slice_id)
+def directed(seed, slice_id, n_cand):
+    b = Builder(seed, slice_id, n_cand)
+    b.mark("ring_registers")
     case_ring(b)
-    b.ring(True, ref.REG_WALK, walk_word(16, 2, 0))
+    b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 2, 0))
+    b.mark("fill")
     lines = case_fill(b, 300)
     b.ring(False, ref.REG_VALID)
+    b.mark("opcodes")
     case_opcodes(b, lines)
     b.ring(False, ref.REG_VALID)
+    b.mark("walks")
     case_walks(b)
+    b.mark("deepest_victim")
     b.agent(delay=24)
-    case_eviction(b, 3, delay=24)
+    case_eviction(b, b.depth, delay=24)
     b.quiet()
+    b.mark("victim_buffer_retry")
     case_victim_buffer_retry(b)
+    b.mark("stale_completions")
     case_stale(b)
+    b.mark("walk_limits")
     case_limits(b)
+    b.mark("full_victim_buffer")
     case_full_victim_buffer(b)
+    b.mark("seed_rejected")
     case_seed_rejected(b)
     b.ring(False, ref.REG_VALID)
     b.ring(False, ref.REG_ECC_CORR)
     b.ring(False, ref.REG_ECC_UNCORR)
     b.reset()
+    b.mark("ecc_counters")
     case_ecc(b)
+    b.mark("bad_candidate")
     case_bad_candidate(b)
+    b.mark("bad_candidate_alone")
+    case_bad_candidate_alone(b)
     b.end()
     return b
 
@@ -876,40 +984,77 @@ def directed(seed, slice_id):
 # Age distance beyond the counter's range
 # ============================================================================
 
-def ageing(seed, slice_id):
-    b = Builder(seed, slice_id)
+def ageing(seed, slice_id, n_cand):
+    """Lines left untouched past the wrap of the age counter, one in each
+    bank, at AGE_RATE 0 and under a lookup in every cycle, so that only a
+    sweep that forces its slots keeps their distance at 128."""
+    b = Builder(seed, slice_id, n_cand)
     m = b.model
-    b.ring(True, ref.REG_WALK, walk_word(16, 2, 0))
-    line, tree, _ = b.build("evict")
-    second, tree2, _ = b.build("evict", avoid=set(s for s, _, _ in tree))
-    position = b.unique_position(tree, 2)[0]
-    stale = b.occupant(tree[position][0])
-    start = m.touch[tree[position][0]]
+    b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 2, 0))
+    cases = []
+    avoid = set()
+    for bank in range(8):
+        for _ in range(40):
+            line, tree, _ = b.build("evict", avoid=avoid)
+            positions = [i for i in b.unique_position(tree, 2)
+                         if tree[i][0][0] == bank // 2 and tree[i][0][1] % 2 == bank % 2]
+            if positions:
+                break
+        else:
+            raise GenError("no stale line in bank %d" % bank)
+        avoid |= set(slot for slot, _, _ in tree)
+        cases.append((line, tree, positions[0], b.occupant(tree[positions[0]][0])))
+    second, tree2, _ = b.build("evict", avoid=avoid)
 
-    # touch all but one line of the first tree 250 ticks later
-    while m.ticks_at(b.cycle) < start + 250:
-        b.cycle += m.period()
-    for addr in b.tree_lines(tree):
-        if addr != stale:
-            b.touch(addr)
-    while m.ticks_at(b.cycle) < start + 262:
-        b.cycle += m.period()
+    # The trees take many ticks to build, so the stale lines are touched
+    # again together.
+    stale = [addr for _, _, _, addr in cases]
+    for addr in stale:
+        b.touch(addr)
+    ages = [m.touch[m.find(addr)] for addr in stale]
+    start = max(ages)
+    if start - min(ages) > 2:
+        raise GenError("stale lines touched over %d ticks" % (start - min(ages)))
+
+    def wait_tick(tick):
+        while m.ticks_at(b.cycle) < tick:
+            b.cycle += m.period()
+
+    # lookups in every free cycle from before any stale line reaches 128
+    wait_tick(start + 118)
+    b.mark("ageing_every_bank")
     b.cycle = b.safe(b.cycle, 90)
-    ticks = m.ticks_at(b.cycle)
-    kind, _, target = m.plan_walk(line, ticks)
-    if target != position:
-        raise GenError("ageing case does not evict the untouched line")
-    raw = {i: (ticks - m.touch[slot]) % 256 for i, (slot, _, _) in enumerate(tree)}
-    if max(raw, key=lambda i: (raw[i], -i)) == position:
-        raise GenError("ageing case would pass without the distance clamp")
+    b.burst(0)
+    burst = b.items[-1]
+    b.cycle += 40
+
+    # touch the other lines of the trees 60 ticks before the inserts
+    wait_tick(start + 202)
+    for line, tree, position, old in cases:
+        for addr in b.tree_lines(tree):
+            if addr not in stale:
+                b.touch(addr)
+    wait_tick(start + 262)
     b.agent(delay=400)
-    b.insert(line)
-    b.req(ref.LOOKUP, stale, 2)
+    for line, tree, position, old in cases:
+        b.cycle = b.safe(b.cycle, 90)
+        ticks = m.ticks_at(b.cycle)
+        kind, _, target = m.plan_walk(line, ticks)
+        if target != position:
+            raise GenError("ageing case does not evict the untouched line")
+        raw = {i: (ticks - m.touch[slot]) % 256 for i, (slot, _, _) in enumerate(tree)}
+        if max(raw, key=lambda i: (raw[i], -i)) == position:
+            raise GenError("ageing case would pass without the distance clamp")
+        b.insert(line)
+        b.req(ref.LOOKUP, old, 2)
 
     # every candidate of the second tree is clamped, so the first one goes
+    b.mark("ageing_all_clamped")
     b.insert(second)
+    burst["length"] = b.cycle + 100 - burst["cycle"]
     b.quiet()
-    b.req(ref.LOOKUP, stale, 2)
+    for old in stale:
+        b.req(ref.LOOKUP, old, 2)
     b.ring(False, ref.REG_VALID)
     b.end()
     return b
@@ -919,12 +1064,13 @@ def ageing(seed, slice_id):
 # Collisions
 # ============================================================================
 
-def collide(seed, slice_id):
-    b = Builder(seed, slice_id)
+def collide(seed, slice_id, n_cand):
+    b = Builder(seed, slice_id, n_cand)
     m = b.model
     case_fill(b, 200)
 
     # one line, consecutive cycles, one port and then several ports
+    b.mark("same_line_burst")
     for ports in ((0,) * 8, (0, 1, 2, 3, 3, 2, 1, 0)):
         x = b.fresh_line()
         while all(b.occupant(slot) is not None for slot in m.slots_of(x)):
@@ -937,6 +1083,7 @@ def collide(seed, slice_id):
         b.cycle = start + 40
 
     # two inserts of different lines whose free slot is the same slot
+    b.mark("two_fills_one_slot")
     for _ in range(3):
         first = b.fresh_line()
         while b.occupant(m.slots_of(first)[0]) is not None:
@@ -951,16 +1098,38 @@ def collide(seed, slice_id):
         b.req(ref.LOOKUP, second, 3, at=start + 3, late=True)
         b.cycle = start + 80
 
-    # a second request to a line whose insert is still walking
+    # a second request to a line whose insert is still walking, and a
+    # reserved opcode for it
+    b.mark("second_insert_undecided")
     for port in (0, 1):
-        line, tree, target = b.build("free3")
+        line, tree, target = b.build(b.deep)
         start = b.safe(b.cycle, 200)
         b.req(ref.READ_SHARED, line, 1, port=0, at=start, late=True)
         b.req(ref.READ_SHARED, line, 2, port=port, at=start + 1, late=True, check="peek")
         b.req(ref.LOOKUP, line, 3, port=port, at=start + 2, late=True, check="peek")
+        b.req(6, line, 3, port=port, at=start + 3, late=True, check="peek")
         b.cycle = start + 150
         b.req(ref.INVALIDATE, line, 3, check="loose")
         b.req(ref.LOOKUP, line, 3)
+
+    # A release frees a first-level slot of a walking insert and restarts
+    # its walk, and a second insert of the line comes a cycle later. The
+    # model does not restart walks, so the scoreboard judges from here on.
+    b.loose(delay=16)
+    for port in (1, 2):
+        line, tree, target = b.build("evict")
+        holder = b.occupant(tree[0][0])
+        sharers = m.read(tree[0][0], count=False)[2][1]
+        start = b.safe(b.cycle, 200)
+        b.req(ref.READ_SHARED, line, 1, port=0, at=start, late=True, check="loose")
+        for host in range(16):
+            if (sharers >> host) & 1:
+                b.req(ref.RELEASE, holder, host, port=3, at=start + 1, late=True, check="loose")
+                break
+        b.req(ref.READ_SHARED, line, 2, port=port, at=start + 2, late=True, check="peek")
+        b.cycle = start + 150
+        b.req(ref.LOOKUP, line, 3, check="loose")
+        b.req(ref.LOOKUP, holder, 3, check="loose")
     b.end()
     return b
 
@@ -969,13 +1138,15 @@ def collide(seed, slice_id):
 # Walks racing requests
 # ============================================================================
 
-def walk_race(seed, slice_id):
-    b = Builder(seed, slice_id)
+def walk_race(seed, slice_id, n_cand):
+    b = Builder(seed, slice_id, n_cand)
     m = b.model
+    b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 2, 0))
     case_fill(b, 200)
 
     # lookups of the moved lines and of the new line in every cycle around the decision
-    for want in ("free3", "free2", "free3"):
+    b.mark("lookup_misses_decision")
+    for want in (b.deep, "free2", b.deep):
         line, tree, target = b.build(want)
         moved = [b.occupant(tree[i][0]) for i in path_of(tree, target)[:-1]]
         start = b.safe(b.cycle, 200)
@@ -989,26 +1160,49 @@ def walk_race(seed, slice_id):
         b.req(ref.LOOKUP, line, 6)
 
     # one line looked up in every cycle around a decision, for each line of a
-    # two-move chain in turn
-    for which in range(3):
-        line, tree, target = b.build("free3")
+    # chain in turn
+    b.mark("move_seen_twice")
+    for which in range(b.depth):
+        line, tree, target = b.build(b.deep)
         chain = [b.occupant(tree[i][0]) for i in path_of(tree, target)[:-1]] + [line]
         start = b.safe(b.cycle, 200)
         b.req(ref.READ_SHARED, line, 5, port=1, at=start, late=True)
         for k in range(1, 33):
             b.req(ref.LOOKUP, chain[which], 6, port=2, at=start + k, late=True,
-                  check="peek" if which == 2 else "exact")
+                  check="peek" if chain[which] == line else "exact")
         b.cycle = start + 120
         b.req(ref.LOOKUP, line, 6)
 
+    # an update of the line that an evicting walk moves, at every offset
+    # around the decision
+    for offset in range(12, 22):
+        line, tree, _ = b.build("evict")
+        position = b.unique_position(tree, 2)[0]
+        b.make_oldest(tree, [position])
+        kind, tree, target = m.plan_walk(line)
+        moved = b.occupant(tree[path_of(tree, target)[0]][0])
+        sharers = m.read(m.find(moved), count=False)[2][1]
+        host = [h for h in range(16) if not (sharers >> h) & 1][0]
+        b.agent(delay=24)
+        start = b.safe(b.cycle, 200)
+        b.req(ref.READ_SHARED, line, 5, at=start, late=True)
+        b.req(ref.READ_SHARED, moved, host, at=start + offset, late=True)
+        b.cycle = start + 120
+        b.quiet()
+        for addr in (moved, line):
+            b.req(ref.LOOKUP, addr, 1)
+
     # updates of the moved lines at every other cycle offset, so that some
     # land on the decision edge
+    # The first moved line is updated twice in consecutive cycles, so the
+    # second update must see the first one's host.
+    b.mark("tracker_beats_update")
     for offset in range(4, 30, 2):
-        line, tree, target = b.build("free3")
+        line, tree, target = b.build(b.deep)
         chain = [b.occupant(tree[i][0]) for i in path_of(tree, target)[:-1]]
         start = b.safe(b.cycle, 200)
         b.req(ref.READ_SHARED, line, 5, at=start, late=True)
-        for k, addr in enumerate(chain):
+        for k, addr in enumerate(chain + chain[:1]):
             sharers = m.read(m.find(addr), count=False)[2][1]
             host = [h for h in range(16) if not (sharers >> h) & 1][-1]
             b.req(ref.READ_SHARED, addr, host, at=start + offset + k, late=True)
@@ -1018,7 +1212,8 @@ def walk_race(seed, slice_id):
 
     # a free slot at every further candidate position and a victim at every
     # position, each taken by a walk alone
-    for kind, positions in (("free", range(4, 20)), ("evict", range(20))):
+    b.mark("walk_positions")
+    for kind, positions in (("free", range(4, 4 + n_cand)), ("evict", range(4 + n_cand))):
         for position in positions:
             line, tree, target = b.build_at(kind, position)
             chain = [b.occupant(tree[i][0]) for i in path_of(tree, target)[:-1]]
@@ -1029,9 +1224,11 @@ def walk_race(seed, slice_id):
                 b.req(ref.LOOKUP, addr, 1)
 
     # updates of the chain's lines and one more candidate while the walk runs,
-    # so that the walk restarts twice and the slice holds new requests
+    # so that the walk restarts twice and the slice holds new requests, then
+    # a lookup of the chain that must wait at the port and not in S0
+    b.mark("held_request_deadlock")
     for offset in (1, 2, 3, 5, 8):
-        line, tree, target = b.build("free3")
+        line, tree, target = b.build(b.deep)
         chain = [b.occupant(tree[i][0]) for i in path_of(tree, target)[:-1]]
         chain += [addr for addr in b.tree_lines(tree) if addr not in chain][:1]
         start = b.safe(b.cycle, 200)
@@ -1040,16 +1237,19 @@ def walk_race(seed, slice_id):
             sharers = m.read(m.find(addr), count=False)[2][1]
             host = [h for h in range(16) if not (sharers >> h) & 1][0]
             b.req(ref.READ_SHARED, addr, host, at=start + offset + k, late=True)
+        b.req(ref.LOOKUP, chain[0], 6, at=start + offset + len(chain), late=True)
         b.cycle = start + 120
         for addr in chain + [line]:
             b.req(ref.LOOKUP, addr, 1)
 
     # back-to-back walks, more moves than the tracker holds, and lookups of the moved lines
-    for _ in range(10):
+    b.mark("back_to_back_walks")
+    count = 4 if b.depth == 3 else 9
+    for _ in range(40):
         walks = []
         avoid = set()
-        for _ in range(4):
-            line, tree, target = b.build("free3", avoid=avoid)
+        for _ in range(count):
+            line, tree, target = b.build(b.deep, avoid=avoid)
             avoid |= set(slot for slot, _, _ in tree)
             walks.append(line)
         trees = [m.plan_walk(line) for line in walks]
@@ -1057,7 +1257,7 @@ def walk_race(seed, slice_id):
         if len(slots) == len(set(slots)) and all(k == "free" for k, _, _ in trees):
             break
     else:
-        raise GenError("no four disjoint walks")
+        raise GenError("no %d disjoint walks" % count)
     walks = [(line, [b.occupant(tree[i][0]) for i in path_of(tree, target)[:-1]])
              for line, (_, tree, target) in zip(walks, trees)]
     start = b.safe(b.cycle, 200)
@@ -1065,7 +1265,7 @@ def walk_race(seed, slice_id):
         b.req(ref.READ_SHARED, line, 9, at=start + k, late=True)
     moved = [addr for _, chain in walks for addr in chain]
     for k in range(24):
-        b.req(ref.LOOKUP, moved[k % len(moved)], 2, at=start + 4 + k, late=True)
+        b.req(ref.LOOKUP, moved[k % len(moved)], 2, at=start + count + k, late=True)
     b.cycle = start + 160
     for line, chain in walks:
         for addr in chain + [line]:
@@ -1077,7 +1277,8 @@ def walk_race(seed, slice_id):
     # four walks at once, one for each engine, each with an update of its
     # chain, and then four evicting walks at once, each tree's first-level
     # line in way 1 the oldest
-    for want in ("free3", "evict"):
+    b.mark("concurrent_walks")
+    for want in (b.deep, "evict"):
         for _ in range(10):
             lines, trees, avoid = [], [], set()
             for _ in range(4):
@@ -1102,7 +1303,7 @@ def walk_race(seed, slice_id):
         start = b.safe(b.cycle, 200)
         for k, line in enumerate(lines):
             b.req(ref.READ_SHARED, line, 9, at=start + k, late=True)
-        if want == "free3":
+        if want != "evict":
             for k, chain in enumerate(chains):
                 sharers = m.read(m.find(chain[0]), count=False)[2][1]
                 host = [h for h in range(16) if not (sharers >> h) & 1][0]
@@ -1113,14 +1314,34 @@ def walk_race(seed, slice_id):
             for addr in chain + [line]:
                 b.req(ref.LOOKUP, addr, 3)
 
+    # A lookup of a walk's new line that reaches S0 in the decision's own
+    # cycle takes the new entry from the tracker and holds it while a second
+    # walk decides. The offsets straddle the decision, which comes about 16
+    # cycles after the insert. The second line is owned by another host, so
+    # its entry forwarded in place of the first shows in the response.
+    b.mark("tracker_freed_early")
+    for offset in range(11, 23):
+        first, tree1, target1 = b.build("free2")
+        second, tree2, target2 = b.build("free2", avoid=set(slot for slot, _, _ in tree1))
+        moved = [b.occupant(tree1[path_of(tree1, target1)[0]][0]),
+                 b.occupant(tree2[path_of(tree2, target2)[0]][0])]
+        start = b.safe(b.cycle, 200)
+        b.req(ref.READ_SHARED, first, 9, port=0, at=start, late=True)
+        b.req(ref.READ_OWN, second, 4, port=2, at=start + 1, late=True)
+        b.req(ref.LOOKUP, first, 2, port=1, at=start + offset, late=True, check="peek")
+        b.cycle = start + 120
+        for addr in [first, second] + moved:
+            b.req(ref.LOOKUP, addr, 1)
+
     # a fill into a slot that the walk has read
+    b.mark("fill_into_read_slot")
     for offset in (2, 5, 9):
         b.reset()
         case_fill(b, 100)
         for _ in range(40):
-            line, tree, target = b.build("free3")
+            line, tree, target = b.build(b.deep)
             free = [i for i, (slot, d, _) in enumerate(tree)
-                    if d == 3 and b.occupant(slot) is None]
+                    if d == b.depth and b.occupant(slot) is None]
             if len(free) >= 2:
                 break
         slot = tree[free[0]][0]
@@ -1137,9 +1358,13 @@ def walk_race(seed, slice_id):
         b.req(ref.LOOKUP, line, 1, check="loose")
         b.req(ref.LOOKUP, fill, 1, check="loose")
 
-    # an update of the oldest candidate while an evicting walk runs
-    for offset in (1, 3, 6):
+    # An update of the oldest candidate while an evicting walk runs, from its
+    # reads to past its decision. Whichever line goes is snooped at the
+    # sharers it has when it leaves.
+    b.mark("stale_walk_candidates")
+    for offset in (1, 2, 3, 4, 6, 8, 10, 12, 13, 14, 15, 16, 17, 18, 19, 20, 22, 24):
         b.reset()
+        b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 2, 0))
         case_fill(b, 60)
         line, tree, _ = b.build("evict")
         position = b.unique_position(tree, 2)[0]
@@ -1159,10 +1384,10 @@ def walk_race(seed, slice_id):
 # Error correction in every bank
 # ============================================================================
 
-def ecc_sweep(seed, slice_id):
+def ecc_sweep(seed, slice_id, n_cand):
     """A single-bit error in every tag, sharer and state bit of every bank's
     word, then a double error in every bank."""
-    b = Builder(seed, slice_id)
+    b = Builder(seed, slice_id, n_cand)
     m = b.model
     b.agent(delay=30)
     case_fill(b, 100)
@@ -1181,6 +1406,7 @@ def ecc_sweep(seed, slice_id):
             targets.append((line, (way, index)))
     b.ring(True, ref.REG_ECC_CORR, 0)
 
+    b.mark("ecc_every_bit")
     for data_bit in range(11, 57):
         for k, (line, slot) in enumerate(targets):
             b.ring(True, ref.REG_INJECT, ref.DATA_POSITIONS[data_bit] | (1 << 6))
@@ -1210,6 +1436,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--slice", type=int, default=5)
+    parser.add_argument("--n-cand", type=int, default=8, choices=range(8, 25), metavar="8..24")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                        "..", "tests", "cases"))
     args = parser.parse_args()
@@ -1217,9 +1444,9 @@ def main():
     for name, build in (("slice_directed", directed), ("slice_ageing", ageing),
                         ("slice_collide", collide), ("slice_walk_race", walk_race),
                         ("slice_ecc", ecc_sweep)):
-        builder = build(args.seed, args.slice)
+        builder = build(args.seed, args.slice, args.n_cand)
         path = os.path.join(args.out, name + ".hex")
-        count = write_file(path, args.seed, args.slice, builder.items)
+        count = write_file(path, args.seed, args.slice, args.n_cand, builder.items)
         print("%-40s %6d records, ends at cycle %d" % (os.path.relpath(path), count,
                                                        builder.items[-1]["cycle"]))
 

@@ -196,7 +196,7 @@ class Walk:
 
 
 class Slice:
-    def __init__(self, slice_id=5, n_cand=16, variant=None):
+    def __init__(self, slice_id=5, n_cand=8, variant=None):
         self.slice_id = slice_id
         self.n_cand = n_cand
         self.variant = variant or Variant()

@@ -6,12 +6,15 @@
 import os
 import random
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import qsf_ref as ref  # noqa: E402
 import gen_cases  # noqa: E402
 
 SLICE = 5
+N_CAND = 8
+WIDE = 16       # enough candidates for a third level
 
 
 def raises(exception, function, *args):
@@ -102,8 +105,7 @@ def test_opcodes_on_hit_and_miss():
 
 
 def test_insert_takes_first_free_way():
-    m = ref.Slice(SLICE)
-    b = gen_cases.Builder(2, SLICE)
+    b = gen_cases.Builder(2, SLICE, N_CAND)
     m = b.model
     line = b.fresh_line()
     slots = m.slots_of(line)
@@ -114,9 +116,9 @@ def test_insert_takes_first_free_way():
 
 
 def test_walk_moves_and_evicts():
-    b = gen_cases.Builder(4, SLICE)
+    b = gen_cases.Builder(4, SLICE, WIDE)
     m = b.model
-    b.ring(True, ref.REG_WALK, gen_cases.walk_word(16, 2, 0))
+    b.ring(True, ref.REG_WALK, gen_cases.walk_word(WIDE, 2, 0))
 
     line, tree, target = b.build("free3")
     path = gen_cases.path_of(tree, target)
@@ -142,7 +144,7 @@ def test_walk_moves_and_evicts():
 
 
 def test_eviction_tie_goes_to_earliest():
-    b = gen_cases.Builder(6, SLICE)
+    b = gen_cases.Builder(6, SLICE, N_CAND)
     m = b.model
     b.ring(True, ref.REG_WALK, gen_cases.walk_word(0, 0, 0))
     line = b.fresh_line()
@@ -157,7 +159,8 @@ def test_eviction_tie_goes_to_earliest():
 
 def test_limits_are_clamped_and_counters_clear():
     m = ref.Slice(SLICE)
-    assert m.ring(0, True, SLICE, ref.REG_WALK, 0xFFFFFFFF) == (ref.RING_OK, 0x7210)
+    assert m.ring(0, True, SLICE, ref.REG_WALK, 0xFFFFFFFF) == (ref.RING_OK, 0x7200 | N_CAND)
+    assert m.ring(500, True, SLICE, ref.REG_WALK, N_CAND - 1) == (ref.RING_OK, N_CAND - 1)
     assert m.ring(1000, False, SLICE, 0x06) == (ref.RING_NO_TARGET, 0)
     assert m.ring(2000, False, SLICE + 1, ref.REG_WALK) is None
     assert m.ring(3000, True, SLICE, ref.REG_INJECT, 0xFFFF) == (ref.RING_OK, 0x7F7F)
@@ -195,10 +198,10 @@ def test_injected_errors():
 
 
 def test_stale_completions_counted():
-    b = gen_cases.Builder(10, SLICE)
-    b.ring(True, ref.REG_WALK, gen_cases.walk_word(16, 2, 0))
+    b = gen_cases.Builder(10, SLICE, N_CAND)
+    b.ring(True, ref.REG_WALK, gen_cases.walk_word(N_CAND, 2, 0))
     gen_cases.case_stale(b)
-    _, snoops, rings, _ = gen_cases.replay(b.items, SLICE, ref.Variant())
+    _, snoops, rings, _ = gen_cases.replay(b.items, SLICE, N_CAND, ref.Variant())
     reads = [rings[i] for i, item in enumerate(b.items)
              if item["kind"] == "ring" and item["reg"] == ref.REG_STALE_CMP and not item["write"]]
     assert reads == [(ref.RING_OK, 4), (ref.RING_OK, 0)]
@@ -212,7 +215,7 @@ def test_stale_completions_counted():
 # ============================================================================
 
 def test_check_catches_a_line_held_twice():
-    b = gen_cases.Builder(11, SLICE)
+    b = gen_cases.Builder(11, SLICE, N_CAND)
     m = b.model
     line = b.fresh_line()
     b.insert(line)
@@ -236,8 +239,8 @@ def test_time_cannot_run_backwards():
 
 
 def test_generator_rejects_timing_dependent_vectors():
-    b = gen_cases.Builder(12, SLICE)
-    b.ring(True, ref.REG_WALK, gen_cases.walk_word(16, 2, 0))
+    b = gen_cases.Builder(12, SLICE, N_CAND)
+    b.ring(True, ref.REG_WALK, gen_cases.walk_word(N_CAND, 2, 0))
     line, tree, _ = b.build("evict")
     b.make_oldest(tree, [0])
     b.agent(delay=500)
@@ -247,23 +250,90 @@ def test_generator_rejects_timing_dependent_vectors():
     assert b.occupant(victim_slot) != victim
     # a lookup of the victim ten cycles after the insert meets an undecided walk
     b.req(ref.LOOKUP, victim, 1, at=b.items[-1]["cycle"] + 10)
-    assert raises(gen_cases.GenError, gen_cases.verify, b.items, SLICE)
+    assert raises(gen_cases.GenError, gen_cases.verify, b.items, SLICE, N_CAND)
 
 
 def test_injection_with_old_entries_is_refused():
-    b = gen_cases.Builder(14, SLICE)
-    b.ring(True, ref.REG_WALK, gen_cases.walk_word(16, 2, 0))
+    b = gen_cases.Builder(14, SLICE, N_CAND)
+    b.ring(True, ref.REG_WALK, gen_cases.walk_word(N_CAND, 2, 0))
     gen_cases.case_fill(b, 5)
     b.wait_ticks(130)
     b.ring(True, ref.REG_INJECT, 9 | (1 << 6))
     b.insert(b.fresh_line())
-    assert raises(gen_cases.GenError, gen_cases.verify, b.items, SLICE)
+    assert raises(gen_cases.GenError, gen_cases.verify, b.items, SLICE, N_CAND)
 
 
 def test_generator_accepts_settled_vectors():
-    b = gen_cases.Builder(13, SLICE)
+    b = gen_cases.Builder(13, SLICE, N_CAND)
     gen_cases.case_fill(b, 30)
-    gen_cases.verify(b.items, SLICE)
+    gen_cases.verify(b.items, SLICE, N_CAND)
+
+
+# ============================================================================
+# N_CAND, bursts and case names in the vector files
+# ============================================================================
+
+def test_candidate_levels_follow_n_cand():
+    for n_cand, depths in ((8, {1, 2}), (WIDE, {1, 2, 3})):
+        b = gen_cases.Builder(15, SLICE, n_cand)
+        line = b.full_line()
+        for slot, _, _ in b.model.candidates(line)[4:]:
+            b.occupy(slot)
+        tree = b.model.candidates(line)
+        assert len(tree) == 4 + n_cand
+        assert set(depth for _, depth, _ in tree) == depths
+
+
+def test_header_carries_n_cand():
+    b = gen_cases.Builder(16, SLICE, N_CAND)
+    gen_cases.case_fill(b, 3)
+    b.end()
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "slice_test.hex")
+        gen_cases.write_file(path, 16, SLICE, N_CAND, b.items)
+        with open(path) as vectors:
+            lines = vectors.read().splitlines()
+    assert "N_CAND %d" % N_CAND in lines[0]
+    header = int(lines[1].split()[0], 16)
+    assert header >> 124 == gen_cases.KIND_HEADER
+    assert (header >> 56) & 0xFF == SLICE
+    assert (header >> 48) & 0xFF == N_CAND
+    assert header & 0xFFFFFFFF == len(lines) - 1
+
+
+def test_n_cand_outside_the_range_is_refused():
+    saved = sys.argv
+    try:
+        for value in ("7", "25"):
+            sys.argv = ["gen_cases.py", "--n-cand", value, "--out", tempfile.gettempdir()]
+            assert raises(SystemExit, gen_cases.main)
+    finally:
+        sys.argv = saved
+
+
+def test_burst_and_case_name_records():
+    b = gen_cases.Builder(17, SLICE, N_CAND)
+    b.mark("example")
+    gen_cases.case_fill(b, 2)
+    end = b.burst(500)
+    b.cycle = end + 40
+    gen_cases.case_fill(b, 1)
+    b.end()
+    rows = gen_cases.records(b.items, SLICE, N_CAND, gen_cases.verify(b.items, SLICE, N_CAND))
+    kinds = [value >> 124 for value, _ in rows]
+    assert kinds.count(gen_cases.KIND_BURST) == 1
+    assert len(rows) == 1 + 3 + 1 + 1
+    burst = rows[kinds.index(gen_cases.KIND_BURST)][0]
+    assert (burst >> 60) & 0xFFFFFFFF == 500
+    assert rows[1][1].startswith("case example: ")
+    assert not any(note.startswith("case ") for _, note in rows[2:])
+
+
+def test_vector_tags_leave_the_burst_tags_free():
+    b = gen_cases.Builder(18, SLICE, N_CAND)
+    gen_cases.case_fill(b, gen_cases.BURST_TAGS + 10)
+    tags = [item["tag"] for item in b.items if item["kind"] == "req"]
+    assert max(tags) == gen_cases.BURST_TAGS - 1
 
 
 if __name__ == "__main__":

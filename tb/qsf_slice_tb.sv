@@ -17,6 +17,8 @@ module qsf_slice_tb;
   localparam int         GRACE        = 24;     // cycles a freed buffer entry may still retry
   localparam int         LATE_LIMIT   = 16;
   localparam int         LATE_BURST   = 200;
+  localparam int         LOOKUP_EDGES = 5;      // accepting edge to response edge, idle slice
+  localparam int         BURST_TAGS   = 1792;   // vectors use the tags below, bursts the rest
   localparam int         MAX_RECORDS  = 8192;
   localparam int         ERROR_PRINTS = 25;
 
@@ -113,6 +115,8 @@ module qsf_slice_tb;
   string test_name;
   string cases;
   bit    trace = 1'b0;
+  int    n_cand = 0;
+  int    minimum = 400;
 
   function automatic void fail(string message);
     errors++;
@@ -156,6 +160,7 @@ module qsf_slice_tb;
     logic [15:0] sharers;
     int          rsp_cycle;
     bit          fresh;
+    bit          timed;
     bit          exact;
     logic [2:0]  exp_status;
     logic [15:0] exp_sharers;
@@ -231,6 +236,13 @@ module qsf_slice_tb;
   int          stale_percent = 0;
   bit          random_delay = 1'b0;
   logic [39:0] recent[8];
+
+  // lookup bursts of the vectors
+  int          burst_from = 0;
+  int          burst_to = 0;
+  int          burst_taken = 0;
+  bit          burst_first = 1'b0;
+  int          tag_floor = 0;
 
   // ==========================================================================
   // Directed vectors
@@ -522,6 +534,10 @@ module qsf_slice_tb;
     if (request.exact) begin
       expect_response(request, request.exp_status, request.exp_sharers);
     end
+    if (request.timed && cycle - request.accept > LOOKUP_EDGES) begin
+      fail($sformatf("lookup on an idle slice answered %0d cycles after it was taken, at most %0d allowed",
+                     cycle - request.accept, LOOKUP_EDGES));
+    end
     line = lines[request.addr];
     foreach (line.pending[i]) begin
       if (line.pending[i] == request) begin
@@ -811,6 +827,35 @@ module qsf_slice_tb;
     return request;
   endfunction
 
+  // A burst fills every cycle that the vectors leave free with a lookup.
+  // Lookups change no entry and no age, so the vectors' outcomes hold.
+  function automatic Request burst_request();
+    Request request = new();
+    request.issue = -1;
+    request.port  = 2'(below(4));
+    request.tag   = 11'(free_tags.pop_front());
+    request.host  = 4'(below(16));
+    request.op    = OP_LOOKUP;
+    request.addr  = (present_list.size() > 0) ? present_list[below(present_list.size())] : fresh_line();
+    request.timed = burst_first;
+    burst_first   = 1'b0;
+    return request;
+  endfunction
+
+  // The slice takes one request a cycle. The ageing sweep may take one
+  // issue slot in seven at AGE_RATE 0, and walks take a few more, so a burst
+  // must see a request taken on three cycles in four.
+  function automatic void check_burst();
+    int length = burst_to - burst_from;
+    $display("lookup burst of %0d cycles from cycle %0d: %0d requests taken", length, burst_from,
+             burst_taken);
+    if (burst_taken * 4 < length * 3) begin
+      fail($sformatf("only %0d requests taken in a burst of %0d cycles", burst_taken, length));
+    end
+    burst_from = 0;
+    burst_to   = 0;
+  endfunction
+
   // ==========================================================================
   // Core-side monitor, driver and agent
   // ==========================================================================
@@ -913,6 +958,10 @@ module qsf_slice_tb;
         end else if (traffic && request_queue.size() == 0 && free_tags.size() > 0) begin
           presented  = random_request();
           presenting = 1'b1;
+        end else if (cycle >= burst_from && cycle < burst_to && request_queue.size() == 0
+                     && free_tags.size() > 0) begin
+          presented  = burst_request();
+          presenting = 1'b1;
         end
         if (presenting) begin
           presented.id = next_request_id++;
@@ -952,7 +1001,13 @@ module qsf_slice_tb;
       rsp_last = {rsp_port, rsp_data};
       snp_held = snp_valid && !snp_ready;
       snp_last = snp_data;
+      if (cycle == burst_to && burst_to > burst_from) begin
+        check_burst();
+      end
       if (req_valid && req_ready) begin
+        if (cycle >= burst_from && cycle < burst_to) begin
+          burst_taken++;
+        end
         on_accept(presented);
         if (measure) begin
           measure_accepts++;
@@ -1116,7 +1171,7 @@ module qsf_slice_tb;
     completions.delete();
     request_queue.delete();
     free_tags.delete();
-    for (int t = 0; t < 2048; t++) begin
+    for (int t = tag_floor; t < 2048; t++) begin
       free_tags.push_back(t);
     end
     for (int e = 0; e < 16; e++) begin
@@ -1126,6 +1181,8 @@ module qsf_slice_tb;
     presenting  = 1'b0;
     offering    = 1'b0;
     allow_error = 1'b0;
+    burst_from  = 0;
+    burst_to    = 0;
     for (int i = 0; i < 8; i++) begin
       recent[i] = fresh_line();
     end
@@ -1205,6 +1262,26 @@ module qsf_slice_tb;
         fail($sformatf("ECC_UNCORR reads %0d without injected errors", value));
       end
     end
+  endtask
+
+  // WALK after core reset: AGE_RATE 2, MOVE_LIMIT 2, CAND_LIMIT N_CAND
+  function automatic logic [31:0] walk_reset();
+    return 32'h0000_2200 | 32'(n_cand);
+  endfunction
+
+  // N_CAND is a parameter of the slice that its ports do not show, so it is
+  // taken from the reset value of CAND_LIMIT.
+  task automatic read_n_cand();
+    logic [31:0] value;
+    ring_read(REG_WALK, value);
+    n_cand = int'(value[4:0]);
+    if (n_cand < 8 || n_cand > 24) begin
+      fail($sformatf("CAND_LIMIT resets to %0d, outside N_CAND 8 to 24", n_cand));
+    end
+    if (value != walk_reset()) begin
+      fail($sformatf("WALK resets to %08h, expected %08h", value, walk_reset()));
+    end
+    $display("N_CAND %0d", n_cand);
   endtask
 
   task automatic fill_to(input int target, input int limit);
@@ -1292,6 +1369,11 @@ module qsf_slice_tb;
       fail($sformatf("%s is not a vector file for slice %0d", path, SLICE_ID));
       return;
     end
+    if (int'(header[55:48]) != n_cand) begin
+      fail($sformatf("%s was generated for N_CAND %0d, the slice has N_CAND %0d",
+                     path, header[55:48], n_cand));
+      return;
+    end
     snoop_records.delete();
     snoop_used.delete();
     for (int i = 1; i < count; i++) begin
@@ -1303,6 +1385,11 @@ module qsf_slice_tb;
     snoop_next    = 0;
     strict_snoops = 1'b1;
     victim_bitag.delete();
+    tag_floor     = BURST_TAGS;
+    free_tags.delete();
+    for (int t = tag_floor; t < 2048; t++) begin
+      free_tags.push_back(t);
+    end
     if (files_played == 0) begin
       minimum = 0;
     end
@@ -1368,6 +1455,15 @@ module qsf_slice_tb;
           strict_snoops = 1'b0;
           agent_delay   = int'(record[63:48]);
         end
+        REC_BURST: begin
+          while (cycle < when - 1) begin
+            @(negedge core_clk);
+          end
+          burst_from  = when;
+          burst_to    = when + int'(record[91:60]);
+          burst_taken = 0;
+          burst_first = 1'b1;
+        end
         REC_END: begin
           while (cycle < when) begin
             @(negedge core_clk);
@@ -1378,6 +1474,7 @@ module qsf_slice_tb;
       endcase
     end
     drain(20000);
+    tag_floor = 0;
     if (snoop_next < snoop_records.size()) begin
       fail($sformatf("%0d expected snoops never came, the first %010h host %0d",
                      snoop_records.size() - snoop_next, records[snoop_records[snoop_next]][107:68],
@@ -1426,13 +1523,16 @@ module qsf_slice_tb;
       seed[w] = RESET_SEED[w];
     end
 
-    // seed writes racing an insert into the empty directory
+    // Seed writes racing an insert into the empty directory. A ring write
+    // reaches the core about 50 cycles after it starts, so the inserts are
+    // spread two cycles apart around that point, and some writes meet an
+    // insert still in flight and must wait for it.
     for (int trial = 0; trial < 24; trial++) begin
       logic [39:0] addr = fresh_line();
       logic [31:0] drawn = random32();
       logic [27:0] value28 = drawn[27:0];
       int          way = trial % 4;
-      int          offset = trial * 11;
+      int          offset = 30 + trial * 2;
       fork
         begin
           core_cycles(offset);
@@ -1544,8 +1644,8 @@ module qsf_slice_tb;
     end
     settle(6000);
     ring_read(REG_WALK, value);
-    if (value != 32'h2210) begin
-      fail($sformatf("WALK reads %08h after core reset", value));
+    if (value != walk_reset()) begin
+      fail($sformatf("WALK reads %08h after core reset, expected %08h", value, walk_reset()));
     end
     check_counters(1, 0);
     stale_sent = 0;
@@ -1564,7 +1664,7 @@ module qsf_slice_tb;
     wait_ready(3000);
 
     // ring reset in mid-traffic, a lost message and an access in its first cycle
-    ring_write(REG_WALK, 32'h0000_020C, status);
+    ring_write(REG_WALK, 32'h0000_0206, status);
     fill_to(700, 20000);
     mix_insert  = 25;
     mix_release = 25;
@@ -1591,7 +1691,7 @@ module qsf_slice_tb;
       @(negedge ring_clk);
     end
     reply = (ring_replies.size() > 0) ? ring_replies.pop_front() : 48'h0;
-    if (reply !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_WALK, 32'h0000_020C}) begin
+    if (reply !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_WALK, 32'h0000_0206}) begin
       fail($sformatf("ring access in the first cycle after ring reset answered %012h", reply));
     end
     core_cycles(2000);
@@ -1626,7 +1726,6 @@ module qsf_slice_tb;
   // ==========================================================================
 
   int watchdog_cycles = 400000;
-  int minimum = 400;
 
   initial begin
     int seed_value;
@@ -1649,6 +1748,7 @@ module qsf_slice_tb;
     core_cycles(8);
     hold_core_reset = 1'b0;
     @(negedge core_clk);
+    read_n_cand();
 
     case (test_name)
       "workload":     run_workload(1'b0);

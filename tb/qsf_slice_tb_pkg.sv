@@ -48,6 +48,7 @@ package qsf_slice_tb_pkg;
   localparam logic [3:0]  REC_RING   = 4'd3;
   localparam logic [3:0]  REC_RESET  = 4'd4;
   localparam logic [3:0]  REC_LOOSE  = 4'd5;
+  localparam logic [3:0]  REC_BURST  = 4'd6;
   localparam logic [3:0]  REC_END    = 4'd15;
   localparam logic [31:0] REC_MAGIC  = 32'h51534631;
 
