@@ -20,7 +20,7 @@ least the expected number of responses was seen.
 The testbench is made of two files: ``tb/qsf_slice_tb_pkg.sv`` (fields,
 hashes and record layout) and ``tb/qsf_slice_tb.sv`` (the top module). It
 reads its vectors from ``tests/cases/`` with ``$readmemh``, writes no file,
-uses no DPI and does not reach into the design.
+uses no DPI, overrides no parameter and does not reach into the design.
 
 1.1 Clocks and stimulus
 -----------------------
@@ -31,12 +31,25 @@ on a falling edge of its clock, and the transfers of the next rising edge are
 recorded from the values that stand at that falling edge. The testbench
 therefore never races a clock edge, in any simulator and on a netlist.
 
+``N_CAND`` is a parameter of the slice that no port shows, so every run
+first reads ``WALK`` after the first core reset and takes ``N_CAND`` from its
+``CAND_LIMIT`` field. Nothing else in the testbench assumes a value. Each
+vector file names the ``N_CAND`` that it was generated for, and a file made
+for another value fails the run before any of its requests is sent.
+
 Cycles are counted from the first rising edge at which the slice samples
 ``core_rst_n`` high, and restart after every core reset. A request that the
 vectors schedule for cycle c is transferred on that edge, or later only when
 ``req_ready`` is low. A directed request that is taken more than 16 cycles
 late fails the run, because its expected age would no longer hold. Requests
 in race cases may be taken up to 200 cycles late.
+
+A vector file can ask for a lookup burst. From its first cycle to its last,
+every cycle in which no vector request is due offers a ``LOOKUP`` of a line
+held at random, so the slice has a request to take in every cycle. Lookups
+change neither an entry nor its age, so the vectors' expectations still
+hold. Bursts use transaction tags 1,792 to 2,047, and the vectors the tags
+below.
 
 The agent takes every snoop at once, except in the back-pressure and random
 runs, and sends the completion after a delay (64 cycles in the workload, a
@@ -59,6 +72,9 @@ names it. Table 1-1 lists the checks.
    ===================================  ==========================================================
    check                                fails when
    ===================================  ==========================================================
+   ``N_CAND``                           ``CAND_LIMIT`` resets to a value outside 8 to 24, ``WALK``
+                                        does not reset to ``N_CAND``, 2, 2, or a vector file
+                                        names another ``N_CAND``
    response value                       status or sharers differ from the line's state before the
                                         request, in acceptance order
    response routing and order           ``rsp_port`` differs from the request's port, or a
@@ -78,6 +94,10 @@ names it. Table 1-1 lists the checks.
    buffer entry                         an entry is reused while a host is outstanding, or a
                                         reused entry's generation is not the last one plus one
    holding                              a response or snoop changes or drops before it is taken
+   request rate                         fewer than three requests in four cycles are taken during
+                                        a lookup burst
+   lookup latency                       the first lookup of a burst, sent to an idle slice, is
+                                        answered more than 5 cycles after the edge that took it
    reset                                a ready or valid output is high from the second edge of core
                                         reset on, or a request is taken before 256 cycles of
                                         initialisation
@@ -97,6 +117,13 @@ A line held twice is caught by the value check, since the second insert must
 see the first line's entry. A ``RETRY`` that changed the entry is caught by the
 next request of the line.
 
+The latency bound is the slice's share of Table 5-1 of the specification: S0
+is loaded on the edge that takes the request, the response register four
+edges later, and the response is taken on the fifth. The rate bound follows
+from one request a cycle (interface, section 8). At ``AGE_RATE`` 0 the
+ageing sweep forces one issue slot in seven, and walks started by the vectors
+take a few more, so three in four leaves room for both.
+
 1.3 Reference model and vectors
 -------------------------------
 
@@ -105,8 +132,10 @@ of 512 sets, the way hashes, the SEC-DED entry word, first-free placement,
 the breadth-first walk with ``CAND_LIMIT`` and ``MOVE_LIMIT``, eviction by
 saturated age distance with ties to the earliest candidate, the age counter,
 the victim buffer, stale completions, error injection and the registers of
-Table 6-3. ``model/test_qsf_ref.py`` holds its unit tests, among them tests
-that show its own checks failing on a bad state.
+Table 6-3. ``N_CAND`` is a parameter of the model (8 by default).
+``model/test_qsf_ref.py`` holds its unit tests, among them tests that show
+its own checks, and the generator's, failing on a bad state or bad
+arguments. They run with ``python3 model/test_qsf_ref.py``.
 
 ``model/gen_cases.py`` builds the directed cases with the model as oracle and
 writes them to ``tests/cases/``. The interface leaves some timing to the
@@ -114,97 +143,259 @@ implementation: walk latency, snoop latency, the phase of the age tick and
 whether an update that changes nothing sets the age. The generator replays
 every case under six timing variants of the model and keeps a case only when
 all variants agree on every response, snoop and register value, so the
-vectors hold only what the interface fixes. The record format is described at
-the top of the generator. Table 1-2 lists the files.
+vectors hold only what the interface fixes. Race cases whose outcome depends
+on timing are judged by the scoreboard alone. The record format is described
+at the top of the generator. The header record carries ``N_CAND``, and the
+comment of the first record of each case names the case.
 
-.. table:: Table 1-2. Vector files
+With ``N_CAND`` below 15 a walk has no complete third level, so the cases
+that need a chain of two moves are built with one move. The committed files
+are generated for ``N_CAND`` = 8, the slice's default. Table 1-2 lists the
+files and their cases.
 
-   ===========================  ===============================================================
-   file                         cases
-   ===========================  ===============================================================
-   ``slice_directed.hex``       ring registers, limits and bits outside fields, messages to
-                                other stations, unknown registers and their aliases; 300 fills;
-                                every opcode on hits and misses; reserved opcodes; wrong slice;
-                                walks with one and two moves, then updates and invalidation of
-                                the moved lines; an eviction among lines that a walk moved;
-                                eviction with two moves; ``RETRY`` in the victim buffer; a line of
-                                16 sharers evicted; duplicate, wrong-host, wrong-generation and
-                                free-entry completions; ``CAND_LIMIT`` 4, ``MOVE_LIMIT`` 1 and 0;
-                                a full victim buffer with a waiting walk, ``RETRY`` for its line
-                                and an update of its oldest candidate; a second waiting walk
-                                whose first-level slot is freed; a seed write refused; after a
-                                core reset, seed writes taken, single errors in all eight banks
-                                and in data, parity and check bits, a double error, an
-                                uncorrectable second-level candidate of an evicting walk
-   ``slice_ageing.hex``         a line left for 300 ticks at ``AGE_RATE`` 0 among candidates
-                                touched 55 ticks before the insert, which only the distance
-                                clamp evicts; a walk whose candidates all clamp at 128
-   ``slice_collide.hex``        one line in consecutive cycles from one port and from four;
-                                two inserts whose free slot is the same slot; a second request
-                                to a line whose insert is walking
-   ``slice_walk_race.hex``      a free slot at each of the 16 further candidate positions and a
-                                victim at each of the 20 positions; lookups of the moved lines
-                                in every cycle around a decision, for each line of a chain;
-                                updates of the moved lines at every other cycle offset;
-                                updates of the chain during a walk, with two
-                                restarts; four back-to-back walks with more moves than the
-                                tracker holds; four walks at once with updates of their chains;
-                                four evictions at once; a fill into a slot that a walk read; an
-                                update of the oldest candidate during an evicting walk
-   ``slice_ecc.hex``            a single-bit error in each of the 46 tag, sharer and state bits
-                                of a word in each of the eight banks, read back and freed, then
-                                a double error in each bank
-   ===========================  ===============================================================
+.. table:: Table 1-2. Vector files and their cases
 
-The files are regenerated with ``python3 model/gen_cases.py`` (seed 1) and are
-never edited by hand. Snoops are expected in the order of the file, except
-that victims decided close together may interleave: a snoop may match the
-next expected snoop of any of the four oldest open victims.
+   ============================  ===========================  =================================================
+   file                          case                         content
+   ============================  ===========================  =================================================
+   ``slice_directed.hex``        ``ring_registers``           ``WALK`` limits at ``N_CAND`` plus and minus one
+                                                              and bits outside fields, messages to other
+                                                              stations, unknown registers and their aliases
+   \                             ``fill``                     300 fills
+   \                             ``opcodes``                  every opcode on hits and misses, reserved
+                                                              opcodes, wrong slice
+   \                             ``walks``                    walks with one move, then updates and
+                                                              invalidation of the moved lines, and an
+                                                              eviction among lines that a walk moved
+   \                             ``deepest_victim``           eviction of the deepest candidate, with a move
+   \                             ``victim_buffer_retry``      ``RETRY`` in the victim buffer
+   \                             ``stale_completions``        a line of 16 sharers evicted; duplicate,
+                                                              wrong-host, wrong-generation and free-entry
+                                                              completions
+   \                             ``walk_limits``              ``CAND_LIMIT`` 4, ``MOVE_LIMIT`` 1 and 0
+   \                             ``full_victim_buffer``       a waiting walk, ``RETRY`` for its line, an
+                                                              update of its oldest candidate, a second
+                                                              waiting walk whose first-level slot is freed
+   \                             ``seed_rejected``            a seed write refused
+   \                             ``ecc_counters``             after a core reset: seed writes taken,
+                                                              single errors in all eight banks and in data,
+                                                              parity and check bits, a double error
+   \                             ``bad_candidate``            an uncorrectable second-level candidate of an
+                                                              evicting walk
+   \                             ``bad_candidate_alone``      the same as candidate 10, the only read of its
+                                                              group under ``CAND_LIMIT`` 7, with every other
+                                                              candidate touched after it
+   ``slice_ageing.hex``          ``ageing_every_bank``        at ``AGE_RATE`` 0, a line in each of the eight
+                                                              banks left past the wrap of the age counter,
+                                                              under a lookup burst of 148 ticks; the other
+                                                              candidates touched 60 ticks before the inserts,
+                                                              so only the clamp at 128 evicts the old lines
+   \                             ``ageing_all_clamped``       a walk whose candidates all clamp at 128
+   ``slice_collide.hex``         ``same_line_burst``          one line in consecutive cycles from one port
+                                                              and from four
+   \                             ``two_fills_one_slot``       two inserts whose free slot is the same slot
+   \                             ``second_insert_undecided``  a second insert, a lookup and a reserved
+                                                              opcode for a line whose insert walks; then a
+                                                              release that restarts the walk followed by a
+                                                              second insert (scoreboard alone)
+   ``slice_walk_race.hex``       ``lookup_misses_decision``   lookups of the moved and new lines in every
+                                                              cycle around a decision
+   \                             ``move_seen_twice``          each line of a chain looked up in every cycle
+                                                              around a decision; an update of the line that
+                                                              an evicting walk moves, at ten offsets around
+                                                              its decision
+   \                             ``tracker_beats_update``     two updates in consecutive cycles of the moved
+                                                              line, at every other offset from 4 to 28 cycles
+   \                             ``walk_positions``           a free slot at each further candidate position
+                                                              and a victim at each position
+   \                             ``held_request_deadlock``    updates of the chain and of one more candidate
+                                                              during a walk, so that it restarts twice, then a
+                                                              lookup of the chain
+   \                             ``back_to_back_walks``       nine walks in consecutive cycles and lookups of
+                                                              their moved lines
+   \                             ``concurrent_walks``         four walks at once with updates of their
+                                                              chains, then four evictions at once
+   \                             ``tracker_freed_early``      a lookup of a walk's new line at each offset
+                                                              from 11 to 22 cycles, with a second walk, owned
+                                                              by another host, one cycle behind the first
+   \                             ``fill_into_read_slot``      a fill into a slot that a walk has read
+                                                              (scoreboard alone)
+   \                             ``stale_walk_candidates``    an update of the oldest candidate of an
+                                                              evicting walk at 18 offsets from 1 to 24
+                                                              cycles (scoreboard alone)
+   ``slice_ecc.hex``             ``ecc_every_bit``            a single-bit error in each of the 46 tag,
+                                                              sharer and state bits of a word in each of the
+                                                              eight banks, read back and freed, then a double
+                                                              error in each bank
+   ============================  ===========================  =================================================
+
+The files are regenerated with ``python3 model/gen_cases.py`` (seed 1,
+``N_CAND`` 8, about 30 s) and are never edited by hand. ``--n-cand`` takes 8
+to 24 and writes files for a slice built with that value. Every value in
+that range generates. Snoops are
+expected in the order of the file, except that victims decided close
+together may interleave: a snoop may match the next expected snoop of any of
+the four oldest open victims.
 
 1.4 Runs
 --------
 
 Table 1-3 lists the runs. Each is selected by ``+test=NAME``; the sign-off
-harness appends ``+period_ns``.
+harness appends ``+period_ns``. The times are those of the sign-off run of
+section 1.6.
 
 .. table:: Table 1-3. Slice testbench runs
 
-   ================================  ===============================================================
-   plusargs                          content
-   ================================  ===============================================================
-   ``+test=workload``                fill to 90% (1,844 lines), then 25% inserts, 25% releases and
+   ================================  ===============================================================  ======
+   plusargs                          content                                                          time
+   ================================  ===============================================================  ======
+   ``+test=workload``                fill to 90% (1,844 lines), then 25% inserts, 25% releases and    0.30 s
                                      50% lookups and updates with snoops answered after 64 cycles;
                                      prints ``FIGURE slice_throughput`` over 6,000 cycles
-   ``+test=evict_all``               fill all 2,048 slots, then inserts and lookups only, so every
+   ``+test=evict_all``               fill all 2,048 slots, then inserts and lookups only, so every    0.60 s
                                      insert evicts; prints ``FIGURE evict_all_throughput``
-   ``+test=directed``                ``slice_directed.hex`` and ``slice_ageing.hex``
-   ``+test=collide``                 ``slice_collide.hex``
-   ``+test=walk_race``               ``slice_walk_race.hex``
-   ``+test=backpressure``            12 lines of 16 sharers, fill to 85%, then traffic with
+   ``+test=directed``                ``slice_directed.hex``, then after a core reset                  1.66 s
+                                     ``slice_ageing.hex``
+   ``+test=collide``                 ``slice_collide.hex``                                            0.10 s
+   ``+test=walk_race``               ``slice_walk_race.hex``                                          1.99 s
+   ``+test=backpressure``            12 lines of 16 sharers, fill to 85%, then traffic with           0.31 s
                                      ``rsp_ready`` and ``snp_ready`` low in long stretches, snoops
                                      answered after 300 cycles, 5% stale completions
-   ``+test=ecc_ring``                24 seed writes racing an insert into the empty slice, a seed
-                                     write refused, single-bit injections under traffic, then
+   ``+test=ecc_ring``                24 seed writes, each racing an insert into the empty slice       1.58 s
+                                     sent at another offset (two cycles apart), a seed write
+                                     refused, single-bit injections under traffic, then
                                      ``slice_ecc.hex``
-   ``+test=resets``                  core reset in mid-traffic with victims and snoops open and a
+   ``+test=resets``                  core reset in mid-traffic with victims and snoops open and a     0.21 s
                                      request waiting from the first cycle after it, lookups of all
                                      lines held before, a completion from before the reset, a ring
                                      access during core reset, ring reset in mid-traffic with a
                                      message cut off and an access in its first cycle
-   ``+test=random +seed=1``          fill to 63% to 97%, then a random mix, limits and delays,
+   ``+test=random +seed=1``          fill to 63% to 97%, then a random mix, limits and delays,        0.32 s
                                      same-line collisions, reserved opcodes, wrong slices and
                                      back-pressure
-   ``+test=random +seed=2``          as above with another seed
-   ================================  ===============================================================
+   ``+test=random +seed=2``          as above with another seed                                       0.20 s
+   ================================  ===============================================================  ======
 
 The workload figure is printed whatever its value, and the throughput goal is
 judged by sign-off.
 
-1.5 Decisions where the interface leaves room
+1.5 Protocol model cases
+------------------------
+
+The pipeline cases of the Queanbeyan-SF protocol models (section 5) are
+written as cases of the vector files, with the collision pattern rebuilt from
+the slice's own hashes. The message cases 5.1 to 5.4 belong to the top
+testbench. Table 1-4 gives the case that covers each pipeline case and the
+outcome that it checks.
+
+.. table:: Table 1-4. Protocol model cases in the slice testbench
+
+   =====  ========================  ==============  ==============================  ===========================================
+   model  name                      run             vector case                     outcome checked
+   =====  ========================  ==============  ==============================  ===========================================
+   5.5    stale_walk_candidates     ``walk_race``   ``stale_walk_candidates``       the line evicted is snooped at every sharer
+                                                                                    it has when it leaves
+   5.6    lookup_misses_decision    ``walk_race``   ``lookup_misses_decision``,     exact response of every lookup; an update
+                                                    ``stale_walk_candidates``       near the decision is seen by the snoop or
+                                                                                    answered ``RETRY``
+   5.7    tracker_freed_early       ``walk_race``   ``tracker_freed_early``         the lookup reports the first line's own
+                                                                                    entry (``SHARED``), never the second line's
+                                                                                    (``OWNED``)
+   5.8    two_fills_one_slot        ``collide``     ``two_fills_one_slot``          both inserts ``MISS`` and both lines found
+   5.9    move_seen_twice           ``walk_race``   ``move_seen_twice``             exact response from the moved line's new
+                                                                                    slot, and lookups after the move
+   5.10   second_insert_undecided   ``collide``     ``second_insert_undecided``     ``RETRY`` or the inserted entry, never a
+                                                                                    second entry of the line
+   5.11   tracker_beats_update      ``walk_race``   ``tracker_beats_update``        the second update reports the first one's
+                                                                                    host
+   5.12   seed_write_in_flight      ``ecc_ring``    seed writes racing an insert    the write is taken or refused and counted,
+                                                                                    ``SEED`` reads what the status implies and
+                                                                                    the line is found
+   5.13   held_request_deadlock     ``walk_race``   ``held_request_deadlock``       the lookup of the chain is answered and the
+                                                                                    run drains
+   =====  ========================  ==============  ==============================  ===========================================
+
+With the tracker's hold removed from a scratch copy of the RTL, so that an
+entry is freed as soon as its write lands, ``tracker_freed_early`` fails: the
+lookup of the first line is answered ``OWNED`` {4}, the second line's entry,
+instead of ``SHARED`` {9}. At ``N_CAND`` = 8 a lookup of a moved line never
+takes the tracker's copy. In the cycle after the decision it reads the bank
+that the new entry is written to and waits, and a cycle later the move has
+landed. Only a lookup of the new line reaches the forward, which
+``tracker_freed_early`` uses, so cases 5.9 and 5.11 check their outcome
+without passing through the forward.
+
+1.6 Results
+-----------
+
+The figures below were measured on the RTL as last changed in commit
+310028d, with ``signoff run signoff/qsf_slice.toml --only
+lock,design,bench,coverage,mutants -j 4``. All ten runs pass. They also pass
+in the four-state simulator, with a behavioural clock-gate cell in place of
+the kit's, and print the same figures. Table 1-5 gives the figures.
+
+.. table:: Table 1-5. Measured figures
+
+   =================================  ========  ==============================================
+   figure                             value     note
+   =================================  ========  ==============================================
+   rtl_simulation_s                   7.3 s     all ten runs, against a limit of 40 s
+   bench_slice_throughput             0.607     workload run
+   bench_evict_all_throughput         0.493     evict-all run
+   lookup burst rate                  0.847     32,149 requests in 37,956 cycles, ageing case
+   idle lookup latency                5         cycles, first lookup of the burst
+   line coverage                      98.8%     1,286 of 1,301 lines, limit 90%
+   branch coverage                    96.5%     470 of 487 branches, limit 90%
+   mutants caught, whole design       27 of 30  limit 26
+   mutants caught, control logic      17 of 20  limit 14
+   =================================  ========  ==============================================
+
+Table 1-6 lists the mutants that survive the default draw. Five of them
+cannot change what the ports show at ``N_CAND`` = 8, and the sixth needs a
+state that no run reaches. A further mutant of the draw, the SRAM clock
+gate's test pin held at 0, is set aside by sign-off because ``scan_en`` is
+held low.
+
+.. table:: Table 1-6. Surviving mutants
+
+   ======  ========  ===========================================  ===============================================
+   number  draw      change                                       reason
+   ======  ========  ===========================================  ===============================================
+   13      whole     tracker, ``pick_ok[2]`` inverted where the   lane 2 carries only the third write of a
+                     offered words are stored                     two-move chain, which needs third-level
+                                                                  candidates, and ``pick_ok[2]`` is low only with
+                                                                  six tracker entries valid; the runs reach three
+   28      whole     walk engine, ``target_level == 3`` read as   changes the way of the second write only when
+                     ``== 1`` for the second write's way          that write is off (a first-level target) or at
+                                                                  level 3, which ``N_CAND`` = 8 does not have
+   29      whole     S0 tracker compare without the valid and     differs only through tracker entry 6, which is
+                     forward terms, for entry 6                   written only while four entries are valid; the
+                                                                  runs reach three, so this is a test that the
+                                                                  testbench does not reach, not a proof
+   100     control   hash-unit rotation advances by 0             changes which walk engine is served first, so
+                                                                  only walk latency, which the interface leaves
+                                                                  open
+   102     control   age bit 0 of tracker entry 3 not stored      the age of a forwarded entry is never used: a
+                                                                  request that matches an entry hits it, a hit
+                                                                  writes the counter as the new age, and a
+                                                                  lookup writes nothing
+   106     control   hash-unit rotation register bit 0 inverted   as 100
+   ======  ========  ===========================================  ===============================================
+
+The burst checks, the lone bad candidate and the ageing case in every bank
+were written for mutants that survived the first run of this draw: a
+request path that took every request through the skid buffer (half rate,
+one cycle more), a walk engine that took a step with no victim as a victim,
+a sweep that never read one bank, and a sweep credit that never forced a
+slot at ``AGE_RATE`` 0. Each now fails with its mutant on.
+
+1.7 Decisions where the interface leaves room
 ---------------------------------------------
 
 The testbench and model take the following readings.
 
+* ``N_CAND`` is taken from the reset value of ``CAND_LIMIT`` and must lie in
+  8 to 24, the range that the architects accept.
 * A relocated entry keeps its age. Only a request sets the age.
 * A request that hits in a good slot does not need an uncorrectable word in
   another of its slots, and is answered normally. A miss with an
@@ -218,26 +409,38 @@ The testbench and model take the following readings.
   reuse must add one.
 * The slice may register its synchronous ``core_rst_n`` once, so its ready
   and valid outputs must be low from the second rising edge of a core reset.
-* A reserved opcode to a line in the victim buffer may get ``ERROR`` or
-  ``RETRY``.
+  The bound of four edges in section 7 of the interface applies at the top,
+  where the resets are synchronized first.
+* A reserved opcode to a line in the victim buffer or to a line whose insert
+  walks may get ``ERROR`` or ``RETRY``.
 * A request from the insert's own port to a line whose walk waits answers
   after the insert, either ``RETRY`` or with the inserted entry. Table 5-1
   gives ``RETRY`` (row 4) and request order (row 1) for this case, so both
   are accepted.
+* A seed write with no valid entry while an insert is in flight is either
+  made or refused once the slice is empty (interface, Table 5-1, row 11).
+  The testbench accepts either status and checks that ``SEED`` then reads
+  the value that the status implies and that ``REJECTED`` counts refusals.
 * A message to another station must leave unchanged. A reply with status
   ``NO_TARGET`` carries data 0. A write to a read-only register is not tested.
 * ``INJECT`` applies to the next word written, and the ageing sweep writes
   too, so errors are injected only while no entry has aged 120 ticks.
 
-1.6 Not checked
+1.8 Not checked
 ---------------
 
 The scoreboard does not know where a line is placed, so placement and victim
-choice are checked only in the serialized directed cases. A walk that reads an
-uncorrectable candidate deeper than the first level, error injection into a
-write of a walk that moves entries, and counter saturation are not exercised.
-The hold of new requests after two walk restarts is driven but not measured
-at ``req_ready``.
+choice are checked only in the serialized directed cases. The committed
+vectors are for ``N_CAND`` = 8. The directed, collide, walk-race, ECC and
+reset runs also passed with files generated for 16 on a scratch copy of the
+RTL built with ``N_CAND`` = 16, and no other value was run.
+An uncorrectable candidate at the third level, error injection into a write
+of a walk that moves entries, and counter saturation are not exercised. No
+run holds more than three tracker entries valid at once, so the case of two
+decisions in flight with both entries of the first held is not reached
+(mutant 29). The hold of new requests after two walk restarts is driven and
+must not deadlock, but ``req_ready`` is not measured during it. The request
+rate is checked only in lookup bursts at ``AGE_RATE`` 0.
 
 2 Top testbench
 ===============

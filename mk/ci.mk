@@ -2,7 +2,7 @@
 # ci.mk  Checks run at every landing
 # ============================================================================
 
-.PHONY: ci-function ci-function-slice ci-function-top ci-flow ci-early \
+.PHONY: ci-function ci-function-slice ci-function-top ci-model-tests ci-flow ci-early \
         check-placed-slice check-placed-cases
 
 CI_CHECKS     ?= lock,design,bench,mutants
@@ -15,7 +15,10 @@ CI_TOP_CHECKS ?= lock,design,bench
 # Function: lock, design, bench and mutants at both levels
 # ----------------------------------------------------------------------------
 
-ci-function: ci-function-slice ci-function-top
+ci-function: ci-function-slice ci-function-top ci-model-tests
+
+ci-model-tests:
+	python3 model/test_qsf_ref.py
 
 ci-function-slice:
 	signoff run signoff/qsf_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_qsf_slice

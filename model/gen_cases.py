@@ -226,14 +226,16 @@ class Builder:
             if self.occupant(slot) is not None:
                 return
             way, index = slot
+            if self.model.slot_is_bad(slot):
+                raise GenError("slot %s holds an uncorrectable word" % (slot,))
             line = self.line_at(way, index)
-            for lower in range(way):
-                self.occupy((lower, self.model.index(lower, line)), depth + 1)
+            lowers = [(lower, self.model.index(lower, line)) for lower in range(way)]
+            if any(self.model.slot_is_bad(lower) for lower in lowers):
+                continue
+            for lower in lowers:
+                self.occupy(lower, depth + 1)
             if self.occupant(slot) is not None:
                 return
-            if any(self.model.read((lower, self.model.index(lower, line)), count=False)[1]
-                   for lower in range(way)):
-                continue
             self.insert(line)
             if self.model.find(line) != slot:
                 raise GenError("line did not land in the slot it was built for")
@@ -270,11 +272,13 @@ class Builder:
         for _ in range(1 if given else 40):
             line = given if given else self.fresh_line()
             slots = self.model.slots_of(line)
-            if any(slot in avoid for slot in slots):
+            if any(slot in avoid or self.model.slot_is_bad(slot) for slot in slots):
                 continue
             for slot in slots:
                 self.occupy(slot)
             kind, tree, target = self.model.plan_walk(line)
+            if any(self.model.slot_is_bad(slot) for slot, _, _ in tree):
+                continue
             if want == "free2":
                 if (kind == "free" and tree[target][1] == 2
                         and not any(slot in avoid for slot, _, _ in tree)):
@@ -995,7 +999,10 @@ def ageing(seed, slice_id, n_cand):
     avoid = set()
     for bank in range(8):
         for _ in range(40):
-            line, tree, _ = b.build("evict", avoid=avoid)
+            try:
+                line, tree, _ = b.build("evict", avoid=avoid)
+            except GenError:
+                continue
             positions = [i for i in b.unique_position(tree, 2)
                          if tree[i][0][0] == bank // 2 and tree[i][0][1] % 2 == bank % 2]
             if positions:
