@@ -36,3 +36,4 @@ slice-r6,11_final,8.2,0,10.9,0,0,-,SRAM clock pockets and routed repair; timing 
 slice-r7,11_final,7.9,0,10.5,0,0,13844,RTL of 51797 cells; CKINVDC off data; timing met; sign-off: 22 slew violations in the scan_en tree
 slice-r8,11_final,4.5,0,10.4,0,0,13848,scan_en freed for design repair; five sign-off groups pass; checks and equivalence pass
 slice-r9,11_final,28.1,0,10.7,0,0,13853,OpenROAD commands alone; no routed repair; five sign-off groups pass; checks and equivalence pass
+slice-s1,11_final,46.0,0,10.4,0,0,24799,first whole sign-off run: 28 checks pass; record has no row yet
