@@ -26,6 +26,10 @@ SYNTH_SUMMARY = grep -h '\[FLOW-040\]'
 
 PNR_RUN       = $(PNR_TOOL) -exit -no_init -threads $(THREADS)
 
+# Settings of the layout tool's own, sourced by the top's stages through
+# FLOW_HOOK.
+PNR_TOP_HOOK  := tools/top_layout.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
