@@ -5,7 +5,8 @@
 # of its inputs changes. The slice enters by its LEF abstract and its timing
 # views, which abstract-slice writes.
 
-.PHONY: floorplan-top gpl-top place-top cts-top grt-top check-top-floorplan check-top-floorplan-cases picture-top
+.PHONY: floorplan-top gpl-top place-top cts-top grt-top route-top gds-top check-top-floorplan \
+        check-top-floorplan-cases picture-top picture-routed-top
 
 TOP_DIR          := $(BUILD)/flow/qsf_top
 TOP_NETLIST      := $(TOP_DIR)/synth/qsf_top.v
@@ -14,9 +15,9 @@ TOP_SLICE_FILES  := $(TOP_SLICE_VIEWS)/qsf_slice.lef $(TOP_SLICE_VIEWS)/qsf_slic
                     $(TOP_SLICE_VIEWS)/qsf_slice_ff.lib
 
 TOP_STAGE_ENV    = FLOW_BLOCK=qsf_top FLOW_DIR=$(TOP_DIR) FLOW_THREADS=$(THREADS) \
-                   FLOW_NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
-TOP_SETUP        = flow/qsf_top/setup.tcl flow/qsf_top/procs.tcl constraints/qsf_top.sdc $(FLOW_LIB) \
-                   $(TOP_SLICE_FILES)
+                   FLOW_NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(TOP_SLICE_VIEWS) FLOW_HOOK=$(PNR_TOP_HOOK)
+TOP_SETUP        = flow/qsf_top/setup.tcl flow/qsf_top/procs.tcl constraints/qsf_top.sdc \
+                   constraints/qsf_top_shift.sdc $(FLOW_LIB) $(TOP_SLICE_FILES) $(PNR_TOP_HOOK)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -52,13 +53,41 @@ $(eval $(call top_stage,4_scan_stitch,3_global_place,top_scan_stitch))
 $(eval $(call top_stage,5_detail_place,4_scan_stitch,top_detail_place))
 $(eval $(call top_stage,6_place_repair,5_detail_place,top_place_repair))
 $(eval $(call top_stage,7_clock,6_place_repair,top_clock,flow/qsf_top/clock.tcl))
-$(eval $(call top_stage,8_global_route,7_clock,top_global_route))
+$(eval $(call top_stage,8_shift_hold,7_clock,top_shift_hold))
+$(eval $(call top_stage,9_global_route,8_shift_hold,top_global_route))
+$(eval $(call top_stage,10_detail_route,9_global_route,top_detail_route))
+$(eval $(call top_stage,11_final,10_detail_route,top_final))
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 gpl-top:       $(TOP_DIR)/4_scan_stitch.odb
 place-top:     $(TOP_DIR)/6_place_repair.odb
 cts-top:       $(TOP_DIR)/7_clock.odb
-grt-top:       $(TOP_DIR)/8_global_route.odb
+grt-top:       $(TOP_DIR)/9_global_route.odb
+route-top:     $(TOP_DIR)/11_final.odb
+
+# ----------------------------------------------------------------------------
+# Top GDS
+# ----------------------------------------------------------------------------
+# The slices come in as their own merged GDS; the SRAMs inside them stay
+# empty, since the platform ships no layout of them.
+
+TOP_FINAL      := $(TOP_DIR)/11_final
+TOP_SLICE_GDS  ?= $(SLICE_FINAL).gds
+
+$(TOP_DIR)/gds.sha: $(TOP_FINAL).odb $(TOP_SLICE_GDS) FORCE
+	$(call content_stamp,$(TOP_FINAL).def $(TOP_SLICE_GDS) flow/stages/gds.py,)
+
+$(TOP_FINAL).gds: $(TOP_DIR)/gds.sha
+	klayout -zz -r flow/stages/gds.py -rd def_file=$(TOP_FINAL).def -rd out=$@.new \
+	    -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd empty=fakeram_256x64 \
+	    -rd lefs="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	        $(TOP_SLICE_VIEWS)/qsf_slice.lef" \
+	    -rd layouts="$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(TOP_SLICE_GDS)" \
+	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -n 2 $(TOP_DIR)/logs/gds.log
+
+gds-top: $(TOP_FINAL).gds
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -90,3 +119,8 @@ picture-top: $(TOP_DIR)/6_place_repair.odb
 	klayout -zz -r flow/qsf_top/picture.py -rd def_file=$(TOP_DIR)/6_place_repair.def \
 	    -rd slice_lef=$(TOP_SLICE_VIEWS)/qsf_slice.lef -rd out=runs/qsf_top_placed.png \
 	    -rd width=320 -rd height=820 > $(TOP_DIR)/logs/picture.log 2>&1
+
+picture-routed-top: $(TOP_FINAL).odb
+	klayout -zz -r flow/qsf_top/picture.py -rd def_file=$(TOP_FINAL).def \
+	    -rd slice_lef=$(TOP_SLICE_VIEWS)/qsf_slice.lef -rd out=runs/qsf_top_routed.png \
+	    -rd width=320 -rd height=820 > $(TOP_DIR)/logs/picture_routed.log 2>&1

@@ -19,12 +19,20 @@ proc top_read_views {{corners SS}} {
     }
 }
 
+# Settings of the layout tool's own, which the build passes in FLOW_HOOK.
+proc top_tool_settings {} {
+    if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+        uplevel #0 [list source $::env(FLOW_HOOK)]
+    }
+}
+
 proc top_open {name {corners SS}} {
     global stage_dir
     top_read_views $corners
     read_db $stage_dir/$name.odb
     set ::clock_tree_built [expr {[scan $name %d] >= 7}]
     stage_settings
+    top_tool_settings
 }
 
 # ----------------------------------------------------------------------------

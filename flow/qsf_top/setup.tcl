@@ -4,6 +4,8 @@
 
 set design               qsf_top
 set design_sdc           constraints/qsf_top.sdc
+set design_modes         {func constraints/qsf_top.sdc shift constraints/qsf_top_shift.sdc}
+set held_ports           {scan_en}
 
 # ----------------------------------------------------------------------------
 # Slice views

@@ -9,6 +9,7 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $design
 set ::clock_tree_built 0
 stage_settings
+top_tool_settings
 
 source flow/$::env(FLOW_BLOCK)/floorplan.tcl
 

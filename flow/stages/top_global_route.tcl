@@ -1,19 +1,18 @@
 # ============================================================================
-# top_global_route.tcl  Top stage 8: global routes, repair on their wires
+# top_global_route.tcl  Top stage 9: global routes, repair on their wires
 # ============================================================================
 
 source flow/qsf_top/procs.tcl
 source flow/lib/clocks.tcl
 
-top_open 7_clock {SS FF}
+top_open 8_shift_hold {SS FF}
 
 # ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
-# A route with overflow is kept, so that its congestion can be looked at;
-# the overflow is read from the report.
+# Overflow stops the stage here, ahead of detailed routing.
 
-global_route -congestion_report_file $report_dir/8_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $report_dir/9_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Repair on the routed wires
@@ -27,7 +26,7 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 top_join_regions
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/8_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $report_dir/9_congestion_repair.rpt
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -35,11 +34,11 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-stage_report_timing 8_global_route
-top_report_paths 8_global_route 40
-top_report_cells 8_global_route
-top_report_latency 8_global_route
+stage_report_timing 9_global_route
+top_report_paths 9_global_route 40
+top_report_cells 9_global_route
+top_report_latency 9_global_route
 report_design_area
 
-write_guides $stage_dir/8_global_route.guide
-stage_save 8_global_route
+write_guides $stage_dir/9_global_route.guide
+stage_save 9_global_route
