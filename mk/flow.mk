@@ -286,4 +286,6 @@ check-floorplan-cases: $(SLICE_DIR)/$(CHECK_STAGE).odb
 	    --settings tests/cases/floorplan_high_layers.tcl --pins pins/qsf_slice.pins)
 	$(call refused,python3 scripts/check_floorplan.py --def $(SLICE_DIR)/$(CHECK_STAGE).def \
 	    --settings flow/qsf_slice/setup.tcl --pins tests/cases/floorplan_swapped.pins)
+	$(call refused,python3 scripts/check_floorplan.py --def $(SLICE_DIR)/$(CHECK_STAGE).def \
+	    --settings tests/cases/floorplan_moved_outline.tcl --pins pins/qsf_slice.pins)
 	$(call refused,python3 scripts/slvt_share.py tests/cases/floorplan_slvt_heavy.v)

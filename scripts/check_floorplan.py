@@ -32,7 +32,7 @@ def read_settings(path):
     settings = {}
     with open(path) as text:
         for line in text:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
@@ -167,6 +167,9 @@ def check_outline(report, design, settings):
                  "outline width on the x grid", f"{width:.3f} um")
     report.check(on_grid(height, float(settings["outline_y_grid"])),
                  "outline height on the y grid", f"{height:.3f} um")
+    frozen = [float(value) for value in settings["frozen_outline"].strip("{}").split()]
+    report.check(abs(width - frozen[0]) < 1e-6 and abs(height - frozen[1]) < 1e-6,
+                 "outline as frozen", f"{width:.3f} x {height:.3f} um against {frozen[0]:.3f} x {frozen[1]:.3f} um")
     return width, height
 
 

@@ -45,8 +45,9 @@ set sram_area   [expr {$sram_count * $sram_width * $sram_height}]
 
 set core_target [expr {($cell_area + $sram_area) / $outline_utilization}]
 set core_width  [expr {sqrt($core_target / $outline_aspect)}]
-set die_width   [snap_up [expr {$core_width + 2 * $core_margin}] $outline_x_grid]
-set die_height  [snap_up [expr {$core_width * $outline_aspect + 2 * $core_margin}] $outline_y_grid]
+set derived_width  [snap_up [expr {$core_width + 2 * $core_margin}] $outline_x_grid]
+set derived_height [snap_up [expr {$core_width * $outline_aspect + 2 * $core_margin}] $outline_y_grid]
+lassign $frozen_outline die_width die_height
 
 set core_llx    $core_margin
 set core_lly    $core_margin
@@ -62,6 +63,7 @@ set summary [open $report_dir/outline.txt w]
 puts $summary [format "cell_area_um2     %.1f" $cell_area]
 puts $summary [format "sram_area_um2     %.1f" $sram_area]
 puts $summary [format "die_um            %.3f x %.3f" $die_width $die_height]
+puts $summary [format "derived_die_um    %.3f x %.3f" $derived_width $derived_height]
 puts $summary [format "core_area_um2     %.1f" $core_area]
 puts $summary [format "utilization_pct   %.2f" [expr {100.0 * ($cell_area + $sram_area) / $core_area}]]
 close $summary

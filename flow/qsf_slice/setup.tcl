@@ -20,6 +20,11 @@ set outline_utilization  0.53
 set outline_aspect       1.455
 set outline_x_grid       0.432
 set outline_y_grid       2.16
+
+# The outline is frozen with the RTL and the pin order. The derivation above
+# gave exactly this size for the final netlist, at 52.4% starting utilization,
+# and is still reported beside it.
+set frozen_outline       {130.464 190.080}
 set core_margin          1.08
 
 # ----------------------------------------------------------------------------

@@ -20,6 +20,7 @@ set outline_utilization  0.53
 set outline_aspect       1.455
 set outline_x_grid       0.432
 set outline_y_grid       2.16
+set frozen_outline       {130.464 190.080}
 set core_margin          1.08
 
 # ----------------------------------------------------------------------------
