@@ -460,6 +460,13 @@ whole ring, ``ring_in_ready`` is low and ``ring_out_valid`` is low. A message
 in flight is lost without a reply. A write that had reached the core side
 lands. Host-port traffic is not affected.
 
+**Power-on.** Both resets must be low together, with both clocks running, for
+at least 16 cycles of ``ring_clk`` before ``core_rst_n`` rises, so that the
+ring reset has reached every station first. The ring reset travels one station
+a ring cycle, and a station that it has not reached holds an unknown request
+that the core side would sample as an access. Later resets of one domain alone
+need no such order, because the other domain is already in a known state.
+
 8 Slice ports
 =============
 
