@@ -31,19 +31,22 @@ FLOW_LIB      := $(sort $(wildcard flow/lib/*.tcl))
 # N_CAND=8 (or 16, 24) builds a variant for the cell count alone, beside the
 # default; the RTL keeps its own default.
 
+# The slice reads its own files alone, so changes to the top's RTL leave its
+# layout as it is.
+SLICE_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/qsf_slice.json'))['files']))")
 SLICE_DIR     := $(BUILD)/flow/qsf_slice
 SLICE_SYNTH   := $(SLICE_DIR)/synth$(if $(N_CAND),-ncand$(N_CAND))
 SLICE_NETLIST := $(SLICE_DIR)/synth/qsf_slice.v
 
 $(SLICE_SYNTH)/inputs.sha: FORCE
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl flow/lib/kit.tcl constraints/qsf_slice.sdc,$(N_CAND) $(THREADS))
+	$(call content_stamp,$(SLICE_RTL) tools/synth.tcl flow/lib/kit.tcl constraints/qsf_slice.sdc,$(N_CAND) $(THREADS))
 
 # Synthesis reads a copy of the RTL, which the equivalence check reads too,
 # so that both see the same text while the sources move on.
 $(SLICE_SYNTH)/qsf_slice.v: $(SLICE_SYNTH)/inputs.sha
-	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp $(RTL_FILES) $(@D)/rtl/
+	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp $(SLICE_RTL) $(@D)/rtl/
 	SYNTH_TOP=qsf_slice SYNTH_OUT=$(@D) SYNTH_SDC=constraints/qsf_slice.sdc \
-	SYNTH_FILES="$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES)))" \
+	SYNTH_FILES="$(addprefix $(@D)/rtl/,$(notdir $(SLICE_RTL)))" \
 	SYNTH_PARAMETERS="$(if $(N_CAND),N_CAND=$(N_CAND))" \
 	SYNTH_BLACKBOX="" SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
