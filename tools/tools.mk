@@ -36,6 +36,34 @@ PNR_TOP_HOOK  := tools/top_layout.tcl
 
 SIM_RUN       = $(SIM_TOOL) sim
 
+# Four-state runs without timing, from X, on RTL or a netlist with the
+# kit's cell models: $(SIM_UNTIMED) $(SIM_LIST) FILE.f $(SIM_TOP) BENCH +ARGS.
+# A list names each cell library after $(SIM_LIBRARY).
+SIM_UNTIMED   = $(SIM_RUN) -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4
+SIM_LIST      := -f
+SIM_TOP       := --top
+SIM_LIBRARY   := -v
+
+# ----------------------------------------------------------------------------
+# Gate-level simulation
+# ----------------------------------------------------------------------------
+# $(call SIM_GATE_RUN,TOP,FILES.f) +ARGS. The cell models run untimed, every
+# register starts from X, and a failed check or $error ends the run with
+# exit 1.
+
+SIM_GATE_RUN  = $(SIM_TOOL) sim -nospecify --threads 4 --top $(1) -f $(2)
+
+# ----------------------------------------------------------------------------
+# Compiled simulation
+# ----------------------------------------------------------------------------
+# $(SIM_COMPILE) --top-module BENCH -j 4 --Mdir DIR FILES builds DIR/VBENCH,
+# which takes Verilator's options. The program runs with $(SIM_COMPILE_START)
+# to start every register and memory bit from a random value.
+
+SIM_COMPILE       = $(SIM_TOOL) verilate --binary --timing --x-initial unique --x-assign unique \
+                    -Wno-fatal -Wno-lint -Wno-style
+SIM_COMPILE_START = +verilator+rand+reset+2
+
 # ----------------------------------------------------------------------------
 # Equivalence check
 # ----------------------------------------------------------------------------
