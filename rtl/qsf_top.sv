@@ -138,10 +138,16 @@ module qsf_top (
   );
 
   // Three stages up the spine to each pair, so every slice leaves reset on
-  // the same edge. The far stations take the middle stage at pair 2.
+  // the same edge. The far stations take the middle stage at pair 2. Every
+  // stage clears on the first edge of the top's reset, so that no slice
+  // sees an unknown reset while the pipe fills.
   always_ff @(posedge core_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      reset_pipe[pair] <= {reset_pipe[pair][1:0], core_reset_n};
+      if (!core_reset_n) begin
+        reset_pipe[pair] <= '0;
+      end else begin
+        reset_pipe[pair] <= {reset_pipe[pair][1:0], 1'b1};
+      end
     end
   end
 
