@@ -81,7 +81,7 @@ $(TOP_FINAL).gds: $(TOP_DIR)/gds.sha
 	klayout -zz -r flow/stages/gds.py -rd def_file=$(TOP_FINAL).def -rd out=$@.new \
 	    -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd empty=fakeram_256x64 \
 	    -rd lefs="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	        $(TOP_SLICE_VIEWS)/qsf_slice.lef" \
+	        $(abspath $(TOP_SLICE_VIEWS)/qsf_slice.lef)" \
 	    -rd layouts="$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(TOP_SLICE_GDS)" \
 	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
 	@mv $@.new $@

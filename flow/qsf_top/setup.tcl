@@ -34,16 +34,21 @@ set slice_halo           1.08
 # ----------------------------------------------------------------------------
 # The spine is sized by the wires that it carries at its base, on the
 # vertical layers, and the strip by the wires of the west ports on the
-# horizontal layers or by its cells, whichever needs more.
+# horizontal layers or by its cells, whichever needs more. The spine's wires
+# get 35% of its tracks and the strip's cells 20% of its area. At 50% and
+# 35%, detailed routing left thousands of shorts at the spine base and around
+# the return fence, whose cells and pins share the spine with the wires.
 
 set spine_layers         {M3 M5 M7}
-set spine_track_share    0.5
+set spine_track_share    0.35
 set strip_layers         {M4 M6}
 set strip_track_share    0.5
-set strip_utilization    0.35
+set strip_utilization    0.2
 set station_pattern      gen_far*
 set return_patterns      {u_rsp_arbiter.gen_port*.u_arbiter.* u_rsp_arbiter.gen_port*.stage_*
-                          u_snoop_arbiter.gen_port*.u_arbiter.* u_snoop_arbiter.gen_port*.stage_*}
+                          u_rsp_arbiter.gen_lane* u_rsp_arbiter.lane_ready*
+                          u_snoop_arbiter.gen_port*.u_arbiter.* u_snoop_arbiter.gen_port*.stage_*
+                          u_snoop_arbiter.gen_lane* u_snoop_arbiter.lane_ready*}
 set spine_pattern        reset_pipe*
 set fence_density        0.45
 
