@@ -37,3 +37,9 @@ slice-r7,11_final,7.9,0,10.5,0,0,13844,RTL of 51797 cells; CKINVDC off data; tim
 slice-r8,11_final,4.5,0,10.4,0,0,13848,scan_en freed for design repair; five sign-off groups pass; checks and equivalence pass
 slice-r9,11_final,28.1,0,10.7,0,0,13853,OpenROAD commands alone; no routed repair; five sign-off groups pass; checks and equivalence pass
 slice-s1,11_final,46.0,0,10.4,0,0,24799,first whole sign-off run: 28 checks pass; record has no row yet
+top-g1,9_global_route,-90.8,-752,3.2,0,-,5023,crosstalk buffers off: 34438 top cells; ready loops between slices through the return arbiters
+top-r1,10_detail_route,-86.4,-2044,-13.6,0,153283,6586,return lane skids; fence of 13489 cells at pair 1; router stopped after two passes
+top-r2,9_global_route,-,-,-,11400,-,-,return logic spread along the strip; overflow 242% at the spine base; failed
+top-r3,9_global_route,-,-,-,17688,-,-,return fence at the spine base; overflow 370%; pair 1 lanes -138.6 ps at the tree; failed
+top-r4,10_detail_route,-90.8,-752,3.2,0,11867,5023,no skids on the narrow spine for comparison; stopped after six passes
+top-r5,11_final,41.1,0,7.7,0,0,5784,spine 65.232 um (35% of tracks for wires) and strip at 20%; first routed top; SPEF timing

@@ -6,6 +6,7 @@
 # The picture is drawn from the placement alone: slices as grey blocks,
 # standard cells as blue boxes and the fences as red outlines, since the
 # slices' obstructions and the supply mesh would cover everything else.
+# Fillers and taps are left out, so a routed stage shows its logic.
 
 import glob
 import os
@@ -47,7 +48,7 @@ fence_layer = drawn.layer(4, 0)
 
 canvas.shapes(die_layer).insert(pya.DBox(*die))
 for master, x, y in re.findall(r"-\s+\S+\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
-    if master not in sizes:
+    if master not in sizes or master.startswith(("FILLER", "TAPCELL")):
         continue
     width_um, height_um = sizes[master]
     box = pya.DBox(int(x) / dbu, int(y) / dbu, int(x) / dbu + width_um, int(y) / dbu + height_um)

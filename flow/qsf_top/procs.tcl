@@ -197,10 +197,11 @@ proc top_join_regions {} {
 # ----------------------------------------------------------------------------
 # Cells of the top
 # ----------------------------------------------------------------------------
-# The top's own cells, without the slices, taps and end caps, by fence.
+# The top's own cells, without the slices, taps, end caps and fillers, by
+# fence.
 
 proc top_report_cells {name} {
-    global report_dir
+    global report_dir kit_fill
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set count {}
@@ -208,6 +209,11 @@ proc top_report_cells {name} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$inst isBlock] || [string match TAP* [$master getName]]} continue
+        set filler 0
+        foreach pattern $kit_fill {
+            if {[string match $pattern [$master getName]]} { set filler 1 }
+        }
+        if {$filler} continue
         set group [$inst getGroup]
         set where [expr {$group eq "NULL" ? "spine" : [$group getName]}]
         if {![dict exists $area $where]} {
