@@ -502,8 +502,8 @@ with its port edge east, and slice 2k+1 is its mirror image (MY) on the east,
 so that both port edges face the spine in the same pin order. Every size
 below is derived by ``flow/qsf_top/floorplan.tcl`` from the slice's abstract
 and the synthesized netlist, and is written to ``reports/outline.txt``. The
-figures are those of run top-p9 (RTL of 17,593 synthesized cells) and rest on
-the slice's abstract and timing views from its clock tree stage.
+figures are those of run top-r5 (RTL of 23,272 synthesized cells, with the
+return lane skids) on the routed slice's abstract and timing views.
 
 9.1 Die
 -------
@@ -515,23 +515,23 @@ margin of 2.16 um to the north. The core lies 1.08 um inside the die.
 
 Table 10 gives the derivation.
 
-.. table:: Table 10. Die of run top-p9
+.. table:: Table 10. Die of run top-r5
 
    ==========================================  ======================
    part                                        um
    ==========================================  ======================
-   slice outline (abstract)                    133.488 x 194.400
-   margins, slices and spine                   2 x 2.16 + 2 x 133.488
-                                               + 45.792
-   width                                       317.088
-   south strip                                 21.60
-   four slices                                 4 x 194.40
+   slice outline (abstract, frozen)            130.464 x 190.080
+   margins, slices and spine                   2 x 2.16 + 2 x 130.464
+                                               + 65.232
+   width                                       330.480
+   south strip                                 28.08
+   four slices                                 4 x 190.08
    three channels between pairs                3 x 8.64
    north margin                                2.16
-   height                                      827.280
+   height                                      816.480
    ==========================================  ======================
 
-The pairs stand at y = 21.60, 224.64, 427.68 and 630.72 um.
+The pairs stand at y = 28.08, 226.80, 425.52 and 624.24 um.
 
 9.2 Spine
 ---------
@@ -540,10 +540,12 @@ A slice pin counts as a spine wire when its net leaves the pair for the
 strip or a station, so clocks, tied pins and the ring hops from slice to
 slice are left out. The eight slices have 1,460 such wires, all of which pass
 the spine's base. The spine's vertical layers M3, M5 and M7 give 27.8, 20.8
-and 15.6 tracks per um (64.2 in all), and half of them are left to the M7
-straps, the stations' pin access and the breakouts to each pair's pins, so
-the spine needs 1,460 / (0.5 x 64.2) = 45.46 um, rounded up to 45.792 um on
-the 0.432 um grid.
+and 15.6 tracks per um (64.2 in all). The wires get 35% of them, and the
+rest is left to the M7 straps, the pin access of the stations, the return
+fence and the repeaters, and the breakouts to each pair's pins, so the spine
+needs 1,460 / (0.35 x 64.2) = 64.94 um, rounded up to 65.232 um on the
+0.432 um grid. At half the tracks (45.792 um) detailed routing did not
+converge around the return fence (run top-r1).
 
 9.3 South strip and fences
 --------------------------
@@ -551,8 +553,10 @@ the 0.432 um grid.
 The strip is set by the wires of the west ports or by its cells, whichever
 needs more. Ports 0 and 1 carry 340 wires east to the spine base on M4 and
 M6 (36.4 tracks per um), which at half the tracks needs 18.65 um. The strip's
-cells (1,675 um2 after the scan swap, estimated) fill 35% of a strip
-15.20 um tall. With the core margin the larger need rounds up to 21.60 um.
+cells (1,672 um2 after the scan swap, estimated) fill 20% of a strip
+25.46 um tall. With the core margin the larger need rounds up to 28.08 um.
+At 35% (21.60 um) the strip overflowed at the spine base, where the lanes
+turn from the spine towards the ports (runs top-r1 and top-r4).
 
 Three exclusive fences hold the top's logic, filled after the scan swap from
 the register names and the gates among the registers. A gate joins a fence
@@ -565,28 +569,30 @@ from their pins (run top-p1).
 
 Table 11 gives the fences.
 
-.. table:: Table 11. Fences of run top-p9
+.. table:: Table 11. Fences of run top-r5
 
    =======  =====================================  ================  ==========  ===========
    fence    cells                                  y (um)            cells,      area,
                                                                      stage 6     stage 6
    =======  =====================================  ================  ==========  ===========
-   strip    everything else                        1.08 to 20.52     11,612      1,806 um2
-   return   response and snoop return arbiters:    234.36 to 260.28  4,804       630 um2
+   strip    everything else                        1.08 to 27.00     11,832      1,888 um2
+   return   response and snoop return arbiters     221.40 to 273.24  11,602      1,825 um2
+            with the lane skid registers,
             round-robin masks, arbiter registers
             and their gates
-   station  the up and down stations of pairs 2    357.48 to 392.04  4,029       762 um2
+   station  the up and down stations of pairs 2    361.80 to 385.56  4,309       807 um2
             and 3 (``gen_far``)
-   none     repeaters, reset pipeline              spine             6,115       650 um2
+   none     repeaters, reset pipeline              spine             5,469       898 um2
    =======  =====================================  ================  ==========  ===========
 
 The station fence splits the way from the spine base to the mean pin height
-of pair 3 (727.8 um) into two equal segments of about 350 um. The return
-fence stands halfway between the mean pin height of pair 0 (118.7 um) and the
-stations. The return arbiters answer each lane's valid with its ready in the
-same cycle, so their loop crosses the spine twice, and in the strip it
-reached 1,000 um (run top-p3). Both spine fences are sized for 45% density
-across the spine's rows.
+of pair 3 (719.2 um) into two equal segments of about 350 um. The return
+fence stands halfway between the mean pin height of pair 0 (123.0 um) and the
+stations, so that no lane runs more than about 250 um into it. Each lane's
+ready now comes from a register in its skid, so no path runs from one slice
+through the arbiters to another. In a fence at the spine base the lanes of
+pair 1 missed setup by 138.6 ps and the base overflowed (run top-r3). Both
+spine fences are sized for 45% density across the spine's rows.
 
 9.4 Rows, grid and keep-outs
 ----------------------------
@@ -607,21 +613,21 @@ All 740 pins leave the south edge on M5 in the order of
 twelve tracks between groups, centred on the spine. Host port 0 is at the
 west end, and each port's request, response, snoop and completion channels
 are grouped in that order. Between ports 1 and 2, at the foot of the spine,
-stand the ring ports, the clocks and resets (``core_clk`` at x = 156.828 um)
+stand the ring ports, the clocks and resets (``core_clk`` at x = 163.500 um)
 and the scan ports. The ring leaves the south edge too, because the top's
 ring station sits in the strip and the ring's 5 ns outside budget lets it
 reach any edge, so the other three edges stay free of pins.
 
 Table 12 gives the span of the groups.
 
-.. table:: Table 12. Pin groups, west to east (run top-p9)
+.. table:: Table 12. Pin groups, west to east (run top-r5)
 
    =========================================  =====  ===================
    group                                      pins   x (um)
    =========================================  =====  ===================
-   host ports 0 and 1                         340    82.332 to 151.452
-   ring, clocks, resets and scan              60     152.220 to 164.700
-   host ports 2 and 3                         340    165.468 to 234.588
+   host ports 0 and 1                         340    89.004 to 158.124
+   ring, clocks, resets and scan              60     158.892 to 171.372
+   host ports 2 and 3                         340    172.140 to 241.260
    =========================================  =====  ===================
 
 9.6 Power grid
@@ -669,8 +675,8 @@ negative latency on the slice's clock pin, so the top's registers and those
 inside the slices see one ideal edge. No latency is added by the flow, which
 would count the insertion twice (run top-p7).
 
-9.8 Placement results
----------------------
+9.8 Stages and placement
+------------------------
 
 The top flow runs as a sequence of stages like the slice's, each saving a
 database, a DEF and a netlist. Table 14 lists them with their make targets.
@@ -678,7 +684,11 @@ The slice's scan swap serves the top unchanged. The top's own flops form two
 chains by location, ``scan_in[16]`` to ``scan_out[16]`` (2,217 flops,
 starting in the ring station and passing to ``core_clk`` once through a
 lockup latch) and ``scan_in[17]`` to ``scan_out[17]`` (2,218 flops). The
-slices' chains pass through their own scan pins.
+slices' chains pass through their own scan pins. Every top stage sources
+the layout tool's own settings from ``tools/`` through ``FLOW_HOOK``, which
+turn off the repair's buffering against crosstalk. That buffering added
+about 15,000 buffers on nets into and over the slices (run top-p11) and no
+limit asks for it.
 
 .. table:: Table 14. Top stages
 
@@ -695,64 +705,65 @@ slices' chains pass through their own scan pins.
                          placement
    6_place_repair        setup repair in a session of its own       place-top
    7_clock               clock trees, setup and hold repair         cts-top
-   8_global_route        global routes, repair on their wires       grt-top
+   8_shift_hold          hold repair in shift mode
+   9_global_route        global routes, repair on their wires       grt-top
+   10_detail_route       detailed routing on M2 to M7
+   11_final              fillers, database, netlist, parasitics     route-top
+   GDS                   merge with the cells and the slice's GDS   gds-top
    ====================  =========================================  ================
 
 Timing at placement is at the slow corner with the slice's SS view, ideal
 clocks, 5% derates and 30 ps of setup uncertainty. Table 15 gives the
-results.
+results of run top-r5.
 
-.. table:: Table 15. Placed top (run top-p9)
+.. table:: Table 15. Placed top (run top-r5)
 
    ======================================  ====================
    figure                                  value
    ======================================  ====================
-   top cells placed, taps aside            26,560
-   top cell area                           3,848 um2
-   tap and end cells                       8,049
-   global placement overflow               0.097
-   setup WNS / TNS, stage 5                -271.7 / -9,976 ps
-   setup WNS / TNS, stage 6                +48.9 / 0 ps
-   hold WNS, ideal clocks                  +46.0 ps
+   top cells placed, stage 6, taps aside   33,212
+   top cell area, stage 6                  5,418 um2
+   tap and end cells                       9,590
+   global placement overflow               0.0985
+   setup WNS / TNS, stage 5                -153.0 / -31,885 ps
+   setup WNS / TNS, stage 6                +78.5 / 0 ps
+   hold WNS, ideal clocks                  +49.4 ps
    ======================================  ====================
 
-The worst ends are the return loop of section 9.3, now inside the return
-fence: +48.9 ps from ``u_slice1/rsp_port[1]`` to ``u_slice0/rsp_ready``,
-12 stages and 334 um of wire. A registered ready, or credits, on the return
-lanes would take this loop off the spine. The request lanes already have
-one. On a later RTL of 17,544 cells (run top-p11) the same flow ends at
--9.3 ps on the same loop, within the target of -55 ps, and
-``runs/qsf_top_placed.png`` shows that placement.
+The worst ends at stage 6 run from an ingress queue's read index through
+the request crossbar's lane select (17 stages, +78.5 ps).
 
-9.9 Clock tree and global route
--------------------------------
+9.9 Clock tree, routing and final timing
+----------------------------------------
 
-The first clock tree (``flow/qsf_top/clock.tcl``) is built from the
-``core_clk`` pin with the slices' insertion read from their views. Its trunk
-runs up the spine, and each pair's two slices hang on one tap. Table 16 gives
-the clock arrival at the top's registers and inside the slices (pin arrival
-plus the view's insertion of 353 ps at SS) after the tree.
+The clock tree (``flow/qsf_top/clock.tcl``) is built from the ``core_clk``
+pin with the slices' insertion read from their views. Its trunk runs up the
+spine, and each pair's two slices hang on one tap. Table 16 gives the clock
+arrival at the top's registers and inside the slices (pin arrival plus the
+view's insertion) after the tree.
 
-.. table:: Table 16. core_clk arrival, run top-p9, stage 7
+.. table:: Table 16. core_clk arrival, run top-r5, stage 7
 
    =====  ===========================  =================  ================
    scene  top registers, mean           top registers,     inside the
           (ps)                          range (ps)         slices (ps)
    =====  ===========================  =================  ================
-   SS     833.8                        798.7 to 872.5     793.6 to 823.9
-   FF     477.6                        451.5 to 518.2     442.8 to 465.4
+   SS     808.2                        793.5 to 833.1     779.8 to 798.1
+   FF     458.6                        449.8 to 480.7     444.2 to 461.7
    =====  ===========================  =================  ================
 
-After the tree and repair at SS and FF, setup has +23.2 ps and hold +10.2 ps.
-Global routing on M2 to M7 ended with no gcell edge short of tracks. Its
-repair left -22.9 ps of setup (TNS -40.9 ps) and +11.9 ps of hold, after
-adding 13,394 buffers that the router's repair puts on nets into and over
-the slices against crosstalk, which no limit asks for. With that buffering
-turned off in a scratch trial the repair added 314 buffers and met setup
-(+1.3 ps). On the later RTL (run top-p11) the tree left the top's registers
-about 40 ps ahead of those inside the slices, and after global routing
-setup was -56.6 ps, hold -2.3 ps and one gcell edge one track short, in the
-strip near the foot of the spine. Detailed routing has not been run.
+After the tree and repair at SS and FF, setup has +2.3 ps and hold
++10.1 ps. Global routing on M2 to M7 used 11.1% of the tracks with no gcell
+edge short, the tightest gcell at 122% of what detailed routing can fill,
+and its repair left +16.8 ps of setup and +10.1 ps of hold. On the routed
+wires the slices' registers see the clock 45 to 100 ps ahead of the top's
+(843 to 899 ps against a mean of 943 ps at SS), which the paths out of the
+slices pay for. Detailed routing ended with no violation after four passes
+(1 minute 47 s on 8 threads). On the extracted parasitics of the routed top,
+one mode and corner a session with the slices by their Liberty views,
+functional setup has +41.1 ps at SS and hold +7.7 ps at FF in both modes,
+with no slew, capacitance or fanout violation. ``runs/qsf_top_routed.png``
+shows the routed top without its fillers.
 
 9.10 Checks
 -----------
