@@ -21,36 +21,43 @@ beyond them.
 ================
 
 The views of Table 2-1 are built by ``make handoff`` into
-``build/handoff/``. The flow that produces them is still being written, so
-the table lists the planned views. Timing through the SRAMs rests on a
-typical-only SRAM model at both corners, and the Liberty views carry that
-estimate.
+``build/handoff/qsf_slice`` and ``build/handoff/qsf_top``, each with a
+``SHA256SUMS`` file. Timing through the SRAMs rests on a typical-only SRAM
+model at both corners, and the slice's Liberty views carry that estimate.
+One set of extraction rules serves every corner, so the three SPEF files of
+a level are one extraction under three names.
 
 .. table:: Table 2-1. Hand-off views, built by make handoff
 
-   ==========  ============================  ============================================
-   view        files                         content
-   ==========  ============================  ============================================
-   GDS         ``qsf_top.gds``               merged layout with slices and SRAMs
-               ``qsf_slice.gds``             slice layout
-   LEF         ``qsf_top.lef``               abstract of the block for the chip
-               ``qsf_slice.lef``             slice abstract, used in R0 and MY
-   Liberty     ``qsf_top_ss.lib``            timing model at SS, 0.63 V, 100 C
-               ``qsf_top_ff.lib``            timing model at FF, 0.77 V, 0 C
-               ``qsf_slice_ss.lib``          slice timing model at SS
-               ``qsf_slice_ff.lib``          slice timing model at FF
-   netlist     ``qsf_top.v``                 routed netlist, slices as instances
-               ``qsf_slice.v``               routed slice netlist
-   SPEF        ``qsf_top.spef``              parasitics of the top-level nets
-               ``qsf_slice.spef``            parasitics of the slice
-   SDC         ``qsf_top.func.sdc``          functional mode
-               ``qsf_top.shift.sdc``         scan shift mode
-               ``qsf_slice.func.sdc``        slice functional mode, port budgets
-               ``qsf_slice.shift.sdc``       slice scan shift mode
-   ==========  ============================  ============================================
+   ==========  ========================================  ============================================
+   view        files                                     content
+   ==========  ========================================  ============================================
+   GDS         ``qsf_top.gds``                           merged layout with the slices; the SRAMs
+                                                         are empty cells, since the platform ships
+                                                         no layout of them
+               ``qsf_slice.gds``                         slice layout
+   DEF         ``qsf_top.def``                           routed top with fillers
+   LEF         ``qsf_slice.lef``                         slice abstract, used in R0 and MY
+   Liberty     ``qsf_slice_ss.lib``, ``_ff``, ``_tt``    slice timing models, one session a corner
+   netlist     ``qsf_top.v``                             routed netlist, slices as instances
+               ``qsf_slice.v``                           routed slice netlist
+   SPEF        ``qsf_top_ss.spef``, ``_ff``, ``_tt``     parasitics of the top's nets
+               ``qsf_slice_ss.spef``, ``_ff``, ``_tt``   parasitics of the slice
+   SDC         ``qsf_top.sdc``, ``qsf_top_shift.sdc``    functional and scan shift modes
+               ``qsf_slice.sdc``,                        slice modes, with the port budgets
+               ``qsf_slice_shift.sdc``
+   pin order   ``qsf_top.pins``, ``qsf_slice.pins``      frozen pin orders
+   ==========  ========================================  ============================================
+
+The block's own LEF abstract and Liberty model are not built yet, so the chip
+reads the top as its GDS, DEF, netlist and SPEF.
 
 The pin-order files ``pins/qsf_top.pins`` and ``pins/qsf_slice.pins`` are
-kept in the repository and are being written. They freeze with the outlines.
+frozen with the RTL and the outlines: the slice is 130.464 x 190.080 um and
+the die 330.480 x 816.480 um. The floorplans hold the layouts to these
+outlines (``frozen_outline`` and ``frozen_die`` in the flow settings), and a
+later change to either needs a reason from a report, a review or a failing
+test.
 
 3 Pin order
 ===========
@@ -64,7 +71,8 @@ sit between the groups of ports 1 and 2, below the spine base, where the
 ``core_clk`` trunk starts. Within a host-port group the channels follow in the
 order ``req``, ``rsp``, ``snp``, ``cmp``. The bit order of each group is that
 of ``pins/qsf_top.pins``, which lists the pins from west to east. The edge
-holds 740 pins, and at four M5 tracks apart they take about 142 um of it.
+holds 740 pins, and at four M5 tracks apart they take 152 um of it, from
+x = 89.0 to 241.3 um.
 
 3.2 Slice
 ---------
@@ -122,8 +130,10 @@ states. Table 5-1 gives what integration sees after each reset ends.
                      whole ring. Host-port traffic is not affected.
    ================  ==========================================================
 
-At power-on both resets are held low while both clocks start, and may then be
-released in either order. Integration waits for the ready outputs rather than
+At power-on both resets are held low together, with both clocks running,
+for at least 16 cycles of ``ring_clk`` before ``core_rst_n`` rises, so that
+the ring reset has passed every station first (section 7 of the interface
+specification). Integration then waits for the ready outputs rather than
 counting cycles.
 
 6 Clocks and constraints

@@ -5,14 +5,14 @@
 .PHONY: ci-function ci-function-slice ci-function-top ci-model-tests ci-flow ci-early \
         check-placed-slice check-placed-cases
 
-CI_CHECKS     ?= lock,design,bench,mutants
+CI_CHECKS     ?= lock,design,bench,mutants,coverage
 
 # The top's mutants go outside CI: one draw there takes over half an hour,
 # because every mutant rebuilds nothing but runs eight slices' worth of RTL.
-CI_TOP_CHECKS ?= lock,design,bench
+CI_TOP_CHECKS ?= lock,design,bench,coverage
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, mutants and coverage at both levels
 # ----------------------------------------------------------------------------
 
 ci-function: ci-function-slice ci-function-top ci-model-tests

@@ -155,6 +155,11 @@ set strip_height [snap_up [expr {$core_margin + max($strip_wire, $strip_need)}] 
 
 set pair_step    [expr {$slice_height + $pair_channel}]
 set die_height   [expr {$strip_height + $pair_count * $slice_height + ($pair_count - 1) * $pair_channel + $die_margin}]
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 1e-6 || abs($die_height - $frozen_height) > 1e-6} {
+    error [format "derived die %.3f x %.3f um differs from the frozen %.3f x %.3f um" \
+        $die_width $die_height $frozen_width $frozen_height]
+}
 set core_llx     $core_margin
 set core_lly     $core_margin
 set core_urx     [expr {$die_width - $core_margin}]

@@ -25,6 +25,11 @@ set grid_x               0.432
 set grid_y               2.16
 set die_margin           2.16
 set core_margin          1.08
+
+# The die is frozen with the RTL and the pin order. The floorplan derives it
+# from the slice's outline, the spine's wires and the strip's cells as
+# before, and stops if the two differ.
+set frozen_die           {330.480 816.480}
 set pair_count           4
 set pair_channel         8.64
 set slice_halo           1.08
