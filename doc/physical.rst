@@ -681,9 +681,9 @@ would count the insertion twice (run top-p7).
 The top flow runs as a sequence of stages like the slice's, each saving a
 database, a DEF and a netlist. Table 14 lists them with their make targets.
 The slice's scan swap serves the top unchanged. The top's own flops form two
-chains by location, ``scan_in[16]`` to ``scan_out[16]`` (2,217 flops,
+chains by location, ``scan_in[16]`` to ``scan_out[16]`` (2,977 flops,
 starting in the ring station and passing to ``core_clk`` once through a
-lockup latch) and ``scan_in[17]`` to ``scan_out[17]`` (2,218 flops). The
+lockup latch) and ``scan_in[17]`` to ``scan_out[17]`` (2,978 flops). The
 slices' chains pass through their own scan pins. Every top stage sources
 the layout tool's own settings from ``tools/`` through ``FLOW_HOOK``, which
 turn off the repair's buffering against crosstalk. That buffering added
@@ -782,3 +782,218 @@ the pin file, and signal routing up to M9.
 The early sign-off check passed the constraints, exceptions and taps of the
 placed top of run top-p9 with the slice's abstract and views and the shift
 mode declared, which the top's sign-off configuration does not yet do.
+
+10 Flat timing
+==============
+
+Flat timing times the top and its eight slices as one netlist on the
+extracted parasitics of both levels, so that every path across a slice pin
+is timed through the wires and clock trees on both sides of it. The same
+runs measure how much of each cycle the top takes at the slice pins, which
+section 5 could only estimate.
+
+10.1 Method
+-----------
+
+``flow/flat/flat_timing.tcl`` reads the top's routed netlist and the routed
+slice netlist as the module of all eight copies, and links them with the
+hierarchy kept, because the slice's SPEF is read under each copy
+(``read_spef -path u_sliceN``) and names the slice's own ports. The top's
+SPEF ends at the slice pins and each copy's begins there, so the two parts
+of a net that crosses a pin are joined. The kit has one set of extraction
+rules, so one SPEF of each level serves both corners.
+
+Each mode is timed at SS and at FF in a session of its own, as at sign-off.
+The session reads the mode's committed SDC, propagates the clocks, and times
+with on-chip variation, clock reconvergence pessimism removed, and recovery,
+removal and clock gating checks on. The derates and the uncertainty are
+those of the SDC, as sign-off reads them, and nothing is added: 5% early
+and late on cells and nets, 10% on the SRAM's own delays, and 30 ps of
+setup and 8 ps of hold uncertainty on both clocks. The SPEF is read after
+the SDC, because the SDC asks for clock arrivals for its port budgets.
+
+Two settings differ from the top's sign-off, where the slices are macros.
+The top's SDC has no exception between ``core_clk`` and ``ring_clk``,
+because no path of the top crosses, but the slices' own crossings are
+visible here. In functional mode the script therefore sets the slice's bound
+again on the endpoints inside the slices (1,111 ps without clock latency,
+and no hold check), while top paths keep the top's constraints. And
+``at_mean_arrival`` averages every register of the flat netlist, the
+slices' included, so the top's port budgets count from a mean that lies
+25 ps earlier at SS and 11 ps earlier at FF than the mean of the top's own
+registers.
+
+A session fails (exit 1) on negative setup, hold, recovery, removal or
+gating slack, on a pulse width violation, and on any driver with a load
+but no parasitics. Drivers without a load, 7,288 unused carry outputs of
+full adders and dangling buffers in the slices, are counted apart. With four
+threads a session takes under a minute and about 4.6 GB for 532,062 cells,
+fillers and taps included.
+
+``make flat-timing`` runs the four sessions and the budget tables into
+``build/flat/``. For each mode and corner it writes a summary
+(``reports/func_ss.txt``), the 20 worst ends and the worst paths of each
+group (``func_ss_paths.txt``), the times at every slice pin
+(``func_ss_ports.tsv``) and the mean clock arrival of each slice and of the
+top (``func_ss_clocks.tsv``). ``budgets.txt`` holds the tables of this
+section. The target reads the routed netlists, the top's DEF and both SPEFs
+of ``11_final``, and stops when one of them is missing.
+``FLAT_STAGE=9_global_route`` is a development switch only, which times the
+top's netlist of that stage on wires estimated from its global routes.
+
+10.2 Results
+------------
+
+The run timed the routed top (``11_final``) of the RTL of commit
+``b8965e2``, with the registered return ready, and the routed slice of run
+slice-r9, on which run slice-s1 ran the whole sign-off. Table 17 gives the result. Every
+mode and corner meets, and every loaded net of both levels is annotated.
+
+.. table:: Table 17. Flat timing of the routed top and slices
+
+   =====  ======  =========  =========  ========  =========  ==========
+   mode   corner  setup WNS  setup TNS  hold WNS  hold TNS   failing
+                  (ps)       (ps)       (ps)      (ps)       ends
+   =====  ======  =========  =========  ========  =========  ==========
+   func   SS      +23.2      0          +27.3     0          0
+   func   FF      +331.3     0          +7.7      0          0
+   shift  SS      +3,884.3   0          +27.3     0          0
+   shift  FF      +4,378.8   0          +7.7      0          0
+   =====  ======  =========  =========  ========  =========  ==========
+
+The worst setup end lies inside ``u_slice2``, from
+``u_tracker.lane_way[1]`` to the ready register of walker engine 2. The
+worst hold ends, at FF, are scan links of the top's request crossbar. No
+pulse width check fails.
+
+A development run on the top's netlist of stage ``9_global_route`` of the
+same RTL, with estimated wires, showed setup of -40.3 ps at SS and hold of
+-136.0 ps in shift mode. There ``core_clk`` reached the slices about 400 ps
+after ``ring_clk``, and the slices' transfers from the ring station to the
+core registers, timed as one domain in shift, failed hold. On the routed top
+the gap is about 125 ps at SS, and these transfers keep the slice's own
+hold slack.
+
+10.3 Slice port budgets
+-----------------------
+
+A slice pin has no timing node, so an input is read at the slice's cells
+right behind it, and an output at the slice's cell that drives it. The few
+microns of wire between that cell and the pin count to the top. The slice's
+timer counts a port delay from the clock of a register at the slice's mean
+arrival, late on the launching side and early on the capturing side, so
+each copy's mean early and late arrival over its rising-edge registers
+stands in for it. The top's use of an input is the latest (setup) or
+earliest (hold) arrival at the pin after that clock. The top's use of an
+output is the time from the latest moment at which the top lets the pin
+switch to the capturing edge at the copy's mean arrival, less the setup
+uncertainty, and for hold the time from that edge and the hold uncertainty
+to the earliest moment the pin may switch. A budget holds when the top
+uses no more of it than the slice's SDC gave (at most the ``-max`` delay,
+and at least the ``-min`` delay). ``scripts/port_budgets.py`` reads the
+budgets from the slice's SDC as the timer writes it back, takes each copy's
+orientation from the top's DEF (``u_slice0``, 2, 4 and 6 R0, the others
+MY), and keeps the worst copy of each orientation over both corners.
+
+Table 18 gives the functional mode. Every setup use is at SS and every hold
+use at FF.
+
+.. table:: Table 18. Slice port budgets against flat timing, functional mode (ps)
+
+   ==========  ======  ======  =======  =======  =======  =====  =====  =====  ======
+   ports       clock   setup   worst    worst    margin   hold   least  least  margin
+                       budget  R0       MY                budget R0     MY
+   ==========  ======  ======  =======  =======  =======  =====  =====  =====  ======
+   req_* in    core    611     579.5    573.3    +31.5    0      115.7  103.4  +103.4
+   req_* out   core    500     555.4    490.1    -55.4    0      81.4   85.4   +81.4
+   rsp_* in    core    611     372.3    337.3    +238.7   0      107.0  99.2   +99.2
+   rsp_* out   core    500     640.2    627.6    -140.2   0      48.9   49.2   +48.9
+   snp_* in    core    611     429.0    394.1    +182.0   0      104.6  95.8   +95.8
+   snp_* out   core    500     603.1    581.0    -103.1   0      52.1   44.4   +44.4
+   cmp_* in    core    611     561.8    532.6    +49.2    0      119.3  119.7  +119.3
+   cmp_* out   core    500     668.3    639.9    -168.3   0      81.6   100.8  +81.6
+   core_rst_n  core    611     514.0    515.6    +95.4    0      123.0  123.7  +123.0
+   ring in     ring    5,500   461.6    204.9    +5,038   0      110.2  67.2   +67.2
+   ring out    ring    4,500   364.5    703.9    +3,796   0      72.0   144.2  +72.0
+   ==========  ======  ======  =======  =======  =======  =====  =====  =====  ======
+
+Every input budget holds in both orientations, with 31.5 ps left on the
+request data of ``u_slice6``. The output budgets do not hold. The top takes
+up to 668 ps of the cycle after ``cmp_ready`` and 555 to 640 ps after the
+other outputs, against the 500 ps of section 5, in both orientations alike.
+From ``cmp_ready`` the path climbs the spine through three repeaters into
+six gates of the completion input and four hold buffers ahead of its
+register. Timing still meets, because every slice output reaches its pin
+180 to 370 ps after the copy's late mean clock at SS, well inside the
+611 ps that its budget leaves the slice. The scan ports and ``slice_id``
+are not timed in this mode (scan paths are false, ``slice_id`` is tied).
+
+In shift mode every port has 5,000 ps for setup and 0 for hold. All budgets
+but the scan ports hold by more than 4.2 ns, and the hold uses equal those
+of Table 18. Table 19 gives the scan ports, which do not hold.
+
+.. table:: Table 19. Scan port budgets against flat timing, shift mode (ps)
+
+   ===========  ======  ======  =======  =======  =======  ======
+   ports        clock   setup   worst    worst    margin   hold
+                        budget  R0       MY                margin
+   ===========  ======  ======  =======  =======  =======  ======
+   scan_in[0]   ring    5,000   5,879.7  5,681.7  -879.7   +70.5
+   scan_in[1]   core    5,000   5,699.3  5,707.3  -707.3   +81.8
+   scan_out     core    5,000   5,594.2  5,642.0  -642.0   +89.2
+   ===========  ======  ======  =======  =======  =======  ======
+
+The top gives the tester half the shift period at its own scan ports too,
+so the wires from the south edge to a slice come on top of the slice's
+5,000 ps. Shift setup still meets by 3.9 ns.
+
+10.4 Slack inside the slices
+----------------------------
+
+Table 20 compares the worst slack at the slices' endpoints with the slice's
+own timing after routing (section 7.6) and its sign-off (run slice-s1),
+which record the same slice layout. Paths within a slice start and end in
+the same copy, and paths into a slice start in the top or in another copy.
+
+.. table:: Table 20. Slack at the slices' endpoints (ps)
+
+   =====  ======  ========  ========  ========  ========  ========  ========  ========  ========
+   mode   corner  setup,    setup,    setup,    setup,    hold,     hold,     hold,     hold,
+                  within    into      own       sign-off  within    into      own       sign-off
+   =====  ======  ========  ========  ========  ========  ========  ========  ========  ========
+   func   SS      +23.2     +215.6    +28.1     +46.0     +27.3     +202.0    +27.3     +27.3
+   func   FF      +473.3    +586.6    +247.8    +240.3    +10.7     +88.4     +10.7     +10.4
+   shift  SS      +4,637.1  +3,884.3  +3,981.9  +4,004.1  +27.3     +143.6    +27.3     +27.3
+   shift  FF      +4,822.4  +4,394.8  +4,400.0  +4,398.0  +10.7     +60.6     +10.7     +10.4
+   =====  ======  ========  ========  ========  ========  ========  ========  ========  ========
+
+Hold inside the slices is the slices' own at both corners. Setup inside
+``u_slice2`` is 4.9 ps short of the slice's own at SS, on a path into its
+walker, and the other seven copies match it (+28.1 ps). The cause has not
+been traced. At FF and in shift mode the flat setup figures are larger than
+the slice's own, because the slice's own worst paths there start at its
+input budgets, which flat timing replaces with the top's real paths. The
+slice's sign-off found 17.9 ps more setup slack at SS on its own
+extraction than the flow's SPEF gives, and flat timing reads the latter.
+
+10.5 Checks
+-----------
+
+``make flat-timing-cases`` requires the flat run to refuse five bad inputs.
+A copy of the top's SDC with a ``core_clk`` period of 555 ps
+(``tests/cases/flat_short_period.sdc``) must end with exit 1 and negative
+setup slack, where the committed SDC passes (-532.8 ps and 70,197 failing
+ends in the last run). A missing slice SPEF must stop the session before
+any report is written. A slice SPEF cut after its first 100 nets must be
+refused for its 466,704 loaded drivers without parasitics, although its
+setup slack alone (+89.4 ps) would have passed. Slice budgets of 100 ps
+(``tests/cases/flat_tight_budgets.sdc``) must fail the budget table, and
+``make flat-timing`` must stop on a missing routed SPEF before it runs any
+session.
+
+The budget figures are approximate in two ways. The slice's own timer
+credits the clock reconvergence pessimism between a port's register and its
+reference register (about 10 ps at SS), which a mean over the copy cannot
+reproduce, so the output margins are conservative by that much. And the
+flat SPEF is the flow's own extraction, not sign-off's. The top's own
+sign-off has not been run on this layout.

@@ -691,3 +691,483 @@ chosen. A ``RETRY`` is checked against observed evictions with loose time
 windows. The final ``VALID`` and ``STALE_CMP`` reads cover the slices that the
 run used (two to four), not all eight. Hold of new requests after two walk
 restarts and the ageing sweep are not exercised by this testbench.
+
+3 Reset with unknown state
+==========================
+
+The reset testbench ``tb/qsf_reset_x_tb.sv`` shows that no ready or valid
+output of the slice or of the top is unknown after a reset. The four-state
+simulator starts every register, latch and SRAM word at X, with no random
+start values, and the same testbench runs on the RTL and on the layout
+netlists. It holds one module for each level (``qsf_reset_x_slice_tb`` and
+``qsf_reset_x_top_tb``) and a watch module that judges the outputs of one
+clock domain. It reaches into neither design.
+
+3.1 Clocks and stimulus
+-----------------------
+
+``core_clk`` runs at 1.111 ns and ``ring_clk`` at 10 ns, with its first rising
+edge at 3 ns. Every data input is driven X and every valid input 0.
+``rsp_ready`` and ``snp_ready`` are held at 1, ``scan_en`` at 0 and
+``scan_in`` at X, and ``slice_id`` is tied to 5. No transfer is offered in
+any run.
+
+At the top the reset pins move 0.25 ns after a rising edge of ``core_clk``,
+between that clock's edges and at no fixed phase of ``ring_clk``, because the
+top's resets are asynchronous. At the slice they move on a falling edge of
+their own clock, because the slice's resets are synchronous. Unless a case
+says otherwise, a core reset lasts 32 core cycles and a ring reset 24 ring
+cycles, both above the interface's minimum of 16. Every run ends 600 core
+cycles (66 ring cycles) after its last release, which covers the SRAM sweep
+of 256 cycles.
+
+3.2 Outputs and rules
+---------------------
+
+Each output is sampled on every falling edge of its clock, so the sample is
+what the rising edge before it produced and what the next rising edge takes.
+A reset edge is a rising edge that sees the reset pin low. Table 3-1 lists
+the outputs and the reset edge from which each is judged. Judgement starts
+at that edge of the domain's first reset and lasts to the end of the run,
+through every release and every later reset.
+
+.. table:: Table 3-1. Outputs judged
+
+   =====  ======  =====================================================  ============
+   level  domain  outputs                                                judged from
+   =====  ======  =====================================================  ============
+   slice  core    ``req_ready``, ``rsp_valid``, ``snp_valid``,           reset edge 2
+                  ``cmp_ready``
+   slice  ring    ``ring_out_valid``, ``ring_rst_out_n``                 reset edge 2
+   top    core    ``hp<p>_req_ready``, ``hp<p>_rsp_valid``,              reset edge 4
+                  ``hp<p>_snp_valid``, ``hp<p>_cmp_ready``, p = 0 to 3
+   top    ring    ``ring_in_ready``, ``ring_out_valid``                  reset edge 4
+   =====  ======  =====================================================  ============
+
+The slice registers its ``core_rst_n`` once before it fans out (section 1.7),
+so its output registers take their reset values on the second reset edge.
+The top's bound is the fourth rising edge after a reset falls, from section 7
+of the interface specification, which leaves room for the reset
+synchronizers. ``ring_rst_out_n`` is the ring reset handed to the next
+station and is judged like a ready. ``scan_out`` is not judged: on a netlist
+it is the last register of a scan chain, a data register with no reset, and
+it stays X in functional mode, as the runs show.
+
+A sample fails when it is X or Z, or when it is high while one of these
+holds:
+
+* its domain's reset pin has been low for at least the edges of Table 3-1;
+* it is ``ring_in_ready`` and ``core_rst_n`` has been low for at least 4 ring
+  edges;
+* it is a ``req_ready`` and its core reset was released 256 edges or fewer
+  ago, while the SRAM rows are cleared;
+* it is a valid output, since nothing was sent.
+
+A run also fails when a domain never reached its first judged edge, or when
+at its end a ready or ``ring_rst_out_n`` is not 1 or a valid is not 0, so a
+design that never leaves reset cannot pass.
+
+3.3 Cases
+---------
+
+Every case starts from time 0 with both reset pins low. Table 3-2 gives what
+follows, selected with ``+case=NAME``.
+
+.. table:: Table 3-2. Reset cases
+
+   ==============  ============================================================
+   case            sequence
+   ==============  ============================================================
+   ``both``        both resets released together after 24 ring cycles, asserted
+                   together 600 core cycles later for 24 ring cycles, and
+                   released together
+   ``core``        ring reset released after 24 ring cycles and core reset 10
+                   ring cycles later, so the core reset acts alone with the
+                   ring running; 600 cycles later a second core reset alone
+   ``ring``        core reset released once the ring reset has lasted its
+                   minimum of 16 ring cycles, ring reset held 600 core cycles
+                   longer with the core running, released, and 600 cycles later
+                   a ring reset alone
+   ``ring_early``  as ``ring``, but the core reset is released after its own 32
+                   cycles, before the ring reset has passed the whole ring. At
+                   the slice the ring pin is X for the first 8 ring cycles, as
+                   at slice 7 of the top, which sees the ring reset only after
+                   the seven stations before it
+   ==============  ============================================================
+
+3.4 Runs
+--------
+
+``make reset-x-rtl`` runs every case on the RTL of both levels, with the
+files of ``designs/qsf_slice.json`` and ``designs/qsf_top.json``, the SRAM
+model ``tb/fakeram_256x64.v`` and the kit's sequential cell models for the
+clock-gate cell. ``make reset-x-netlist`` runs them on the routed slice
+``build/flow/qsf_slice/11_final.v`` and on the top netlist,
+``build/flow/qsf_top/11_final.v`` once it exists and
+``build/flow/qsf_top/6_place_repair.v`` until then, with each slice as the
+routed slice netlist. ``RESET_X_TOP_SLICES=rtl`` puts the slice RTL under the
+top instead, which was not needed: a whole top run takes about 7 s.
+``make reset-x-cases`` runs the damaged copies of section 3.6.
+
+The netlists run without timing, with the ASAP7 cell models read where the
+platform keeps them. The platform has RVT models only, so the LVT and SLVT
+cells of the netlists are wrappers, written into the build folder, that
+instantiate the RVT model of the same cell. A run passes only when the
+simulator exits 0 and the testbench prints ``RESET-X PASS`` for its level and
+case. A compile error, crash, missing netlist or time-out (1,200 s) fails it.
+Each run writes its log to ``build/reset_x/``, with the summaries ``rtl.txt``,
+``netlist.txt`` and ``cases.txt``, and ``netlist_inputs.txt`` records the
+netlists' hashes.
+
+3.5 Results
+-----------
+
+Table 3-3 gives the results on the RTL of commit 245d618, on the routed slice
+(SHA-256 beginning ``8d6d5313a724aace``) and on the placed top after repair
+(``6_place_repair.v``, ``1a4594bca7dedc51``) with the routed slice in all
+eight places. The routed top of run top-r5 (``11_final.v``,
+``068e957fd3f1b8f8``), with the return lane skids, gave the same four
+results at the top. In every run each output was
+X at the start. Each run judged 1,531 to 2,172 core samples and 167 to 240
+ring samples, and every sample of the top was known from the first reset
+edge on.
+
+.. table:: Table 3-3. Results
+
+   =============  ========  ========  ========  ==============  =============================
+   design         both      core      ring      ``ring_early``  note
+   =============  ========  ========  ========  ==============  =============================
+   slice RTL      pass      pass      pass      pass            about 0.5 s a run
+   top RTL        pass      pass      pass      pass            about 1 s a run
+   slice netlist  pass      pass      pass      fail            ``req_ready`` X from the end
+                                                                of the SRAM sweep (core edge
+                                                                291) on; 2 s a run
+   top netlist    pass      pass      pass      fail            every ``hp<p>_req_ready`` X
+                                                                from core edge 299 on; 6 to
+                                                                7 s a run
+   =============  ========  ========  ========  ==============  =============================
+
+In ``ring_early`` the slices' cores leave reset about 44 ns after the start,
+while the ring reset, which passes the stations one ring cycle each, reaches
+slice 7's station only after 63 ns. In slices 5 to 7 the station's request
+flag is still X when the core side takes its first settled sample, so the
+station's core state and ``acc_valid`` and the register block's seed-write
+state become X. ``req_ready`` is then X from the end of the SRAM sweep until
+the next core reset, and a later ring reset does not clear it. The RTL passes
+the same case only because an X condition in an ``if`` or ``case`` statement
+takes the else branch there.
+
+In silicon the flag holds 0 or 1. A 1 at the first settled sample is answered
+as stale, but a request that the unreset station raises after that sample is
+served as a register access with whatever the station's message register
+holds, which can be a write to a seed, ``WALK`` or ``INJECT``. The fault is
+cleared either by a core side that ignores requests until its station has
+seen a ring reset, or by a rule that ``core_rst_n`` rises no earlier than 16
+ring cycles after ``ring_rst_n`` falls, which is the case ``ring``. The
+interface now states that rule for power-on (Queanbeyan-SF interface specification,
+section 7), so ``ring_early`` lies outside the contract. The design itself
+does not guard against it, so the case stays in the set and
+``make reset-x-netlist`` fails on it, listed in ``signoff/pending``.
+
+3.6 Damaged copies
+------------------
+
+``make reset-x-cases`` deletes the line that resets one control register from
+a copy of one RTL file under ``build/reset_x/damaged/``, runs one case with
+the copy in place of the original, and passes only when the run fails with a
+message that names the output. A copy in which the line is not found exactly
+once fails the target. Table 3-4 lists the copies. All five were refused.
+
+.. table:: Table 3-4. Damaged copies
+
+   ========================  ==================  =====  ========  ====================================
+   file                      register            level  case      first failure
+   ========================  ==================  =====  ========  ====================================
+   ``qsf_slice_pipe.sv``     ``req_ready``       slice  ``both``  ``req_ready`` X after reset edge 2
+   ``qsf_victim_buffer.sv``  ``cmp_ready``       slice  ``core``  ``cmp_ready`` high after reset
+                                                                  edge 2
+   ``qsf_ring_station.sv``   ``ring_out_valid``  slice  ``ring``  ``ring_out_valid`` X after reset
+                                                                  edge 2
+   ``qsf_ingress_queue.sv``  ``in_ready``        top    ``core``  ``hp0_req_ready`` X after reset
+                                                                  edge 4
+   ``qsf_top_ring.sv``       ``ring_in_ready``   top    ``ring``  ``ring_in_ready`` X after reset
+                                                                  edge 4
+   ========================  ==================  =====  ========  ====================================
+
+Without its reset line, ``cmp_ready`` reads 1 rather than X in reset, because
+the first edge sees the slice's reset register still X and the RTL takes the
+else branch, which sets it. The check refuses it as a ready high in reset.
+
+3.7 Not checked
+---------------
+
+No transfer is sent, so outputs are judged only in reset and idle. The runs
+have no timing, so a glitch or a path too slow for the reset is not seen.
+The synchronizers' metastability cannot be shown in a zero-delay
+simulation. The routed top is not yet run. ``scan_out`` is not judged.
+
+4 Scan shift
+============
+
+Every scan register is an ``SDFH`` cell, which has a ``QN`` output alone, so
+each stage of a chain inverts the shifted bit. A chain that passes from
+``ring_clk`` to ``core_clk`` does so once, through a lockup latch (``DLLx1``)
+clocked like the register ahead of it. The latch is open while its clock is
+low, so it adds no cycle. The layout flow stitches the chains from stage 4 on
+and sign-off does not trace them, so ``scripts/scan_chains.py`` traces them in
+a layout netlist and then shifts a pattern through all of them at once with
+the testbench ``tb/qsf_scan_shift_tb.sv``.
+
+4.1 Trace
+---------
+
+The trace starts at every bit of ``scan_out`` and follows each net back to its
+driver, through buffers and inverters, from a scan flop's ``QN`` to its
+``SI``, from a lockup latch's ``Q`` to its ``D`` and, at the top, from a
+slice's ``scan_out`` bit to the same bit of its ``scan_in``, until it reaches
+an input port. A chain's length is the number of scan flops on it, a slice
+chain counting with its own length. It inverts when its flops and inverters
+add up to an odd number. Table 4-1 gives the rules, any of which fails the
+trace.
+
+.. table:: Table 4-1. Trace rules
+
+   ==============  ===============================================================
+   rule            fails when
+   ==============  ===============================================================
+   whole           a net on the path has no driver or two, is driven by any other
+                   cell, or the path loops
+   order           ``scan_out[k]`` does not lead back to ``scan_in[k]``
+   every register  a scan flop or a slice chain is on no chain, or on two
+   shift enable    a scan flop's ``SE`` is not reached from ``scan_en`` through
+                   buffers and an even number of inverters
+   clock change    a register follows one of the other clock with no lockup latch
+                   between, or a latch is clocked unlike the register ahead of it
+   chain end       the last register before ``scan_out`` is the first stage
+                   (``meta``) of a ``qsf_sync`` or ``qsf_reset_sync`` instance
+   ==============  ===============================================================
+
+The synchronizer instances are found in the RTL below the netlist's top
+module. One whose first stage names no register of the netlist also fails
+the trace, so a renamed register cannot hide a chain end.
+
+4.2 Shift simulation
+--------------------
+
+The testbench drives both clocks at 10 ns in phase, holds ``scan_en`` high
+from time 0 and both resets inactive, and ties every other input to 0. No
+scan register has a reset pin, so shift does not depend on the resets. Every
+chain takes its own bits from one xorshift generator, seeded with
+``+seed=N``. The longest chain's length plus 64 bits are loaded, then another
+longest chain's length is shifted, so that every loaded bit leaves.
+``scan_in`` changes on the falling edge. At the falling edge after rising edge
+n, ``scan_out[k]`` must equal the bit driven before edge n - L + 1, inverted
+when chain k inverts, for every n from its length L on. An X counts as a
+mismatch.
+
+The netlist runs without timing from X, with the ASAP7 cell models read where
+the platform keeps them and the SRAM on ``tb/fakeram_256x64.v``. The LVT and
+SLVT cells are wrappers of the RVT model of the same cell, written into the
+build folder, because the platform has RVT models only. The netlists are
+copied into the build folder before the trace, so that the flow cannot
+rewrite one between trace and simulation. A run passes only when the
+simulator exits 0 and the testbench prints ``SCAN SHIFT PASS``. A crash,
+missing file, missing verdict or time-out (1,800 s) fails it.
+
+4.3 Chains
+----------
+
+Table 4-2 gives the chains as the runs of section 4.4 traced and shifted them.
+The slice ran on its routed netlist (``build/flow/qsf_slice/11_final.v``,
+SHA-256 beginning ``8d6d5313a724aace``). The top ran on its routed netlist
+of run top-r5 (``build/flow/qsf_top/11_final.v``, ``068e957fd3f1b8f8``), with
+the return lane skids, and the routed slice in all eight places. An earlier
+placed top without the skids (``6_place_repair.v``, ``1a4594bca7dedc51``)
+had 2,217 and 2,218 registers on chains 16 and 17 and also passed.
+
+.. table:: Table 4-2. Scan chains
+
+   =====  ==========  ================  =======  ========  ======================  ==================
+   level  chain       registers         length   polarity  clocks in shift order   lockup latch
+   =====  ==========  ================  =======  ========  ======================  ==================
+   slice  0           ring station,     4,207    inverted  ``ring_clk`` 74,        ``scan_lockup_0``
+                      then core                            ``core_clk`` 4,133
+   slice  1           core              4,207    inverted  ``core_clk`` 4,207      none
+   top    2k, k 0..7  ``u_slice<k>``    4,207    inverted  as slice chain 0        in the slice
+                      chain 0
+   top    2k+1        ``u_slice<k>``    4,207    inverted  as slice chain 1        none
+                      chain 1
+   top    16          top's own         2,977    inverted  ``ring_clk`` 86,        ``scan_lockup_16``
+                                                           ``core_clk`` 2,891
+   top    17          top's own         2,978    true      ``core_clk`` 2,978      none
+   =====  ==========  ================  =======  ========  ======================  ==================
+
+The slice holds 8,414 scan flops and the top 5,955 of its own, each on
+exactly one chain. The slice has four synchronizer first stages, each
+directly ahead of its second stage, and no chain ends on one. The top's three
+reset synchronizers are not scan registers.
+
+4.4 Runs
+--------
+
+``make scan-shift-slice`` and ``make scan-shift-top`` trace and shift the
+netlists named above. ``SCAN_TOP_NETLIST`` selects another top stage and
+``SCAN_SEED`` the seed. Results go to ``build/scan/qsf_slice/`` and
+``build/scan/qsf_top/``, with the trace in ``chains.txt`` and the simulator's
+log in ``shift.log``. Table 4-3 gives the runs, all with seed 1. Times are
+wall-clock and vary by a second or two with the machine's load.
+
+.. table:: Table 4-3. Shift runs
+
+   ====================  =======  ==========  ==========================================
+   target                trace    simulation  result
+   ====================  =======  ==========  ==========================================
+   ``scan-shift-slice``  5 s      4 s         pass, 2 chains, 8,544 bits compared
+   ``scan-shift-top``    6 s      6 s         pass, 18 chains, 79,355 bits compared
+   ====================  =======  ==========  ==========================================
+
+4.5 Damaged copies
+------------------
+
+``make scan-shift-cases`` writes damaged copies of the netlists into
+``build/scan/cases/`` and passes only when each check exits as Table 4-4
+gives, with the message listed there in its log. A trace case runs the trace
+alone. A shift case simulates the damaged copy against the chains of the
+intact netlist, so it shows that the comparison itself fails, and the own
+case simulates it against its own trace. All thirteen checks gave the result
+listed, in 98 to 110 s together over three runs.
+
+.. table:: Table 4-4. Damaged copies
+
+   =====================  ====================================  ====  ==============================================
+   case and check         damage                                exit  message in the log
+   =====================  ====================================  ====  ==============================================
+   ``swap`` trace         ``SI`` of two flops halfway along     1     ``reaches scan_in[1] instead of scan_in[0]``
+                          slice chains 0 and 1 swapped
+   ``swap`` shift         as above                              1     ``SCAN SHIFT FAIL``, both chains
+   ``cut`` trace          ``SI`` of one flop of slice chain 1   1     ``has no scan input connected``
+                          left open
+   ``cut`` shift          as above                              1     ``SCAN SHIFT FAIL``, every bit of chain 1
+   ``skip`` trace         ``SI`` of two flops ten apart on      1     ``10 scan flops in all are on no chain``
+                          slice chain 0 swapped
+   ``skip`` shift         as above                              1     ``SCAN SHIFT FAIL``, chain 0
+   ``invert`` shift       buffer driving ``scan_out[0]`` of     1     ``SCAN SHIFT FAIL``, every bit of chain 0
+                          the slice made an inverter
+   ``invert`` own         as above, shifted against its own     0     ``SCAN SHIFT PASS``, chain 0 traced as true
+                          trace
+   ``meta-last`` trace    ``u_ring.u_core_reset_sync.meta``     1     ``ends on the synchronizer first stage``
+                          moved to the end of slice chain 0
+   ``truncate`` trace     second half of the slice netlist      1     ``ends inside a statement``
+                          removed
+   ``missing`` trace      no netlist                            1     ``not found``
+   ``silent`` shift       a simulator that exits 0 and prints   1     ``verdict none``
+                          nothing
+   ``slice-swap`` trace   ``scan_in[1]`` of ``u_slice2`` and    1     ``reaches scan_in[11] instead of scan_in[5]``
+                          ``u_slice5`` swapped at the top
+   =====================  ====================================  ====  ==============================================
+
+4.6 Not checked
+---------------
+
+The runs have no timing, so they show that the chains are connected in the
+order traced and not that they meet hold or setup in shift. Shift timing is
+left to the shift-mode constraints in sign-off. Capture (``scan_en`` low
+between shifts) is not run, and neither is shift with a reset asserted. The
+routed top has not been run yet.
+
+5 Latency on the layout netlists
+================================
+
+The requirement that a lookup to the farthest slice leaves the south edge
+within 12 cycles of entering, without contention, is judged on the layout
+netlists as well as on the RTL. ``make latency-netlist`` builds the top
+testbench, unchanged, on the top's routed netlist with all eight slices as
+the routed slice netlist, runs it once and checks the figure that
+``measure_far_latency`` prints (section 2.6).
+
+5.1 Set-up
+----------
+
+Table 5-1 lists what the build reads. The netlists and cell models are read
+where they lie.
+
+.. table:: Table 5-1. Inputs of the netlist run
+
+   ==================  ====================================================================
+   input               file
+   ==================  ====================================================================
+   top                 ``build/flow/qsf_top/11_final.v`` (``LATENCY_TOP``)
+   slice, eight times  ``build/flow/qsf_slice/11_final.v`` (``LATENCY_SLICE``)
+   SRAM                ``tb/fakeram_256x64.v``
+   cells               the kit's RVT models in ``$FLOW_HOME/platforms/asap7/verilog/stdcell``
+   LVT and SLVT cells  wrappers of the RVT models, written by ``tb/qsf_top_gate_cells.py``
+   testbench           ``tb/qsf_top_tb_pkg.sv``, ``tb/qsf_top_tb.sv``
+   ==================  ====================================================================
+
+The kit models only its RVT cells, and both netlists mix the three
+threshold flavours, so each LVT and SLVT cell is generated as a wrapper that
+instantiates its RVT twin. With no delays the flavours are the same logic.
+The clock gates (``ICGx8DC``) and scan flops (``SDFHx1`` to ``SDFHx3``) are
+the kit's own models. The testbench holds ``scan_en`` at 0.
+
+The simulation is two-state and zero delay, and the simulator is used in its
+compiled mode, which takes Verilator's options, with four build jobs and one
+simulation thread. Every register and SRAM bit starts from a random value,
+so nothing is judged before the resets have acted. The run is
+``+test=overtake``, the shortest of Table 2-2 (about 5,000 cycles), which
+measures the latency after reset and initialization and then runs its own
+content.
+
+5.2 Pass criteria
+-----------------
+
+The target fails unless the run exits with 0 within ``LATENCY_SECONDS``
+(1,200 s), prints ``FIGURE far_slice_latency_cycles``, gives no value above
+12 (``LATENCY_LIMIT``), prints no ``BENCH FAIL`` and ends with
+``BENCH PASS``. The check was seen to fail on a limit of 10 against the
+measured 11, on a log whose figure was raised to 13, on a log without the
+figure, on exit codes 139 and 124 (a real time-out of 20 s), on a missing
+exit code and on a run of an unknown test, which the bench fails.
+``latency-netlist-check`` repeats the check on a log (``LATENCY_LOG``).
+
+5.3 Results
+-----------
+
+Table 5-2 gives the runs. Times are wall-clock on the shared machine, with
+the peak resident memory.
+
+.. table:: Table 5-2. Farthest-slice latency on the netlists
+
+   ======================  ======================  ======  ============  ============
+   top netlist             slice netlist           figure  build         run
+   ======================  ======================  ======  ============  ============
+   ``11_final.v``          ``11_final.v``          11      58 s, 3.2 GB  141 s, 1.6 GB
+   ``6_place_repair.v``    ``11_final.v``          11      73 s, 3.5 GB  137 s, 1.5 GB
+   ======================  ======================  ======  ============  ============
+
+The routed netlists hold about 532,000 cell instances with their taps
+(eight slices of 60,500 and 48,000 at the top). The figure equals the
+RTL's, and both runs end with ``BENCH PASS``. The placed top was run first,
+while the top was being routed. A whole ``make latency-netlist`` takes about
+3.5 minutes, and its build folder about 1 GB.
+
+5.4 Coverage by sign-off
+------------------------
+
+The sign-off's gate-level check runs every slice testbench run on the slice's
+synthesized and final netlists, from three random starts and from all ones,
+and every top testbench run on the top's synthesized and final netlists. The
+slice has no simulation model in the top's sign-off configuration, so there
+the slices run as RTL. The slice testbench prints no latency figure. This
+target is the only run of the top with the slice netlists inside it, and it
+adds no slice run of its own.
+
+5.5 Not checked
+---------------
+
+One run from one random start is made, without delays, so the figure is the
+cycle count of the logic and not a timing result. Timing at 900 MHz is
+judged by the sign-off's timing analysis. The LVT and SLVT wrappers assume
+that each flavour has the function of its RVT twin. A dedicated run of reset,
+initialization and the measurement alone would take about half the run
+time, but was not added to the testbench.
