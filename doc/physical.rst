@@ -812,14 +812,14 @@ and late on cells and nets, 10% on the SRAM's own delays, and 30 ps of
 setup and 8 ps of hold uncertainty on both clocks. The SPEF is read after
 the SDC, because the SDC asks for clock arrivals for its port budgets.
 
-Two settings differ from the top's sign-off, where the slices are macros.
+Two things differ from the top's sign-off, where the slices are macros.
 The top's SDC has no exception between ``core_clk`` and ``ring_clk``,
 because no path of the top crosses, but the slices' own crossings are
 visible here. In functional mode the script therefore sets the slice's bound
 again on the endpoints inside the slices (1,111 ps without clock latency,
 and no hold check), while top paths keep the top's constraints. And
-``at_mean_arrival`` averages every register of the flat netlist, the
-slices' included, so the top's port budgets count from a mean that lies
+``at_mean_arrival`` averages every register of the flat netlist, those of
+the slices included, so the top's port budgets count from a mean that lies
 25 ps earlier at SS and 11 ps earlier at FF than the mean of the top's own
 registers.
 
@@ -844,10 +844,10 @@ top's netlist of that stage on wires estimated from its global routes.
 10.2 Results
 ------------
 
-The run timed the routed top (``11_final``) of the RTL of commit
-``b8965e2``, with the registered return ready, and the routed slice of run
-slice-r9, on which run slice-s1 ran the whole sign-off. Table 17 gives the result. Every
-mode and corner meets, and every loaded net of both levels is annotated.
+The run timed the routed top of run top-r5 (``11_final``, RTL of commit
+``b8965e2``) and the routed slice of run slice-r9, on which run slice-s1
+ran the whole sign-off. Table 17 gives the result. Every mode and corner
+meets, and every loaded net of both levels is annotated.
 
 .. table:: Table 17. Flat timing of the routed top and slices
 
@@ -864,7 +864,10 @@ mode and corner meets, and every loaded net of both levels is annotated.
 The worst setup end lies inside ``u_slice2``, from
 ``u_tracker.lane_way[1]`` to the ready register of walker engine 2. The
 worst hold ends, at FF, are scan links of the top's request crossbar. No
-pulse width check fails.
+pulse width check fails. With the slices' own trees in place, the mean
+``core_clk`` arrival at SS is 741 to 772 ps at the slices' registers and
+785 ps at the top's, 14 to 45 ps apart, where the slice views of section
+9.9 put the gap at 45 to 100 ps.
 
 A development run on the top's netlist of stage ``9_global_route`` of the
 same RTL, with estimated wires, showed setup of -40.3 ps at SS and hold of
@@ -890,7 +893,9 @@ switch to the capturing edge at the copy's mean arrival, less the setup
 uncertainty, and for hold the time from that edge and the hold uncertainty
 to the earliest moment the pin may switch. A budget holds when the top
 uses no more of it than the slice's SDC gave (at most the ``-max`` delay,
-and at least the ``-min`` delay). ``scripts/port_budgets.py`` reads the
+and at least the ``-min`` delay).
+
+``scripts/port_budgets.py`` reads the
 budgets from the slice's SDC as the timer writes it back, takes each copy's
 orientation from the top's DEF (``u_slice0``, 2, 4 and 6 R0, the others
 MY), and keeps the worst copy of each orientation over both corners.
@@ -900,22 +905,22 @@ use at FF.
 
 .. table:: Table 18. Slice port budgets against flat timing, functional mode (ps)
 
-   ==========  ======  ======  =======  =======  =======  =====  =====  =====  ======
-   ports       clock   setup   worst    worst    margin   hold   least  least  margin
-                       budget  R0       MY                budget R0     MY
-   ==========  ======  ======  =======  =======  =======  =====  =====  =====  ======
-   req_* in    core    611     579.5    573.3    +31.5    0      115.7  103.4  +103.4
-   req_* out   core    500     555.4    490.1    -55.4    0      81.4   85.4   +81.4
-   rsp_* in    core    611     372.3    337.3    +238.7   0      107.0  99.2   +99.2
-   rsp_* out   core    500     640.2    627.6    -140.2   0      48.9   49.2   +48.9
-   snp_* in    core    611     429.0    394.1    +182.0   0      104.6  95.8   +95.8
-   snp_* out   core    500     603.1    581.0    -103.1   0      52.1   44.4   +44.4
-   cmp_* in    core    611     561.8    532.6    +49.2    0      119.3  119.7  +119.3
-   cmp_* out   core    500     668.3    639.9    -168.3   0      81.6   100.8  +81.6
-   core_rst_n  core    611     514.0    515.6    +95.4    0      123.0  123.7  +123.0
-   ring in     ring    5,500   461.6    204.9    +5,038   0      110.2  67.2   +67.2
-   ring out    ring    4,500   364.5    703.9    +3,796   0      72.0   144.2  +72.0
-   ==========  ======  ======  =======  =======  =======  =====  =====  =====  ======
+   ==========  ======  ======  ======  ======  ========  ======  ======  ======  ======
+   ports       clock   setup   worst   worst   margin    hold    least   least   margin
+                       budget  R0      MY                budget  R0      MY
+   ==========  ======  ======  ======  ======  ========  ======  ======  ======  ======
+   req_* in    core    611     579.5   573.3   +31.5     0       115.7   103.4   +103.4
+   req_* out   core    500     555.4   490.1   -55.4     0       81.4    85.4    +81.4
+   rsp_* in    core    611     372.3   337.3   +238.7    0       107.0   99.2    +99.2
+   rsp_* out   core    500     640.2   627.6   -140.2    0       48.9    49.2    +48.9
+   snp_* in    core    611     429.0   394.1   +182.0    0       104.6   95.8    +95.8
+   snp_* out   core    500     603.1   581.0   -103.1    0       52.1    44.4    +44.4
+   cmp_* in    core    611     561.8   532.6   +49.2     0       119.3   119.7   +119.3
+   cmp_* out   core    500     668.3   639.9   -168.3    0       81.6    100.8   +81.6
+   core_rst_n  core    611     514.0   515.6   +95.4     0       123.0   123.7   +123.0
+   ring in     ring    5,500   461.6   204.9   +5,038.4  0       110.2   67.2    +67.2
+   ring out    ring    4,500   364.5   703.9   +3,796.1  0       72.0    144.2   +72.0
+   ==========  ======  ======  ======  ======  ========  ======  ======  ======  ======
 
 Every input budget holds in both orientations, with 31.5 ps left on the
 request data of ``u_slice6``. The output budgets do not hold. The top takes
@@ -926,7 +931,8 @@ six gates of the completion input and four hold buffers ahead of its
 register. Timing still meets, because every slice output reaches its pin
 180 to 370 ps after the copy's late mean clock at SS, well inside the
 611 ps that its budget leaves the slice. The scan ports and ``slice_id``
-are not timed in this mode (scan paths are false, ``slice_id`` is tied).
+are not timed in this mode, because the top's SDC makes the scan paths
+false and ``slice_id`` is tied.
 
 In shift mode every port has 5,000 ps for setup and 0 for hold. All budgets
 but the scan ports hold by more than 4.2 ns, and the hold uses equal those
@@ -982,8 +988,8 @@ extraction than the flow's SPEF gives, and flat timing reads the latter.
 ``make flat-timing-cases`` requires the flat run to refuse five bad inputs.
 A copy of the top's SDC with a ``core_clk`` period of 555 ps
 (``tests/cases/flat_short_period.sdc``) must end with exit 1 and negative
-setup slack, where the committed SDC passes (-532.8 ps and 70,197 failing
-ends in the last run). A missing slice SPEF must stop the session before
+setup slack (-532.8 ps at 70,197 ends in the last run), where the committed
+SDC passes. A missing slice SPEF must stop the session before
 any report is written. A slice SPEF cut after its first 100 nets must be
 refused for its 466,704 loaded drivers without parasitics, although its
 setup slack alone (+89.4 ps) would have passed. Slice budgets of 100 ps
