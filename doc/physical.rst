@@ -953,6 +953,26 @@ The top gives the tester half the shift period at its own scan ports too,
 so the wires from the south edge to a slice come on top of the slice's
 5,000 ps. Shift setup still meets by 3.9 ns.
 
+Table 19a gives the budgets that the flat run derives. Each splits the cycle
+so that the top's worst use over both orientations fits outside and the
+slice's own worst arrival inside, with what is left shared. The slice as
+built meets every one of them, since its outputs arrive by 370 ps, within
+the 381 ps that the derived budget leaves it after the setup uncertainty,
+and its scan outputs far inside the 10 ns period. Its
+constraints still state the budgets of section 5, against which it was
+signed off, so ``make flat-timing`` fails on Tables 18 and 19 until the next
+slice layout takes these values (listed in ``signoff/pending``).
+
+.. table:: Table 19a. Derived slice budgets, outside the slice (ps)
+
+   ===================  ==========  ===========  =====================
+   ports                stated      derived      top's worst use
+   ===================  ==========  ===========  =====================
+   outputs, func        500         700          668.3 (``cmp_ready``)
+   inputs, func         611         611          579.5 (``req_data``)
+   scan ports, shift    5,000       6,000        5,879.7 (``scan_in``)
+   ===================  ==========  ===========  =====================
+
 10.4 Slack inside the slices
 ----------------------------
 
