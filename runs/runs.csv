@@ -43,3 +43,4 @@ top-r2,9_global_route,-,-,-,11400,-,-,return logic spread along the strip; overf
 top-r3,9_global_route,-,-,-,17688,-,-,return fence at the spine base; overflow 370%; pair 1 lanes -138.6 ps at the tree; failed
 top-r4,10_detail_route,-90.8,-752,3.2,0,11867,5023,no skids on the narrow spine for comparison; stopped after six passes
 top-r5,11_final,41.1,0,7.7,0,0,5784,spine 65.232 um (35% of tracks for wires) and strip at 20%; first routed top; SPEF timing
+slice-s2,11_final,46.0,0,10.4,0,0,24799,whole sign-off: SIGNOFF PASS (29 checks)
