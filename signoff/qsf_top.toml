@@ -146,3 +146,28 @@ sources.VSS = [
     ["M9", 308.756, 600.353], ["M9", 308.756, 648.381], ["M9", 308.756, 696.409],
     ["M9", 308.756, 744.438], ["M9", 308.756, 792.466],
 ]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.meta", "u_core_reset_sync.stable", "u_core_reset_ring.meta", "u_core_reset_ring.stable"]
+modes  = ["func"]
+reason = "the core reset enters through its synchronizer in core_clk, and through a second one in ring_clk for the top's ring station"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.meta", "u_ring_reset_sync.stable"]
+modes  = ["func"]
+reason = "the ring reset enters through its own synchronizer in ring_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan data moves only in shift mode; in functional mode scan_en holds every chain, so the slices' scan inputs are never selected"
