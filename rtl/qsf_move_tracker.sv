@@ -204,12 +204,27 @@ module qsf_move_tracker (
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+
+  // The checks wait for the first reset. In a gate-level run of the top the
+  // slice's registers start from any value, and its reset arrives some edges
+  // later through the top's reset pipeline and the slice's input register.
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A decision is taken only with every lane idle and three entries free
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) take |-> ready);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on) take |-> ready);
 
   // An entry matched by a request that has not left S3 is never freed
   for (genvar e = 0; e < 8; e++) begin : g_check
-    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) valid[e] && entry_held[e] |=> valid[e]);
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on) valid[e] && entry_held[e] |=> valid[e]);
   end
+
+`endif
 
 endmodule

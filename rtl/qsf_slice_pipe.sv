@@ -697,26 +697,41 @@ module qsf_slice_pipe #(
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+
+  // The checks wait for the first reset. In a gate-level run of the top the
+  // slice's registers start from any value, and its reset arrives some edges
+  // later through the top's reset pipeline and the slice's input register.
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // At most one tracker entry names a line
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) $onehot0(s0_match));
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on) $onehot0(s0_match));
 
   // A line is never found in two slots
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on)
                    (s3.kind == OP_REQUEST && !s3.error) |-> $onehot0(view_hit));
 
   // No decided move lands on a slot that a request in S1 to S3 has read
   for (genvar w = 0; w < 4; w++) begin : g_check
     logic move_lands;
     assign move_lands = wb_valid[w] & ~(s4_valid & (s4_way == 2'(w)));
-    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on)
                      move_lands && s1.kind != OP_NONE && s1.need[w] && !s1.skip[w] |-> wb_idx[w] != s1.idx[w]);
-    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on)
                      move_lands && s2.kind != OP_NONE && s2.need[w] && !s2.skip[w] |-> wb_idx[w] != s2.idx[w]);
-    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on)
                      move_lands && s3.kind != OP_NONE && s3.need[w] && !s3_forward[w] |-> wb_idx[w] != s3.idx[w]);
   end
 
   // A walk starts only with a free engine
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) begin_walk |-> !walk_busy[walk_spare]);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on) begin_walk |-> !walk_busy[walk_spare]);
+
+`endif
 
 endmodule

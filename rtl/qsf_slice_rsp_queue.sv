@@ -177,6 +177,25 @@ module qsf_slice_rsp_queue #(
     space = (reserved > 4'(DEPTH)) ? 4'd0 : 4'(DEPTH) - reserved;
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) count <= 4'(DEPTH));
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+
+  // The checks wait for the first reset. In a gate-level run of the top the
+  // slice's registers start from any value, and its reset arrives some edges
+  // later through the top's reset pipeline and the slice's input register.
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on) count <= 4'(DEPTH));
+
+`endif
 
 endmodule

@@ -259,6 +259,21 @@ module qsf_victim_buffer (
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) alloc_valid |-> space && alloc_sharers != 16'd0);
+`ifndef SYNTHESIS
+
+  // The checks wait for the first reset. In a gate-level run of the top the
+  // slice's registers start from any value, and its reset arrives some edges
+  // later through the top's reset pipeline and the slice's input register.
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on) alloc_valid |-> space && alloc_sharers != 16'd0);
+
+`endif
 
 endmodule
