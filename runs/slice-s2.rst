@@ -38,3 +38,11 @@ too, which it does not judge. The SRAMs are empty boxes in the GDS, because
 the platform ships no layout of ``fakeram_256x64``, so DRC and LVS see their
 pins and obstructions only, and power and IR drop rest on the SRAM's Liberty
 and the 1.5 mW added to each (estimates).
+
+The slice's assertions were then made to wait for the first reset (commit
+``624cde8``), because the top's gate-level runs start the slice's RTL from
+any value and the checks fired on the first edge. Synthesis sees none of
+that code, and the netlist and layout stayed the same byte for byte. A third
+whole run on that commit, ``signoff run signoff/qsf_slice.toml -j 5``, gave
+SIGNOFF PASS again with the same figures (29 checks, 41 minutes), and it is
+the slice run that the top's levels check reads.
