@@ -71,7 +71,9 @@
    "+test=ring",
    "+test=backpressure",
    "+test=overtake",
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=ageing",
+   "+test=bursts"
   ]
  },
  "spec": "doc/interface.rst",

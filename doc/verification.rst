@@ -470,10 +470,12 @@ transfers of the next rising edge are decided from the values that stand at
 the falling edge. Latencies are counted in rising edges of ``core_clk``.
 
 Resets are asserted and released at random points inside a cycle and held
-for 20 cycles of their clock or longer. The testbench uses its own random
-generator, seeded from the run's name and ``+seed``, so a run repeats in any
-simulator. ``+trace=LINE`` (the line address in hexadecimal) prints every
-request, response and snoop of one line.
+for 20 cycles of their clock or longer. At power-on both resets stay low
+together for 20 ring cycles, as section 7 of the interface specification
+requires, and are then released in a random order. The testbench uses its
+own random generator, seeded from the run's name and ``+seed``, so a run
+repeats in any simulator. ``+trace=LINE`` (the line address in hexadecimal)
+prints every request, response and snoop of one line.
 
 2.2 Agent
 ---------
@@ -511,6 +513,14 @@ by solving the index equations, with the slice's current seeds. Every walk
 from a cluster line stays in the cluster, so once it holds 16 lines each
 further cluster insert evicts one of them. A line can also be pinned to a
 given way-0 slot, which makes an older line its first candidate.
+
+Where a run must know which line a walk evicts, it places the cluster's lines
+itself. The line for slot j of way w is solved with its slots in ways 0 to
+w-1 on slots that earlier lines already hold, so that the first free slot
+among its four is slot j of way w. The lines are sent in that order on one
+port, nothing walks while the cluster fills, and the slot of every line is
+known. An insert pinned to the way-0 slot of a known line then has that line
+as its first candidate.
 
 2.4 Scoreboard
 --------------
@@ -566,13 +576,30 @@ lists the checks.
                                         a reply byte comes with no message open; a reply is not
                                         six consecutive bytes; the header, address, status or
                                         value of a reply is wrong; no reply within 600 ring cycles
+   victim choice                        a walk in a placed cluster evicts any line but the one
+                                        left untouched, whose distance is 128 while the others'
+                                        are about 100 (ageing run)
+   walk limits                          in a placed cluster whose one free slot a first-level
+                                        line reaches in way 3, an insert evicts a line under the
+                                        reset limits, or does not evict exactly one of its
+                                        first-level lines with ``CAND_LIMIT`` 0 or with
+                                        ``MOVE_LIMIT`` 0 (ageing run)
    counters                             ``VALID`` differs from the model, ``STALE_CMP`` from the
                                         stale completions sent, ``REJECTED`` from the refused seed
-                                        writes, or the ECC counters from the injected errors
+                                        writes, ``ECC_CORR`` from two reads of each injected
+                                        single error, or ``ECC_UNCORR`` from the double errors
+   registers                            an ``INJECT`` write reads back other than written, its
+                                        enables are still set after the next SRAM write, or an
+                                        unknown slice register replies other than ``NO_TARGET``
+   seed write under traffic             the reply is neither ``OK`` with the new seed nor
+                                        ``REJECTED`` with the old one; a later request that does
+                                        not find its line fails as a response value
+   request rate                         fewer than nine lookups in ten cycles are taken from a
+                                        burst of all four ports to one slice at ``AGE_RATE`` 2
    holders                              a host recorded by the agent is not a sharer
    liveness                             the run is not idle for 100 cycles in a row within 8,000
                                         cycles after traffic stops, or the watchdog of 60 us
-                                        expires
+                                        (110 us in the ageing run) expires
    ===================================  ==========================================================
 
 Stale completions are sent on purpose in four runs: one from before a core
@@ -625,6 +652,23 @@ latency. Table 2-2 lists the runs, each selected by ``+test=NAME``.
                                      (with invalidations and reserved opcodes), walk limits written
                                      over the ring, snoop delays of 1 to 150 cycles and short
                                      stretches of ready low vary; one stale completion of each kind
+   ``+test=ageing``                  at ``AGE_RATE`` 0, two placed clusters in every slice, each
+                                     with one line left untouched while the others gain a sharer
+                                     100 ticks before an insert pinned to its slot, at tick 200
+                                     (after the sweep has met it with the counter at 128 or more)
+                                     and at tick 260 (after its distance has wrapped); one single
+                                     error injected through field a or b into the first write of
+                                     each of the 64 banks, then read and written back corrected; in
+                                     every slice three placed clusters with one free slot, which an
+                                     insert reaches through one move, with ``CAND_LIMIT`` 0, with
+                                     ``MOVE_LIMIT`` 0 and with both at reset; a seed written and an
+                                     unknown register accessed in every slice; ``VALID``,
+                                     ``STALE_CMP`` and both ECC counters of every slice
+   ``+test=bursts``                  three seed writes to every empty slice while fresh lines are
+                                     inserted on its port and invalidated three requests later,
+                                     with lookups that miss in between, then ``REJECTED`` of every
+                                     slice; a burst of lookups from all four ports to each slice in
+                                     turn at ``AGE_RATE`` 2
    ================================  ===============================================================
 
 2.6 Figures
@@ -643,9 +687,15 @@ ports in a window of 2,000 cycles and answered with a status other than
 begins. The figure is printed whatever its value, and the goal of 0.5 is
 judged by sign-off.
 
-Table 2-3 gives the figures measured on the RTL. The seven runs take about
-60,000 core cycles and 14 s together in Verilator. All seven also pass in
-the four-state simulator, with the same figures.
+The bursts run also prints, as a note, the lowest rate at which a slice took
+a burst of lookups, counted over 300 cycles that start 40 cycles into the
+burst.
+
+Table 2-3 gives the figures measured on the RTL of commit 624cde8. The nine
+runs take about 157,000 core cycles and 23 s together in Verilator, 11 s of
+them in the ageing run, whose length is set by the wrap of the age distance
+(256 ticks of 256 cycles at ``AGE_RATE`` 0). All nine also pass in the
+four-state simulator, with the same figures.
 
 .. table:: Table 2-3. Measured figures
 
@@ -653,7 +703,8 @@ the four-state simulator, with the same figures.
    figure                          value     note
    ==============================  ========  ================================================
    far_slice_latency_cycles        11        every run; pairs 0 to 3 take 9, 9, 11 and 11
-   slice_throughput                0.611     default seed; 0.582 to 0.630 over 16 seeds
+   slice_throughput                0.610     default seed; 0.586 to 0.638 over 16 seeds
+   lookup burst rate               0.960     every slice, seeds 1 to 6 of the bursts run
    ==============================  ========  ================================================
 
 2.7 Decisions where the interface leaves room
@@ -680,17 +731,114 @@ The testbench takes the following readings.
   ``NO_TARGET`` is not checked beyond its header.
 * Slices nearer the south edge may take as many cycles as the north pair, but
   not more.
+* The ECC counters count the words read by requests and walks (section 4.2
+  of the interface specification), not those read by the ageing sweep. A
+  lookup and an update of a line that holds an injected single error
+  therefore add exactly two to ``ECC_CORR``, and the update writes the word
+  back corrected.
+* An update that adds a sharer changes the entry, so it stamps the entry's
+  age. The ageing run makes its young lines that way and never relies on an
+  update that changes nothing.
+* A burst of lookups at ``AGE_RATE`` 2 must be taken at nine requests in ten
+  or more. The interface gives the slice one request a cycle, and the sweep
+  needs one slot in 32 cycles at that rate (2,048 slots in 64 ticks of 1,024
+  cycles), so the bound leaves the sweep three times its need.
+* A seed write that meets inserts in flight may be made or refused. Either
+  reply passes, and later requests must agree with the seed that the reply
+  names.
 * A write to a read-only register and counter saturation are not tested.
 
 2.8 Not checked
 ---------------
 
-The scoreboard does not model placement, walks or victim choice, so it checks
-only that every victim's snoops match its sharers and never which line is
-chosen. A ``RETRY`` is checked against observed evictions with loose time
-windows. The final ``VALID`` and ``STALE_CMP`` reads cover the slices that the
-run used (two to four), not all eight. Hold of new requests after two walk
-restarts and the ageing sweep are not exercised by this testbench.
+The scoreboard does not model placement or walks, so outside the ageing
+run's placed clusters it checks only that every victim's snoops match its
+sharers and never which line is chosen. The placed clusters take one walk at
+a time, so the second, third and fourth walk engines of a slice are reached
+only by the cluster storms of the other runs. The ageing sweep is judged
+through victim choice at two points in time, not slot by slot. A ``RETRY`` is
+checked against observed evictions with loose time windows. The final
+``VALID`` and ``STALE_CMP`` reads cover the slices that the run used (two to
+four), except in the ageing run, which reads all eight. The hold of new requests after two
+walk restarts is not exercised, and no run sets out to make a walk decide
+while a request in the pipeline has read a slot of its chain. The time from
+the release of a reset to the first ``req_ready`` or ``cmp_ready`` is bounded
+only loosely (section 2.7).
+
+2.9 Mutants
+-----------
+
+The mutants check of sign-off draws 30 mutants over the whole top and 20 more
+in its control logic, and the benches must catch 85% and 70% of them. Table
+2-4 gives the runs of ``signoff run signoff/qsf_top.toml --only mutants -j 4``
+with the default draw (no ``--seed``). Each took 31 to 43 minutes, so the
+check runs outside CI.
+
+.. table:: Table 2-4. Mutant runs of the top
+
+   ===  =======  ======================================  ============  =============
+   run  RTL      bench                                   whole design  control logic
+   ===  =======  ======================================  ============  =============
+   1    310028d  the first seven runs                    22 of 30      14 of 20
+   2    b8965e2  with the ageing and bursts runs         27 of 30      15 of 20
+   3    624cde8  as described in this section            27 of 30      15 of 20
+   ===  =======  ======================================  ============  =============
+
+The ageing and bursts runs were written for the survivors of run 1. In run 3
+the ageing run catches the sweep's clamp with bit 7 of the age counter stuck
+at 0, the sweep's enable inverted, a write-data bit of one SRAM stuck at 0,
+a bank whose request reads were not counted as such, and an unknown register
+answered ``OK``. The bursts run catches a sweep credit that forced an issue
+slot every 7 cycles at ``AGE_RATE`` 2, which brought the lowest burst rate
+down to 0.857. An ``INJECT`` enable that a write could not set, a mutant of an
+earlier draw on run 1's RTL, is caught by the ageing run as well. Runs 2 and
+3 draw the same mutants. Their draw differs from run 1's in the crossbar's
+mutants, which the change of commit b8965e2 moved, and in one more, because a
+proof that ended undecided in run 1 was completed in run 2.
+
+Table 2-5 lists the survivors of run 3. The walk-limit cases of the ageing
+run (section 2.5) were added after run 2 and caught none of them, but each of
+their checks was seen to fail on a copy of the RTL whose walker ignored
+``CAND_LIMIT`` or took ``MOVE_LIMIT`` as 0.
+
+.. table:: Table 2-5. Mutants that survive run 3
+
+   ======  ========  ==========================================  ==================================================
+   number  draw      change                                      reason
+   ======  ========  ==========================================  ==================================================
+   5       whole     tracker of slice 2, a free entry of one     the tracker reports no room in some states of its
+                     lane reported as taken                      entries, so a decision waits until an entry frees;
+                                                                 the interface bounds no walk latency
+   26      whole     first stage of the core reset               core reset ends one cycle earlier; the interface
+                     synchronizer stuck at 1                     bounds only the latest release, so a test would
+                                                                 have to fix the synchronizer's depth
+   28      whole     walker conflict compare of slice 5 with     a walk may decide while a request in S1 to S3 has
+                     bit 6 of a stage's set index inverted       read a slot of its chain; harm needs an update of
+                                                                 a chain line in S3 in the very cycle of the
+                                                                 decision, which storms of 8,000 cycles at slice 5
+                                                                 and a directed race of updates against a pinned
+                                                                 insert, both tried and not kept, never met
+   96      control   walk engine 2 of slice 2, parent compare    the base of a second-level parent serves only
+                     for candidate 5 stuck at 0                  third-level candidates, which ``N_CAND`` = 8 does
+                                                                 not have
+   97      control   idle of slice 7 inverted                    a seed write may be made while an insert is in
+                                                                 flight; the seed writes under traffic catch it
+                                                                 only when a write arrives with an insert past its
+                                                                 hash and its invalidation still outside the
+                                                                 slice, which one to three seeds in nine of the
+                                                                 bursts run meet, but not the default one
+   106     control   walk engine 2 of slice 7, a constant bit    changes which unread candidates the third engine
+                     of the unread test inverted                 drops; it needs three walks open at once in
+                                                                 slice 7, and no run was seen to expose it
+   107     control   walk engine 3 of slice 0, the               every further candidate of the fourth engine is
+                     ``CAND_LIMIT`` compare stuck at 1           dropped; the routing run's storm caught it in run
+                                                                 1 and missed it once the power-on order moved its
+                                                                 random stream
+   108     control   walk engine 0 of slice 7, first-level       not exposed by the walk-limit cases, whose lone
+                     expansion test stuck at 0                   walk in slice 7 still moved a line to the free
+                                                                 slot; not analysed further
+   ======  ========  ==========================================  ==================================================
+
 
 3 Reset with unknown state
 ==========================

@@ -263,6 +263,7 @@ module qsf_top_tb;
   completion_t cmp_bus        [4];
   bit          cmp_busy       [4];
   int          exp_stale      [8];
+  int          exp_ecc_corr   [8];
   completion_t old_completion;
   bit          old_completion_valid = 1'b0;
   int          completion_ports_used = 0;
@@ -1144,6 +1145,7 @@ module qsf_top_tb;
       present[slice].delete();
       poisoned_slice[slice]   = 1'b0;
       exp_stale[slice]        = 0;
+      exp_ecc_corr[slice]     = 0;
       latency_line_set[slice] = 1'b0;
       for (int way = 0; way < 4; way++) seeds[slice][way] = RESET_SEED[way];
       for (int entry = 0; entry < 16; entry++) begin
@@ -1713,6 +1715,10 @@ module qsf_top_tb;
     ring_rst_n      = 1'b0;
     ring_fall_cycle = ring_cycle;
     ring_idle(ring_cycles);
+    ring_reset_release();
+  endtask
+
+  task automatic ring_reset_release();
     #(real'(random_below(1000)) * ring_period / 1000.0);
     ring_rst_n = 1'b1;
   endtask
@@ -2577,6 +2583,467 @@ module qsf_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: ageing, registers and error injection in every slice
+  // ==========================================================================
+
+  // Lines are placed without walks, in an order that fixes their slots. In a
+  // cluster, line (way w, slot j) has its slots in ways 0 to w-1 on slots
+  // already taken, so it takes slot j of way w, the first free one.
+  localparam int AGE_TICK = 256;
+
+  bit [3:0][6:0] placed_pattern [8][6];
+  bit [39:0]     age_line       [8][2][16];
+  longint        age_start      = 0;
+
+  function automatic bit pattern_clear(int slice, bit [3:0][6:0] pattern, int cluster);
+    bit [39:0] lines [$];
+    for (int other = 0; other < 6; other++) begin
+      if (other == cluster) continue;
+      for (int way = 0; way < 4; way++) begin
+        if (placed_pattern[slice][other][way] == pattern[way]) return 1'b0;
+      end
+    end
+    lines = present[slice];
+    foreach (lines[i]) begin
+      for (int way = 0; way < 4; way++) begin
+        if (way_index(seeds[slice][way], lines[i])[8:2] == pattern[way]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void choose_pattern(int slice, int cluster);
+    bit [3:0][6:0] pattern;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      for (int way = 0; way < 4; way++) pattern[way] = random32()[6:0];
+      if (pattern_clear(slice, pattern, cluster)) break;
+    end
+    if (!pattern_clear(slice, pattern, cluster)) fail($sformatf("bench: no clear cluster at slice %0d", slice));
+    placed_pattern[slice][cluster] = pattern;
+  endfunction
+
+  // A free line of the cluster whose full index is given in the ways of pin.
+  function automatic bit placed_line(int slice, bit [3:0][6:0] pattern, bit [3:0] pin, bit [3:0][1:0] slot,
+                                     output bit [39:0] line);
+    equations_t equations;
+    bit [36:0]  solution;
+    line = '0;
+    equations_clear(equations);
+    for (int way = 0; way < 4; way++) begin
+      if (pin[way]) equations_add_index(equations, seeds[slice][way], 0, {pattern[way], slot[way]});
+      else          equations_add_index(equations, seeds[slice][way], 2, {pattern[way], 2'b00});
+    end
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      if (!equations_solve(equations, {random32()[4:0], random32()}, solution)) return 1'b0;
+      line = {solution[27:0], solution[36:28], 3'(slice)};
+      for (int way = 0; way < 4; way++) begin
+        bit [8:0] index;
+        index = way_index(seeds[slice][way], line);
+        if (index[8:2] != pattern[way] || (pin[way] && index[1:0] != slot[way])) begin
+          fail("bench: placement solver gave a line off its slots");
+          return 1'b0;
+        end
+      end
+      if (line_free(line)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Line for slot (way, slot) of a cluster, with its slots in the ways below
+  // among slots 0 to last_below, which earlier lines have taken.
+  function automatic bit line_for_slot(int slice, int cluster, int way, int slot, int last_below,
+                                       output bit [39:0] line);
+    bit [3:0][1:0] slots;
+    line = '0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      for (int below = 0; below < 4; below++) slots[below] = 2'(random_below(last_below + 1));
+      slots[way] = 2'(slot);
+      if (placed_line(slice, placed_pattern[slice][cluster], 4'((1 << (way + 1)) - 1), slots, line)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Lines for the first count slots of every way, in placement order. A
+  // pattern whose equations have no solution is replaced.
+  function automatic bit cluster_lines(int slice, int cluster, int count, output bit [39:0] lines [16]);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      bit solved;
+      solved = 1'b1;
+      choose_pattern(slice, cluster);
+      for (int way = 0; way < 4 && solved; way++) begin
+        for (int slot = 0; slot < count && solved; slot++) begin
+          solved = line_for_slot(slice, cluster, way, slot, count - 1, lines[count * way + slot]);
+          for (int earlier = 0; earlier < count * way + slot && solved; earlier++) begin
+            if (lines[earlier] == lines[count * way + slot]) solved = 1'b0;
+          end
+        end
+      end
+      if (solved) return 1'b1;
+    end
+    fail($sformatf("bench: no placement for cluster %0d at slice %0d", cluster, slice));
+    return 1'b0;
+  endfunction
+
+  task automatic wait_until(longint when);
+    while (cycle < when) @(negedge core_clk);
+  endtask
+
+  function automatic longint age_time(int ticks);
+    return age_start + longint'(ticks) * AGE_TICK;
+  endfunction
+
+  // Both ageing clusters of a slice, sixteen lines each, sent on the slice's
+  // own port so that the slice takes them in order.
+  function automatic void age_fill(int slice);
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      bit [39:0] lines [16];
+      if (!cluster_lines(slice, cluster, 4, lines)) return;
+      for (int k = 0; k < 16; k++) begin
+        age_line[slice][cluster][k] = lines[k];
+        void'(send(slice % 4, lines[k], OP_READ_SHARED, 4'(random_below(16))));
+      end
+    end
+  endfunction
+
+  // Every line of the cluster but the one in way 0, slot 0 gains a sharer,
+  // which stamps its age.
+  task automatic age_touch(int cluster);
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int k = 1; k < 16; k++) begin
+        bit [39:0] line;
+        line = age_line[slice][cluster][k];
+        void'(send(slice % 4, line, OP_READ_SHARED, pick_sharer(~dir_get(line).sharers)));
+      end
+    end
+    wait_all_answered(2000);
+  endtask
+
+  // An insert pinned to the old line's slot finds the cluster full. Its walk
+  // must evict the old line, the only candidate at distance 128.
+  task automatic age_evict(int cluster, string reason);
+    for (int slice = 0; slice < 8; slice++) begin
+      bit [39:0]     line;
+      bit [3:0][1:0] slots;
+      slots = '0;
+      if (!placed_line(slice, placed_pattern[slice][cluster], 4'b0001, slots, line)) begin
+        fail($sformatf("bench: no line pinned to the old slot at slice %0d", slice));
+        continue;
+      end
+      void'(send((slice + 1) % 4, line, OP_READ_SHARED, 4'(random_below(16))));
+    end
+    wait_all_answered(3000);
+    drain(3000);
+    for (int slice = 0; slice < 8; slice++) begin
+      int younger;
+      younger = 0;
+      for (int k = 1; k < 16; k++) younger += int'(victim_history.exists(age_line[slice][cluster][k]));
+      if (!victim_history.exists(age_line[slice][cluster][0]) || younger > 0) begin
+        fail($sformatf("slice %0d evicted %0d younger lines%s of cluster %0d, where %s", slice, younger,
+                       victim_history.exists(age_line[slice][cluster][0]) ? "" : " and kept the oldest",
+                       cluster, reason));
+      end
+    end
+  endtask
+
+  // An error injected into the first write of each of the eight banks,
+  // through fields a and b in turn. The line is looked up and then updated,
+  // which writes it back corrected, so two reads count.
+  task automatic inject_banks(int slice);
+    bit [39:0] lines [16];
+    bit [31:0] armed;
+    int        port;
+    port  = slice % 4;
+    armed = '0;
+    if (!cluster_lines(slice, 2, 2, lines)) return;
+    for (int k = 0; k < 8; k++) begin
+      bit [5:0] position;
+      int       id;
+      position = 6'(random_below(64));
+      armed    = k % 2 == 0 ? {17'd0, 1'b0, 6'(random32()), 2'b01, position}
+                            : {17'd0, 1'b1, position, 2'b00, 6'(random32())};
+      ring_write_expect(4'(slice), REG_INJECT, armed, RING_OK, armed, 1'b1);
+      id = send(port, lines[k], OP_READ_SHARED, 4'(random_below(16)));
+      wait_request(id, 200);
+      id = send(port, lines[k], OP_LOOKUP, 4'd0);
+      wait_request(id, 200);
+      id = send(port, lines[k], OP_READ_SHARED, pick_sharer(~dir_get(lines[k]).sharers));
+      wait_request(id, 200);
+      exp_ecc_corr[slice] += 2;
+    end
+    ring_expect(4'(slice), REG_INJECT, armed & ~32'h0000_4040);
+  endtask
+
+  // Placed clusters with every slot taken but slot 3 of way 3. An insert
+  // whose own four slots are taken, and one of whose first-level lines has
+  // the free slot in way 3, must move that line there and evict nothing.
+  // With CAND_LIMIT 0, or MOVE_LIMIT 0, the free slot is out of reach and it
+  // must evict one of its first-level lines instead. Each case has a cluster
+  // of its own.
+  bit [39:0] walk_slot [8][3][16];
+
+  // The first-level line in way w is read as further candidate 3w + 1 to
+  // 3w + 3, its slot in way 3 last.
+  function automatic bit reaches_free(int slice, bit [39:0] first, int way);
+    return way_index(seeds[slice][3], first)[1:0] == 2'd3 && 3 * way + 3 <= n_cand;
+  endfunction
+
+  function automatic bit walk_reaches_free(int slice, int step, bit [39:0] line);
+    for (int way = 0; way < 3; way++) begin
+      if (reaches_free(slice, walk_slot[slice][step][4 * way + way_index(seeds[slice][way], line)[1:0]], way)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic walk_limits();
+    for (int step = 0; step < 3; step++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        bit [39:0] lines [16];
+        bit        reachable;
+        reachable = 1'b0;
+        for (int attempt = 0; attempt < 16 && !reachable; attempt++) begin
+          if (!cluster_lines(slice, 3 + step, 4, lines)) return;
+          for (int k = 0; k < 12; k++) reachable |= reaches_free(slice, lines[k], k / 4);
+        end
+        for (int k = 0; k < 15; k++) begin
+          walk_slot[slice][step][k] = lines[k];
+          void'(send(slice % 4, lines[k], OP_READ_SHARED, 4'(random_below(16))));
+        end
+      end
+    end
+    wait_all_answered(2000);
+
+    for (int step = 0; step < 3; step++) begin
+      bit [39:0] line        [8];
+      int        made_before [8];
+      int        cand_limit;
+      int        move_limit;
+      cand_limit = step == 0 ? 0 : n_cand;
+      move_limit = step == 1 ? 0 : 2;
+      for (int slice = 0; slice < 8; slice++) begin
+        ring_write_expect(4'(slice), REG_WALK, 32'(cand_limit) | (32'(move_limit) << 8), RING_OK,
+                          32'(cand_limit) | (32'(move_limit) << 8), 1'b1);
+      end
+      for (int slice = 0; slice < 8; slice++) begin
+        bit [3:0][1:0] slots;
+        bit            found;
+        made_before[slice] = victims_per_slice[slice];
+        found              = 1'b0;
+        for (int attempt = 0; attempt < 32 && !found; attempt++) begin
+          slots[3] = 2'(random_below(3));
+          found    = placed_line(slice, placed_pattern[slice][3 + step], 4'b1000, slots, line[slice]) &&
+                     walk_reaches_free(slice, step, line[slice]);
+        end
+        if (!found) begin
+          fail($sformatf("bench: no insert reaches the free slot at slice %0d", slice));
+          return;
+        end
+        void'(send((slice + 1) % 4, line[slice], OP_READ_SHARED, 4'(random_below(16))));
+      end
+      wait_all_answered(1000);
+      drain(3000);
+
+      for (int slice = 0; slice < 8; slice++) begin
+        int evicted;
+        evicted = 0;
+        for (int way = 0; way < 4; way++) begin
+          evicted += int'(victim_history.exists(walk_slot[slice][step][4 * way + way_index(seeds[slice][way], line[slice])[1:0]]));
+        end
+        if (victims_per_slice[slice] - made_before[slice] != (step < 2 ? 1 : 0) || evicted != (step < 2 ? 1 : 0)) begin
+          fail($sformatf("slice %0d made %0d victims, %0d of them first-level lines, with CAND_LIMIT %0d and MOVE_LIMIT %0d",
+                         slice, victims_per_slice[slice] - made_before[slice], evicted, cand_limit, move_limit));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_ageing();
+    bit [7:0] unknown_register [8];
+    unknown_register = '{8'h06, 8'h07, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h80, 8'hFF};
+    watch_slices     = 8'h41;
+    snoop_delay_min  = 5;
+    snoop_delay_max  = 40;
+
+    // every slice emptied, at the fastest age rate and with a seed of its
+    // own, and filled while the ring moves on to the next
+    for (int slice = 6; slice < 8; slice++) begin
+      int id;
+      id = send(slice % 4, latency_line[slice], OP_INVALIDATE, 4'd0);
+      wait_request(id, 200);
+      latency_line_set[slice] = 1'b0;
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      bit [27:0] seed;
+      int        way;
+      way  = (slice + 1) % 4;
+      seed = random32()[27:0];
+      ring_write_expect(4'(slice), REG_WALK, 32'(n_cand) | (32'd2 << 8), RING_OK, 32'(n_cand) | (32'd2 << 8), 1'b1);
+      ring_write_expect(4'(slice), REG_SEED0 + 8'(way), {4'hA, seed}, RING_OK, {4'h0, seed}, 1'b1);
+      seeds[slice][way] = seed;
+      age_fill(slice);
+    end
+    wait_all_answered(2000);
+    age_start = cycle;
+
+    for (int slice = 0; slice < 8; slice++) inject_banks(slice);
+    note($sformatf("errors injected into every bank by tick %0d", (cycle - age_start) / AGE_TICK));
+    if (cycle > age_time(95)) fail("bench: error injection ran past the first touch");
+
+    for (int slice = 0; slice < 8; slice++) begin
+      queue_ring_check(slice % 2 == 1, 4'(slice), unknown_register[slice], 32'h55, RING_NO_TARGET, 0, 0);
+    end
+    ring_background = 1'b1;
+
+    // Cluster 0 is evicted at tick 200, after the sweep has met its old line
+    // with the counter at 128 or more, and cluster 1 at tick 260, after its
+    // old line's distance has wrapped. Their other lines are touched 100
+    // ticks before, so that they stay below 128.
+    wait_until(age_time(100));
+    age_touch(0);
+    ring_background_stop();
+    walk_limits();
+    if (cycle > age_time(155)) fail("bench: the walk limit cases ran past the second touch");
+    wait_until(age_time(160));
+    age_touch(1);
+    wait_until(age_time(200));
+    age_evict(0, "the sweep holds the oldest at distance 128 once the counter passes 128");
+
+    // counters of every slice while cluster 1 ages
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_expect(4'(slice), REG_VALID, 32'(present[slice].size()));
+      ring_expect(4'(slice), REG_STALE_CMP, 32'(exp_stale[slice]));
+      ring_expect(4'(slice), REG_ECC_UNCORR, 32'd0);
+    end
+
+    wait_until(age_time(260));
+    age_evict(1, "the sweep keeps the oldest at distance 128 past the wrap of the counter");
+    for (int slice = 0; slice < 8; slice++) ring_expect(4'(slice), REG_ECC_CORR, 32'(exp_ecc_corr[slice]));
+  endtask
+
+  // ==========================================================================
+  // Test: lookup bursts and seed writes under traffic
+  // ==========================================================================
+
+  // Lookups from all four ports to one slice at a time, at AGE_RATE 2.
+  // The sweep then needs one issue slot in 32 cycles, so the slice must
+  // take nine requests in ten or more.
+  localparam int BURST_WINDOW = 300;
+
+  int seed_rejected [8];
+
+  task automatic lookup_bursts();
+    bit [39:0] lines [8][8];
+    real       lowest;
+    lowest = 1.0;
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int k = 0; k < 8; k++) begin
+        lines[slice][k] = fresh_line(slice);
+        void'(send(k % 4, lines[slice][k], OP_READ_SHARED, 4'(k)));
+      end
+    end
+    wait_all_answered(1000);
+
+    for (int slice = 0; slice < 8; slice++) begin
+      int     ids [$];
+      int     taken;
+      longint first;
+      for (int n = 0; n < BURST_WINDOW / 4 + 24; n++) begin
+        for (int port = 0; port < 4; port++) ids.push_back(send(port, lines[slice][(4 * n + port) % 8], OP_LOOKUP, 4'(port)));
+      end
+      first = cycle + 40;
+      wait_all_answered(BURST_WINDOW + 400);
+      taken = 0;
+      foreach (ids[i]) begin
+        if (requests[ids[i]].accepted >= first && requests[ids[i]].accepted < first + BURST_WINDOW) taken++;
+      end
+      if (real'(taken) / BURST_WINDOW < lowest) lowest = real'(taken) / BURST_WINDOW;
+      if (taken * 10 < BURST_WINDOW * 9) begin
+        fail($sformatf("slice %0d took %0d lookups in %0d cycles of a burst from four ports", slice, taken, BURST_WINDOW));
+      end
+    end
+    note($sformatf("lookup bursts taken at %0.3f a cycle or more", lowest));
+  endtask
+
+  // A seed write to an empty slice while fresh lines are inserted and then
+  // invalidated three requests later, with lookups that miss in between. The
+  // write must wait until no request is in flight and is then made only if no
+  // line is left, so that every request finds its line under the seed it was
+  // placed with.
+  task automatic seed_under_traffic(int slice, int writes);
+    int port;
+    port = slice % 4;
+    for (int count = 0; count < writes; count++) begin
+      bit [27:0] seed;
+      bit [1:0]  status;
+      bit [31:0] value;
+      bit        replied;
+      bit        done;
+      int        way;
+      way  = (slice + count) % 4;
+      seed = random32()[27:0];
+      done = 1'b0;
+      fork
+        begin
+          ring_access(1'b1, 4'(slice), REG_SEED0 + 8'(way), {4'h0, seed}, status, value, replied);
+          done = 1'b1;
+        end
+        begin
+          while (!done) begin
+            if (request_queue[port].size() < 2) begin
+              bit [39:0] line;
+              line = fresh_line(slice);
+              void'(send(port, line, random_below(2) ? OP_READ_OWN : OP_READ_SHARED, 4'(random_below(16))));
+              repeat (3) void'(send(port, fresh_line(slice), OP_LOOKUP, 4'd0));
+              void'(send(port, line, OP_INVALIDATE, 4'd0));
+              repeat (8) void'(send(port, fresh_line(slice), OP_LOOKUP, 4'd0));
+            end
+            @(negedge core_clk);
+          end
+        end
+      join
+      if (!replied) begin
+        fail($sformatf("no reply to a seed write of slice %0d under traffic", slice));
+      end else if (status == RING_OK && value == {4'h0, seed}) begin
+        seeds[slice][way] = seed;
+      end else if (status == RING_REJECTED && value == {4'h0, seeds[slice][way]}) begin
+        seed_rejected[slice]++;
+      end else begin
+        fail($sformatf("seed write %07h to slice %0d under traffic replied %s %08h", seed, slice,
+                       ring_status_name(status), value));
+      end
+      wait_all_answered(400);
+    end
+  endtask
+
+  task automatic test_bursts();
+    watch_slices = 8'h18;
+
+    // seed writes under traffic need empty slices
+    for (int slice = 0; slice < 8; slice++) begin
+      bit [39:0] lines [$];
+      lines = present[slice];
+      foreach (lines[i]) void'(send(slice % 4, lines[i], OP_INVALIDATE, 4'd0));
+      latency_line_set[slice] = 1'b0;
+    end
+    wait_all_answered(400);
+    begin
+      int refused;
+      refused = 0;
+      for (int slice = 0; slice < 8; slice++) begin
+        seed_rejected[slice] = 0;
+        seed_under_traffic(slice, 3);
+        refused += seed_rejected[slice];
+      end
+      note($sformatf("seed writes under traffic: %0d made, %0d refused", 24 - refused, refused));
+    end
+
+    for (int slice = 0; slice < 8; slice++) begin
+      queue_ring_check(0, 4'(slice), REG_REJECTED, 0, RING_OK, 32'(seed_rejected[slice]), 1);
+    end
+    ring_background = 1'b1;
+    lookup_bursts();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2617,6 +3084,7 @@ module qsf_top_tb;
     end
     for (int slice = 0; slice < 8; slice++) begin
       exp_stale[slice]         = 0;
+      exp_ecc_corr[slice]      = 0;
       poisoned_slice[slice]    = 1'b0;
       cluster_set[slice]       = 1'b0;
       cluster_share[slice]     = 0;
@@ -2651,7 +3119,7 @@ module qsf_top_tb;
     join_none
 
     // watchdog
-    limit_ns = 60000;
+    limit_ns = test_name == "ageing" ? 110000 : 60000;
     fork
       begin
         #(real'(limit_ns));
@@ -2660,18 +3128,19 @@ module qsf_top_tb;
       end
     join_none
 
-    // both resets from time zero, released in a random order
+    // both resets from time zero, low together for the power-on order, then
+    // released in a random order
     idle(4);
     checks_armed      = 1'b1;
     ring_checks_armed = 1'b1;
-    idle(16);
+    ring_idle(RESET_HOLD);
     if (random_below(2) == 0) begin
-      ring_reset_pulse(RESET_HOLD);
+      ring_reset_release();
       core_reset_release();
     end else begin
       core_reset_release();
       ring_idle(2);
-      ring_reset_pulse(RESET_HOLD);
+      ring_reset_release();
     end
     wait_core_ready();
     wait_ring_ready();
@@ -2695,6 +3164,8 @@ module qsf_top_tb;
       "backpressure": test_backpressure();
       "overtake":     test_overtake();
       "random":       test_random();
+      "ageing":       test_ageing();
+      "bursts":       test_bursts();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
