@@ -657,8 +657,17 @@ about 490 mW, or 1.9 W/mm2, and 0.70 A at 0.7 V. With a feed point every
 M6 to M9, as the platform's wire values give for M6 and M7, the drop is
 about 2.6 mV along the M8 and M9 mesh, 1.7 mV along the M7 straps between M8
 crossings and 0.3 mV along the M6 straps over a slice, about 4.6 mV in all
-(0.7%) against the top's share of 2.0%. Sign-off's drop analysis has not
-been run on the top.
+(0.7%) against the top's share of 2.0%.
+
+Sign-off's drop analysis on the routed top (run top-s1), fed at 119 points a
+rail on the M9 straps at a pitch of at most 50 um (``make power-sources``),
+reads 8.35% on VDD and 8.55% on VSS, four times the hand estimate and the
+budget. The worst cells are clock buffers in the spine's rows at its base
+(y = 38 um), next to the slices' edges at x = 134 and 196 um, where the
+clock trunk's largest buffers stand. The estimate above left out the rails
+and the via stacks from M2 to M7, through which the spine's cells draw, and
+the crowding of current at single feed points. Denser straps over the
+spine and feed points spread over each bump's pad are the next step.
 
 9.7 Constraints
 ---------------
