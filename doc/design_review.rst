@@ -16,7 +16,10 @@ same way, and six more cases were found. Each finding held for the plan as it
 was reviewed, and each fix is now part of the Queanbeyan-SF specification.
 
 Table 1-1 lists the findings, the first eleven from the first review and the
-last six from the second. Sections and rules in the fix column are those of
+next six from the second. Rows 18 and 19 come from the first layout of the
+top and from the four-state reset runs, not from a review. The return lane
+skids of row 18 change the spine's flow control and have not yet had a
+review of their own. Sections and rules in the fix column are those of
 the specification. The covering runs are tests of the slice and top
 testbenches and the cases of the two Murphi models, which ``make model-cases`` runs with each fix turned off in turn.
 
@@ -105,4 +108,14 @@ testbenches and the cases of the two Murphi models, which ``make model-cases`` r
         and a later read is lost.                           reset, and ``RESET_ABORT`` for an
                                                             access that meets core reset (sections
                                                             3.9 and 7).
+   18   A return lane's ready comes from the      high      Each return lane gets a two-entry       top-r5 (routed, +41.1 ps setup)
+        arbiters' grant in the same cycle, so a             skid register whose ready is a          ``qsf_top_tb`` every run (latency
+        path runs from one slice's output                   register; an empty skid passes the      11 cycles unchanged)
+        through the arbiters to another slice's             word through (``qsf_port_xbar``).
+        ready across up to 330 um of spine, and
+        misses the clock by 90 ps.
+   19   A core reset released before the ring     medium    The interface sets the power-on order:  ``make reset-x-netlist``, case
+        reset has passed every station leaves a             both resets low together for 16 ring    ``ring_early`` (fails, listed in
+        station's request unknown, which the                cycles before ``core_rst_n`` rises.     ``signoff/pending``)
+        core side can take as a register access.            The design does not guard against it.
    ===  ========================================  ========  ======================================  ====================================
