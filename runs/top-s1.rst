@@ -10,7 +10,7 @@ The whole sign-off ran on the routed top of run top-r5 (RTL of commit
 ``624cde8``, 23,272 synthesized cells of its own) with the eight slices by
 their LEF, Liberty and GDS of run slice-s2, as ``signoff run
 signoff/qsf_top.toml -j 4 --record`` from a clean checkout of that commit.
-An earlier start on commit ``1959b09`` failed every gate-level run on the
+An earlier start on commit ``5c3fbf6`` failed every gate-level run on the
 first clock edge: the slice's assertions judged the slice's registers
 before its reset had arrived through the top's reset pipeline, from a start
 of all ones or random values. The assertions now wait for the first reset
