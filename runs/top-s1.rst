@@ -36,7 +36,7 @@ of all ones or random values. The assertions now wait for the first reset
 
 Lock, size, structure, design, placement, grid, macros, parasitics,
 electrical, corners, exceptions, constrained and sdc passed as well. The
-run was still in DRC, which had covered 228 of its 558 windows, when this
+run was still in DRC, which had covered 269 of its 558 windows, when this
 stop ended after 2 hours 15 minutes on 4 jobs, so DRC, levels, goals and
 record gave no verdict. The top therefore has no whole run yet, and the
 next stop repeats it with the new testbench.
@@ -58,9 +58,12 @@ next stop repeats it with the new testbench.
 
 Mutants. The run drew from the testbench of commit ``624cde8``, which caught
 23 of 30 (76.7%, 85% needed). The testbench of commit ``6e9e2f0`` adds the
-ageing, injection, walk-limit, register and burst tests, and its own run of
-the check on the same draw caught 27 of 30 and 15 of 20 (90% and 75%), in
-``signoff run --only mutants`` (31 minutes). It joins the next whole run.
+ageing, injection, walk-limit, register and burst tests. A run of that
+commit, ``signoff run signoff/qsf_top.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 4``, passed all six checks in
+51 minutes: mutants 27 of 30 and 15 of 20 (90% and 75%), bench 13 of 13,
+gate-level runs 18 of 18, coverage 98.0% of lines and 95.3% of branches. It
+joins the next whole run.
 
 IR drop. Both rails fail, with their worst cells among the clock trunk's
 buffers in the spine's rows at its base, beside the slices' edges. The
