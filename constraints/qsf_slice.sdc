@@ -53,8 +53,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # segment of up to 400 um costs about 360 ps at the slow corner, plus about
 # 50 ps clock to output and 200 ps of repeaters and skew, so inputs arrive
 # 611 ps (55%) into the cycle.
-# Every slice output is registered, and the segment back to the station plus
-# its setup takes 500 ps (45%). Flat timing will refine both.
+# Every slice output is registered. Flat timing across both levels (the
+# physical design document, section 10.3) found that the segment back to the
+# station, its gates and its setup take up to 668 ps (cmp_ready), so outputs
+# get 700 ps (63%) outside the slice; inputs keep 611 ps, of which the top
+# uses up to 580.
 
 source /opt/signoff/sdc.tcl
 
@@ -64,7 +67,7 @@ set core_outputs [get_ports {req_ready rsp_valid rsp_data* rsp_port* snp_valid s
 set core [at_mean_arrival core_clk]
 set_input_delay  {*}$core -max 611 $core_inputs
 set_input_delay  {*}$core -min 0   $core_inputs
-set_output_delay {*}$core -max 500 $core_outputs
+set_output_delay {*}$core -max 700 $core_outputs
 set_output_delay {*}$core -min 0   $core_outputs
 
 # slice_id is tied at the top and never switches, so it is taken to arrive

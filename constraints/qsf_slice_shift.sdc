@@ -38,7 +38,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-# The tester's side gets half the shift period on every port.
+# The tester's side gets half the shift period on every port but the scan
+# ports, which follow below.
 
 source /opt/signoff/sdc.tcl
 
@@ -58,3 +59,11 @@ set_input_delay  {*}$ring -max 5000 $ring_inputs
 set_input_delay  {*}$ring -min 0    $ring_inputs
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0    $ring_outputs
+
+# The scan ports reach the top's south edge, whose own scan ports also give
+# the tester half the period: flat timing (the physical design document,
+# section 10.3) found the top using up to 5,880 ps of the cycle outside the
+# slice, so these ports get 6,000 ps.
+set_input_delay  {*}$core -max 6000 [get_ports {scan_in[1]}]
+set_input_delay  {*}$ring -max 6000 [get_ports {scan_in[0]}]
+set_output_delay {*}$core -max 6000 [get_ports scan_out*]
