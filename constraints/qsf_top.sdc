@@ -31,7 +31,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without a driver, because the model
+# writer counts the clock port's driving cell into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set_timing_derate -early 0.95

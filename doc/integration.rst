@@ -23,7 +23,8 @@ beyond them.
 The views of Table 2-1 are built by ``make handoff`` into
 ``build/handoff/qsf_slice`` and ``build/handoff/qsf_top``, each with a
 ``SHA256SUMS`` file. Timing through the SRAMs rests on a typical-only SRAM
-model at both corners, and the slice's Liberty views carry that estimate.
+model at every corner, and the Liberty views of the slice and of the block
+carry that estimate.
 One set of extraction rules serves every corner, so the three SPEF files of
 a level are one extraction under three names.
 
@@ -37,8 +38,10 @@ a level are one extraction under three names.
                                                          no layout of them
                ``qsf_slice.gds``                         slice layout
    DEF         ``qsf_top.def``                           routed top with fillers
-   LEF         ``qsf_slice.lef``                         slice abstract, used in R0 and MY
-   Liberty     ``qsf_slice_ss.lib``, ``_ff``, ``_tt``    slice timing models, one session a corner
+   LEF         ``qsf_top.lef``                           block abstract, written at SS
+               ``qsf_slice.lef``                         slice abstract, used in R0 and MY
+   Liberty     ``qsf_top_ss.lib``, ``_ff``, ``_tt``      block timing models, one session a corner
+               ``qsf_slice_ss.lib``, ``_ff``, ``_tt``    slice timing models, one session a corner
    netlist     ``qsf_top.v``                             routed netlist, slices as instances
                ``qsf_slice.v``                           routed slice netlist
    SPEF        ``qsf_top_ss.spef``, ``_ff``, ``_tt``     parasitics of the top's nets
@@ -49,8 +52,25 @@ a level are one extraction under three names.
    pin order   ``qsf_top.pins``, ``qsf_slice.pins``      frozen pin orders
    ==========  ========================================  ============================================
 
-The block's own LEF abstract and Liberty model are not built yet, so the chip
-reads the top as its GDS, DEF, netlist and SPEF.
+The block's abstract and timing models are written from the routed top by
+``make abstract-top``. Each corner is written in a session of its own,
+because a fast model written with the slow views loaded takes their
+clock-to-output. The abstract is written at SS alone, since its outline and
+pins are the same at every corner. It blocks every layer from M1 to M9 over
+the whole block, so the chip routes no wire across it. The supply pins
+``VDD`` and ``VSS`` are the block's straps on M7, M8 and M9.
+
+The models are written from ``qsf_top.sdc`` without its input driving cell,
+which the model writer would add to every arc, so the chip's own drivers
+apply. The model writer also leaves out exceptions given with ``-to``, so the
+models keep the arcs to ``scan_out`` that functional mode declares false.
+Chip timing must set that false path itself, as ``qsf_top.sdc`` does.
+
+``make check-top-views`` holds the views to the routed netlist. The abstract
+must have the frozen die size and a pin for each signal port, and each model
+must have a pin for each port. Every clock-to-output arc of the FF and TT
+models must be faster than the same arc at SS, which a model written with
+several corners loaded would fail.
 
 The pin-order files ``pins/qsf_top.pins`` and ``pins/qsf_slice.pins`` are
 frozen with the RTL and the outlines: the slice is 130.464 x 190.080 um and

@@ -2,7 +2,7 @@
 # signoff.mk  Whole sign-off of both levels, and the hand-off views
 # ============================================================================
 
-.PHONY: layout-all own-checks handoff-top power-sources
+.PHONY: layout-all own-checks handoff-top power-sources abstract-top check-top-views check-top-views-cases
 
 # The top's run reads eight slices flat in its layout checks, so it gets
 # fewer jobs than the slice's to stay within the machine's memory.
@@ -53,7 +53,10 @@ own-checks:
 HANDOFF_TOP        := $(BUILD)/handoff/qsf_top
 
 handoff-top: $(TOP_FINAL).gds
+	$(MAKE) --no-print-directory check-top-views
 	rm -rf $(HANDOFF_TOP) && mkdir -p $(HANDOFF_TOP)
+	cp $(TOP_VIEWS)/qsf_top.lef $(TOP_VIEWS)/qsf_top_ss.lib $(TOP_VIEWS)/qsf_top_ff.lib \
+	    $(TOP_VIEWS)/qsf_top_tt.lib $(HANDOFF_TOP)/
 	cp $(TOP_FINAL).v $(HANDOFF_TOP)/qsf_top.v
 	cp $(TOP_FINAL).gds $(HANDOFF_TOP)/qsf_top.gds
 	cp $(TOP_FINAL).def $(HANDOFF_TOP)/qsf_top.def
@@ -62,6 +65,57 @@ handoff-top: $(TOP_FINAL).gds
 	cd $(HANDOFF_TOP) && sha256sum * > SHA256SUMS
 
 handoff: handoff-slice handoff-top
+
+# ----------------------------------------------------------------------------
+# Top abstract and timing views
+# ----------------------------------------------------------------------------
+# The routed top is taken as it stands, since a prerequisite on its database
+# would redo the whole layout after any change to its settings. Each corner
+# is written in a session of its own.
+
+TOP_VIEWS          := $(TOP_DIR)/views
+
+$(TOP_VIEWS)/inputs.sha: FORCE
+	@test -f $(TOP_FINAL).odb -a -f $(TOP_FINAL).spef || { echo "no routed top in $(TOP_DIR)"; exit 1; }
+	$(call content_stamp,$(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_SETUP) \
+	    $(TOP_SLICE_VIEWS)/qsf_slice_tt.lib flow/stages/top_abstract.tcl,)
+
+$(TOP_VIEWS)/qsf_top.lef: $(TOP_VIEWS)/inputs.sha
+	@mkdir -p $(TOP_DIR)/logs
+	@for corner in SS FF TT; do \
+	    start=$$(date +%s); \
+	    $(TOP_STAGE_ENV) FLOW_CORNER=$$corner $(PNR_RUN) flow/stages/top_abstract.tcl \
+	        > $(TOP_DIR)/logs/abstract_$$corner.log 2>&1 \
+	        || { tail -n 30 $(TOP_DIR)/logs/abstract_$$corner.log; rm -f $@; exit 1; }; \
+	    echo "top views, $$corner: $$(( $$(date +%s) - start )) s"; \
+	done
+
+abstract-top: $(TOP_VIEWS)/qsf_top.lef
+
+# ----------------------------------------------------------------------------
+# Check of the top views
+# ----------------------------------------------------------------------------
+# Each damaged case must be refused with exit code 1. The cases are sed
+# scripts applied to the views as written, so they follow the layout.
+
+TOP_VIEW_FILES      = --lef $(TOP_VIEWS)/qsf_top.lef --ss $(TOP_VIEWS)/qsf_top_ss.lib \
+                      --ff $(TOP_VIEWS)/qsf_top_ff.lib --tt $(TOP_VIEWS)/qsf_top_tt.lib
+TOP_VIEW_CHECK      = python3 scripts/check_views.py --netlist $(TOP_FINAL).v --settings flow/qsf_top/setup.tcl
+
+check-top-views: $(TOP_VIEWS)/qsf_top.lef
+	$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES)
+
+check-top-views-cases: check-top-views
+	@for case in tests/cases/topviews_dropped_pin.sed tests/cases/topviews_grown_die.sed; do \
+	    echo "$$case"; \
+	    $(call refused,$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES) --lef <(sed -f $$case $(TOP_VIEWS)/qsf_top.lef)); \
+	done
+	@echo tests/cases/topviews_lib_dropped_pin.sed
+	$(call refused,$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES) \
+	    --tt <(sed -f tests/cases/topviews_lib_dropped_pin.sed $(TOP_VIEWS)/qsf_top_tt.lib))
+	@echo tests/cases/topviews_slow_as_fast.sed
+	$(call refused,$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES) \
+	    --ff <(sed -f tests/cases/topviews_slow_as_fast.sed $(TOP_VIEWS)/qsf_top_ss.lib))
 
 # ----------------------------------------------------------------------------
 # Supply feed points of the top
