@@ -9,5 +9,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 
 # The builder reads each slice's insertion from its view's clock tree paths
 # and balances the top's registers against the registers inside the slices.
+# Sign-off holds clock pins to 60 ps of slew at the typical corner; the tree
+# is built at the slow one, where edges are about a quarter slower.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R \
-    -max_skew 30 -sink_clustering_size 24
+    -max_skew 30 -sink_clustering_size 24 -max_sink_slew 75

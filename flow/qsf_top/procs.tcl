@@ -166,6 +166,43 @@ proc top_fill_groups {} {
     }
 }
 
+# The tree builder puts its buffers only where no fence stands, so the fences
+# are taken down while the tree is built and repaired, and put up again with
+# their members; each new cell then joins the fence in which it stands.
+proc top_open_fences {} {
+    global top_fences
+    set block [ord::get_db_block]
+    set top_fences {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        lappend top_fences [list [$group getName] [$region getRegionType] $boxes \
+            [lmap inst [$group getInsts] {$inst getName}]]
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    puts "fences down: [llength $top_fences]"
+}
+
+proc top_close_fences {} {
+    global top_fences
+    set block [ord::get_db_block]
+    foreach fence $top_fences {
+        lassign $fence name type boxes insts
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType $type
+        foreach box $boxes { odb::dbBox_create $region {*}$box }
+        set group [odb::dbGroup_create $region $name]
+        # Repair may have removed a member.
+        foreach member $insts {
+            set inst [$block findInst $member]
+            if {$inst ne "NULL"} { $group addInst $inst }
+        }
+    }
+    top_join_regions
+}
+
 # Cells that the repairs add join the region in which they stand, so that
 # legalizing keeps them there.
 proc top_join_regions {} {

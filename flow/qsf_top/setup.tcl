@@ -77,10 +77,10 @@ set slice_strap_width    0.288
 set slice_strap_pitch    4.32
 set strap_layer          M7
 set strap_width          0.544
-set strap_pitch          10.8
+set strap_pitch          5.4
 set mesh_layers          {M8 M9}
 set mesh_width           1.6
-set mesh_pitch           25.0
+set mesh_pitch           10.8
 set via_pitch_m6_m7      0.078
 set via_pitch_m8_m9      0.114
 

@@ -8,7 +8,14 @@ source flow/lib/clocks.tcl
 top_open 6_place_repair {SS FF}
 estimate_parasitics -placement
 
+# The fences come down while the tree is built. With them up, the tree of
+# run top-r5 stood packed in the spine's rows beside the slices at the
+# spine's base, where sign-off found the supply's largest drop (run top-s1),
+# and the strip's registers were clocked from outside their fence. They go
+# up again before repair, which would otherwise move their members away.
+top_open_fences
 source flow/$::env(FLOW_BLOCK)/clock.tcl
+top_close_fences
 
 # Port budgets count from the registers' mean clock arrival once the tree is
 # built, so the constraints are read again.
