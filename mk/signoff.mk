@@ -7,11 +7,12 @@
 # The top's run reads eight slices flat in its layout checks, so it gets
 # fewer jobs than the slice's to stay within the machine's memory.
 SIGNOFF_JOBS_SLICE ?= 8
-SIGNOFF_JOBS_TOP   ?= 3
+SIGNOFF_JOBS_TOP   ?= 6
+SIGNOFF_FLAGS      ?=
 
 # The project's own checks, which the sign-off command does not make.
 OWN_CHECKS         := check-floorplan check-top-floorplan scan-shift-slice scan-shift-top \
-                      reset-x-rtl reset-x-netlist flat-timing latency-netlist
+                      reset-x-rtl reset-x-netlist flat-timing latency-netlist check-top-views-cases
 
 # ----------------------------------------------------------------------------
 # Both levels to GDS
@@ -33,8 +34,8 @@ layout-all:
 
 signoff: layout-all
 	@failed=""; \
-	signoff run signoff/qsf_slice.toml -j $(SIGNOFF_JOBS_SLICE) || failed="$$failed qsf_slice"; \
-	signoff run signoff/qsf_top.toml -j $(SIGNOFF_JOBS_TOP) || failed="$$failed qsf_top"; \
+	signoff run signoff/qsf_slice.toml -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_FLAGS) || failed="$$failed qsf_slice"; \
+	signoff run signoff/qsf_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) || failed="$$failed qsf_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
