@@ -45,3 +45,5 @@ top-r4,10_detail_route,-90.8,-752,3.2,0,11867,5023,no skids on the narrow spine 
 top-r5,11_final,41.1,0,7.7,0,0,5784,spine 65.232 um (35% of tracks for wires) and strip at 20%; first routed top; SPEF timing
 slice-s2,11_final,46.0,0,10.4,0,0,24799,whole sign-off: SIGNOFF PASS (29 checks)
 top-s1,11_final,42.3,0,7.6,0,-,5784,first whole top sign-off: every finished check passes but ir (8.35%/8.55%) and mutants (old testbench); DRC unfinished at the stop
+slice-r10,11_final,39.1,0,10.2,0,0,-,slice port budgets from flat timing (outputs 700 ps in func; scan ports 6000 ps in shift); SPEF timing
+slice-s3,11_final,50.0,0,9.9,0,0,24799,derived budgets (outputs 700 ps, scan ports 6000 ps); whole sign-off: SIGNOFF PASS (28 checks)
