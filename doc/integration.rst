@@ -197,8 +197,10 @@ The scan ports carry 18 chains, two a slice and two for the top, with
 
 The static IR-drop limit of 3% per rail is shared between the levels: 1.0%
 within each slice, from its supply pins, and 2.0% within the top, from the
-points at which the chip feeds the M8 and M9 mesh. The analysis assumes feed
-points on a 50 um pitch for each rail. The chip's drop to those points is
+points at which the chip feeds the M8 and M9 mesh. The analysis assumes
+bumps on a 50 um pitch for each rail, the VDD and VSS bumps alternating
+25 um apart along each column, each on a 16 um pad that joins every M9 strap
+of its net under it. The chip's drop to those points is
 outside the block's 3% and belongs to the chip's budget. Each SRAM is taken at
 its Liberty power plus 1.5 mW.
 

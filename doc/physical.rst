@@ -642,8 +642,8 @@ Table 13 lists the top's grid. The M9 straps are the top's supply pins.
    ======  ====================  =========  ==================  =================================
    M1, M2  rows of strip, spine  0.018 um   every row           M7 by via stacks
    M6      over each slice       0.288 um   4.32 um             slice's M5 pins, M7
-   M7      whole die             0.544 um   10.8 um             M8
-   M8, M9  whole die (mesh)      1.6 um     25.0 um             each other
+   M7      whole die             0.544 um   5.4 um              M8
+   M8, M9  whole die (mesh)      1.6 um     10.8 um             each other
    ======  ====================  =========  ==================  =================================
 
 The cuts between M6 and M7 (also in the stacks from M2) stand 0.078 um
@@ -657,17 +657,30 @@ about 490 mW, or 1.9 W/mm2, and 0.70 A at 0.7 V. With a feed point every
 M6 to M9, as the platform's wire values give for M6 and M7, the drop is
 about 2.6 mV along the M8 and M9 mesh, 1.7 mV along the M7 straps between M8
 crossings and 0.3 mV along the M6 straps over a slice, about 4.6 mV in all
-(0.7%) against the top's share of 2.0%.
+(0.7%) against the top's share of 2.0%. It leaves out the rails and the via
+stacks from M2 to M7, through which the strip's and the spine's cells draw.
 
-Sign-off's drop analysis on the routed top (run top-s1), fed at 119 points a
-rail on the M9 straps at a pitch of at most 50 um (``make power-sources``),
-reads 8.35% on VDD and 8.55% on VSS, four times the hand estimate and the
-budget. The worst cells are clock buffers in the spine's rows at its base
-(y = 38 um), next to the slices' edges at x = 134 and 196 um, where the
-clock trunk's largest buffers stand. The estimate above left out the rails
-and the via stacks from M2 to M7, through which the spine's cells draw, and
-the crowding of current at single feed points. Denser straps over the
-spine and feed points spread over each bump's pad are the next step.
+The package's bumps feed each rail on a 50 um pitch, the VDD and VSS bumps
+alternating 25 um apart along each column. Each bump sits on a 16 um pad
+that joins every M9 strap of its net under it. ``make power-sources``
+(``scripts/power_sources.py``) writes the pads as feed points along those
+straps into the top's sign-off configuration.
+
+The first grid had M7 straps at 10.8 um and the M8 and M9 mesh at 25 um, and
+was fed at one point a bump. Sign-off's drop analysis on that routed top
+(run top-s1) read 8.35% on VDD and 8.55% on VSS. The worst cells were clock
+buffers that the tree builder had packed into the spine's rows at its base
+(y = 38 um) beside the slices, up to the full area of the rows, because the
+fences kept them out of the strip (section 9.9). Their current came up the
+single-cut stacks from M2 to M7 at the M7 straps, where sign-off's segment
+currents put about 20 mV of the drop, and each feed point crowded a whole
+bump's current into one point of a 1.6 um strap. The hand estimate above
+had left out both. Three changes followed, each for one of those
+causes: the tree is built with the fences down, the M7 straps stand at
+5.4 um so that twice as many stacks feed the rails, and the mesh is at
+10.8 um with each bump on its pad. M8 and M9 carry no signal wire, so the
+denser mesh costs no routing. With all three (run top-r6) sign-off reads
+0.73% on VDD (5.1 mV).
 
 9.7 Constraints
 ---------------
@@ -746,33 +759,41 @@ the request crossbar's lane select (17 stages, +78.5 ps).
 ----------------------------------------
 
 The clock tree (``flow/qsf_top/clock.tcl``) is built from the ``core_clk``
-pin with the slices' insertion read from their views. Its trunk runs up the
-spine, and each pair's two slices hang on one tap. Table 16 gives the clock
-arrival at the top's registers and inside the slices (pin arrival plus the
-view's insertion) after the tree.
+pin with the slices' insertion read from their views. The tree builder puts
+no buffer inside a fence, so the fences of section 9.3 come down while the
+tree is built, and go up again before repair with each new buffer in the
+fence in which it stands. With the fences up (run top-r5), the builder made
+1,412 buffers and 68 mm of ``core_clk`` wire, filled the spine's rows
+beside the slices at the spine's base to their full area with them, and
+clocked the strip's registers from outside the strip. Sign-off found the
+supply's largest drop under those buffers (run top-s1). With the fences down
+(run top-r6), the tree has 343 buffers and 10.2 mm of wire, and the largest
+slew at a register is 37.6 ps at SS. Table 16 gives the clock arrival at the
+top's registers and inside the slices (pin arrival plus the view's
+insertion) after the tree.
 
-.. table:: Table 16. core_clk arrival, run top-r5, stage 7
+.. table:: Table 16. core_clk arrival, run top-r6, stage 7
 
    =====  ===========================  =================  ================
    scene  top registers, mean           top registers,     inside the
           (ps)                          range (ps)         slices (ps)
    =====  ===========================  =================  ================
-   SS     808.2                        793.5 to 833.1     779.8 to 798.1
-   FF     458.6                        449.8 to 480.7     444.2 to 461.7
+   SS     805.4                        797.3 to 808.6     770.5 to 782.0
+   FF     463.2                        456.4 to 469.9     446.5 to 457.9
    =====  ===========================  =================  ================
 
-After the tree and repair at SS and FF, setup has +2.3 ps and hold
-+10.1 ps. Global routing on M2 to M7 used 11.1% of the tracks with no gcell
-edge short, the tightest gcell at 122% of what detailed routing can fill,
-and its repair left +16.8 ps of setup and +10.1 ps of hold. On the routed
-wires the slices' registers see the clock 45 to 100 ps ahead of the top's
-(843 to 899 ps against a mean of 943 ps at SS), which the paths out of the
-slices pay for. Detailed routing ended with no violation after four passes
-(1 minute 47 s on 8 threads). On the extracted parasitics of the routed top,
-one mode and corner a session with the slices by their Liberty views,
-functional setup has +41.1 ps at SS and hold +7.7 ps at FF in both modes,
-with no slew, capacitance or fanout violation. ``runs/qsf_top_routed.png``
-shows the routed top without its fillers.
+After the tree and repair at SS and FF, setup has +37.5 ps and hold
++10.2 ps, with 1,608 hold buffers. Global routing on M2 to M7 used 12.3% of
+the tracks with no gcell edge short, the tightest gcell at 124% of what
+detailed routing can fill, and its repair left +5.5 ps of setup and
++12.7 ps of hold. On the routed wires the slices' registers see the clock
+75 to 140 ps ahead of the top's (847 to 914 ps against a mean of 987 ps at
+SS), which the paths out of the slices pay for. Detailed routing ended with
+no violation in 8 minutes on 8 threads. Its first pass left 35,846
+violations, against 14,019 and 2 minutes in all for top-r5, because the via
+stacks under the denser M7 straps of section 9.6 block more of M3 to M6 in
+the spine.
+``runs/qsf_top_routed.png`` shows the routed top without its fillers.
 
 9.10 Checks
 -----------
@@ -828,15 +849,15 @@ visible here. In functional mode the script therefore sets the slice's bound
 again on the endpoints inside the slices (1,111 ps without clock latency,
 and no hold check), while top paths keep the top's constraints. And
 ``at_mean_arrival`` averages every register of the flat netlist, those of
-the slices included, so the top's port budgets count from a mean that lies
-25 ps earlier at SS and 11 ps earlier at FF than the mean of the top's own
-registers.
+the slices included, before the SPEF is read, so the top's port delays
+count from a clock about 60 ps earlier at SS and 30 ps earlier at FF than
+the mean of the top's own registers (run top-r6).
 
 A session fails (exit 1) on negative setup, hold, recovery, removal or
 gating slack, on a pulse width violation, and on any driver with a load
-but no parasitics. Drivers without a load, 7,288 unused carry outputs of
+but no parasitics. Drivers without a load, 6,024 unused carry outputs of
 full adders and dangling buffers in the slices, are counted apart. With four
-threads a session takes under a minute and about 4.6 GB for 532,062 cells,
+threads a session takes under a minute and about 4.2 GB for 524,533 cells,
 fillers and taps included.
 
 ``make flat-timing`` runs the four sessions and the budget tables into
@@ -853,38 +874,76 @@ top's netlist of that stage on wires estimated from its global routes.
 10.2 Results
 ------------
 
-The run timed the routed top of run top-r5 (``11_final``, RTL of commit
-``b8965e2``) and the routed slice of run slice-r9, on which run slice-s1
-ran the whole sign-off. Table 17 gives the result. Every mode and corner
-meets, and every loaded net of both levels is annotated.
+The run timed the routed top of run top-r6 (commit ``9abc1db``, RTL
+unchanged since ``624cde8``), whose clock tree is built with the fences
+down (section 9.9), and the routed slice of run slice-r10 (commit
+``414b0bf``), on which run slice-s3 ran the whole sign-off. Table 17 gives
+the result. Functional mode meets at both corners, shift mode fails hold,
+and every loaded net of both levels is annotated.
 
-.. table:: Table 17. Flat timing of the routed top and slices
+.. table:: Table 17. Flat timing of the routed top and slices (runs top-r6 and slice-r10)
 
    =====  ======  =========  =========  ========  =========  ==========
    mode   corner  setup WNS  setup TNS  hold WNS  hold TNS   failing
                   (ps)       (ps)       (ps)      (ps)       ends
    =====  ======  =========  =========  ========  =========  ==========
-   func   SS      +23.2      0          +27.3     0          0
-   func   FF      +331.3     0          +7.7      0          0
-   shift  SS      +3,884.3   0          +27.3     0          0
-   shift  FF      +4,378.8   0          +7.7      0          0
+   func   SS      +39.1      0          +25.5     0          0
+   func   FF      +372.7     0          +7.6      0          0
+   shift  SS      +3,824.5   0          -4.6      -6.0       2
+   shift  FF      +4,348.4   0          -46.7     -5,971.8   283
    =====  ======  =========  =========  ========  =========  ==========
 
-The worst setup end lies inside ``u_slice2``, from
-``u_tracker.lane_way[1]`` to the ready register of walker engine 2. The
-worst hold ends, at FF, are scan links of the top's request crossbar. No
-pulse width check fails. With the slices' own trees in place, the mean
-``core_clk`` arrival at SS is 741 to 772 ps at the slices' registers and
-785 ps at the top's, 14 to 45 ps apart, where the slice views of section
-9.9 put the gap at 45 to 100 ps.
+In functional mode the worst setup end lies inside every copy alike, from
+``u_bank_read.walk_valid[3]`` to walker engine 3 (+39.1 ps, the slice's own
+figure). The worst hold end is the host input ``hp1_cmp_data[7]`` into the
+top's completion input at FF. No pulse width check fails.
 
-A development run on the top's netlist of stage ``9_global_route`` of the
-same RTL, with estimated wires, showed setup of -40.3 ps at SS and hold of
--136.0 ps in shift mode. There ``core_clk`` reached the slices about 400 ps
-after ``ring_clk``, and the slices' transfers from the ring station to the
-core registers, timed as one domain in shift, failed hold. On the routed top
-the gap is about 125 ps at SS, and these transfers keep the slice's own
-hold slack.
+The failing shift ends are hold checks between the two clocks, which shift
+mode times as one domain (Table 4). At FF, 281 of the 283 lie inside the
+slices, 26 to 38 in each copy, on the D pins of ``core_clk`` scan flops that
+take data from the ``ring_clk`` registers of the slice's ring station. Most
+run from ``u_ring.message`` into ``u_ring.acc_wdata``, ``acc_addr`` and
+``acc_write`` (275 ends), and six from ``u_ring.request`` into the first
+stage of ``u_request_sync``. The worst is in ``u_slice2`` (-46.7 ps), which
+also holds both failing ends at SS. Table 17a gives the mean late arrival of
+both clocks at the slices' registers, and the lead of ``ring_clk`` slice by
+slice. On top-r6 ``ring_clk`` reaches the slices' registers 144 to 315 ps
+ahead of ``core_clk``, where on top-r5 it led by about 125 ps at SS.
+
+.. table:: Table 17a. Mean late clock arrival at the slices' registers (ps)
+
+   ======  ======  ==============  ==============  ================
+   run     corner  core_clk        ring_clk        ring_clk ahead,
+                                                   by slice
+   ======  ======  ==============  ==============  ================
+   top-r6  SS      797.0 to 837.1  512.5 to 545.2  272.8 to 314.6
+   top-r6  FF      455.0 to 485.8  289.5 to 316.1  143.5 to 184.4
+   top-r7  SS      794.2 to 835.9  821.2 to 846.4  -34.1 to 8.2
+   top-r7  FF      452.4 to 483.9  450.1 to 471.6  -17.5 to 24.3
+   ======  ======  ==============  ==============  ================
+
+The D pins of these flops are not sampled while ``scan_en`` is high,
+because a scan flop then takes SI, so the failures stand for the capture
+cycle of a test and not for shifting. The chain links inside the slices
+meet hold, and so does every lockup latch (+30.9 ps or more at FF).
+At FF two ends of the top fail as well, both behind a top input port whose
+delay counts from the flat mean of section 10.1: the first flop behind
+``scan_in[17]`` (``gen_ingress[0].u_queue.entry[10]``, -8.3 ps) and the
+release of ``core_rst_n`` at the top's reset synchronizer (removal at
+``u_core_reset_sync.meta``, -1.0 ps). Shift hold is an open miss of this
+layout, not a pass.
+
+A trial layout (run top-r7, not taken) delayed ``ring_clk`` at its root
+with nine buffers, until on the clock stage's estimated wires it reached
+the slices within 18 ps of ``core_clk`` at SS. On its routed wires
+``ring_clk`` came up to 34 ps after ``core_clk`` instead (Table 17a), and
+hold failed in the other direction, from ``core_clk`` registers
+(``u_ring.core_busy``, ``u_ring.acknowledge``, ``rst_n``) into the first
+stages of the ring station's ``u_acknowledge_sync`` and
+``u_core_reset_sync``, with -44.3 ps at 38 ends at SS and -35.3 ps at 92
+ends at FF. The lead of ``ring_clk`` differs from slice to slice by about
+40 ps in both layouts, so a single delay at its root cannot hold both
+directions. Balancing the two trees slice by slice is left open.
 
 10.3 Slice port budgets
 -----------------------
@@ -909,8 +968,8 @@ budgets from the slice's SDC as the timer writes it back, takes each copy's
 orientation from the top's DEF (``u_slice0``, 2, 4 and 6 R0, the others
 MY), and keeps the worst copy of each orientation over both corners.
 
-Table 18 gives the functional mode. Every setup use is at SS and every hold
-use at FF.
+Table 18 gives the functional mode on top-r6 and slice-r10. Every setup use
+is at SS and every hold use at FF.
 
 .. table:: Table 18. Slice port budgets against flat timing, functional mode (ps)
 
@@ -918,34 +977,43 @@ use at FF.
    ports       clock   setup   worst   worst   margin    hold    least   least   margin
                        budget  R0      MY                budget  R0      MY
    ==========  ======  ======  ======  ======  ========  ======  ======  ======  ======
-   req_* in    core    611     579.5   573.3   +31.5     0       115.7   103.4   +103.4
-   req_* out   core    500     555.4   490.1   -55.4     0       81.4    85.4    +81.4
-   rsp_* in    core    611     372.3   337.3   +238.7    0       107.0   99.2    +99.2
-   rsp_* out   core    500     640.2   627.6   -140.2    0       48.9    49.2    +48.9
-   snp_* in    core    611     429.0   394.1   +182.0    0       104.6   95.8    +95.8
-   snp_* out   core    500     603.1   581.0   -103.1    0       52.1    44.4    +44.4
-   cmp_* in    core    611     561.8   532.6   +49.2     0       119.3   119.7   +119.3
-   cmp_* out   core    500     668.3   639.9   -168.3    0       81.6    100.8   +81.6
-   core_rst_n  core    611     514.0   515.6   +95.4     0       123.0   123.7   +123.0
-   ring in     ring    5,500   461.6   204.9   +5,038.4  0       110.2   67.2    +67.2
-   ring out    ring    4,500   364.5   703.9   +3,796.1  0       72.0    144.2   +72.0
+   req_* in    core    611     566.0   593.3   +17.7     0       112.7   106.4   +106.4
+   req_* out   core    700     585.5   589.0   +111.0    0       65.9    80.2    +65.9
+   rsp_* in    core    611     450.9   404.5   +160.1    0       82.8    144.1   +82.8
+   rsp_* out   core    700     590.7   610.0   +90.0     0       55.8    40.0    +40.0
+   snp_* in    core    611     451.4   472.1   +138.9    0       167.8   130.5   +130.5
+   snp_* out   core    700     720.0   685.8   -20.0     0       51.4    43.0    +43.0
+   cmp_* in    core    611     597.9   542.6   +13.1     0       118.7   117.3   +117.3
+   cmp_* out   core    700     738.0   649.6   -38.0     0       99.5    122.7   +99.5
+   core_rst_n  core    611     600.3   597.3   +10.7     0       114.1   115.2   +114.1
+   ring in     ring    5,500   500.0   189.8   +5,000.0  0       70.6    60.7    +60.7
+   ring out    ring    4,500   432.5   837.2   +3,662.8  0       42.5    124.7   +42.5
    ==========  ======  ======  ======  ======  ========  ======  ======  ======  ======
 
-Every input budget holds in both orientations, with 31.5 ps left on the
-request data of ``u_slice6``. The output budgets do not hold. The top takes
-up to 668 ps of the cycle after ``cmp_ready`` and 555 to 640 ps after the
-other outputs, against the 500 ps of section 5, in both orientations alike.
-From ``cmp_ready`` the path climbs the spine through three repeaters into
-six gates of the completion input and four hold buffers ahead of its
-register. Timing still meets, because every slice output reaches its pin
-180 to 370 ps after the copy's late mean clock at SS, well inside the
-611 ps that its budget leaves the slice. The scan ports and ``slice_id``
-are not timed in this mode, because the top's SDC makes the scan paths
-false and ``slice_id`` is tied.
+Every input budget and every hold budget holds, with 10.7 ps left on
+``core_rst_n`` of ``u_slice6`` and 13.1 ps on the completion data of
+``u_slice2``. Two output budgets do not hold. The top takes 738.0 ps of the
+cycle after ``cmp_ready`` and 720.0 ps after ``snp_data[13]``, both in R0
+copies, against 700 ps, and at most 610.0 ps after the other core outputs.
+It took less on top-r5 (Table 19a). On the worst path, from
+``u_slice2/cmp_ready`` into ``gen_cmp_input[3].u_input.out_data[4]``, the
+top's part takes 778 ps from the pin to the register, 195 ps of it in five
+hold buffers, and the capturing register sees the clock only 56 ps after
+the copy's early mean, reconvergence credit included.
 
-In shift mode every port has 5,000 ps for setup and 0 for hold. All budgets
-but the scan ports hold by more than 4.2 ns, and the hold uses equal those
-of Table 18. Table 19 gives the scan ports, which do not hold.
+Timing still meets. Every slice output reaches its pin 151 to 286 ps after
+the copy's late mean clock at SS, inside the 381 ps that a 700 ps budget
+leaves the slice after the setup uncertainty, and the slice's own sign-off
+(run slice-s3) has +137.5 ps of output setup slack against 700 ps. Setup
+into the slices from the top has +190.9 ps. A budget of about 750 ps would
+cover the top's 738 ps and still leave the slice 331 ps, and waits for the
+next slice layout. The scan ports and ``slice_id`` are not timed in this
+mode, because the top's SDC makes the scan paths false and ``slice_id`` is
+tied.
+
+In shift mode every other port has 5,000 ps for setup and 0 for hold. These
+budgets hold by more than 4.1 ns, and the hold uses equal those of Table 18.
+Table 19 gives the scan ports, which hold their 6,000 ps.
 
 .. table:: Table 19. Scan port budgets against flat timing, shift mode (ps)
 
@@ -953,42 +1021,44 @@ of Table 18. Table 19 gives the scan ports, which do not hold.
    ports        clock   setup   worst    worst    margin   hold
                         budget  R0       MY                margin
    ===========  ======  ======  =======  =======  =======  ======
-   scan_in[0]   ring    5,000   5,879.7  5,681.7  -879.7   +70.5
-   scan_in[1]   core    5,000   5,699.3  5,707.3  -707.3   +81.8
-   scan_out     core    5,000   5,594.2  5,642.0  -642.0   +89.2
+   scan_in[0]   ring    6,000   5,935.0  5,821.4  +65.0    +80.2
+   scan_in[1]   core    6,000   5,702.5  5,709.8  +290.2   +55.9
+   scan_out     core    6,000   5,716.1  5,661.7  +283.9   +119.2
    ===========  ======  ======  =======  =======  =======  ======
 
 The top gives the tester half the shift period at its own scan ports too,
 so the wires from the south edge to a slice come on top of the slice's
-5,000 ps. Shift setup still meets by 3.9 ns.
+share, and ``scan_in[0]`` of ``u_slice6`` keeps 65.0 ps. Shift setup meets
+by 3.8 ns.
 
-Table 19a gives the budgets that the flat run derives. Each splits the cycle
-so that the top's worst use over both orientations fits outside and the
-slice's own worst arrival inside, with what is left shared. The slice as
-built meets every one of them, since its outputs arrive by 370 ps, within
-the 381 ps that the derived budget leaves it after the setup uncertainty,
-and its scan outputs far inside the 10 ns period. Its
-constraints still state the budgets of section 5, against which it was
-signed off, so ``make flat-timing`` fails on Tables 18 and 19 until the next
-slice layout takes these values (listed in ``signoff/pending``).
+Table 19a gives the budgets that flat timing derived on top-r5, which commit
+``414b0bf`` took into the slice's SDC, with the top's worst use on top-r5
+and on top-r6. Each split the cycle so that the top's worst use over both
+orientations fitted outside and the slice's own worst arrival inside, with
+what was left shared. The slice was laid out again on them (run slice-r10)
+and signed off (run slice-s3). The output budget is short again on top-r6,
+so ``make flat-timing`` fails (exit 2) on the two outputs of Table 18 as
+well as on shift hold (section 10.2).
 
-.. table:: Table 19a. Derived slice budgets, outside the slice (ps)
+.. table:: Table 19a. Slice budgets outside the slice (ps)
 
-   ===================  ==========  ===========  =====================
-   ports                stated      derived      top's worst use
-   ===================  ==========  ===========  =====================
-   outputs, func        500         700          668.3 (``cmp_ready``)
-   inputs, func         611         611          579.5 (``req_data``)
-   scan ports, shift    5,000       6,000        5,879.7 (``scan_in``)
-   ===================  ==========  ===========  =====================
+   ===================  =========  =========  ==========  ========================
+   ports                section 5  slice SDC  worst use,  worst use, top-r6
+                                              top-r5
+   ===================  =========  =========  ==========  ========================
+   outputs, func        500        700        668.3       738.0 (``cmp_ready``)
+   inputs, func         611        611        579.5       600.3 (``core_rst_n``)
+   scan ports, shift    5,000      6,000      5,879.7     5,935.0 (``scan_in[0]``)
+   ===================  =========  =========  ==========  ========================
 
 10.4 Slack inside the slices
 ----------------------------
 
 Table 20 compares the worst slack at the slices' endpoints with the slice's
-own timing after routing (section 7.6) and its sign-off (run slice-s1),
-which record the same slice layout. Paths within a slice start and end in
-the same copy, and paths into a slice start in the top or in another copy.
+own timing after routing (run slice-r10, reported as in section 7.6) and
+its sign-off (run slice-s3), which record the same slice layout. Paths
+within a slice start and end in the same copy, and paths into a slice start
+in the top or in another copy.
 
 .. table:: Table 20. Slack at the slices' endpoints (ps)
 
@@ -996,20 +1066,20 @@ the same copy, and paths into a slice start in the top or in another copy.
    mode   corner  setup,    setup,    setup,    setup,    hold,     hold,     hold,     hold,
                   within    into      own       sign-off  within    into      own       sign-off
    =====  ======  ========  ========  ========  ========  ========  ========  ========  ========
-   func   SS      +23.2     +215.6    +28.1     +46.0     +27.3     +202.0    +27.3     +27.3
-   func   FF      +473.3    +586.6    +247.8    +240.3    +10.7     +88.4     +10.7     +10.4
-   shift  SS      +4,637.1  +3,884.3  +3,981.9  +4,004.1  +27.3     +143.6    +27.3     +27.3
-   shift  FF      +4,822.4  +4,394.8  +4,400.0  +4,398.0  +10.7     +60.6     +10.7     +10.4
+   func   SS      +39.1     +190.9    +39.1     +50.0     +25.5     +174.2    +25.5     +25.9
+   func   FF      +481.1    +548.3    +231.1    +236.7    +10.2     +68.1     +10.2     +9.9
+   shift  SS      +4,820.1  +3,824.5  +3,697.8  +3,727.6  -4.6      +142.2    +25.5     +25.9
+   shift  FF      +4,906.7  +4,348.4  +3,845.9  +3,853.0  -46.7     +68.1     +10.2     +9.9
    =====  ======  ========  ========  ========  ========  ========  ========  ========  ========
 
-Hold inside the slices is the slices' own at both corners. Setup inside
-``u_slice2`` is 4.9 ps short of the slice's own at SS, on a path into its
-walker, and the other seven copies match it (+28.1 ps). The cause has not
-been traced. At FF and in shift mode the flat setup figures are larger than
-the slice's own, because the slice's own worst paths there start at its
-input budgets, which flat timing replaces with the top's real paths. The
-slice's sign-off found 17.9 ps more setup slack at SS on its own
-extraction than the flow's SPEF gives, and flat timing reads the latter.
+In functional mode hold inside the slices is the slice's own at both
+corners, and so is setup at SS, in every copy. In shift mode hold inside
+the slices fails for the reason given in section 10.2. At FF and in shift
+mode the flat setup figures are larger than the slice's own, because the
+slice's own worst paths there start at its input budgets, which flat timing
+replaces with the top's real paths. The slice's sign-off found 10.9 ps more
+setup slack at SS on its own extraction than the flow's SPEF gives, and
+flat timing reads the latter.
 
 10.5 Checks
 -----------
@@ -1017,18 +1087,18 @@ extraction than the flow's SPEF gives, and flat timing reads the latter.
 ``make flat-timing-cases`` requires the flat run to refuse five bad inputs.
 A copy of the top's SDC with a ``core_clk`` period of 555 ps
 (``tests/cases/flat_short_period.sdc``) must end with exit 1 and negative
-setup slack (-532.8 ps at 70,197 ends in the last run), where the committed
-SDC passes. A missing slice SPEF must stop the session before
-any report is written. A slice SPEF cut after its first 100 nets must be
-refused for its 466,704 loaded drivers without parasitics, although its
-setup slack alone (+89.4 ps) would have passed. Slice budgets of 100 ps
-(``tests/cases/flat_tight_budgets.sdc``) must fail the budget table, and
-``make flat-timing`` must stop on a missing routed SPEF before it runs any
-session.
+setup slack (-516.9 ps at 70,614 ends in the last run, on top-r6 and
+slice-r10), where the committed SDC passes. A missing slice SPEF must stop
+the session before any report is written. A slice SPEF cut after its first
+100 nets must be refused for its 459,072 loaded drivers without parasitics,
+although its setup slack alone (+91.7 ps) would have passed. Slice budgets
+of 100 ps (``tests/cases/flat_tight_budgets.sdc``) must fail the budget
+table, and ``make flat-timing`` must stop on a missing routed SPEF before it
+runs any session.
 
 The budget figures are approximate in two ways. The slice's own timer
 credits the clock reconvergence pessimism between a port's register and its
 reference register (about 10 ps at SS), which a mean over the copy cannot
 reproduce, so the output margins are conservative by that much. And the
 flat SPEF is the flow's own extraction, not sign-off's. The top's own
-sign-off has not been run on this layout.
+sign-off has not been recorded for top-r6.
