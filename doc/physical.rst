@@ -178,13 +178,16 @@ segment of up to 400 um costs about 360 ps at the slow corner, with 50 ps
 clock to output and 200 ps of repeaters and skew, so inputs arrive 611 ps
 (55%) into the cycle and outputs have 500 ps (45%) to reach the station. The
 ring ports take the same shares of 10 ns. ``slice_id`` is tied at the top
-and never switches, so it arrives 10 ps after the edge. Flat timing will
-refine these.
+and never switches, so it arrives 10 ps after the edge. Flat timing on the
+routed top (section 10.3) found the top using up to 668 ps after the
+outputs and 5,880 ps of the shift period at the scan ports, so since commit
+``414b0bf`` the outputs get 700 ps and the scan ports 6,000 ps in shift
+mode.
 
 Table 5 gives the budgets, which the slice's sign-off configuration must
 repeat as ``[[timing.port]]`` entries.
 
-.. table:: Table 5. Slice port budgets, functional mode
+.. table:: Table 5. Slice port budgets
 
    ===================================================  ======  ============
    ports                                                clock   delay (ns)
@@ -192,12 +195,13 @@ repeat as ``[[timing.port]]`` entries.
    core_rst_n, req_valid, req_data, req_port,           core    in 0.611
    rsp_ready, snp_ready, cmp_valid, cmp_data,
    scan_in[1]
-   req_ready, rsp_*, snp_valid, snp_data, cmp_ready,    core    out 0.500
+   req_ready, rsp_*, snp_valid, snp_data, cmp_ready,    core    out 0.700
    scan_out
    slice_id                                             core    in 0.010
    ring_rst_n, ring_in_valid, ring_in_data, scan_in[0]  ring    in 5.500
    ring_rst_out_n, ring_out_valid, ring_out_data        ring    out 4.500
-   every port, shift mode                               both    5.000
+   scan_in, scan_out, shift mode                        both    6.000
+   every other port, shift mode                         both    5.000
    ===================================================  ======  ============
 
 Chain 0 of every level starts in a ring station (section 6), so the even
@@ -434,6 +438,14 @@ Both modes have no failing end at any corner, and TNS is 0. Sign-off's own
 extraction read +46.0 ps of setup at SS and +10.4 ps of hold at FF, 13.7 ps
 as the largest gap of a port-path register to the mean arrival, and 31.4 ps
 of clock-pin slew at TT (run slice-r9).
+
+The budgets that flat timing derived (section 10.3) entered the slice's
+constraints in commit ``414b0bf``. Synthesis reads the constraints, so the
+slice was synthesized and laid out again (run slice-r10): 50,985
+synthesized cells (51,789 before), 56,974 as placed, a starting utilization
+of 52.2%, and 4.4% SLVT cells. Its own timing after routing gives +39.1 ps
+of setup at SS and +10.2 ps of hold at FF in both modes, and its whole
+sign-off (run slice-s3) +50.0 ps and +9.9 ps.
 
 7.7 Views and hand-off
 ----------------------

@@ -975,7 +975,9 @@ Table 3-3 gives the results on the RTL of commit 245d618, on the routed slice
 (``6_place_repair.v``, ``1a4594bca7dedc51``) with the routed slice in all
 eight places. The routed top of run top-r5 (``11_final.v``,
 ``068e957fd3f1b8f8``), with the return lane skids, gave the same four
-results at the top. In every run each output was
+results at the top, and so did the routed top of run top-r6
+(``8fa39ba4e0400e81``) with the routed slice of run slice-r10
+(``1ef200e3f51f1acc``) in all eight places. In every run each output was
 X at the start. Each run judged 1,531 to 2,172 core samples and 167 to 240
 ring samples, and every sample of the top was known from the first reset
 edge on.
@@ -1131,7 +1133,10 @@ SHA-256 beginning ``8d6d5313a724aace``). The top ran on its routed netlist
 of run top-r5 (``build/flow/qsf_top/11_final.v``, ``068e957fd3f1b8f8``), with
 the return lane skids, and the routed slice in all eight places. An earlier
 placed top without the skids (``6_place_repair.v``, ``1a4594bca7dedc51``)
-had 2,217 and 2,218 registers on chains 16 and 17 and also passed.
+had 2,217 and 2,218 registers on chains 16 and 17 and also passed. The
+routed top of run top-r6 (``8fa39ba4e0400e81``) with the routed slice of
+run slice-r10 (``1ef200e3f51f1acc``) gave the same chains, and every chain
+shifted without an error.
 
 .. table:: Table 4-2. Scan chains
 

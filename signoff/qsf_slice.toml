@@ -42,7 +42,7 @@ load_ff   = 4.0
 name      = ["req_ready", "rsp_valid", "rsp_data", "rsp_port", "snp_valid", "snp_data",
              "cmp_ready", "scan_out"]
 modes     = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.7]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -69,7 +69,7 @@ load_ff   = 4.0
 
 [[timing.port]]
 name      = ["core_rst_n", "slice_id", "req_valid", "req_data", "req_port", "rsp_ready", "snp_ready",
-             "cmp_valid", "cmp_data", "ring_rst_n", "ring_in_valid", "ring_in_data", "scan_in"]
+             "cmp_valid", "cmp_data", "ring_rst_n", "ring_in_valid", "ring_in_data"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -77,9 +77,23 @@ load_ff   = 4.0
 
 [[timing.port]]
 name      = ["req_ready", "rsp_valid", "rsp_data", "rsp_port", "snp_valid", "snp_data", "cmp_ready",
-             "ring_rst_out_n", "ring_out_valid", "ring_out_data", "scan_out"]
+             "ring_rst_out_n", "ring_out_valid", "ring_out_data"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_in"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["shift"]
+output_ns = [0.0, 6.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
