@@ -954,8 +954,16 @@ hold failed in the other direction, from ``core_clk`` registers
 stages of the ring station's ``u_acknowledge_sync`` and
 ``u_core_reset_sync``, with -44.3 ps at 38 ends at SS and -35.3 ps at 92
 ends at FF. The lead of ``ring_clk`` differs from slice to slice by about
-40 ps in both layouts, so a single delay at its root cannot hold both
-directions. Balancing the two trees slice by slice is left open.
+40 ps in both layouts, so the delay must leave ``ring_clk`` a lead that
+clears both directions in every slice, not a gap near zero. A second trial (run top-r8, same branch
+``top-ring-delay``) stopped the delay at a lead of 130 ps on estimated
+wires (five buffers). On its routed wires shift hold inside every slice
+met with the slice's own margins (+25.5 ps at SS, +10.2 ps at FF), the top
+used 705.1 and 707.5 ps after ``cmp_ready`` and ``snp_data``, and
+sign-off's slack and electrical checks passed. Two input-port ends of the
+top read -8.8 ps of hold at FF in flat timing, against the flat mean of
+section 10.1. The trial was not taken in this layout, because its whole
+sign-off could not be run in the same stop.
 
 10.3 Slice port budgets
 -----------------------

@@ -104,4 +104,8 @@ Flat timing on this top and slice-r10 (physical design document, section
 A trial on the branch ``top-ring-delay`` (run top-r7) delayed ``ring_clk``
 at its root with nine buffers: global routing reached +52.8 ps of setup,
 but flat shift hold then failed in the other direction (-44.3 ps at SS), so
-it was not taken.
+it was not taken. A second trial on the same branch (run top-r8) stopped the
+delay at a lead of 130 ps, five buffers: flat shift hold inside every slice
+met (+25.5 ps at SS, +10.2 ps at FF), the two output uses fell to 705.1 and
+707.5 ps, and sign-off's slack and electrical checks passed. It waits for a
+stop with time for its whole sign-off.
