@@ -50,3 +50,5 @@ slice-s3,11_final,50.0,0,9.9,0,0,24799,derived budgets (outputs 700 ps, scan por
 top-r6,11_final,27.6,0,5.2,0,0,5532,clock tree with the fences down (343 buffers); M7 straps 5.4 um; M8/M9 mesh 10.8 um; bump pads; sign-off slack and IR 0.73%/0.62% pass
 top-r7,9_global_route,52.8,0,12.6,0,-,-,trial: ring_clk delayed at its root (branch top-ring-delay); flat shift hold fails the other way (-44.3 ps SS); not taken
 top-r8,11_final,41.1,0,10.0,0,0,-,trial: ring_clk root delay to a 130 ps lead (branch top-ring-delay); flat shift hold inside the slices meets; sign-off slack and electrical pass; not taken
+top-s2,11_final,27.6,0,5.2,0,-,5532,whole top sign-off of top-r6: every finished check passes but ir (stale pending row only); stopped after 180 of 558 DRC windows
+top-d1,11_final,-,-,-,-,36,-,DRC of top-r6 alone (-j 12): 36 M4.S.2 markers beside the pins of SRAMs 2 and 6 inside the slices
