@@ -42,3 +42,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_slice_throughput"  # requests a cycle, one in four an insert
 min = 0.5
+
+# outline frozen at RTL freeze: 130.464 x 190.080 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24799.0

@@ -71,3 +71,8 @@ max = 12
 [[goal]]
 figure = "bench_slice_throughput"  # at the farthest slice, one request in four an insert
 min = 0.5
+
+# die frozen at RTL freeze: 330.480 x 816.480 um (four pairs of slices, spine, south strip)
+[[goal]]
+figure = "die_area_um2"
+max = 269831.0
