@@ -12,6 +12,7 @@
   "rtl/qsf_init_sweep.sv",
   "rtl/qsf_move_tracker.sv",
   "rtl/qsf_port_xbar.sv",
+  "rtl/qsf_reset_stretch.sv",
   "rtl/qsf_reset_sync.sv",
   "rtl/qsf_ring_station.sv",
   "rtl/qsf_rr_arbiter.sv",

@@ -439,11 +439,14 @@ slice writes and then clears its enables. Bits outside the fields read as 0.
 7 Resets
 ========
 
-Both resets are asynchronous at the top and synchronized there. A reset of
-one domain leaves the other domain's registers as they are. A reset must be
-held low for at least 16 cycles of its running clock. Outputs of a domain
-take their reset values by the fourth rising edge of its clock after its
-reset falls, and keep them until the reset rises.
+Both resets are asynchronous at the top and synchronized there. A ring reset
+leaves the core's registers as they are; a core reset resets the register
+ring as well, since the ring serves only registers of the core. A reset must
+be held low for at least 16 cycles of its running clock, and ``ring_clk``
+must run during a core reset too. Outputs of a domain take their reset values
+by the fourth rising edge of its clock after its reset falls, and keep them
+until the reset rises. The resets may come in either order, overlap in any
+way, or come alone, at power-on too.
 
 **Core reset.** While ``core_rst_n`` is low and until each slice has written an
 invalid word into all rows of its eight SRAMs, every ``hp<p>_req_ready`` is
@@ -452,20 +455,25 @@ output valid is low. ``hp<p>_cmp_ready`` is low during the reset and high from
 the first cycle after it, and completions of snoops sent before the reset must
 be dropped by the agent. The directory is empty after the reset, so the agent
 must invalidate every host copy of the window before its traffic resumes. The
-slice registers take their reset values. A ring access that meets a core reset
-replies ``RESET_ABORT``. ``ring_in_ready`` is low while the core is in reset.
+slice registers take their reset values. The core's side stays in reset for 9
+``ring_clk`` cycles after ``core_rst_n`` rises, so that the ring's reset has
+passed every station first. The ring is in reset from the fall of
+``core_rst_n`` until 16 ``ring_clk`` cycles after its rise, as under a ring
+reset below: a message in flight is lost without a reply, and
+``ring_in_ready`` is low until that reset has passed the whole ring.
 
 **Ring reset.** While ``ring_rst_n`` is low and until the reset has passed the
 whole ring, ``ring_in_ready`` is low and ``ring_out_valid`` is low. A message
 in flight is lost without a reply. A write that had reached the core side
 lands. Host-port traffic is not affected.
 
-**Power-on.** Both resets must be low together, with both clocks running, for
-at least 16 cycles of ``ring_clk`` before ``core_rst_n`` rises, so that the
-ring reset has reached every station first. The ring reset travels one station
-a ring cycle, and a station that it has not reached holds an unknown request
-that the core side would sample as an access. Later resets of one domain alone
-need no such order, because the other domain is already in a known state.
+**Power-on.** No order is required. A core reset alone brings up both the
+core and the ring, since it resets the ring too. A ring reset alone brings up
+the ring; the core's outputs stay unknown until a core reset, and an access to
+a slice's registers before then gets no defined reply. In each slice the ring
+station's core side serves the ring only once it has seen its station's ring
+reset since its own core reset began, so a station that a reset has not
+reached is never taken for an access.
 
 8 Slice ports
 =============

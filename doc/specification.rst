@@ -307,6 +307,18 @@ count) live in ``core_clk`` and are reset by core reset alone. The station
 keeps no copy of them. Each access crosses to ``core_clk`` by a
 request/acknowledge handshake with held data, through ``qsf_sync``.
 
+The core side takes the station's ``ring_rst_n`` into ``core_clk`` through a
+``qsf_sync`` that no reset clears, and keeps a flag: a ring reset seen low
+sets it, also during a core reset, and a core reset clears it while no ring
+reset is seen. While the flag is clear, or the ring reset is seen low, the
+core side does not serve the station: a request is acknowledged with
+``RESET_ABORT`` and no register is read or written, and no state of the core
+side depends on the station's ring side, which may not have been reset. At the
+top the slices' core reset ends inside the ring reset (section 4.5), so the
+flag is always set when the core side starts. A slice whose core reset ended
+after its ring reset, or whose ring was never reset, answers every access with
+``RESET_ABORT`` until its next ring reset.
+
 A seed write moves the slots of all resident lines, so it is served only on
 an empty slice. When one arrives the slice lowers ``req_ready`` and lets
 its pipeline drain. It accepts the write if ``VALID`` is 0 and no walk or
@@ -405,6 +417,19 @@ depth to all pairs, so all eight slices leave reset on one edge. The
 synchronized ring reset travels along the ring with the data, one station a
 ring cycle, so no station leaves reset after a message can reach it.
 
+A core reset resets the ring as well, since the ring serves only registers in
+``core_clk``. ``qsf_reset_stretch`` in ``ring_clk``, cleared at once by the
+core reset pin, holds the ring's reset from the fall of ``core_rst_n`` until
+16 ring edges after its rise. The slices' core reset rises only 9 ring edges
+after ``core_rst_n`` rises (a ring edge for each station, and one more), taken
+into ``core_clk`` by ``qsf_sync``; by then the ring reset has reached every
+station, so each station's core side sees its ring reset fall before its own
+core reset ends and rise after it. A ring reset alone leaves the core as it
+is.
+
+In each slice the ring station's core side serves the ring only once it has
+seen the station's ring reset since its own core reset began (section 3.9).
+
 5 Latency budget
 ================
 
@@ -485,15 +510,20 @@ would spend that in each idle cycle.
 Both resets are active low and asynchronous at the top. Each must be held low
 for at least 16 cycles of the clock of its domain, with that clock running,
 so that it passes the synchronizers, the reset pipeline and the whole ring.
-A reset of one domain leaves the other domain's registers as they are. What
-each reset does to traffic in flight, and the port behaviour during and after
-it, are in section 7 of the interface specification.
+A core reset needs ``ring_clk`` running too, since it resets the ring as well
+(section 4.5); a ring reset leaves the core's registers as they are. The two
+resets may come in either order and overlap in any way, and either may come
+alone, also at power-on: no port accepts a transfer while the logic behind it
+is in reset, and no control output of a domain that has been reset is
+unknown. What each reset does to traffic in flight, and the port behaviour
+during and after it, are in section 7 of the interface specification.
 
-After core reset ends, each slice runs the initialization sweep of section
-3.8, and all ``hp<p>_req_ready`` outputs stay low until all eight slices have
+After core reset ends, the slices stay in reset for 9 more ring cycles
+(section 4.5), then each slice runs the initialization sweep of section 3.8,
+and all ``hp<p>_req_ready`` outputs stay low until all eight slices have
 finished it. ``ring_in_ready`` is low while the core is in reset, because the
-registers behind the ring are. After ring reset ends, ``ring_in_ready`` stays
-low until the reset has passed the whole ring.
+registers behind the ring are. After a ring reset or a core reset ends,
+``ring_in_ready`` stays low until the ring's reset has passed the whole ring.
 
 8 Scan
 ======

@@ -195,6 +195,37 @@ module qsf_ring_station (
   logic        request_core;
   logic [1:0]  settled;
   logic        stale;
+  logic        ring_reset_core_n;
+  logic        ring_ready;
+  logic        ring_usable;
+
+  // The station's ring reset as seen in core_clk. This synchronizer has no
+  // reset, so that it sees a ring reset that falls inside a core reset.
+  qsf_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_ring_reset_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_reset_core_n)
+  );
+
+  // The core side serves the station only once the station's ring side has
+  // been reset since the core reset began: a ring reset seen low sets the
+  // flag, also during a core reset, and a core reset clears it while no ring
+  // reset is seen. Until then the ring side may hold any state, so a request
+  // is answered RESET_ABORT without reaching the registers, and nothing that
+  // the core side does depends on it.
+  always_ff @(posedge core_clk) begin
+    if (!ring_reset_core_n) begin
+      ring_ready <= 1'b1;
+    end else if (!core_rst_n) begin
+      ring_ready <= 1'b0;
+    end
+  end
+
+  assign ring_usable = ring_ready && ring_reset_core_n;
 
   // The synchronizer reads high in reset, and settled marks its first true
   // sample. A request still high when it settles was raised before or
@@ -220,20 +251,30 @@ module qsf_ring_station (
     end else begin
       settled   <= {settled[0], 1'b1};
       acc_valid <= 1'b0;
-      if (settled[1] && !request_core) begin
+      if (settled[1] && ring_usable && !request_core) begin
         stale <= 1'b0;
       end
 
       case (core_state)
         CORE_IDLE: begin
-          if (settled[1] && request_core && stale) begin
+          if (!ring_ready) begin
+            // Untrusted ring side: acknowledge while the request is high,
+            // with RESET_ABORT, and leave the state machine idle.
+            core_busy   <= settled[1] && request_core;
+            acknowledge <= settled[1] && request_core;
+          end else if (settled[1] && ring_usable && request_core && stale) begin
             core_state  <= CORE_ACKNOWLEDGE;
             core_busy   <= 1'b1;
             acknowledge <= 1'b1;
-          end else if (settled[1] && request_core) begin
-            core_state <= CORE_ACCESS;
-            core_busy  <= 1'b1;
-            acc_valid  <= 1'b1;
+          end else if (settled[1] && ring_usable && request_core) begin
+            core_state  <= CORE_ACCESS;
+            core_busy   <= 1'b1;
+            acknowledge <= 1'b0;
+            acc_valid   <= 1'b1;
+          end else begin
+            // Ends an abort answer once the ring side has been reset.
+            core_busy   <= 1'b0;
+            acknowledge <= 1'b0;
           end
         end
 
@@ -258,7 +299,7 @@ module qsf_ring_station (
   // The request's fields are copied on the synchronized request, when they
   // have been stable in the ring domain for two core cycles.
   always_ff @(posedge core_clk) begin
-    if (core_state == CORE_IDLE && settled[1] && request_core && !stale) begin
+    if (core_state == CORE_IDLE && settled[1] && ring_usable && request_core && !stale) begin
       acc_write <= message[46];
       acc_addr  <= message[39:32];
       acc_wdata <= message[31:0];
@@ -266,7 +307,7 @@ module qsf_ring_station (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_state == CORE_IDLE && settled[1] && request_core && stale) begin
+    if (core_state == CORE_IDLE && settled[1] && request_core && (stale || !ring_ready)) begin
       reply_status <= STATUS_RESET_ABORT;
       reply_data   <= '0;
     end else if (core_state == CORE_ACCESS && acc_done) begin

@@ -116,6 +116,9 @@ module qsf_top (
   logic [3:0][2:0] reset_pipe;
   logic [3:0]      pair_reset_n;
   logic            station_reset_n;
+  logic [13:0]     core_release_ring;
+  logic            ring_all_reset_n;
+  logic            ring_passed_core;
 
   qsf_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -137,13 +140,41 @@ module qsf_top (
     .rst_out_n (core_active_ring)
   );
 
+  // A core reset resets the register ring too, since the ring serves only
+  // registers in core_clk. The ring is held in reset from the core reset's
+  // fall until 16 ring edges after its release, and the slices leave core
+  // reset only once that ring reset has passed every station (9 ring edges
+  // after the release, one station an edge), so each station's core side
+  // sees its ring reset, and never an unknown one, before it serves the
+  // ring. core_release_ring clears at once on the core reset pin.
+  qsf_reset_stretch #(
+    .DEPTH (14)
+  ) u_core_release_ring (
+    .clk      (ring_clk),
+    .rst_in_n (core_rst_n),
+    .d        (core_active_ring),
+    .stage_n  (core_release_ring)
+  );
+
+  assign ring_all_reset_n = ring_reset_n && core_release_ring[13];
+
+  qsf_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_ring_passed_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_release_ring[6]),
+    .q     (ring_passed_core)
+  );
+
   // Three stages up the spine to each pair, so every slice leaves reset on
   // the same edge. The far stations take the middle stage at pair 2. Every
   // stage clears on the first edge of the top's reset, so that no slice
   // sees an unknown reset while the pipe fills.
   always_ff @(posedge core_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      if (!core_reset_n) begin
+      if (!core_reset_n || !ring_passed_core) begin
         reset_pipe[pair] <= '0;
       end else begin
         reset_pipe[pair] <= {reset_pipe[pair][1:0], 1'b1};
@@ -424,13 +455,13 @@ module qsf_top (
   logic [8:0]       ring_reset_chain;
 
   // Entry k of the chain feeds slice k, and entry 8 returns to the top.
-  assign ring_reset_chain[0] = ring_reset_n;
+  assign ring_reset_chain[0] = ring_all_reset_n;
 
   qsf_top_ring #(
     .N_CAND (N_CAND)
   ) u_top_ring (
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_reset_n),
+    .ring_rst_n      (ring_all_reset_n),
     .core_active     (core_active_ring),
     .ring_in_valid   (ring_in_valid),
     .ring_in_ready   (ring_in_ready),
