@@ -107,3 +107,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # hold is meaningless between unrelated edges
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# The station's ring reset also enters a qsf_sync in core_clk. It reaches the
+# port 5,500 ps into the ring cycle, so its bound is that plus a core period.
+set_max_delay 6611 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]

@@ -119,8 +119,13 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
-# The two clocks are asynchronous, and at this level no path runs between
-# them. The top's ring station sees the core reset through its own
-# synchronizer, from the port, and every handshake with the core registers
-# lies inside a slice, whose own constraints bound it. So this file needs
-# no exception between the clocks.
+# The two clocks are asynchronous. Every handshake with the core registers
+# lies inside a slice, whose own constraints bound it. At this level one
+# path runs between them: the ring's reset stretch into the qsf_sync that
+# holds the slices' core reset, so ring_clk to core_clk gets a bound of one
+# core_clk period in place of a clock group, and its hold check goes.
+
+# ring reset stretch into the slices' core reset hold
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# hold is meaningless between unrelated edges
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
