@@ -289,3 +289,47 @@ define_pdn_grid -name sram -macro -cells $kit_sram -grid_over_boundary
 add_pdn_connect -grid sram -layers [list M4 $grid_layer]
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Supply vias beside SRAM signal pins
+# ----------------------------------------------------------------------------
+# The SRAMs are empty boxes in the GDS, so only the grid's own vias meet the
+# signal wires at their pins there, and the router does not know the
+# tip-to-tip rule. Stop on any M4 via shape over an SRAM that comes within
+# 40 nm of its pin column.
+
+set pin_column  0.024
+set tip_spacing 0.040
+set near_pins   {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            foreach shape [$sbox getViaBoxes] {
+                if {[[$shape getTechLayer] getName] ne "M4"} continue
+                set x1 [microns [$shape xMin]]
+                set x2 [microns [$shape xMax]]
+                set y1 [microns [$shape yMin]]
+                set y2 [microns [$shape yMax]]
+                foreach place $sram_places {
+                    lassign $place inst x y
+                    if {$x1 < $x || $x2 > $x + $sram_width} continue
+                    if {$y2 < $y || $y1 > $y + $sram_height} continue
+                    if {[$inst getOrient] in {R0 MX}} {
+                        set gap [expr {$x1 - ($x + $pin_column)}]
+                    } else {
+                        set gap [expr {$x + $sram_width - $pin_column - $x2}]
+                    }
+                    if {$gap < $tip_spacing - 1e-6} {
+                        lappend near_pins [format "%s %s at x %.3f y %.3f, %.3f um from the pins" \
+                            [$inst getName] $net_name $x1 $y1 $gap]
+                    }
+                }
+            }
+        }
+    }
+}
+if {[llength $near_pins]} {
+    puts [join $near_pins \n]
+    error "[llength $near_pins] supply vias lie under $tip_spacing um from SRAM signal pins"
+}

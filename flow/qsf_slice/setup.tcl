@@ -57,7 +57,10 @@ set pin_length           0.384
 set grid_layer           M5
 set grid_strap_width     0.12
 set grid_strap_pitch     1.344
-set grid_strap_offset    0.504
+# The offset keeps every M5 strap clear of the SRAMs' signal pin columns: a
+# strap that ends over the last 0.1 um of a supply pin gets a via whose M4
+# lies under 40 nm from the pins (M4.S.2, at 0.504 beside SRAMs 2 and 6).
+set grid_strap_offset    0.264
 
 # ----------------------------------------------------------------------------
 # Placement and routing
