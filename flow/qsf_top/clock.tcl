@@ -13,3 +13,37 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 # is built at the slow one, where edges are about a quarter slower.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R \
     -max_skew 30 -sink_clustering_size 24 -max_sink_slew 75
+
+# ----------------------------------------------------------------------------
+# ring_clk in phase with core_clk inside the slices
+# ----------------------------------------------------------------------------
+# Both clocks pulse together in scan shift and capture, and the slices time
+# their paths between the two as one domain. The ring tree is far shallower
+# than the core tree, so buffers at its root delay it until it leads the
+# core clock inside the slices by at most 130 ps at SS. Either clock may
+# lead by a little: the routed trees put ring_clk about 35 ps later than
+# the placement estimate, and a lead of 0 to about 270 ps at SS (0 to 140
+# at FF) holds both directions in flat timing.
+
+proc top_inside_arrival {clock} {
+    global slice_master
+    set insertion [top_view_insertion $clock SS]
+    set times {}
+    foreach inst [get_cells -filter "ref_name == $slice_master"] {
+        lappend times [expr {[clock_latency [get_pins [get_full_name $inst]/$clock] SS $clock] + $insertion}]
+    }
+    clock_mean $times
+}
+
+estimate_parasitics -placement
+set ring_port [lindex [[[ord::get_db_block] findBTerm ring_clk] getBPins] 0]
+set ring_x    [expr {[[$ring_port getBBox] xMin] / 1000.0}]
+set ring_gap  [expr {[top_inside_arrival core_clk] - [top_inside_arrival ring_clk]}]
+puts "ring_clk ahead of core_clk inside the slices: [format %.1f $ring_gap] ps"
+for {set count 0} {$ring_gap > 130 && $count < 40} {incr count} {
+    insert_buffer -net ring_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ring_delay \
+        -net_name ring_clk_delay -location [list $ring_x [expr {2.0 + 0.27 * $count}]]
+    estimate_parasitics -placement
+    set ring_gap [expr {[top_inside_arrival core_clk] - [top_inside_arrival ring_clk]}]
+}
+puts "ring_clk delay: $count buffers, ring_clk [format %.1f $ring_gap] ps ahead of core_clk inside the slices"

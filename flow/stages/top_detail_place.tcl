@@ -8,7 +8,7 @@ top_open 4_scan_stitch
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 15
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 

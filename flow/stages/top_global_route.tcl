@@ -19,7 +19,7 @@ global_route -congestion_report_file $report_dir/9_congestion.rpt -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
