@@ -452,8 +452,8 @@ way, or come alone, at power-on too.
 invalid word into all rows of its eight SRAMs, every ``hp<p>_req_ready`` is
 low. Requests, responses, snoops and walks in flight are dropped and every
 output valid is low. ``hp<p>_cmp_ready`` is low during the reset and high from
-the first cycle after it, and completions of snoops sent before the reset must
-be dropped by the agent. The directory is empty after the reset, so the agent
+the first cycle after the core's side leaves it (below), and completions of
+snoops sent before the reset must be dropped by the agent. The directory is empty after the reset, so the agent
 must invalidate every host copy of the window before its traffic resumes. The
 slice registers take their reset values. The core's side stays in reset for 9
 ``ring_clk`` cycles after ``core_rst_n`` rises, so that the ring's reset has

@@ -116,21 +116,42 @@ module qsf_slice_rsp_queue #(
   always_ff @(posedge core_clk) begin
     if (walk_push) begin
       entry[tail] <= walk_word;
-      held[tail]  <= 1'b0;
     end
     if (place_push) begin
-      held[place_at]        <= 1'b1;
       held_engine[place_at] <= pipe_engine;
     end
     if (pipe_slot) begin
       entry[pipe_at] <= pipe_data;
-      held[pipe_at]  <= 1'b0;
     end
     if (walk_fill) begin
       for (int i = 0; i < DEPTH; i++) begin
         if (held[i] && held_engine[i] == walk_engine) begin
-          held[i]  <= 1'b0;
           entry[i] <= walk_word;
+        end
+      end
+    end
+  end
+
+  // A held flag left over from before a core reset would match the next
+  // walk of its engine in whatever slot it stands, so the flags are reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held <= '0;
+    end else begin
+      if (walk_push) begin
+        held[tail] <= 1'b0;
+      end
+      if (place_push) begin
+        held[place_at] <= 1'b1;
+      end
+      if (pipe_slot) begin
+        held[pipe_at] <= 1'b0;
+      end
+      if (walk_fill) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          if (held[i] && held_engine[i] == walk_engine) begin
+            held[i] <= 1'b0;
+          end
         end
       end
     end

@@ -119,6 +119,7 @@ module qsf_top (
   logic [13:0]     core_release_ring;
   logic            ring_all_reset_n;
   logic            ring_passed_core;
+  logic            top_reset_n;
 
   qsf_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -168,13 +169,17 @@ module qsf_top (
     .q     (ring_passed_core)
   );
 
+  // The top's own core logic leaves reset with the slices' reset pipe, so
+  // that no host port takes a completion while the slices are held.
+  assign top_reset_n = core_reset_n && ring_passed_core;
+
   // Three stages up the spine to each pair, so every slice leaves reset on
   // the same edge. The far stations take the middle stage at pair 2. Every
   // stage clears on the first edge of the top's reset, so that no slice
   // sees an unknown reset while the pipe fills.
   always_ff @(posedge core_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      if (!core_reset_n || !ring_passed_core) begin
+      if (!top_reset_n) begin
         reset_pipe[pair] <= '0;
       end else begin
         reset_pipe[pair] <= {reset_pipe[pair][1:0], 1'b1};
@@ -246,7 +251,7 @@ module qsf_top (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!top_reset_n) begin
       requests_open <= 1'b0;
     end else begin
       requests_open <= &slice_ready_seen;
@@ -258,7 +263,7 @@ module qsf_top (
       .WIDTH (58)
     ) u_queue (
       .clk        (core_clk),
-      .rst_n      (core_reset_n),
+      .rst_n      (top_reset_n),
       .enable     (requests_open),
       .in_valid   (req_valid[port]),
       .in_ready   (req_ready[port]),
@@ -275,7 +280,7 @@ module qsf_top (
     .SLICE_LSB (18)
   ) u_request_xbar (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (top_reset_n),
     .source_valid (head_valid),
     .source_data  (head_data),
     .source_pop   (head_pop),
@@ -298,7 +303,7 @@ module qsf_top (
       .WIDTH (18)
     ) u_input (
       .clk       (core_clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (top_reset_n),
       .in_valid  (cmp_valid[port]),
       .in_ready  (cmp_ready[port]),
       .in_data   (cmp_data[port]),
@@ -314,7 +319,7 @@ module qsf_top (
     .SLICE_LSB (15)
   ) u_cmp_router (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (top_reset_n),
     .source_valid (cmp_head_valid),
     .source_data  (cmp_head_data),
     .source_pop   (cmp_head_pop),
@@ -421,7 +426,7 @@ module qsf_top (
     .WIDTH (30)
   ) u_rsp_arbiter (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (top_reset_n),
     .lane_valid (lane_rsp_valid),
     .lane_ready (lane_rsp_ready),
     .lane_data  (lane_rsp_fields),
@@ -436,7 +441,7 @@ module qsf_top (
     .WIDTH (56)
   ) u_snoop_arbiter (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (top_reset_n),
     .lane_valid (lane_snp_valid),
     .lane_ready (lane_snp_ready),
     .lane_data  (lane_snp_data),
@@ -462,7 +467,6 @@ module qsf_top (
   ) u_top_ring (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_all_reset_n),
-    .core_active     (core_active_ring),
     .ring_in_valid   (ring_in_valid),
     .ring_in_ready   (ring_in_ready),
     .ring_in_data    (ring_in_data),

@@ -7,7 +7,6 @@ module qsf_top_ring #(
 ) (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
-  input  logic       core_active,
 
   input  logic       ring_in_valid,
   output logic       ring_in_ready,
@@ -94,9 +93,9 @@ module qsf_top_ring #(
       receiving   <= receiving_next;
       outstanding <= outstanding_next;
 
-      // Ready holds through the six bytes of a message, whatever happens to
-      // the core, and then waits for the reply.
-      ring_in_ready <= receiving_next || (!outstanding_next && loop_ready && core_active);
+      // Ready holds through the six bytes of a message and then waits for
+      // the reply. A core reset resets the ring, so it also drops ready.
+      ring_in_ready <= receiving_next || (!outstanding_next && loop_ready);
     end
   end
 
