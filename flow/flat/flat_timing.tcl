@@ -55,11 +55,10 @@ proc slice_pins {pins} {
     lsearch -all -inline -glob [lmap pin $pins { get_full_name $pin }] u_slice*
 }
 
-# The top's SDC has no exception between the clocks, because no top path
-# crosses. Inside the slices every crossing is bounded by a core_clk period
-# without hold checks (qsf_slice.sdc, clock crossings), so the same bounds
-# are set here on the slices' own endpoints. In shift both clocks are one
-# domain.
+# The top's SDC bounds ring_clk to core_clk, its one crossing. Inside the
+# slices every crossing is bounded by a core_clk period without hold checks
+# (qsf_slice.sdc, clock crossings), so the same bounds are set here on the
+# slices' own endpoints. In shift both clocks are one domain.
 if {$mode eq "func"} {
     set core_ends [slice_pins [all_registers -data_pins -clock core_clk]]
     set ring_ends [slice_pins [all_registers -data_pins -clock ring_clk]]
@@ -202,6 +201,41 @@ proc extreme {pins property pick} {
     format %.1f [tcl::mathfunc::$pick {*}$values]
 }
 
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+set paths $report_dir/${name}_paths.txt
+set out [open $paths w]
+foreach side {max min} {
+    puts $out [format "%-5s %9s  %-60s  %s" $side slack startpoint endpoint]
+    set ends [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+    foreach end [lrange $ends 0 19] {
+        puts $out [format "%-5s %9.1f  %-60s  %s" $side [sta::time_sta_ui [$end slack]] \
+            [get_full_name [$end startpoint]] [get_full_name [$end pin]]]
+    }
+    puts $out ""
+}
+close $out
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
+report_check_types -min_pulse_width -violators -digits 1 >> $paths
+
+if {!$passed} {
+    puts "flat timing $mode $corner: negative slack or unannotated nets, see $report_dir/${name}.txt"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Port times
+# ----------------------------------------------------------------------------
+
+# A port's budget is against its own clock. Paths that cross to the other
+# clock (into a synchronizer, under their own bound) are cut while the port
+# times are read, so that they set no required time at a port.
+set_false_path -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
 set ports [open $report_dir/${name}_ports.tsv w]
 puts $ports [join {slice port direction arrival_max arrival_min required_max required_min} \t]
 foreach slice $slices {
@@ -279,27 +313,3 @@ foreach place [concat $slices top] {
 puts $summary [format "%-24s %s" result [expr {$passed ? "pass" : "fail"}]]
 close $summary
 
-# ----------------------------------------------------------------------------
-# Worst paths
-# ----------------------------------------------------------------------------
-
-set paths $report_dir/${name}_paths.txt
-set out [open $paths w]
-foreach side {max min} {
-    puts $out [format "%-5s %9s  %-60s  %s" $side slack startpoint endpoint]
-    set ends [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
-    foreach end [lrange $ends 0 19] {
-        puts $out [format "%-5s %9.1f  %-60s  %s" $side [sta::time_sta_ui [$end slack]] \
-            [get_full_name [$end startpoint]] [get_full_name [$end pin]]]
-    }
-    puts $out ""
-}
-close $out
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
-report_check_types -min_pulse_width -violators -digits 1 >> $paths
-
-if {!$passed} {
-    puts "flat timing $mode $corner: negative slack or unannotated nets, see $report_dir/${name}.txt"
-    exit 1
-}
