@@ -237,6 +237,45 @@ proc top_join_regions {} {
 # The top's own cells, without the slices, taps, end caps and fillers, by
 # fence.
 
+# ----------------------------------------------------------------------------
+# Reset pipe up the spine
+# ----------------------------------------------------------------------------
+# The pipe's three stages to each pair are free cells, and global placement
+# packs all twelve at the spine base, which leaves 600 um of wire from the
+# last stage to the far pair's slices (643 ps of the 611 ps input budget at
+# slice 7 in flat timing). Stage k of a pair is moved to (k + 1) / 3 of the
+# way from its first stage's driver to the pair's core_rst_n pins, on the
+# spine's centre line, ahead of legalisation.
+
+proc top_spread_reset_pipe {} {
+    global pair_count
+    set block [ord::get_db_block]
+    for {set pair 0} {$pair < $pair_count} {incr pair} {
+        set first [$block findInst "reset_pipe\\\[[expr {3 * $pair}]\\\]\$_DFF_P_"]
+        if {$first eq "NULL"} {
+            error "reset pipe stage 0 of pair $pair not found"
+        }
+        set driver_y [lindex [[$first findITerm D] getAvgXY] 2]
+        set pins {}
+        foreach slice [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+            lappend pins [lrange [[[$block findInst u_slice$slice] findITerm core_rst_n] getAvgXY] 1 2]
+        }
+        lassign [lindex $pins 0] x0 y0
+        lassign [lindex $pins 1] x1 y1
+        set spine_x [expr {($x0 + $x1) / 2}]
+        set pin_y   [expr {($y0 + $y1) / 2}]
+        for {set stage 0} {$stage < 3} {incr stage} {
+            set inst [$block findInst "reset_pipe\\\[[expr {3 * $pair + $stage}]\\\]\$_DFF_P_"]
+            if {$inst eq "NULL"} {
+                error "reset pipe stage $stage of pair $pair not found"
+            }
+            set y [expr {round($driver_y + ($stage + 1) / 3.0 * ($pin_y - $driver_y))}]
+            $inst setLocation [expr {round($spine_x)}] $y
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 proc top_report_cells {name} {
     global report_dir kit_fill
     set block [ord::get_db_block]

@@ -6,6 +6,8 @@ source flow/qsf_top/procs.tcl
 
 top_open 4_scan_stitch
 
+top_spread_reset_pipe
+
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 15
