@@ -16,6 +16,9 @@ EQUIV_TOOL    := eqcheck
 
 SYNTH_RUN     = $(SYNTH_TOOL) tools/synth.tcl
 
+# The same with every module kept, for cell counts by unit only.
+SYNTH_HIER_RUN = $(SYNTH_TOOL) tools/synth_hier.tcl
+
 # The log line that gives cells, registers, area and slack.
 SYNTH_SUMMARY = grep -h '\[FLOW-040\]'
 
