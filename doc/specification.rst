@@ -87,7 +87,7 @@ The specification's limits are listed in Table 2-1. Timing holds at SS,
 
 The size of the design follows from these and from ``N_CAND``, the number of
 relocation candidates read per insert beyond the lookup's four. Table 2-2
-gives the planned sizes.
+gives the planned sizes, and section 2.1 sets the measured ones beside them.
 
 .. table:: Table 2-2. Planned size
 
@@ -100,6 +100,159 @@ gives the planned sizes.
    cells in all                            223,000 (est.)
    SRAMs                                   64 ``fakeram_256x64``, 8 a slice
    ======================================  ======================================
+
+2.1 Planned and measured size
+-----------------------------
+
+The sizes of Table 2-2 were estimated from the plan before any RTL, at
+``N_CAND`` = 16, and count cells as placed. The design is built at
+``N_CAND`` = 8, and as placed each level is still more than twice its
+estimate. Table 2-3 sets the measured counts beside the plan. The
+synthesized counts come from the flat synthesis of commit ``414b0bf``, whose
+netlists were laid out in runs slice-r10 and top-r6, and the placed counts
+from the final layouts of those runs. Every count in this section is of
+standard cells, so the SRAMs, the slice instances in the top and the tap,
+end-cap and filler cells are left out.
+
+.. table:: Table 2-3. Planned and measured cells
+
+   ==============================  =========  ===========  ========  ==============
+   level                           planned    synthesized  placed    placed/planned
+   ==============================  =========  ===========  ========  ==============
+   ``qsf_slice``                   26,000     50,985       56,974    2.19
+   ``qsf_top``, without slices     15,000     23,264       38,527    2.57
+   in all, eight slices and top    223,000    431,144      494,319   2.22
+   ==============================  =========  ===========  ========  ==============
+
+The synthesis report counts the SRAMs and the slice instances as cells too,
+which gives 50,993 for the slice and 23,272 for the top. At commit
+``ff3c616`` the reset guard of section 7 changes the ring station and the
+top's reset logic, and the flat counts are 50,662 and 23,244.
+
+The flow synthesizes each level flat, so a unit has no count of its own
+there. ``make unit-cells`` synthesizes each level a second time from the
+same sources and constraints with every module kept, and
+``scripts/unit_cells.py`` sums the cells of each module instance into units
+and sets the flat totals beside them. The return-lane skids are written
+inside ``qsf_port_xbar`` and have no module. Their registers are found by
+name, and a gate is counted with them when all that it reads comes from
+those registers or from the crossbar's inputs, so their figure is a lower
+bound.
+
+Table 2-4 gives the units of the slice at commit ``414b0bf``.
+
+.. table:: Table 2-4. Cells of the slice by unit
+
+   ==========================  =========  =======  =========  ======
+   unit                        instances  cells    registers  share
+   ==========================  =========  =======  =========  ======
+   walk engines                4          15,615   2,872      29.1%
+   walker control              1          5,307    136        9.9%
+   way hashes                  3          5,284    0          9.9%
+   victim buffer               1          6,376    1,305      11.9%
+   pipeline                    1          6,864    1,253      12.8%
+   move tracker                1          3,689    800        6.9%
+   bank read                   1          2,788    1,256      5.2%
+   ECC decoders                8          2,047    0          3.8%
+   bank arbiter                1          1,570    0          2.9%
+   ECC encoders                4          537      0          1.0%
+   response queue              1          1,377    327        2.6%
+   register block              1          1,204    244        2.2%
+   ring station                1          548      155        1.0%
+   age sweep                   1          242      44         0.5%
+   init sweep                  1          41       9          0.1%
+   clock gates                 8          8        0          0.0%
+   slice glue                  1          103      13         0.2%
+   total, hierarchy kept                  53,600   8,414      100%
+   total, flat synthesis                  50,985   8,414
+   ==========================  =========  =======  =========  ======
+
+Two of the way hashes (3,572 cells) serve the walker and one the pipeline.
+The ECC encoders lie in the bank arbiter and the decoders in bank read. The
+ring station includes its synchronizers, and the slice glue is the logic of
+``qsf_slice`` itself.
+
+Table 2-5 gives the units of the top at the same commit.
+
+.. table:: Table 2-5. Cells of the top by unit
+
+   ==========================  =========  =======  =========  ======
+   unit                        instances  cells    registers  share
+   ==========================  =========  =======  =========  ======
+   ingress queues              4          3,530    964        15.2%
+   slice crossbars             2          3,336    640        14.3%
+   arbiters                    24         1,072    128        4.6%
+   completion inputs           4          484      156        2.1%
+   spine stations              16         4,192    1,376      18.0%
+   return-lane skids           16 lanes   5,497    1,520      23.6%
+   port crossbars              2          2,637    352        11.3%
+   port output registers       8          2,168    712        9.3%
+   top ring                    1          293      86         1.3%
+   reset synchronizers         3          12       6          0.1%
+   reset pipeline and glue     1          60       21         0.3%
+   total, hierarchy kept                  23,281   5,961      100%
+   total, flat synthesis                  23,264   5,961
+   ==========================  =========  =======  =========  ======
+
+The slice crossbars are the request crossbar and the completion router
+without their arbiters, which the arbiters row counts together with the
+eight of the port crossbars. The port crossbars are the response and snoop
+return crossbars with their arbiter registers and grant multiplexers, less
+the skids, arbiters and output registers.
+
+With every module kept, the slice has 2,615 cells (5.1%) more than the flat
+synthesis and the top 17 more. The registers are the same, so the difference
+is all logic. A kept module is optimized alone, and logic on the two sides
+of its ports is not merged, so the mix of cells changes (in the slice, for
+example, 2,963 more AND2 cells and 1,128 more inverters). The extra cells
+are small, and the slice's standard-cell area differs by only 2.3%. The unit
+counts of the slice therefore add up to about 5% more than its flat count.
+The top's modules are mostly registers and multiplexers, with little logic
+at their ports to merge.
+
+Table 2-6 follows each level from synthesis to placement. The cells that
+the layout adds are told apart by the names its steps give them.
+
+.. table:: Table 2-6. Synthesized and placed cells (runs slice-r10 and top-r6)
+
+   ==============================================  ========  ========
+   cells                                           slice     top
+   ==============================================  ========  ========
+   synthesized                                     50,985    23,264
+   synthesized cells removed or rebuilt in layout  -1,618    -243
+   logic rebuilt by timing repair                  1,406     462
+   timing repair buffers                           4,322     0
+   slew and capacitance buffers                    7         10,414
+   hold buffers                                    1,145     3,472
+   clock tree buffers                              499       385
+   port buffers                                    200       737
+   tie cells                                       25        33
+   scan lockup latch and scan-out buffers          3         3
+   placed                                          56,974    38,527
+   tap and end-cap cells, not counted              2,570     9,590
+   ==============================================  ========  ========
+
+The slice grows by 5,989 cells (11.7%) in layout, mostly in timing repair at
+placement, and its hold buffers come in three passes, after the clock tree,
+for the shift mode and after global routing. The top grows by 15,263 cells
+(65.6%). Most of that is buffers for slew and capacitance on the long wires
+of the spine and the strip, and hold buffers, half of which come after
+global routing. The swap to scan flip-flops is one for one and adds no
+cells.
+
+The plan gave no count for each unit, so the shortfall shows only against
+the whole. In the slice the walker alone, four walk engines of ``N_CAND`` +
+4 = 12 candidates each with their control and two way hashes, holds about
+24,500 cells, nearly all of the 26,000 planned for the slice, and at the
+planned ``N_CAND`` = 16 it is larger (run slice-ncand). The victim buffer,
+the pipeline and the move tracker add 16,929 cells and the twelve ECC coders
+2,584. One cell in six is a register, and an ASAP7 flip-flop has no enable,
+so a register that holds its value takes a multiplexer cell in front of it.
+In the top, the return-lane skids came after the plan, from the first
+layout of the top (row 18 of Table 1-1 of the Queanbeyan-SF design review),
+and they alone make up 5,497 of the 8,264 synthesized cells by which the top
+exceeds it. The plan allowed nothing for what layout adds, which is little
+in the slice but two thirds of the synthesized count in the top.
 
 3 Slice
 =======
