@@ -221,11 +221,6 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
 report_check_types -min_pulse_width -violators -digits 1 >> $paths
 
-if {!$passed} {
-    puts "flat timing $mode $corner: negative slack or unannotated nets, see $report_dir/${name}.txt"
-    exit 1
-}
-
 # ----------------------------------------------------------------------------
 # Port times
 # ----------------------------------------------------------------------------
@@ -313,3 +308,7 @@ foreach place [concat $slices top] {
 puts $summary [format "%-24s %s" result [expr {$passed ? "pass" : "fail"}]]
 close $summary
 
+if {!$passed} {
+    puts "flat timing $mode $corner: negative slack or unannotated nets, see $report_dir/${name}.txt"
+    exit 1
+}
