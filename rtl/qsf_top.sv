@@ -119,6 +119,7 @@ module qsf_top (
   logic [13:0]     core_release_ring;
   logic            ring_all_reset_n;
   logic            ring_passed_core;
+  logic [3:0]      top_release;
   logic            top_reset_n;
 
   qsf_reset_sync u_core_reset_sync (
@@ -169,9 +170,18 @@ module qsf_top (
     .q     (ring_passed_core)
   );
 
-  // The top's own core logic leaves reset with the slices' reset pipe, so
-  // that no host port takes a completion while the slices are held.
-  assign top_reset_n = core_reset_n && ring_passed_core;
+  // The top's own core logic leaves reset on the edge on which the slices'
+  // registers do, after the three pipe stages and the slice's own input
+  // register, so that no host port takes a transfer while a slice is held.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || !ring_passed_core) begin
+      top_release <= '0;
+    end else begin
+      top_release <= {top_release[2:0], 1'b1};
+    end
+  end
+
+  assign top_reset_n = core_reset_n && top_release[3];
 
   // Three stages up the spine to each pair, so every slice leaves reset on
   // the same edge. The far stations take the middle stage at pair 2. Every
@@ -179,7 +189,7 @@ module qsf_top (
   // sees an unknown reset while the pipe fills.
   always_ff @(posedge core_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      if (!top_reset_n) begin
+      if (!core_reset_n || !ring_passed_core) begin
         reset_pipe[pair] <= '0;
       end else begin
         reset_pipe[pair] <= {reset_pipe[pair][1:0], 1'b1};
