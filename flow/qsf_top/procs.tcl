@@ -145,6 +145,29 @@ proc top_cells_around {patterns {end_patterns {}} {slice_ends 0}} {
 # The return arbiters and the stations join their fences, the arbiters'
 # gates first because they lie between station registers too. Every other
 # cell but the spine's own registers joins the south strip.
+# The spine register that drives every input of a gate, such as the inverter
+# behind a scan flop's QN, or nothing. Such a gate stays with its register.
+proc top_spine_follower {inst} {
+    global spine_pattern
+    set source {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match $spine_pattern [[$other getInst] getName]]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ($source ne "" && $source ne $driver)} {
+            return {}
+        }
+        set source $driver
+    }
+    return $source
+}
+
 proc top_fill_groups {} {
     global station_pattern return_patterns spine_pattern
     set block [ord::get_db_block]
@@ -159,6 +182,7 @@ proc top_fill_groups {} {
     foreach inst [$block getInsts] {
         if {[$inst isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
         if {[string match $spine_pattern [$inst getName]]} continue
+        if {[llength [top_spine_follower $inst]]} continue
         $strip addInst $inst
     }
     foreach group [$block getGroups] {
@@ -245,7 +269,8 @@ proc top_join_regions {} {
 # last stage to the far pair's slices (643 ps of the 611 ps input budget at
 # slice 7 in flat timing). Stage k of a pair is moved to (k + 1) / 3 of the
 # way from its first stage's driver to the pair's core_rst_n pins, on the
-# spine's centre line, ahead of legalisation.
+# spine's centre line, ahead of legalisation, with the gates that only it
+# drives (the inverter behind its QN).
 
 proc top_spread_reset_pipe {} {
     global pair_count
@@ -272,6 +297,16 @@ proc top_spread_reset_pipe {} {
             set y [expr {round($driver_y + ($stage + 1) / 3.0 * ($pin_y - $driver_y))}]
             $inst setLocation [expr {round($spine_x)}] $y
             $inst setPlacementStatus PLACED
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    set gate [$load getInst]
+                    if {$gate ne $inst && [top_spine_follower $gate] eq $inst} {
+                        $gate setLocation [expr {round($spine_x)}] $y
+                        $gate setPlacementStatus PLACED
+                    }
+                }
+            }
         }
     }
 }
