@@ -11,7 +11,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: synth-slice floorplan-slice gpl-slice place-slice cts-slice grt-slice route-slice abstract-slice \
-        timing-slice gds-slice handoff-slice picture-routed-slice equiv-slice early-slice \
+        timing-slice gds-slice picture-routed-slice equiv-slice early-slice \
         synth-top early-top check-floorplan check-floorplan-cases picture-slice cells-slice FORCE
 FORCE:
 
@@ -99,7 +99,9 @@ $(eval $(call slice_stage,7_clock,6_place_repair,clock,flow/qsf_slice/clock.tcl)
 $(eval $(call slice_stage,8_shift_hold,7_clock,shift_hold,constraints/qsf_slice_shift.sdc))
 $(eval $(call slice_stage,9_global_route,8_shift_hold,global_route))
 $(eval $(call slice_stage,10_detail_route,9_global_route,detail_route))
-$(eval $(call slice_stage,11_final,10_detail_route,final))
+$(eval $(call slice_stage,10_eco,10_detail_route,eco,flow/stages/eco_procs.tcl flow/stages/eco_repair.tcl \
+    flow/qsf_slice/eco.tcl constraints/qsf_slice_shift.sdc))
+$(eval $(call slice_stage,11_final,10_eco,final))
 
 floorplan-slice: $(SLICE_DIR)/1_floorplan.odb
 gpl-slice:       $(SLICE_DIR)/4_scan_stitch.odb
@@ -159,22 +161,6 @@ picture-routed-slice: $(SLICE_FINAL).odb
 	klayout -zz -r flow/stages/picture.py -rd def_file=$(SLICE_FINAL).def \
 	    -rd out=runs/qsf_slice_routed.png -rd width=420 -rd height=600 \
 	    > $(SLICE_DIR)/logs/picture_routed.log 2>&1
-
-# The views of the hand-off are those of the routed slice, whatever stage the
-# abstract target last took.
-HANDOFF_SLICE  := $(BUILD)/handoff/qsf_slice
-
-handoff-slice: $(SLICE_FINAL).gds $(SLICE_DIR)/reports/11_final_timing.txt
-	$(MAKE) --no-print-directory abstract-slice ABSTRACT_STAGE=11_final
-	@grep -q 11_final $(SLICE_VIEWS)/inputs.sha.stage
-	rm -rf $(HANDOFF_SLICE) && mkdir -p $(HANDOFF_SLICE)
-	cp $(SLICE_VIEWS)/qsf_slice.lef $(SLICE_VIEWS)/qsf_slice_ss.lib $(SLICE_VIEWS)/qsf_slice_ff.lib \
-	    $(SLICE_VIEWS)/qsf_slice_tt.lib $(HANDOFF_SLICE)/
-	cp $(SLICE_FINAL).v $(HANDOFF_SLICE)/qsf_slice.v
-	cp $(SLICE_FINAL).gds $(HANDOFF_SLICE)/qsf_slice.gds
-	for corner in ss ff tt; do cp $(SLICE_FINAL).spef $(HANDOFF_SLICE)/qsf_slice_$$corner.spef; done
-	cp constraints/qsf_slice.sdc constraints/qsf_slice_shift.sdc $(HANDOFF_SLICE)/
-	cd $(HANDOFF_SLICE) && sha256sum * > SHA256SUMS
 
 # ----------------------------------------------------------------------------
 # Slice abstract and timing views

@@ -2,7 +2,7 @@
 # signoff.mk  Whole sign-off of both levels, and the hand-off views
 # ============================================================================
 
-.PHONY: layout-all own-checks handoff-top power-sources abstract-top check-top-views check-top-views-cases
+.PHONY: layout-all own-checks power-sources abstract-top check-top-views check-top-views-cases
 
 # The top's run reads eight slices flat in its layout checks, so it gets
 # fewer jobs than the slice's to stay within the machine's memory.
@@ -12,7 +12,8 @@ SIGNOFF_FLAGS      ?=
 
 # The project's own checks, which the sign-off command does not make.
 OWN_CHECKS         := check-floorplan check-top-floorplan scan-shift-slice scan-shift-top \
-                      reset-x-rtl reset-x-netlist flat-timing latency-netlist check-top-views-cases
+                      reset-x-rtl reset-x-netlist flat-timing latency-netlist check-top-views-cases \
+                      check-slice-views-cases
 
 # ----------------------------------------------------------------------------
 # Both levels to GDS
@@ -46,26 +47,6 @@ own-checks:
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-HANDOFF_TOP        := $(BUILD)/handoff/qsf_top
-
-handoff-top: $(TOP_FINAL).gds
-	$(MAKE) --no-print-directory check-top-views
-	rm -rf $(HANDOFF_TOP) && mkdir -p $(HANDOFF_TOP)
-	cp $(TOP_VIEWS)/qsf_top.lef $(TOP_VIEWS)/qsf_top_ss.lib $(TOP_VIEWS)/qsf_top_ff.lib \
-	    $(TOP_VIEWS)/qsf_top_tt.lib $(HANDOFF_TOP)/
-	cp $(TOP_FINAL).v $(HANDOFF_TOP)/qsf_top.v
-	cp $(TOP_FINAL).gds $(HANDOFF_TOP)/qsf_top.gds
-	cp $(TOP_FINAL).def $(HANDOFF_TOP)/qsf_top.def
-	for corner in ss ff tt; do cp $(TOP_FINAL).spef $(HANDOFF_TOP)/qsf_top_$$corner.spef; done
-	cp constraints/qsf_top.sdc constraints/qsf_top_shift.sdc pins/qsf_top.pins pins/qsf_slice.pins $(HANDOFF_TOP)/
-	cd $(HANDOFF_TOP) && sha256sum * > SHA256SUMS
-
-handoff: handoff-slice handoff-top
 
 # ----------------------------------------------------------------------------
 # Top abstract and timing views
@@ -107,7 +88,8 @@ check-top-views: $(TOP_VIEWS)/qsf_top.lef
 	$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES)
 
 check-top-views-cases: check-top-views
-	@for case in tests/cases/topviews_dropped_pin.sed tests/cases/topviews_grown_die.sed; do \
+	@for case in tests/cases/topviews_dropped_pin.sed tests/cases/topviews_grown_die.sed \
+	            tests/cases/topviews_swapped_pins.sed; do \
 	    echo "$$case"; \
 	    $(call refused,$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES) --lef <(sed -f $$case $(TOP_VIEWS)/qsf_top.lef)); \
 	done

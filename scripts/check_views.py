@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_views.py  Top abstract and timing views against the netlist
+# check_views.py  Block abstract and timing views against the netlist
 # ============================================================================
-"""Holds the top's LEF abstract and Liberty views to its routed netlist.
+"""Holds a block's LEF abstract and Liberty views to its routed netlist.
 
-usage: check_views.py --lef qsf_top.lef --netlist qsf_top.v --settings setup.tcl
+usage: check_views.py --lef BLOCK.lef --netlist BLOCK.v --settings setup.tcl
                       --ss SS.lib --ff FF.lib --tt TT.lib [--cell qsf_top]
+                      [--pins FILE] [--clocks core_clk ring_clk]
+
+The outline is the settings' frozen_die or frozen_outline, and the pin order
+that of their pin_file unless --pins names another.
 
 Exit 0 when every check passes, 1 when one fails, 2 when an input can't be
 read.
@@ -55,6 +59,26 @@ def read_ports(path, module):
     return ports
 
 
+def read_pin_order(path):
+    """Pin names of a pin-order file, buses expanded from their first bit."""
+    order = []
+    with open(path) as text:
+        for line in text:
+            line = line.strip()
+            if not line or line.startswith("#") or line == "gap":
+                continue
+            bus = re.match(r"^(\w+)\[(\d+):(\d+)\]$", line)
+            if bus:
+                first, last = int(bus.group(2)), int(bus.group(3))
+                step = 1 if last >= first else -1
+                order += [f"{bus.group(1)}[{bit}]" for bit in range(first, last + step, step)]
+            else:
+                order.append(line)
+    if not order:
+        raise ValueError(f"{path} names no pin")
+    return order
+
+
 # ----------------------------------------------------------------------------
 # LEF
 # ----------------------------------------------------------------------------
@@ -72,9 +96,13 @@ def read_lef(path, cell):
     for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
         direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin, re.M)
         use = re.search(r"^\s*USE\s+(\w+)", pin, re.M)
+        shape = re.search(r"^\s*LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)",
+                          pin, re.M)
         pins[name.replace("\\", "")] = {
             "direction": direction.group(1).lower() if direction else None,
             "use": use.group(1).upper() if use else "SIGNAL",
+            "layer": shape.group(1) if shape else None,
+            "rect": tuple(float(value) for value in shape.groups()[1:]) if shape else None,
         }
     return {"size": tuple(float(value) for value in size.groups()) if size else None, "pins": pins}
 
@@ -233,6 +261,44 @@ def check_lef(report, lef, cell, die, ports):
                  ", ".join(sorted(supplies)) if supplies else "none")
 
 
+def pin_edges(rect, die):
+    """The outline edges that a pin rectangle touches."""
+    x1, y1, x2, y2 = rect
+    touches = {"west": abs(x1) <= SIZE_TOLERANCE, "east": abs(x2 - die[0]) <= SIZE_TOLERANCE,
+               "south": abs(y1) <= SIZE_TOLERANCE, "north": abs(y2 - die[1]) <= SIZE_TOLERANCE}
+    return {edge for edge, touching in touches.items() if touching}
+
+
+def check_pin_order(report, lef, die, layer, order):
+    """Every signal pin on one edge and one layer, in the pin file's order:
+    south to north on a side edge, west to east on the south or north edge."""
+    if lef is None:
+        return
+    signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    shapeless = [name for name, pin in signals.items() if pin["rect"] is None]
+    report.check(not shapeless, "LEF: a shape for every signal pin", listed(shapeless))
+    placed = {name: pin for name, pin in signals.items() if pin["rect"] is not None}
+    wrong_layer = [name for name, pin in placed.items() if pin["layer"] != layer]
+    report.check(not wrong_layer, f"LEF: every signal pin on {layer}", listed(wrong_layer))
+
+    edges = {name: pin_edges(pin["rect"], die) for name, pin in placed.items()}
+    common = set.intersection(*edges.values()) if edges else set()
+    edge = sorted(common)[0] if len(common) == 1 else None
+    report.check(edge is not None, "LEF: every signal pin on one edge",
+                 f"{edge} edge" if edge else f"shared edges: {', '.join(sorted(common)) or 'none'}")
+    if edge is None:
+        return
+    axis = 1 if edge in ("east", "west") else 0
+    along = sorted(placed, key=lambda name: (placed[name]["rect"][axis] + placed[name]["rect"][axis + 2], name))
+    expected = [name for name in order if name in placed]
+    unlisted = sorted(set(placed) - set(order))
+    report.check(not unlisted, "LEF: every signal pin in the pin file", listed(unlisted))
+    first = next((index for index, (found, wanted) in enumerate(zip(along, expected)) if found != wanted), None)
+    direction = "south to north" if axis else "west to east"
+    report.check(along == expected, f"LEF: pins in the pin file's order, {direction}",
+                 "" if first is None else f"place {first + 1} holds {along[first]}, the file has {expected[first]}")
+
+
 def check_liberty(report, corner, library, cell, ports):
     name = f"{cell}_{corner}"
     found = library.args[:1] == [name]
@@ -271,6 +337,44 @@ def check_corners(report, slow_pins, fast_pins, corner):
     report.check(bool(shared) and not slower, f"{corner}: every clock-to-output faster than ss", detail)
 
 
+def clock_insertion(pins):
+    """The largest early and late clock tree delay of every clock pin."""
+    found = {}
+    for name, pin in pins.items():
+        if pin.attrs.get("clock") != "true":
+            continue
+        found[name] = {}
+        for timing in pin.children("timing"):
+            kind = timing.attrs.get("timing_type", "")
+            if kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            values = [float(value) for table in timing.groups if table.kind in ("cell_rise", "cell_fall")
+                      for row in table.attrs.get("values", []) for value in row.split(",") if value.strip()]
+            if values:
+                found[name][kind] = max(values)
+    return found
+
+
+def check_insertion(report, pins, clocks):
+    """The top balances its tree to the insertion that the views give, so each
+    clock pin must carry it at every corner, quicker at FF and TT than at SS."""
+    insertion = {corner: clock_insertion(corner_pins) for corner, corner_pins in pins.items()}
+    for corner in ("ss", "ff", "tt"):
+        found = insertion[corner]
+        missing = [f"{clock} {kind}" for clock in clocks
+                   for kind in ("min_clock_tree_path", "max_clock_tree_path")
+                   if kind not in found.get(clock, {})]
+        report.check(not missing, f"{corner}: clock tree delays of {', '.join(clocks)}",
+                     f"missing {listed(missing)}" if missing else
+                     ", ".join(f"{clock} {found[clock]['max_clock_tree_path']:.1f} ps" for clock in clocks))
+    for corner in ("ff", "tt"):
+        slower = [clock for clock in clocks
+                  if "max_clock_tree_path" in insertion[corner].get(clock, {})
+                  and "max_clock_tree_path" in insertion["ss"].get(clock, {})
+                  and insertion[corner][clock]["max_clock_tree_path"] >= insertion["ss"][clock]["max_clock_tree_path"]]
+        report.check(not slower, f"{corner}: clock tree delays below those of ss", listed(slower))
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -284,10 +388,18 @@ def main():
     parser.add_argument("--ff", required=True)
     parser.add_argument("--tt", required=True)
     parser.add_argument("--cell", default="qsf_top")
+    parser.add_argument("--pins")
+    parser.add_argument("--clocks", nargs="+", default=["core_clk", "ring_clk"])
     args = parser.parse_args()
 
     try:
-        die = tuple(float(value) for value in read_settings(args.settings)["frozen_die"].split())
+        settings = read_settings(args.settings)
+        outline = settings.get("frozen_die", settings.get("frozen_outline"))
+        if outline is None:
+            raise KeyError(f"no frozen_die or frozen_outline in {args.settings}")
+        die = tuple(float(value) for value in outline.split())
+        layer = settings["pin_layer"]
+        order = read_pin_order(args.pins or settings["pin_file"])
         ports = read_ports(args.netlist, args.cell)
         lef = read_lef(args.lef, args.cell)
         libraries = {corner: read_liberty(getattr(args, corner)) for corner in ("ss", "ff", "tt")}
@@ -297,10 +409,12 @@ def main():
 
     report = Report()
     check_lef(report, lef, args.cell, die, ports)
+    check_pin_order(report, lef, die, layer, order)
     pins = {corner: check_liberty(report, corner, library, args.cell, ports)
             for corner, library in libraries.items()}
     for corner in ("ff", "tt"):
         check_corners(report, pins["ss"], pins[corner], corner)
+    check_insertion(report, pins, args.clocks)
     print(f"check_views: {report.failures} failed")
     return 1 if report.failures else 0
 
