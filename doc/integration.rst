@@ -1,117 +1,466 @@
 .. ============================================================================
-.. integration.rst  Queanbeyan-SF notes for chip integration
+.. integration.rst  Queanbeyan-SF datasheet for chip integration
 .. ============================================================================
 
-===============================
-Queanbeyan-SF integration notes
-===============================
+===================================
+Queanbeyan-SF integration datasheet
+===================================
 
-1 Block
-=======
+Queanbeyan-SF (``qsf_top``) is the snoop filter of the expander's home agent,
+handed over as one hard block of 330.480 x 816.480 um in ASAP7. It holds
+eight copies of the hardened slice ``qsf_slice`` as four mirrored pairs,
+runs its host ports at 900 MHz on ``core_clk`` and its register ring at
+100 MHz on ``ring_clk``, and has every signal pin on its south edge, which
+abuts the home agent. Ports, fields, opcodes and outcomes are those of the
+Queanbeyan-SF interface specification. This datasheet gives what chip
+integration needs beyond them.
 
-Queanbeyan-SF (``qsf_top``) is the snoop filter of the expander's home agent.
-It is handed over as one hard block that contains eight copies of the
-hardened slice ``qsf_slice``. The home agent abuts the block's south edge,
-where all host-port pins leave. The ports, fields and outcomes are given in
-the Queanbeyan-SF interface specification, and the design in the
-Queanbeyan-SF specification. This document gives what chip integration needs
-beyond them.
+Figures that come from a layout name the run that made them. The layouts
+of both levels are being redone on the RTL of commit ``ff3c616`` and its
+constraints, so slack, clock arrival, IR drop and latency will change with
+them, and none of the figures given here is final.
 
-2 Hand-off views
-================
+1 Placement and pins
+====================
 
-The views of Table 2-1 are built by ``make handoff`` into
-``build/handoff/qsf_slice`` and ``build/handoff/qsf_top``, each with a
-``SHA256SUMS`` file. Timing through the SRAMs rests on a typical-only SRAM
-model at every corner, and the Liberty views of the slice and of the block
-carry that estimate.
-One set of extraction rules serves every corner, so the three SPEF files of
-a level are one extraction under three names.
-
-.. table:: Table 2-1. Hand-off views, built by make handoff
-
-   ==========  ========================================  ============================================
-   view        files                                     content
-   ==========  ========================================  ============================================
-   GDS         ``qsf_top.gds``                           merged layout with the slices; the SRAMs
-                                                         are empty cells, since the platform ships
-                                                         no layout of them
-               ``qsf_slice.gds``                         slice layout
-   DEF         ``qsf_top.def``                           routed top with fillers
-   LEF         ``qsf_top.lef``                           block abstract, written at SS
-               ``qsf_slice.lef``                         slice abstract, used in R0 and MY
-   Liberty     ``qsf_top_ss.lib``, ``_ff``, ``_tt``      block timing models, one session a corner
-               ``qsf_slice_ss.lib``, ``_ff``, ``_tt``    slice timing models, one session a corner
-   netlist     ``qsf_top.v``                             routed netlist, slices as instances
-               ``qsf_slice.v``                           routed slice netlist
-   SPEF        ``qsf_top_ss.spef``, ``_ff``, ``_tt``     parasitics of the top's nets
-               ``qsf_slice_ss.spef``, ``_ff``, ``_tt``   parasitics of the slice
-   SDC         ``qsf_top.sdc``, ``qsf_top_shift.sdc``    functional and scan shift modes
-               ``qsf_slice.sdc``,                        slice modes, with the port budgets
-               ``qsf_slice_shift.sdc``
-   pin order   ``qsf_top.pins``, ``qsf_slice.pins``      frozen pin orders
-   ==========  ========================================  ============================================
-
-The block's abstract and timing models are written from the routed top by
-``make abstract-top``. Each corner is written in a session of its own,
-because a fast model written with the slow views loaded takes their
-clock-to-output. The abstract is written at SS alone, since its outline and
-pins are the same at every corner. It blocks every layer from M1 to M9 over
-the whole block, so the chip routes no wire across it. The supply pins
-``VDD`` and ``VSS`` are the block's straps on M7, M8 and M9.
-
-The models are written from ``qsf_top.sdc`` without its input driving cell,
-which the model writer would add to every arc, so the chip's own drivers
-apply. The model writer also leaves out exceptions given with ``-to``, so the
-models keep the arcs to ``scan_out`` that functional mode declares false.
-Chip timing must set that false path itself, as ``qsf_top.sdc`` does.
-
-``make check-top-views`` holds the views to the routed netlist. The abstract
-must have the frozen die size and a pin for each signal port, and each model
-must have a pin for each port. Every clock-to-output arc of the FF and TT
-models must be faster than the same arc at SS, which a model written with
-several corners loaded would fail.
-
-The pin-order files ``pins/qsf_top.pins`` and ``pins/qsf_slice.pins`` are
-frozen with the RTL and the outlines: the slice is 130.464 x 190.080 um and
-the die 330.480 x 816.480 um. The floorplans hold the layouts to these
-outlines (``frozen_outline`` and ``frozen_die`` in the flow settings), and a
-later change to either needs a reason from a report, a review or a failing
-test.
-
-3 Pin order
-===========
-
-3.1 Top
--------
-
-All host-port pins leave the south edge in the agent's order, port 0 at the
-west end and port 3 at the east end. The clock, reset, ring and scan pins
-sit between the groups of ports 1 and 2, below the spine base, where the
-``core_clk`` trunk starts. Within a host-port group the channels follow in the
-order ``req``, ``rsp``, ``snp``, ``cmp``. The bit order of each group is that
-of ``pins/qsf_top.pins``, which lists the pins from west to east. The edge
-holds 740 pins, and at four M5 tracks apart they take 152 um of it, from
-x = 89.0 to 241.3 um.
-
-3.2 Slice
+1.1 Block
 ---------
 
-Each slice pin sits on M4 on the edge that faces the spine, in the order of
-``pins/qsf_slice.pins``, which lists them from south to north. One abstract
-serves both slices of a pair: the west slice is placed R0 and the east slice
-MY, so the pins keep their y order and face each other across the spine.
-Slices are placed on a 2.16 um grid in y, which keeps their pins on M4 tracks
-and their cell rows aligned in both orientations.
+The block is placed R0, with its south edge against the north edge of the
+home agent. All 740 signal pins leave the south edge on M5, and the other
+three edges carry none. The LEF abstract obstructs M1 to M9 over the whole
+block, so no chip wire may cross it. The supply pins ``VDD`` and ``VSS`` are
+the block's straps on M7, M8 and M9 (section 2).
 
-4 Agent rules
-=============
+The outline is frozen with the RTL and the pin order, as is the slice's.
+The floorplans hold both layouts to these outlines, and the view checks of
+section 7.2 hold every hand-off to them.
+
+1.2 Pin order
+-------------
+
+The pins follow ``pins/qsf_top.pins`` from west to east, each 0.384 um long,
+four M5 tracks (0.192 um) apart with twelve tracks between groups, and
+centred on the spine. Host port 0 is at the west end and port 3 at the east
+end, and each port holds its channels in the order ``req``, ``rsp``, ``snp``,
+``cmp``, lowest bit to the west. The ring, clock, reset and scan pins stand
+between ports 1 and 2, at the foot of the spine, with ``core_clk`` at
+x = 163.500 um. Table 1 gives the span of each group (run top-r5; the pins
+have not moved since).
+
+.. table:: Table 1. Pin groups on the south edge, west to east
+
+   =========================================  =====  ===================
+   group                                      pins   x (um)
+   =========================================  =====  ===================
+   host ports 0 and 1                         340    89.004 to 158.124
+   ring, clocks, resets and scan              60     158.892 to 171.372
+   host ports 2 and 3                         340    172.140 to 241.260
+   =========================================  =====  ===================
+
+The home agent's port registers must face these spans. Each host-port
+input is registered at the block's edge and each output comes from a
+register, so the wire between the agent's register and the pin is the only
+logic outside the block on a host-port path (section 6).
+
+1.3 Slice
+---------
+
+A hierarchical flow sees the slice as a macro of 130.464 x 190.080 um. Its
+205 signal pins lie on its east edge on M4, five tracks (0.24 um) apart, in
+the order of ``pins/qsf_slice.pins`` from south to north, and its supply
+pins are M5 straps. Slice 2k is the west slice of pair k, placed R0, and
+slice 2k+1 is its mirror (MY), so both face the spine with the same pin
+order. The slices stand on a 2.16 um grid in y, which keeps their pins on M4
+tracks in both orientations.
+
+2 Power
+=======
+
+2.1 Supply feed
+---------------
+
+The block is fed from the package's bumps through its M9 straps. The
+analysis assumes bumps on a 50 um pitch for each rail, the VDD and VSS bumps
+alternating 25 um apart along each column, and each bump on a 16 um pad
+that joins every M9 strap of its net beneath it. Table 2 gives the grid
+that carries the current down to the slices and the cells.
+
+.. table:: Table 2. Top power grid
+
+   ======  ====================  =========  ==================  ==================================
+   layer   where                 width      pitch of each net   joined to
+   ======  ====================  =========  ==================  ==================================
+   M9      whole block           1.6 um     10.8 um             bump pads, M8
+   M8      whole block           1.6 um     10.8 um             M9, M7
+   M7      whole block           0.544 um   5.4 um              M8, rails by via stacks
+   M6      over each slice       0.288 um   4.32 um             slice's M5 supply pins, M7
+   M1, M2  rows of strip, spine  0.018 um   every row           M7 by via stacks
+   ======  ====================  =========  ==================  ==================================
+
+A chip grid that feeds the block at fewer points, or through M9 straps of
+another pitch, is outside the analysis below and must be analysed again.
+
+2.2 IR-drop shares
+------------------
+
+The static drop limit of 3% of VDD on each rail is shared between the
+levels, because their drops add. Each SRAM is taken at its Liberty power
+plus 1.5 mW. Table 3 gives the share of each level and the drop that
+sign-off measured.
+
+.. table:: Table 3. Static IR drop by level
+
+   ===========  ======  ===================================  =============================
+   level        share   measured                             run
+   ===========  ======  ===================================  =============================
+   qsf_slice    1.0%    0.061% on VSS, from its M5 pins      slice-s3 (layout slice-r10)
+   qsf_top      2.0%    0.73% on VDD, 0.62% on VSS, from     top-r6, repeated in top-s2
+                        the bump pads to the slice pins
+   ===========  ======  ===================================  =============================
+
+The chip's own drop from its supply to the bump pads is outside the 3% and
+belongs to the chip's budget. The block drew 333.5 mW in the sign-off of
+run top-r6, and one slice 40.3 mW in its own (run slice-s3).
+
+3 Clocks
+========
+
+3.1 Modes
+---------
+
+The block has two clocks and two modes. Table 4 gives them.
+
+.. table:: Table 4. Clocks
+
+   ============  ======  ===========  ===========  ===============================
+   clock         mode    period (ps)  uncertainty  relation
+                                      setup/hold
+   ============  ======  ===========  ===========  ===============================
+   ``core_clk``  func    1,111        30 / 8 ps    asynchronous to ``ring_clk``
+   ``ring_clk``  func    10,000       30 / 8 ps    asynchronous to ``core_clk``
+   both          shift   10,000       30 / 8 ps    in phase, ``scan_en`` = 1
+   ============  ======  ===========  ===========  ===============================
+
+In functional mode every path between the clocks passes a ``qsf_sync``
+synchronizer or data held behind a synchronized request. The constraints
+bound each direction to one ``core_clk`` period without clock latency in
+place of a clock group, and drop its hold check.
+
+3.2 Insertion delay
+-------------------
+
+The top's ``core_clk`` tree is a trunk up the spine with a tap at each pair,
+balanced to the slices' own insertion as their views give it. The hand-off
+models carry the insertion of both clocks as their shortest and longest
+clock tree paths, and the chip balances its clock tree to them. Table 5
+gives them at the sharpest input slew, from the models of the last
+hand-off (runs top-r6 and slice-r10).
+
+.. table:: Table 5. Clock tree delays of the hand-off models (ps)
+
+   ======  ============  ================  ================
+   corner  clock         qsf_top           qsf_slice
+   ======  ============  ================  ================
+   SS      ``core_clk``  701.7 to 816.9    316.1 to 350.9
+   SS      ``ring_clk``  442.4 to 502.8    94.4 to 110.4
+   TT      ``core_clk``  517.5 to 597.6    224.1 to 248.6
+   TT      ``ring_clk``  323.3 to 367.9    66.6 to 77.5
+   FF      ``core_clk``  405.4 to 470.6    169.1 to 189.8
+   FF      ``ring_clk``  253.5 to 292.6    50.4 to 58.8
+   ======  ============  ================  ================
+
+The delays grow with the input slew, by about 60 ps for the block at SS
+over the models' range. Flat timing of top-r6 with slice-r10, with the
+input driver of section 6, put the mean late ``core_clk`` arrival at each
+slice's registers at 797.0 to 837.1 ps at SS and 455.0 to 485.8 ps at FF,
+and the top's own registers at a mean of 987 ps at SS. The host-port
+budgets of section 6 count from the mean arrival at the block's registers,
+so any difference between the agent's register clock and that arrival comes
+out of the agent's 445 ps, one for one.
+
+3.3 Clocks in shift mode
+------------------------
+
+In shift mode both clocks must come from one source, in phase at the
+block's pins. Skew between the two pins adds to, or takes from, the lead of
+``ring_clk`` over ``core_clk`` inside the slices, one for one. That lead
+sets the hold of the ring stations' registers into the first ``core_clk``
+scan flops. On top-r6 ``ring_clk`` led by 272.8 to 314.6 ps at SS and 143.5
+to 184.4 ps at FF, and flat shift hold failed inside the slices (-46.7 ps at
+FF, 283 ends, all on D pins that a shifting flop does not sample). The trial
+top-r8 delayed ``ring_clk`` at its root to a lead of 130 ps on estimated
+wires, and flat shift hold then met inside every slice with +25.5 ps at SS
+and +10.2 ps at FF. Commit ``31fe567`` takes that delay into the top's
+layout. The skew between the two clock pins in shift mode must stay well
+below the hold margin of the layout handed off, about 10 ps at FF on
+top-r8.
+
+4 Resets
+========
+
+4.1 Each reset alone
+--------------------
+
+Both resets are active low, asynchronous at the block's pins and
+synchronized inside, each in the domain it resets. Either may come alone, in
+any order, or overlapping the other. Each must be held low for at least 16
+cycles of its own clock with that clock running, and ``ring_clk`` must also
+run during a core reset, because a core reset resets the ring too. The
+outputs of a domain take their reset values by the fourth rising edge of its
+clock after its reset falls. Table 6 gives what each reset does on its own.
+
+.. table:: Table 6. Each reset alone
+
+   ================  ==============================================================
+   reset             effect
+   ================  ==============================================================
+   ``core_rst_n``    Every core register and every slice register is reset, and
+                     the directory is left empty. Requests, responses, snoops and
+                     walks in flight are dropped and every output valid is low.
+                     ``hp<p>_cmp_ready`` is low during the reset and high from the
+                     first cycle after it. The slices leave core reset 9
+                     ``ring_clk`` cycles after ``core_rst_n`` rises, then each
+                     writes all 256 rows of its SRAMs, and every
+                     ``hp<p>_req_ready`` stays low until all eight have finished.
+                     The ring is in reset from the fall of ``core_rst_n`` until 16
+                     ``ring_clk`` cycles after its rise. A ring message in flight
+                     is lost without a reply, and ``ring_in_ready`` is low until
+                     that reset has passed the whole ring.
+   ``ring_rst_n``    ``ring_in_ready`` and ``ring_out_valid`` are low until the
+                     reset has passed the whole ring, one station a ring cycle. A
+                     message in flight is lost without a reply, and a write that
+                     had reached a station's core side lands. The core's
+                     registers and host-port traffic are not affected.
+   ================  ==============================================================
+
+After a core reset the agent must drop every completion of a snoop sent
+before it, and must invalidate every host copy of the window before its
+traffic resumes, because the directory is empty. Integration waits for
+``hp<p>_req_ready`` and ``ring_in_ready`` to rise rather than counting
+cycles.
+
+4.2 Power-on
+------------
+
+No order of the resets is required at power-on. A core reset alone brings up
+both the core and the ring. A ring reset alone brings up the ring only. The
+core's outputs then stay unknown until a core reset, and an access to a
+slice's registers before then gets no defined reply. In each slice the ring
+station's core side serves the ring only once it has seen its station's
+ring reset since its own core reset began, so a station that a reset has
+not yet reached is never taken for an access.
+
+The layouts of runs top-r6 and slice-r10 predate commit ``ff3c616``. On them
+a core reset leaves the ring as it is, and a ring access that meets a core
+reset replies ``RESET_ABORT``. At power-on both resets must then be low
+together, with both clocks running, for at least 16 ``ring_clk`` cycles
+before ``core_rst_n`` rises, so that the ring reset has reached every
+station first.
+
+4.3 Timing
+----------
+
+Each reset enters its own ``qsf_reset_sync``, whose clear is asynchronous.
+The constraints bound the path from ``core_rst_n`` to one ``core_clk``
+period and the path from ``ring_rst_n`` to one ``ring_clk`` period, without
+clock latency and with no hold check. A chip reset driver needs no timing
+relation to either clock beyond a clean edge.
+
+5 Scan
+======
+
+5.1 Chains
+----------
+
+The block has 18 chains, two a slice and two for the top's own flops, all
+shifted on ``scan_en`` = 1 with both clocks at 10 ns in phase. Every scan
+register is an ``SDFH`` flop, which has only an inverted output. Chain 0 of
+every level starts in a ring station, so its ``ring_clk`` flops shift
+first, and it passes once into ``core_clk`` through a lockup latch (DLLx1,
+open while ``ring_clk`` is low). Table 7 gives the chains as the scan trace
+found them in the routed netlists of top-r6 and slice-r10.
+
+.. table:: Table 7. Scan chains
+
+   ==========================  ====================  ======  ========  ======================  ===================
+   top ports                   registers             length  polarity  clocks in shift order   lockup latch
+   ==========================  ====================  ======  ========  ======================  ===================
+   ``scan_in[2k]``,            ``u_slice<k>``,       4,207   inverted  ``ring_clk`` 74,        ``scan_lockup_0``
+   ``scan_out[2k]``            chain 0                                 ``core_clk`` 4,133      in the slice
+   ``scan_in[2k+1]``,          ``u_slice<k>``,       4,207   inverted  ``core_clk`` 4,207      none
+   ``scan_out[2k+1]``          chain 1
+   ``scan_in[16]``,            top, chain 0          2,977   inverted  ``ring_clk`` 86,        ``scan_lockup_16``
+   ``scan_out[16]``                                                    ``core_clk`` 2,891
+   ``scan_in[17]``,            top, chain 1          2,978   true      ``core_clk`` 2,978      none
+   ``scan_out[17]``
+   ==========================  ====================  ======  ========  ======================  ===================
+
+Slice k is 0 to 7. Polarity is that of the bit at ``scan_out`` against the
+bit shifted in. The even ``scan_in`` ports belong to ``ring_clk`` and the
+odd ones to ``core_clk``. The longest chain takes 4,207 shift cycles, or
+42.07 us at 10 ns. The stages of every synchronizer stay together and in
+order, and no chain ends on a first stage. The top's three reset
+synchronizers are not on a chain.
+
+5.2 Shift timing
+----------------
+
+In shift mode the tester has half the 10 ns period outside the block at
+every port, scan ports included (section 6). ``scan_en`` is held by case
+analysis in both modes, so its own switching is not timed. It reaches its
+SE and test-enable pins through trees of buffers and inverters that repair
+builds (8,422 pins and 371 cells in a slice, run slice-r9). It must
+therefore change only while both clocks are stopped, at least one shift
+period (10 ns) before either clock rises again. Capture, with ``scan_en`` low between
+shifts, has not been simulated.
+
+6 Port budgets
+==============
+
+The port delays of the hand-off SDC count from the mean clock arrival at
+the block's registers, which the sign-off helper picks as one register's
+clock pin on the routed tree, and the SDC names that register. Inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. Table 8 gives the
+time that each port leaves outside the block. The two resets are
+asynchronous and bounded as section 4.3 gives.
+
+.. table:: Table 8. Top port budgets outside the block (ps)
+
+   =============================================  ========  =====  =========  =========
+   ports                                          clock     mode   input      output
+   =============================================  ========  =====  =========  =========
+   ``hp<p>_*``                                    core      func   445        445
+   ``ring_in_*``, ``ring_in_ready``,              ring      func   5,000      5,000
+   ``ring_out_*``
+   ``scan_in``, ``scan_out``                      -         func   false      false
+   every port                                     both      shift  5,000      5,000
+   =============================================  ========  =====  =========  =========
+
+The home agent takes up to 445 ps of each ``core_clk`` cycle on its side of
+a host-port pin, from its register's clock edge to the pin for an input and
+from the pin to its register's setup for an output. The ring crosses the
+chip, so half of its period is left outside. In functional mode the scan
+ports are false paths, because the chains carry data only in shift mode.
+
+The slice's own budgets matter only to a flow that times the slices as
+separate macros. They were derived from flat timing of run top-r5 and stand
+in the slice's SDC. Table 8a gives them.
+
+.. table:: Table 8a. Slice port budgets outside the slice (ps)
+
+   ==========================================  ======  =====  =========  =========
+   ports                                       clock   mode   input      output
+   ==========================================  ======  =====  =========  =========
+   request, response, snoop and completion     core    func   611        700
+   channels, ``core_rst_n``, ``scan_in[1]``,
+   ``scan_out``
+   ``slice_id``                                core    func   10
+   ``ring_rst_n``, ``ring_in_*``,              ring    func   5,500      4,500
+   ``ring_out_*``, ``ring_rst_out_n``,
+   ``scan_in[0]``
+   ``scan_in``, ``scan_out``                   both    shift  6,000      6,000
+   every other port                            both    shift  5,000      5,000
+   ==========================================  ======  =====  =========  =========
+
+On top-r6 the top used 738.0 ps after ``cmp_ready`` and 720.0 ps after
+``snp_data[13]`` against the 700 ps of the outputs, although flat timing
+met. The trial top-r8 used at most 707.5 ps.
+
+7 Hand-off
+==========
+
+7.1 Files
+---------
+
+``make handoff`` lays out both levels and writes the files of Table 9 into
+``build/handoff/qsf_slice/`` and ``build/handoff/qsf_top/``, each folder with
+a ``SHA256SUMS`` of its files. ``make handoff-files`` writes the same files
+from the routed layouts as they stand, without laying them out again. The
+Run column gives the layout runs of the last hand-off built, with the
+sign-off run of the same layout. None of the files is committed.
+
+.. table:: Table 9. Hand-off files
+
+   ================================  ===========================================  ===================  ====================
+   file                              contents                                     target               run
+   ================================  ===========================================  ===================  ====================
+   ``qsf_top.v``                     routed netlist with the scan chains,         route-top            top-r6 (top-s2)
+                                     fillers left out; the slices are
+                                     instances of ``qsf_slice``, linked by name
+   ``qsf_top.gds``                   routed layout merged with the cells and      gds-top              top-r6 (top-d1)
+                                     eight copies of ``qsf_slice.gds``
+   ``qsf_top.lef``                   abstract, written at SS                      abstract-top         top-r6
+   ``qsf_top_ss.lib``, ``_tt``,      timing model of each corner                  abstract-top         top-r6
+   ``_ff``
+   ``qsf_top_ss.spef``, ``_tt``,     parasitics of the top's nets, ending at      route-top            top-r6
+   ``_ff``                           the slice pins
+   ``qsf_top_func.sdc``,             constraints of each mode as the timer        handoff-files-top    top-r6
+   ``qsf_top_shift.sdc``             holds them on the routed top
+   ``qsf_top.pins``                  frozen pin order, from ``pins/``             handoff-files-top    -
+   ``qsf_top_latency.txt``,          farthest-slice latency of the netlists       latency-netlist      top-r6, slice-r10
+   ``qsf_top_latency.log``           and the testbench's log
+   ``qsf_top_scan_chains.txt``       chains traced in the netlists                handoff-files-top    top-r6, slice-r10
+   ``qsf_slice.v``                   routed slice netlist, module ``qsf_slice``   route-slice          slice-r10 (slice-s3)
+   ``qsf_slice.gds``                 routed slice layout                          gds-slice            slice-r10 (slice-s3)
+   ``qsf_slice.lef``                 abstract, written at SS                      abstract-slice       slice-r10
+   ``qsf_slice_ss.lib``, ``_tt``,    timing model of each corner                  abstract-slice       slice-r10
+   ``_ff``
+   ``qsf_slice_ss.spef``, ``_tt``,   parasitics of the slice                      route-slice          slice-r10
+   ``_ff``
+   ``qsf_slice_func.sdc``,           constraints of each mode as the timer        handoff-files-slice  slice-r10
+   ``qsf_slice_shift.sdc``           holds them on the routed slice
+   ``qsf_slice.pins``                frozen pin order, from ``pins/``             handoff-files-slice  -
+   ================================  ===========================================  ===================  ====================
+
+The corners are SS (0.63 V, 100 C) for setup and hold, FF (0.77 V, 0 C)
+for hold, and TT. The kit has one set of extraction rules, so the three
+SPEF files of a level hold one extraction under three names. The top's
+netlist and the slice's netlist together make the whole block, and the
+latency run and the scan trace read exactly these two files.
+
+The hand-off SDC files are written by the timer from the committed
+constraints on the routed block, so they need none of the project's
+helpers. Each is read back in a session of its own, and the hand-off stops
+unless it gives the same worst setup and hold slack as the committed file
+(+39.11 and +25.47 ps for the slice in functional mode on slice-r10). The
+scan trace and the latency run also read the committed RTL and testbench,
+so they refuse netlists of an older RTL than the checkout's.
+
+7.2 Views
+---------
+
+Each Liberty model is written in a session that has only its own corner
+loaded, since a fast model written beside the slow views took their
+clock-to-output. The models are written from the functional constraints
+without the input driving cell, which the model writer would add to every
+arc, so the chip's own drivers apply. The model writer also leaves out
+exceptions given with ``-through`` or ``-to``, so the models keep the arcs to
+``scan_out`` that functional mode declares false, and chip timing must set
+that false path itself, as ``qsf_top_func.sdc`` does. Each model's
+``area`` is the area of the cells and SRAMs (114,654 um2 for the block),
+not of the outline, so the footprint is the LEF ``SIZE``.
+
+``make check-top-views`` and ``make check-slice-views`` hold the views of a
+level to its routed netlist with ``scripts/check_views.py``. The abstract
+must have the frozen outline, a pin for each port with the netlist's
+direction, every signal pin on one edge and one layer in the order of the
+pin file, and power and ground pins. Each model must have a pin for each
+port, and every clock-to-output arc of FF and TT must be faster than the
+same arc at SS. Every model must carry the clock tree delay of both clocks,
+less at FF and TT than at SS. ``make check-slice-views-cases`` requires the
+check to refuse six damaged copies of the slice's views
+(``tests/cases/sliceviews_*.sed``) each for its own reason, and ``make
+check-top-views-cases`` five of the top's. Both hand-off targets stop when a
+check fails.
+
+8 Rules for the home agent
+==========================
 
 The filter's correctness depends on the following rules at the home agent.
-The agent must keep all of them.
 
 1. The agent accepts snoops on ``hp<p>_snp`` without waiting for the filter
-   to accept requests or for any response. A full victim buffer can then
+   to accept requests or for any response, so that a full victim buffer can
    always drain.
 2. A snoop can overtake the response that granted its line to the same host,
    because the two leave on different ports. The agent completes the snoop at
@@ -128,95 +477,38 @@ The agent must keep all of them.
    whose insert is still walking can arrive before the response to that
    insert, even on one port.
 
-5 Reset sequencing
-==================
+9 Latency
+=========
 
-Both resets are asynchronous and independent, and either may be asserted
-alone at any time. Each must be held low for at least 16 cycles of the clock
-of its domain with that clock running, as section 7 of the specification
-states. Table 5-1 gives what integration sees after each reset ends.
+The farthest slices (6 and 7, the north pair) answer a lookup without
+contention in 11 cycles against the limit of 12, counted from the edge that
+accepts the request to the edge that accepts the response. The top
+testbench measures it on the RTL and on the routed netlists of both levels
+(``make latency-netlist``), and the hand-off carries the netlist run's
+figure with the hashes of the netlists that it read. The netlists of top-r6
+and slice-r10 gave 11 cycles with ``BENCH PASS``. Slices 4 and 5 also take
+11 cycles, and slices 0 to 3 take 9.
 
-.. table:: Table 5-1. After a reset
+10 Caveats
+==========
 
-   ================  ==========================================================
-   reset             ports
-   ================  ==========================================================
-   ``core_rst_n``    ``hp<p>_req_ready`` rises once all slices have cleared
-                     their SRAMs (256 cycles and the reset pipeline).
-                     ``hp<p>_cmp_ready`` is high from the first cycle.
-                     ``ring_in_ready`` is low during the reset, and a ring
-                     access that meets it replies ``RESET_ABORT``.
-   ``ring_rst_n``    ``ring_in_ready`` rises once the reset has passed the
-                     whole ring. Host-port traffic is not affected.
-   ================  ==========================================================
+The platform's SRAM ``fakeram_256x64`` has a typical timing view only,
+which the constraints use at every corner with 10% derates on its own
+delays. Every figure that includes an SRAM is an estimate: the slack of
+paths through the SRAMs, the arcs of the models that pass them, the power,
+and the IR drop, which adds 1.5 mW to each SRAM's Liberty power.
 
-At power-on both resets are held low together, with both clocks running,
-for at least 16 cycles of ``ring_clk`` before ``core_rst_n`` rises, so that
-the ring reset has passed every station first (section 7 of the interface
-specification). Integration then waits for the ready outputs rather than
-counting cycles.
+The platform ships no layout of the SRAM, so each of the 64 SRAMs is an
+empty cell in both GDS files, with only its place and name. DRC therefore
+saw the SRAMs' pins and obstructions as the abstract draws them, and the
+wires and vias around them, but nothing inside them. LVS compared the SRAMs
+at their pins as black boxes, so their inner connections and supply are
+unchecked. DRC also ran on a sample of windows: 56 of the slice's 280
+(slice-s3) and 558 of the block's 2,788 (top-d1). The block's sample found
+36 M4 spacing markers beside the pins of SRAMs 2 and 6 inside every slice,
+where the slice's sample had drawn no window. Commit ``8c2e2ee`` moves the
+slice's M5 straps off those pin columns for the next slice layout.
 
-6 Clocks and constraints
-========================
-
-The block has two clocks and two modes. Table 6-1 gives the constraints that
-the hand-off SDC holds.
-
-.. table:: Table 6-1. Clock and port constraints
-
-   =====================================  ============================================
-   item                                   value
-   =====================================  ============================================
-   ``core_clk``, ``func``                 1.111 ns
-   ``ring_clk``, ``func``                 10 ns, asynchronous to ``core_clk``
-   both clocks, ``shift``                 10 ns, in phase, ``scan_en`` = 1
-   uncertainty                            30 ps setup, 8 ps hold
-   host-port input and output delay       445 ps, ``func``
-   ring input and output delay            5.0 ns, ``func``
-   all ports, ``shift``                   5.0 ns input and output delay
-   input driver                           ``BUFx4_ASAP7_75t_R``
-   output load                            4 fF
-   corners                                SS, 0.63 V, 100 C (setup and hold),
-                                          FF, 0.77 V, 0 C (hold)
-   =====================================  ============================================
-
-The 445 ps delays assume that the agent's port registers are clocked in phase
-with ``core_clk`` at the block's pin. The block's ``core_clk`` insertion delay
-is reported with the views, so that the agent's clock tree can be balanced to
-it. Host-port inputs are registered at the boundary, and all outputs come
-from registers. The only paths between the two clocks pass synchronizers or
-the ring station's handshake, and the SDC places the clocks in separate
-groups.
-
-The scan ports carry 18 chains, two a slice and two for the top, with
-``scan_in[2k]`` and ``scan_in[2k+1]`` serving slice k and ``scan_in[16]`` and
-``scan_in[17]`` the top. Section 8 of the specification gives their order.
-
-7 IR-drop share
-===============
-
-The static IR-drop limit of 3% per rail is shared between the levels: 1.0%
-within each slice, from its supply pins, and 2.0% within the top, from the
-points at which the chip feeds the M8 and M9 mesh. The analysis assumes
-bumps on a 50 um pitch for each rail, the VDD and VSS bumps alternating
-25 um apart along each column, each on a 16 um pad that joins every M9 strap
-of its net under it. The chip's drop to those points is
-outside the block's 3% and belongs to the chip's budget. Each SRAM is taken at
-its Liberty power plus 1.5 mW.
-
-8 Farthest-slice latency
-========================
-
-The latency limit of 12 cycles applies to slices 6 and 7, the north pair,
-which are farthest from the ports. The top testbench measures it as follows.
-After reset and initialization, with no other traffic, it sends ``LOOKUP``
-requests that hit in slices 6 and 7, one at a time, from each host port in
-turn, while its agent holds ``hp<p>_rsp_ready`` high. For each it counts
-``core_clk`` rising edges from the edge that accepts the request to the edge
-that accepts the response, and it prints the largest count as
-``FIGURE far_slice_latency_cycles``. The bench fails when the figure exceeds
-12.
-
-The figure is taken on the RTL and on the netlists of the top and its slices.
-The latency budget of the specification gives 11 cycles, with one in hand.
-The measured figure is recorded in ``runs/`` with the run that produced it.
+The layouts of the last hand-off predate commit ``ff3c616`` (section 4.2)
+and miss flat shift hold (section 3.3). Both are mended in the layouts now
+being made.
