@@ -389,7 +389,8 @@ request sets the reply bit and the status field to 0.
    0       ``OK``            done
    1       ``REJECTED``      a write the register refused; nothing changed
    2       ``NO_TARGET``     no such station or register; nothing changed
-   3       ``RESET_ABORT``   core reset met the access; its effect is unknown
+   3       ``RESET_ABORT``   the slice's core side was reset since the ring's
+                             last reset; its effect is unknown
    ======  ================  ==================================================
 
 6.2 Slice registers

@@ -480,8 +480,11 @@ tracker entry remains, and otherwise rejects it and counts it in
 
 Bytes that are not addressed to a station pass it through one register, one
 station per ring cycle. The ring carries one message at a time, and the reply
-takes the place of the request at the addressed station. An access that meets
-a core reset replies ``RESET_ABORT``.
+takes the place of the request at the addressed station. At the top a core
+reset resets the ring as well, so an access that meets it is lost without a
+reply. A slice's station on its own replies ``RESET_ABORT`` to an access that
+meets its core reset, or that comes before the station has seen a ring reset
+since its core reset began.
 
 3.10 Bank budget
 ----------------
