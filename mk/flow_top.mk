@@ -56,7 +56,9 @@ $(eval $(call top_stage,7_clock,6_place_repair,top_clock,flow/qsf_top/clock.tcl)
 $(eval $(call top_stage,8_shift_hold,7_clock,top_shift_hold))
 $(eval $(call top_stage,9_global_route,8_shift_hold,top_global_route))
 $(eval $(call top_stage,10_detail_route,9_global_route,top_detail_route))
-$(eval $(call top_stage,11_final,10_detail_route,top_final))
+$(eval $(call top_stage,10_eco,10_detail_route,top_eco,flow/stages/eco_procs.tcl flow/stages/eco_repair.tcl \
+    flow/qsf_top/eco.tcl))
+$(eval $(call top_stage,11_final,10_eco,top_final))
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 gpl-top:       $(TOP_DIR)/4_scan_stitch.odb

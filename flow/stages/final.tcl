@@ -4,7 +4,7 @@
 
 source flow/lib/stage.tcl
 
-stage_open 10_detail_route
+stage_open 10_eco
 
 # ----------------------------------------------------------------------------
 # Fillers

@@ -4,7 +4,7 @@
 
 source flow/qsf_top/procs.tcl
 
-top_open 10_detail_route
+top_open 10_eco
 
 # ----------------------------------------------------------------------------
 # Fillers
