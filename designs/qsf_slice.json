@@ -63,10 +63,12 @@
    "+test=evict_all",
    "+test=directed",
    "+test=collide",
-   "+test=walk_race",
+   "+test=walk_race +then=held_reset",
    "+test=backpressure",
    "+test=ecc_ring",
    "+test=resets",
+   "+test=core_alone",
+   "+test=ring_alone",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ]

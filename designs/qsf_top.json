@@ -70,11 +70,14 @@
    "+test=routing",
    "+test=core_reset",
    "+test=ring",
+   "+test=core_alone",
+   "+test=ring_alone",
    "+test=backpressure",
    "+test=overtake",
    "+test=random +seed=1",
    "+test=ageing",
-   "+test=bursts"
+   "+test=bursts",
+   "+test=reset_accept"
   ]
  },
  "spec": "doc/interface.rst",

@@ -37,6 +37,13 @@ first reads ``WALK`` after the first core reset and takes ``N_CAND`` from its
 vector file names the ``N_CAND`` that it was generated for, and a file made
 for another value fails the run before any of its requests is sent.
 
+The resets reach the slice as the top delivers them (specification, section
+4.5). At power-on and at every core reset outside the reset runs, the ring
+reset falls with the core reset and rises 12 ring cycles after it, so the
+station's core side has seen its ring reset when it starts and serves the
+ring. A core reset that ends after the station's last ring reset is applied
+only in the reset runs, where every access must then be refused.
+
 Cycles are counted from the first rising edge at which the slice samples
 ``core_rst_n`` high, and restart after every core reset. A request that the
 vectors schedule for cycle c is transferred on that edge, or later only when
@@ -100,7 +107,11 @@ names it. Table 1-1 lists the checks.
                                         answered more than 5 cycles after the edge that took it
    reset                                a ready or valid output is high from the second edge of core
                                         reset on, or a request is taken before 256 cycles of
-                                        initialisation
+                                        initialisation; a ring access during a core reset, or after
+                                        a core reset and before the next ring reset, gets anything
+                                        but ``RESET_ABORT`` with data 0; a write refused so is found
+                                        to have landed; the access in the first cycle after that
+                                        ring reset is not served
    ring                                 a reply's header, register or value is wrong, a message
                                         to another station comes back changed, a reply is not six
                                         consecutive bytes, ``ring_out_valid`` is high in ring
@@ -242,7 +253,9 @@ the four oldest open victims.
 
 Table 1-3 lists the runs. Each is selected by ``+test=NAME``; the sign-off
 harness appends ``+period_ns``. The times are those of the sign-off run of
-section 1.6.
+section 1.6, except for the three reset runs, which were timed on the RTL of
+commit ff3c616, and the ``walk_race`` run with ``held_reset``, timed on the
+RTL of commit d947efc.
 
 .. table:: Table 1-3. Slice testbench runs
 
@@ -257,7 +270,8 @@ section 1.6.
    ``+test=directed``                ``slice_directed.hex``, then after a core reset                  1.66 s
                                      ``slice_ageing.hex``
    ``+test=collide``                 ``slice_collide.hex``                                            0.10 s
-   ``+test=walk_race``               ``slice_walk_race.hex``                                          1.99 s
+   ``+test=walk_race``               with ``+then=held_reset``: ``slice_walk_race.hex``, then         2.61 s
+                                     ``held_reset`` (below)
    ``+test=backpressure``            12 lines of 16 sharers, fill to 85%, then traffic with           0.31 s
                                      ``rsp_ready`` and ``snp_ready`` low in long stretches, snoops
                                      answered after 300 cycles, 5% stale completions
@@ -265,11 +279,26 @@ section 1.6.
                                      sent at another offset (two cycles apart), a seed write
                                      refused, single-bit injections under traffic, then
                                      ``slice_ecc.hex``
-   ``+test=resets``                  core reset in mid-traffic with victims and snoops open and a     0.21 s
-                                     request waiting from the first cycle after it, lookups of all
-                                     lines held before, a completion from before the reset, a ring
-                                     access during core reset, ring reset in mid-traffic with a
-                                     message cut off and an access in its first cycle
+   ``+test=resets``                  core reset alone in mid-traffic with victims and snoops open,    0.29 s
+                                     a ring access during it, a request and a ring access from the
+                                     first cycle after it, lookups of all lines held before, a
+                                     completion from before the reset; reads and writes refused
+                                     with ``RESET_ABORT`` until a ring reset in mid-traffic, whose
+                                     first-cycle access finds ``WALK`` and ``INJECT`` unwritten;
+                                     a second ring reset in mid-traffic with a message cut off and
+                                     an access in its first cycle
+   ``+test=core_alone``              core reset alone at power-on with ``ring_rst_n`` high from       0.09 s
+                                     time 0: an access during the reset, then host traffic (600
+                                     lines, then a 25% mix) while reads and writes of five
+                                     registers are refused with ``RESET_ABORT``; the first ring
+                                     reset ends the refusals from its first cycle, and no refused
+                                     write landed
+   ``+test=ring_alone``              ring reset alone at power-on with ``core_rst_n`` high from       0.05 s
+                                     time 0: messages to stations 2, 6, 8 and 13 pass unchanged
+                                     while the core was never reset; then a core reset as the top
+                                     delivers it, a request waiting from its first cycle and an
+                                     access in the first cycle after the ring reset, then host
+                                     traffic and register accesses
    ``+test=random +seed=1``          fill to 63% to 97%, then a random mix, limits and delays,        0.32 s
                                      same-line collisions, reserved opcodes, wrong slices and
                                      back-pressure
@@ -278,6 +307,26 @@ section 1.6.
 
 The workload figure is printed whatever its value, and the throughput goal is
 judged by sign-off.
+
+Sign-off takes twelve runs at most, so a run may name a second test with
+``+then=NAME``, which starts after the first has drained. The ``walk_race``
+run continues with ``held_reset``, which covers the response queue's held
+places across a core reset (section 3.4 of the specification). Its rounds
+start from a core reset and write every seed to 0, so that each way indexes
+set ``addr[11:3]`` and the fifth line of a set walks and evicts. A round
+fills the victim buffer with sixteen victims whose completions are held back,
+lowers ``rsp_ready`` and sends three lookups, then an insert that must evict
+and a lookup of its line on the next cycle. The insert's walk cannot decide,
+so the lookup's ``RETRY`` takes the held place at queue slot 2 behind
+responses in the output register and slots 0 and 1. A core reset of 4 to 11
+cycles follows. After it, an insert walks with a lookup of its line on the
+next cycle and six lookups of other lines a gap later, one a cycle. The gap
+of the rounds runs over seven values around the one whose first lookup
+reaches the queue on the same edge as the walk's fill, found from the latency
+of a walk measured first. Every tag must come back exactly once. On the
+response queue of commit 31fe567, whose held flags kept their value through a
+core reset, the round with that gap returned the walk's response twice and
+lost the first lookup's.
 
 1.5 Protocol model cases
 ------------------------
@@ -411,6 +460,20 @@ The testbench and model take the following readings.
   and valid outputs must be low from the second rising edge of a core reset.
   The bound of four edges in section 7 of the interface applies at the top,
   where the resets are synchronized first.
+* A core that was never reset (``ring_alone``) has no defined outputs, so
+  the testbench neither drives nor samples the host ports before the first
+  core reset, and sends no message to the slice's own station before it.
+* A station whose ring side was never reset may start in any state. From
+  some of them, such as its request flag set while it is idle, the next
+  access waits in the station for an acknowledge that the core side holds
+  high and is never answered, although section 3.9 of the specification
+  promises ``RESET_ABORT`` for every access to a slice whose ring was never
+  reset. An access during a core reset is answered ``RESET_ABORT`` by the
+  ring side itself and leaves the station idle with no request raised. The
+  ``core_alone`` run therefore lets the station run for 24 ring cycles,
+  ignoring what it sends, and makes one access during the power-on core
+  reset before it judges any reply. Without that access the run fails from
+  an all-ones start, with no reply to its first read.
 * A reserved opcode to a line in the victim buffer or to a line whose insert
   walks may get ``ERROR`` or ``RETRY``.
 * A request from the insert's own port to a line whose walk waits answers
@@ -442,6 +505,10 @@ decisions in flight with both entries of the first held is not reached
 must not deadlock, but ``req_ready`` is not measured during it. The request
 rate is checked only in lookup bursts at ``AGE_RATE`` 0.
 
+The ``core_alone`` run needs a simulator that starts every register at a
+value. In the four-state simulator its station's ring side stays X, its
+first access gets no reply, and the run fails.
+
 2 Top testbench
 ===============
 
@@ -471,11 +538,13 @@ the falling edge. Latencies are counted in rising edges of ``core_clk``.
 
 Resets are asserted and released at random points inside a cycle and held
 for 20 cycles of their clock or longer. At power-on both resets stay low
-together for 20 ring cycles, as section 7 of the interface specification
-requires, and are then released in a random order. The testbench uses its
-own random generator, seeded from the run's name and ``+seed``, so a run
-repeats in any simulator. ``+trace=LINE`` (the line address in hexadecimal)
-prints every request, response and snoop of one line.
+together for 20 ring cycles and are then released in a random order, except
+in the two single-reset runs, which hold the other pin high from time 0
+(section 7 of the interface specification requires no order). The
+testbench uses its own random generator, seeded from the run's name and
+``+seed``, so a run repeats in any simulator. ``+trace=LINE`` (the line
+address in hexadecimal) prints every request, response and snoop of one
+line.
 
 2.2 Agent
 ---------
@@ -563,14 +632,18 @@ lists the checks.
    core reset                           from the fourth edge after ``core_rst_n`` falls a
                                         ``req_ready``, ``rsp_valid``, ``snp_valid`` or
                                         ``cmp_ready`` is not low; ``req_ready`` rises within
-                                        256 cycles of the release; ``cmp_ready`` is low 6 or more
-                                        cycles after the release; ``ring_in_ready`` is high 5 or
-                                        more ring cycles into the reset; a request or ring byte
-                                        waiting through the reset is not taken on the first
-                                        ready cycle
+                                        256 cycles of the ninth ring edge after the release, the
+                                        slices' own release; ``cmp_ready`` is low 6 or more
+                                        cycles after that; ``ring_in_ready`` is high 5 or
+                                        more ring cycles into the reset, or rises fewer than 16
+                                        ring cycles after it; ``ring_out_valid`` is high from the
+                                        fourth ring edge of the reset; a message in flight at the
+                                        reset gets a reply; a request or ring byte waiting
+                                        through the reset is not taken on the first ready cycle
    ring reset                           from the fourth edge after ``ring_rst_n`` falls
-                                        ``ring_in_ready`` or ``ring_out_valid`` is high; a
-                                        message cut by the reset gets a reply
+                                        ``ring_in_ready`` or ``ring_out_valid`` is high;
+                                        ``ring_in_ready`` rises fewer than 9 ring cycles after
+                                        the release; a message cut by the reset gets a reply
    ring protocol                        ``ring_in_ready`` falls inside a message or is high
                                         between a message's last byte and its reply's last byte;
                                         a reply byte comes with no message open; a reply is not
@@ -596,6 +669,8 @@ lists the checks.
                                         not find its line fails as a response value
    request rate                         fewer than nine lookups in ten cycles are taken from a
                                         burst of all four ports to one slice at ``AGE_RATE`` 2
+   slices held                          a port takes a request or a completion before the ninth
+                                        ring edge after ``core_rst_n`` rises
    holders                              a host recorded by the agent is not a sharer
    liveness                             the run is not idle for 100 cycles in a row within 8,000
                                         cycles after traffic stops, or the watchdog of 60 us
@@ -630,15 +705,27 @@ latency. Table 2-2 lists the runs, each selected by ``+test=NAME``.
                                      cycle; cluster evictions in all slices until every host has
                                      been snooped; a random mix; register sweep of slices 0 to 3
    ``+test=core_reset``              core reset in mid-traffic with completions open, a
-                                     ring read cut by it (``RESET_ABORT``), a ring read and a
-                                     request on every port waiting through it, ``VALID`` after
-                                     it, a completion from before it, then traffic again
+                                     ring read in flight, which the reset of the ring loses, a
+                                     ring read and a request on every port waiting through it,
+                                     ``VALID`` after it, a completion from before it, then
+                                     traffic again
    ``+test=ring``                    seed writes to an empty slice, messages to stations 9 to 15
                                      and to unknown registers under traffic, ring reset in the
                                      middle of a message and of a reply with traffic running and
                                      an access in its first cycle, seed writes refused, single
                                      and double ECC errors injected at slice 7, then a core reset
                                      with a ring read waiting through it
+   ``+test=core_alone``              core reset alone at power-on with ``ring_rst_n`` high from
+                                     time 0; a ring read of slice 7 and a request on every port
+                                     waiting through it, then traffic to every slice with the
+                                     register reset values and write masks of slices 2 and 3
+   ``+test=ring_alone``              ring reset alone at power-on with ``core_rst_n`` high from
+                                     time 0; the host ports are neither driven nor judged, the
+                                     top ``ID`` read and write and messages to stations 9, 12
+                                     and 15 answered before any core reset; then a core reset
+                                     with a ring read of slice 2 and a request on every port
+                                     waiting through it, and traffic with the registers of
+                                     slices 4 and 5 checked
    ``+test=backpressure``            long random stretches of ``rsp_ready`` and ``snp_ready`` low
                                      on every port with cluster evictions and stale completions,
                                      every response channel stopped until every ingress queue is
@@ -669,7 +756,20 @@ latency. Table 2-2 lists the runs, each selected by ``+test=NAME``.
                                      with lookups that miss in between, then ``REJECTED`` of every
                                      slice; a burst of lookups from all four ports to each slice in
                                      turn at ``AGE_RATE`` 2
+   ``+test=reset_accept``            a stale completion and an insert offered on every port from
+                                     the rise of ``core_rst_n``, at power-on and after a core reset
+                                     alone in mid-traffic with snoops open; each completion and
+                                     request taken only after the slices leave core reset, and
+                                     ``STALE_CMP`` of the four slices named
    ================================  ===============================================================
+
+In every run a monitor checks the transfers at all four ports from each rise
+of ``core_rst_n`` until the ninth ring edge after it, when the slices leave
+core reset (section 7 of the interface specification). The ``reset_accept``
+run keeps every ``cmp_valid`` high through that time. On the top of commit
+31fe567, whose ingress queues and completion router left reset with the
+synchronized ``core_rst_n``, it failed at power-on and after the core reset,
+with a completion taken on every port in the first ring cycle after the rise.
 
 2.6 Figures
 -----------
@@ -716,9 +816,17 @@ The testbench takes the following readings.
   section 7 of the interface specification allows. The agent takes nothing
   while a reset is low, so a request taken in the first edges stays on the bus
   and is sent again after the reset.
-* ``cmp_ready`` must be high 6 cycles after ``core_rst_n`` rises, which
-  leaves room for the reset synchronizer. ``ring_in_ready`` may stay high for
-  4 ring cycles after ``core_rst_n`` falls, for the same reason.
+* ``cmp_ready`` must be high 6 cycles after the slices leave core reset,
+  taken as the ninth ring edge after ``core_rst_n`` rises, which leaves room
+  for the synchronizers. ``ring_in_ready`` may stay high for 4 ring cycles
+  after ``core_rst_n`` falls, for the same reason.
+* No port may take a request or a completion before the ninth ring edge
+  after ``core_rst_n`` rises, when the interface lets the slices leave core
+  reset. The slices' own registers leave it a few core cycles later, behind
+  the reset pipeline of the spine and the slice's input register, and a
+  completion taken in between waits in the top's input station. The
+  testbench keeps to the interface's time, since the interface does not give
+  the pipeline's depth.
 * The generation of a buffer entry's first use after a core reset is free.
   Each reuse must add one.
 * A victim whose sharers still wait on an open request may be freed by the
@@ -726,9 +834,19 @@ The testbench takes the following readings.
   again by that request and evicted again. The snooped hosts are then taken as
   its sharers, and the request must be answered as taken before the eviction
   or after the victim was freed.
-* A ring access that meets a core reset gets ``RESET_ABORT`` whenever the
-  reset starts between the message's last byte and its reply. A reply with
-  ``NO_TARGET`` is not checked beyond its header.
+* A ring message in flight when a core reset starts is lost without a reply,
+  because the core reset resets the ring. A reply byte after the reset then
+  fails as a byte with no message waiting. A reply with ``NO_TARGET`` is not
+  checked beyond its header.
+* ``req_ready`` may rise only 256 cycles after the ninth ring edge that
+  follows the rise of ``core_rst_n``, and ``ring_in_ready`` only 16 ring
+  cycles after that rise and 9 ring cycles after the rise of
+  ``ring_rst_n``. These are the bounds of the specification (sections 4.5
+  and 7), below the design's own by the synchronizers, so no synchronizer
+  depth is fixed by them. The first ring edges after power-on are not
+  judged.
+* A core that was never reset has no defined outputs, so until the first
+  core reset the host ports are held idle and not judged (``ring_alone``).
 * Slices nearer the south edge may take as many cycles as the north pair, but
   not more.
 * The ECC counters count the words read by requests and walks (section 4.2
@@ -865,19 +983,21 @@ between that clock's edges and at no fixed phase of ``ring_clk``, because the
 top's resets are asynchronous. At the slice they move on a falling edge of
 their own clock, because the slice's resets are synchronous. Unless a case
 says otherwise, a core reset lasts 32 core cycles and a ring reset 24 ring
-cycles, both above the interface's minimum of 16. Every run ends 600 core
-cycles (66 ring cycles) after its last release, which covers the SRAM sweep
-of 256 cycles.
+cycles, both above the interface's minimum of 16. A pin that a case never
+resets is high from time 0. Every run ends 600 core cycles (66 ring cycles)
+after its last release, which covers the SRAM sweep of 256 cycles.
 
 3.2 Outputs and rules
 ---------------------
 
 Each output is sampled on every falling edge of its clock, so the sample is
 what the rising edge before it produced and what the next rising edge takes.
-A reset edge is a rising edge that sees the reset pin low. Table 3-1 lists
-the outputs and the reset edge from which each is judged. Judgement starts
-at that edge of the domain's first reset and lasts to the end of the run,
-through every release and every later reset.
+A reset edge is a rising edge that sees the domain's reset low. At the top
+the ring's reset is either pin, because a core reset resets the ring too.
+Table 3-1 lists the outputs and the reset edge from which each is judged.
+Judgement starts at that edge of the domain's first reset and lasts to the
+end of the run, through every release and every later reset, so a domain
+that a case never resets is not judged (section 3.3).
 
 .. table:: Table 3-1. Outputs judged
 
@@ -904,22 +1024,21 @@ it stays X in functional mode, as the runs show.
 A sample fails when it is X or Z, or when it is high while one of these
 holds:
 
-* its domain's reset pin has been low for at least the edges of Table 3-1;
-* it is ``ring_in_ready`` and ``core_rst_n`` has been low for at least 4 ring
-  edges;
+* its domain's reset has been low for at least the edges of Table 3-1;
 * it is a ``req_ready`` and its core reset was released 256 edges or fewer
   ago, while the SRAM rows are cleared;
 * it is a valid output, since nothing was sent.
 
-A run also fails when a domain never reached its first judged edge, or when
-at its end a ready or ``ring_rst_out_n`` is not 1 or a valid is not 0, so a
-design that never leaves reset cannot pass.
+A run also fails when a domain that its case judges never reached its first
+judged edge, or when at its end a ready or ``ring_rst_out_n`` is not 1 or a
+valid is not 0, so a design that never leaves reset cannot pass.
 
 3.3 Cases
 ---------
 
-Every case starts from time 0 with both reset pins low. Table 3-2 gives what
-follows, selected with ``+case=NAME``.
+Every case starts from time 0 with both reset pins low, except the two
+single-reset cases, which hold the other pin high from time 0. Table 3-2
+gives what follows, selected with ``+case=NAME``.
 
 .. table:: Table 3-2. Reset cases
 
@@ -936,12 +1055,46 @@ follows, selected with ``+case=NAME``.
                    minimum of 16 ring cycles, ring reset held 600 core cycles
                    longer with the core running, released, and 600 cycles later
                    a ring reset alone
-   ``ring_early``  as ``ring``, but the core reset is released after its own 32
-                   cycles, before the ring reset has passed the whole ring. At
-                   the slice the ring pin is X for the first 8 ring cycles, as
-                   at slice 7 of the top, which sees the ring reset only after
-                   the seven stations before it
+   ``ring_early``  as ``ring``, in the order that the top gives its far slice.
+                   At the top the core reset is released after its own 32
+                   cycles, before the ring reset has passed the whole ring, and
+                   the top holds its slices in reset for 9 ring cycles more. At
+                   the slice, as slice 7 then receives it, the ring pin is X for
+                   the first 8 ring cycles and then low, and the core pin rises
+                   4 ring cycles after that, with the ring reset still low
+   ``core_alone``  ``ring_rst_n`` high throughout; the core reset alone at
+                   power-on, for 32 core cycles at the slice and 24 ring cycles
+                   at the top
+   ``ring_alone``  ``core_rst_n`` high from time 0, so the core starts without
+                   a reset; the ring reset alone at power-on, released after 24
+                   ring cycles, then 600 core cycles later a core reset
    ==============  ============================================================
+
+Each single-reset case judges what can be known. In ``core_alone`` the core
+outputs are judged from their reset edge. At the top the ring outputs are
+judged too, because the core reset resets the ring, and the core reset is
+held as long as a ring reset so that the ring's watch sees its four edges.
+At the slice the ring outputs are not judged: the ring pin never falls, so
+no ring register of the slice is ever reset and ``ring_out_valid`` keeps its
+start value. The run prints that in place of its ring line. In
+``ring_alone`` the ring outputs are judged from the ring reset on, and the
+core outputs only from the core reset that follows, because a core that was
+never reset has no defined outputs (interface, section 7). No case sends a
+ring message, so none reaches a slice. A domain that a case judges and that
+never reaches its first judged edge fails the run, so a case that cannot be
+judged fails.
+
+A slice whose ring pin is unknown while its core runs cannot keep its
+outputs known. Its station's core side takes that pin through a synchronizer
+into the flag that lets it serve the ring, and the condition that starts a
+register access depends on both, so an unknown pin makes the access strobe
+unknown, and through the register block ``req_ready`` as well. Only the
+top's hold prevents that, since it keeps each slice's core reset until the
+ring reset has reached the slice's station. ``ring_early`` at the slice
+therefore follows the top's order. Its earlier form, with the core running
+while the ring pin was X, failed on both netlists of section 3.5. On the RTL
+of commit ff3c616 that earlier form still passes, but only because an X
+condition in an ``if`` takes the else branch in RTL.
 
 3.4 Runs
 --------
@@ -970,54 +1123,34 @@ netlists' hashes.
 3.5 Results
 -----------
 
-Table 3-3 gives the results on the RTL of commit 245d618, on the routed slice
-(SHA-256 beginning ``8d6d5313a724aace``) and on the placed top after repair
-(``6_place_repair.v``, ``1a4594bca7dedc51``) with the routed slice in all
-eight places. The routed top of run top-r5 (``11_final.v``,
-``068e957fd3f1b8f8``), with the return lane skids, gave the same four
-results at the top, and so did the routed top of run top-r6
-(``8fa39ba4e0400e81``) with the routed slice of run slice-r10
-(``1ef200e3f51f1acc``) in all eight places. In every run each output was
-X at the start. Each run judged 1,531 to 2,172 core samples and 167 to 240
-ring samples, and every sample of the top was known from the first reset
-edge on.
+Table 3-3 gives the results on the RTL of commit ff3c616, the same as on
+that of commit e37d876. In every run each output was X at the start. Each run judged 629 to 2,172 core samples and 87
+to 240 ring samples, and took about 1 s. The netlists of this RTL were not
+run here; ``make reset-x-netlist`` is to be run on them.
 
-.. table:: Table 3-3. Results
+.. table:: Table 3-3. Results on RTL
 
-   =============  ========  ========  ========  ==============  =============================
-   design         both      core      ring      ``ring_early``  note
-   =============  ========  ========  ========  ==============  =============================
-   slice RTL      pass      pass      pass      pass            about 0.5 s a run
-   top RTL        pass      pass      pass      pass            about 1 s a run
-   slice netlist  pass      pass      pass      fail            ``req_ready`` X from the end
-                                                                of the SRAM sweep (core edge
-                                                                291) on; 2 s a run
-   top netlist    pass      pass      pass      fail            every ``hp<p>_req_ready`` X
-                                                                from core edge 299 on; 6 to
-                                                                7 s a run
-   =============  ========  ========  ========  ==============  =============================
+   ==========  ======  ======  ======  ==============  ==============  ==============
+   design      both    core    ring    ``ring_early``  ``core_alone``  ``ring_alone``
+   ==========  ======  ======  ======  ==============  ==============  ==============
+   slice RTL   pass    pass    pass    pass            pass            pass
+   top RTL     pass    pass    pass    pass            pass            pass
+   ==========  ======  ======  ======  ==============  ==============  ==============
 
-In ``ring_early`` the slices' cores leave reset about 44 ns after the start,
-while the ring reset, which passes the stations one ring cycle each, reaches
-slice 7's station only after 63 ns. In slices 5 to 7 the station's request
-flag is still X when the core side takes its first settled sample, so the
-station's core state and ``acc_valid`` and the register block's seed-write
-state become X. ``req_ready`` is then X from the end of the SRAM sweep until
-the next core reset, and a later ring reset does not clear it. The RTL passes
-the same case only because an X condition in an ``if`` or ``case`` statement
-takes the else branch there.
+The same testbench on the RTL before the reset guard (commit 6d3fea1) fails
+``core_alone`` at the top: there a core reset did not reset the ring, so
+``ring_in_ready`` and ``ring_out_valid`` are X from the fourth ring edge to
+the end (174 unknown samples). The other three single-reset runs pass on
+that RTL, and their damaged copies of section 3.6 show them failing.
 
-In silicon the flag holds 0 or 1. A 1 at the first settled sample is answered
-as stale, but a request that the unreset station raises after that sample is
-served as a register access with whatever the station's message register
-holds, which can be a write to a seed, ``WALK`` or ``INJECT``. The fault is
-cleared either by a core side that ignores requests until its station has
-seen a ring reset, or by a rule that ``core_rst_n`` rises no earlier than 16
-ring cycles after ``ring_rst_n`` falls, which is the case ``ring``. The
-interface now states that rule for power-on (Queanbeyan-SF interface specification,
-section 7), so ``ring_early`` lies outside the contract. The design itself
-does not guard against it, so the case stays in the set and
-``make reset-x-netlist`` fails on it, listed in ``signoff/pending``.
+Before the guard, on the RTL of commit 245d618, every case of the first four
+passed on the RTL, on the routed slice and on the placed and the routed
+tops, except ``ring_early`` in its earlier form on the netlists. On the
+routed slice ``req_ready`` was X from the end of the SRAM sweep (core edge
+291) on, and on the top every ``hp<p>_req_ready`` from core edge 299 on. The
+slices' cores left reset about 44 ns after the start, while the ring reset
+reached slice 7's station only after 63 ns, so the station's request flag
+was still X when its core side took its first sample.
 
 3.6 Damaged copies
 ------------------
@@ -1026,23 +1159,38 @@ does not guard against it, so the case stays in the set and
 a copy of one RTL file under ``build/reset_x/damaged/``, runs one case with
 the copy in place of the original, and passes only when the run fails with a
 message that names the output. A copy in which the line is not found exactly
-once fails the target. Table 3-4 lists the copies. All five were refused.
+once fails the target. Table 3-4 lists the copies. The last six show that
+each single-reset case judges what it claims: the core alone, the ring
+alone, the core reset after a ring reset alone, and at the top the ring
+under a core reset alone. All eleven were refused on the RTL of commits
+ff3c616 and e37d876.
 
 .. table:: Table 3-4. Damaged copies
 
-   ========================  ==================  =====  ========  ====================================
-   file                      register            level  case      first failure
-   ========================  ==================  =====  ========  ====================================
-   ``qsf_slice_pipe.sv``     ``req_ready``       slice  ``both``  ``req_ready`` X after reset edge 2
-   ``qsf_victim_buffer.sv``  ``cmp_ready``       slice  ``core``  ``cmp_ready`` high after reset
-                                                                  edge 2
-   ``qsf_ring_station.sv``   ``ring_out_valid``  slice  ``ring``  ``ring_out_valid`` X after reset
-                                                                  edge 2
-   ``qsf_ingress_queue.sv``  ``in_ready``        top    ``core``  ``hp0_req_ready`` X after reset
-                                                                  edge 4
-   ``qsf_top_ring.sv``       ``ring_in_ready``   top    ``ring``  ``ring_in_ready`` X after reset
-                                                                  edge 4
-   ========================  ==================  =====  ========  ====================================
+   ========================  ==================  =====  ==============  ====================================
+   file                      register            level  case            first failure
+   ========================  ==================  =====  ==============  ====================================
+   ``qsf_slice_pipe.sv``     ``req_ready``       slice  ``both``        ``req_ready`` X after reset edge 2
+   ``qsf_victim_buffer.sv``  ``cmp_ready``       slice  ``core``        ``cmp_ready`` high after reset
+                                                                        edge 2
+   ``qsf_ring_station.sv``   ``ring_out_valid``  slice  ``ring``        ``ring_out_valid`` X after reset
+                                                                        edge 2
+   ``qsf_ingress_queue.sv``  ``in_ready``        top    ``core``        ``hp0_req_ready`` X after reset
+                                                                        edge 4
+   ``qsf_top_ring.sv``       ``ring_in_ready``   top    ``ring``        ``ring_in_ready`` X after reset
+                                                                        edge 4
+   ``qsf_slice_pipe.sv``     ``req_ready``       slice  ``core_alone``  ``req_ready`` X after reset edge 2
+   ``qsf_ring_station.sv``   ``ring_out_valid``  slice  ``ring_alone``  ``ring_out_valid`` X after reset
+                                                                        edge 2
+   ``qsf_victim_buffer.sv``  ``cmp_ready``       slice  ``ring_alone``  ``cmp_ready`` high in the core
+                                                                        reset that follows (core edge 826)
+   ``qsf_top_ring.sv``       ``ring_in_ready``   top    ``core_alone``  ``ring_in_ready`` X after reset
+                                                                        edge 4 of the core reset
+   ``qsf_top_ring.sv``       ``ring_out_valid``  top    ``ring_alone``  ``ring_out_valid`` X after reset
+                                                                        edge 4
+   ``qsf_ingress_queue.sv``  ``in_ready``        top    ``ring_alone``  ``hp0_req_ready`` X in the core
+                                                                        reset that follows (core edge 816)
+   ========================  ==================  =====  ==============  ====================================
 
 Without its reset line, ``cmp_ready`` reads 1 rather than X in reset, because
 the first edge sees the slice's reset register still X and the RTL takes the
@@ -1054,7 +1202,9 @@ else branch, which sets it. The check refuses it as a ready high in reset.
 No transfer is sent, so outputs are judged only in reset and idle. The runs
 have no timing, so a glitch or a path too slow for the reset is not seen.
 The synchronizers' metastability cannot be shown in a zero-delay
-simulation. The routed top is not yet run. ``scan_out`` is not judged.
+simulation. The netlists of the RTL since commit ff3c616 are not yet run. The
+slice's ring outputs in ``core_alone`` and the core outputs before the core
+reset in ``ring_alone`` are not judged, and ``scan_out`` is never judged.
 
 4 Scan shift
 ============

@@ -7,7 +7,7 @@
 RESET_X_DIR     := $(BUILD)/reset_x
 RESET_X_BENCH   := tb/qsf_reset_x_tb.sv
 RESET_X_RAM     := tb/fakeram_256x64.v
-RESET_X_CASES   := both core ring ring_early
+RESET_X_CASES   := both core ring ring_early core_alone ring_alone
 RESET_X_TIMEOUT ?= 1200
 
 # Cell models are read where the platform keeps them. It has RVT models
@@ -106,13 +106,22 @@ reset-x-netlist: $(RESET_X_DIR)/slice_netlist.f $(RESET_X_DIR)/top_netlist.f
 
 # Each case deletes the reset of one control register, the line that sets
 # REGISTER to 1'b0, from a copy of one RTL file, runs one case at one level,
-# and must end in a failure that names the output.
+# and must end in a failure that names the output. The last six show that
+# each single-reset case judges what it claims to: the core alone, the ring
+# alone, the core reset that follows a ring reset alone, and at the top the
+# ring under a core reset alone.
 # NAME:LEVEL:CASE:FILE:REGISTER:OUTPUT
 RESET_X_DAMAGE := slice_req_ready:slice:both:qsf_slice_pipe.sv:req_ready:req_ready \
                   slice_cmp_ready:slice:core:qsf_victim_buffer.sv:cmp_ready:cmp_ready \
                   slice_ring_out:slice:ring:qsf_ring_station.sv:ring_out_valid:ring_out_valid \
                   top_req_ready:top:core:qsf_ingress_queue.sv:in_ready:hp0_req_ready \
-                  top_ring_in:top:ring:qsf_top_ring.sv:ring_in_ready:ring_in_ready
+                  top_ring_in:top:ring:qsf_top_ring.sv:ring_in_ready:ring_in_ready \
+                  slice_core_alone:slice:core_alone:qsf_slice_pipe.sv:req_ready:req_ready \
+                  slice_ring_alone:slice:ring_alone:qsf_ring_station.sv:ring_out_valid:ring_out_valid \
+                  slice_ring_late:slice:ring_alone:qsf_victim_buffer.sv:cmp_ready:cmp_ready \
+                  top_core_alone:top:core_alone:qsf_top_ring.sv:ring_in_ready:ring_in_ready \
+                  top_ring_alone:top:ring_alone:qsf_top_ring.sv:ring_out_valid:ring_out_valid \
+                  top_ring_late:top:ring_alone:qsf_ingress_queue.sv:in_ready:hp0_req_ready
 
 reset-x-cases: $(RESET_X_DIR)/slice_rtl.f $(RESET_X_DIR)/top_rtl.f
 	@summary=$(RESET_X_DIR)/cases.txt; : > $$summary; failed=0; \

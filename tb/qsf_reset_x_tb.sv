@@ -13,7 +13,8 @@
 // edge takes. Reset edges are rising edges that see the reset pin low.
 // VALID marks the valid outputs, which nothing in the run may raise. SWEEP
 // marks the outputs that stay low for SWEEP_EDGES after a release while the
-// SRAMs are cleared, and OTHER those that the other domain's reset closes too.
+// SRAMs are cleared. A domain is judged from its first reset on, so a domain
+// that a case never resets is never armed and must not be finished.
 module qsf_reset_x_watch #(
   parameter string            DOMAIN      = "core",
   parameter int               WIDTH       = 1,
@@ -21,12 +22,10 @@ module qsf_reset_x_watch #(
   parameter int               KNOWN_EDGE  = 4,
   parameter logic [WIDTH-1:0] VALID       = '0,
   parameter logic [WIDTH-1:0] SWEEP       = '0,
-  parameter int               SWEEP_EDGES = 256,
-  parameter logic [WIDTH-1:0] OTHER       = '0
+  parameter int               SWEEP_EDGES = 256
 ) (
   input logic             clk,
   input logic             rst_n,
-  input logic             other_rst_n,
   input logic [WIDTH-1:0] value
 );
 
@@ -35,7 +34,6 @@ module qsf_reset_x_watch #(
   string name [WIDTH];
   int    edges;
   int    reset_edges;
-  int    other_edges;
   int    released_edges;
   bit    armed;
   int    samples;
@@ -87,11 +85,6 @@ module qsf_reset_x_watch #(
       reset_edges = 0;
       if (armed) released_edges++;
     end
-    if (other_rst_n === 1'b0) begin
-      other_edges++;
-    end else begin
-      other_edges = 0;
-    end
   end
 
   function automatic void report(int bit_index, string what);
@@ -115,9 +108,6 @@ module qsf_reset_x_watch #(
         end else if (value[i] && reset_edges >= KNOWN_EDGE) begin
           high_in_reset++;
           report(i, "HIGH-IN-RESET");
-        end else if (value[i] && OTHER[i] && other_edges >= KNOWN_EDGE) begin
-          high_in_reset++;
-          report(i, "HIGH-IN-OTHER-RESET");
         end else if (value[i] && SWEEP[i] && reset_edges == 0 && released_edges <= SWEEP_EDGES) begin
           high_in_sweep++;
           report(i, "HIGH-IN-SWEEP");
@@ -177,12 +167,14 @@ module qsf_reset_x_slice_tb;
   localparam int RING_RESET_CYCLES = 24;
   localparam int RING_RESET_MIN    = 16;
   localparam int RING_LATE_CYCLES  = 8;
+  localparam int RING_HELD_CYCLES  = 4;
   localparam int RUN_CYCLES        = 600;
 
   logic        core_clk = 1'b0;
   logic        ring_clk = 1'b0;
   logic        core_rst_n;
   logic        ring_rst_n;
+  bit          ring_judged;
   logic        ring_rst_out_n;
   logic        req_ready;
   logic        rsp_valid;
@@ -248,10 +240,9 @@ module qsf_reset_x_slice_tb;
     .VALID      (4'b0110),
     .SWEEP      (4'b0001)
   ) u_core_watch (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .other_rst_n (1'b1),
-    .value       ({cmp_ready, snp_valid, rsp_valid, req_ready})
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .value ({cmp_ready, snp_valid, rsp_valid, req_ready})
   );
 
   // ring_rst_out_n is the reset handed to the next station, so it must be
@@ -263,10 +254,9 @@ module qsf_reset_x_slice_tb;
     .KNOWN_EDGE (2),
     .VALID      (2'b01)
   ) u_ring_watch (
-    .clk         (ring_clk),
-    .rst_n       (ring_rst_n),
-    .other_rst_n (1'b1),
-    .value       ({ring_rst_out_n, ring_out_valid})
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .value ({ring_rst_out_n, ring_out_valid})
   );
 
   // Pins and waits
@@ -291,11 +281,13 @@ module qsf_reset_x_slice_tb;
     repeat (count) @(negedge ring_clk);
   endtask
 
-  // Cases
+  // Cases. A pin that a case never resets is high from time 0.
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "both";
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    core_rst_n  = case_name == "ring_alone";
+    ring_rst_n  = case_name == "core_alone";
+    ring_judged = case_name != "core_alone";
+    if (case_name == "ring_early") ring_rst_n = 1'bx;
 
     case (case_name)
       "both": begin
@@ -319,22 +311,17 @@ module qsf_reset_x_slice_tb;
       end
 
       // The core leaves reset once the ring reset has been held for its
-      // minimum of 16 ring cycles. In ring_early it leaves after its own 32
-      // cycles, and the ring pin stays unknown for the first 8 ring cycles,
-      // as at the far slice of the top, which sees the ring reset only after
-      // it has passed the stations before it.
+      // minimum of 16 ring cycles. ring_early is what the top hands slice 7:
+      // the ring pin is X for 8 ring cycles, until the reset has passed the
+      // stations before it, and then low, and the top holds the slice's core
+      // reset until 4 ring cycles after that.
       "ring", "ring_early": begin
         if (case_name == "ring") begin
           ring_cycles(RING_RESET_MIN);
         end else begin
-          ring_rst_n = 1'bx;
-          fork
-            begin
-              ring_cycles(RING_LATE_CYCLES);
-              ring_pin(1'b0);
-            end
-          join_none
-          core_cycles(CORE_RESET_CYCLES);
+          ring_cycles(RING_LATE_CYCLES);
+          ring_pin(1'b0);
+          ring_cycles(RING_HELD_CYCLES);
         end
         core_pin(1'b1);
         core_cycles(RUN_CYCLES);
@@ -343,6 +330,22 @@ module qsf_reset_x_slice_tb;
         ring_pin(1'b0);
         ring_cycles(RING_RESET_CYCLES);
         ring_pin(1'b1);
+      end
+
+      // The ring is never reset, so its outputs are not judged
+      "core_alone": begin
+        core_cycles(CORE_RESET_CYCLES);
+        core_pin(1'b1);
+      end
+
+      // The core runs unreset until its own reset comes
+      "ring_alone": begin
+        ring_cycles(RING_RESET_CYCLES);
+        ring_pin(1'b1);
+        core_cycles(RUN_CYCLES);
+        core_pin(1'b0);
+        core_cycles(CORE_RESET_CYCLES);
+        core_pin(1'b1);
       end
 
       default: $fatal(1, "unknown case %s", case_name);
@@ -357,7 +360,12 @@ module qsf_reset_x_slice_tb;
     string ring_line;
     int    faults;
     @(negedge core_clk);
-    faults = u_core_watch.finish(core_line) + u_ring_watch.finish(ring_line);
+    faults = u_core_watch.finish(core_line);
+    if (ring_judged) begin
+      faults += u_ring_watch.finish(ring_line);
+    end else begin
+      ring_line = "ring   not judged: the ring pin is never low, so no ring register is ever reset";
+    end
     $display("RESET-X slice %s", case_name);
     $display("  %s", core_line);
     $display("  %s", ring_line);
@@ -492,26 +500,24 @@ module qsf_reset_x_top_tb;
     .VALID      (16'h0FF0),
     .SWEEP      (16'h000F)
   ) u_core_watch (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .other_rst_n (1'b1),
-    .value       ({cmp_ready, snp_valid, rsp_valid, req_ready})
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .value ({cmp_ready, snp_valid, rsp_valid, req_ready})
   );
 
-  // ring_in_ready is also closed by core reset. The sample counts the ring
-  // edges that see core_rst_n low, so the synchronizer has the same four.
+  // A core reset resets the ring too, so the ring's outputs are judged in
+  // either reset. The watch counts the ring edges that see either pin low,
+  // which leaves the core reset's synchronizer the same four edges.
   qsf_reset_x_watch #(
     .DOMAIN     ("ring"),
     .WIDTH      (2),
     .NAMES      ("ring_in_ready ring_out_valid"),
     .KNOWN_EDGE (4),
-    .VALID      (2'b10),
-    .OTHER      (2'b01)
+    .VALID      (2'b10)
   ) u_ring_watch (
-    .clk         (ring_clk),
-    .rst_n       (ring_rst_n),
-    .other_rst_n (core_rst_n),
-    .value       ({ring_out_valid, ring_in_ready})
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n & core_rst_n),
+    .value ({ring_out_valid, ring_in_ready})
   );
 
   // Pins and waits. A pin moves 0.25 ns after a rising edge of core_clk,
@@ -538,11 +544,11 @@ module qsf_reset_x_top_tb;
     repeat (count) @(posedge ring_clk);
   endtask
 
-  // Cases
+  // Cases. A pin that a case never resets is high from time 0.
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "both";
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    core_rst_n = case_name == "ring_alone";
+    ring_rst_n = case_name == "core_alone";
 
     case (case_name)
       "both": begin
@@ -567,7 +573,8 @@ module qsf_reset_x_top_tb;
 
       // The core leaves reset once the ring reset has been held for its
       // minimum of 16 ring cycles, or in ring_early after the core's own 32
-      // cycles, while the ring reset may still be on its way round the ring.
+      // cycles, while the ring reset may still be on its way round the ring
+      // and the top must hold its slices' core reset until it has passed.
       "ring", "ring_early": begin
         if (case_name == "ring") begin
           ring_cycles(RING_RESET_MIN);
@@ -581,6 +588,23 @@ module qsf_reset_x_top_tb;
         ring_pin(1'b0);
         ring_cycles(RING_RESET_CYCLES);
         ring_pin(1'b1);
+      end
+
+      // The core reset is held as long as a ring reset, because it is the
+      // ring's only reset here and the ring watch needs four edges of it.
+      "core_alone": begin
+        ring_cycles(RING_RESET_CYCLES);
+        core_pin(1'b1);
+      end
+
+      // The core runs unreset until its own reset comes
+      "ring_alone": begin
+        ring_cycles(RING_RESET_CYCLES);
+        ring_pin(1'b1);
+        core_cycles(RUN_CYCLES);
+        core_pin(1'b0);
+        core_cycles(CORE_RESET_CYCLES);
+        core_pin(1'b1);
       end
 
       default: $fatal(1, "unknown case %s", case_name);

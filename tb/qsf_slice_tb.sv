@@ -21,6 +21,8 @@ module qsf_slice_tb;
   localparam int         BURST_TAGS   = 1792;   // vectors use the tags below, bursts the rest
   localparam int         MAX_RECORDS  = 8192;
   localparam int         ERROR_PRINTS = 25;
+  localparam int         RING_AFTER   = 12;     // ring cycles the ring reset outlasts a core reset
+  localparam int         RING_SETTLE  = 24;     // ring cycles an unreset station may still send
 
   localparam int ABSENT  = 0;
   localparam int PRESENT = 1;
@@ -877,6 +879,7 @@ module qsf_slice_tb;
   completion_t offered;
   bit          offering = 1'b0;
   bit          hold_core_reset = 1'b1;
+  bit          core_was_reset = 1'b0;
   int          reset_age = 0;
   bit          rsp_held = 1'b0;
   bit          snp_held = 1'b0;
@@ -884,6 +887,7 @@ module qsf_slice_tb;
   logic [55:0] snp_last;
   int          cmp_low = 0;
   bit          pressure = 1'b0;
+  bit          rsp_stall = 1'b0;
   int          pressure_left = 0;
   bit          measure = 1'b0;
   int          measure_cycles = 0;
@@ -893,8 +897,16 @@ module qsf_slice_tb;
 
   always @(negedge core_clk) begin
     core_rst_n = !hold_core_reset;
-
     if (!core_rst_n) begin
+      core_was_reset = 1'b1;
+    end
+
+    // A core that was never reset holds any state, so its outputs are
+    // neither taken nor judged.
+    if (!core_was_reset) begin
+      req_valid = 1'b0;
+      cmp_valid = 1'b0;
+    end else if (!core_rst_n) begin
       cycle = -1;
       // The slice may register its reset input once, so its outputs fall
       // one cycle later than a register reset directly would.
@@ -946,7 +958,7 @@ module qsf_slice_tb;
           pressure_left--;
         end
       end else begin
-        rsp_ready = 1'b1;
+        rsp_ready = !rsp_stall;
         snp_ready = 1'b1;
       end
 
@@ -1049,6 +1061,7 @@ module qsf_slice_tb;
   bit          hold_ring_reset = 1'b1;
   logic        ring_rst_sampled = 1'b0;
   int          ring_edges = 0;
+  bit          ring_judged = 1'b1;
 
   always @(negedge ring_clk) begin
     ring_edges++;
@@ -1058,7 +1071,9 @@ module qsf_slice_tb;
     if (!ring_rst_sampled && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid high during ring reset");
     end
-    if (ring_out_valid === 1'b1) begin
+    if (!ring_judged) begin
+      ring_count = 0;
+    end else if (ring_out_valid === 1'b1) begin
       ring_partial = {ring_partial[39:0], ring_out_data};
       ring_count++;
       if (ring_count == 6) begin
@@ -1188,23 +1203,62 @@ module qsf_slice_tb;
     end
   endfunction
 
+  // Core reset as the top delivers it: the ring reset falls with it and
+  // rises RING_AFTER ring cycles after it, so the station's core side has
+  // seen its ring reset when it starts and serves the ring.
   task automatic core_reset(input int length);
     hold_core_reset = 1'b1;
+    hold_ring_reset = 1'b1;
     clear_scoreboard();
+    @(negedge ring_clk);
     core_cycles(length + 1);
     clear_scoreboard();
     hold_core_reset = 1'b0;
+    repeat (RING_AFTER) @(negedge ring_clk);
+    hold_ring_reset = 1'b0;
+    @(negedge ring_clk);
     core_cycles(1);
   endtask
 
-  task automatic wait_ready(input int limit);
-    int waited = 0;
-    while (req_ready !== 1'b1 && waited < limit) begin
-      @(negedge core_clk);
-      waited++;
+  // Ring reset alone of the given length, with the first message after it
+  // already waiting, so that its first byte goes in on the first cycle out
+  // of reset. The reply is returned.
+  task automatic ring_reset_then(input int length, input bit write, input logic [7:0] register,
+                                 input logic [31:0] data, output logic [47:0] reply, output bit got);
+    logic [47:0] message = {1'b0, write, 2'b00, 1'b0, SLICE_ID, register, data};
+    hold_ring_reset = 1'b1;
+    ring_bytes.delete();
+    repeat (length) @(negedge ring_clk);
+    if (ring_replies.size() != 0) begin
+      fail("a message cut off by ring reset was answered");
     end
-    if (req_ready !== 1'b1) begin
-      fail($sformatf("req_ready still low %0d cycles after reset", limit));
+    ring_replies.delete();
+    for (int i = 0; i < 6; i++) begin
+      ring_bytes.push_back(message[47 - 8 * i -: 8]);
+    end
+    hold_ring_reset = 1'b0;
+    got = 1'b0;
+    for (int t = 0; t < 2000 && ring_replies.size() == 0; t++) begin
+      @(negedge ring_clk);
+    end
+    if (ring_replies.size() > 0) begin
+      reply = ring_replies.pop_front();
+      got   = 1'b1;
+    end
+  endtask
+
+  // Every access to a station that is not to serve the ring must come back
+  // RESET_ABORT with data 0, and must reach no register.
+  task automatic ring_abort(input bit write, input logic [7:0] register, input logic [31:0] data,
+                            input string when);
+    logic [47:0] reply;
+    bit          got;
+    ring_access(write, {1'b0, SLICE_ID}, register, data, reply, got);
+    if (!got) begin
+      fail($sformatf("no ring reply to %s of register %02h %s", write ? "write" : "read", register, when));
+    end else if (reply !== {1'b1, write, RING_RESET_ABORT, 1'b0, SLICE_ID, register, 32'h0}) begin
+      fail($sformatf("%s of register %02h %s answered %012h, not RESET_ABORT", write ? "write" : "read",
+                     register, when, reply));
     end
   endtask
 
@@ -1274,6 +1328,10 @@ module qsf_slice_tb;
   task automatic read_n_cand();
     logic [31:0] value;
     ring_read(REG_WALK, value);
+    take_n_cand(value);
+  endtask
+
+  function automatic void take_n_cand(input logic [31:0] value);
     n_cand = int'(value[4:0]);
     if (n_cand < 8 || n_cand > 24) begin
       fail($sformatf("CAND_LIMIT resets to %0d, outside N_CAND 8 to 24", n_cand));
@@ -1282,7 +1340,7 @@ module qsf_slice_tb;
       fail($sformatf("WALK resets to %08h, expected %08h", value, walk_reset()));
     end
     $display("N_CAND %0d", n_cand);
-  endtask
+  endfunction
 
   task automatic fill_to(input int target, input int limit);
     int start = cycle;
@@ -1604,7 +1662,7 @@ module qsf_slice_tb;
     Request      early;
     logic [39:0] held[$];
 
-    // core reset in mid-traffic, with victims and snoops open
+    // core reset alone in mid-traffic, with victims and snoops open
     ring_write(REG_WALK, 32'h0000_0000, status);
     agent_delay = 120;
     fill_to(1700, 20000);
@@ -1618,14 +1676,22 @@ module qsf_slice_tb;
     clear_scoreboard();
     early = make_request(fresh_line(), OP_READ_OWN, 4'd9, 2'd2);
     request_queue.push_back(early);
+
+    // a ring access that meets the core reset
     core_cycles(12);
+    ring_abort(1'b0, REG_WALK, 32'h0, "during a core reset");
+
+    // a request and a ring access from the first cycle after it
     hold_core_reset = 1'b0;
     core_cycles(1);
     waited = 0;
-    while (early.accept == 0 && !outstanding.exists(int'(early.tag)) && waited < 3000) begin
-      @(negedge core_clk);
-      waited++;
-    end
+    fork
+      while (early.accept == 0 && !outstanding.exists(int'(early.tag)) && waited < 3000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      ring_abort(1'b0, REG_WALK, 32'h0, "in the first cycle after a core reset alone");
+    join
     if (waited < 256) begin
       fail($sformatf("request accepted %0d cycles after core reset, before the init sweep ends", waited));
     end
@@ -1643,61 +1709,169 @@ module qsf_slice_tb;
       send(held[i], OP_LOOKUP, 4'(i));
     end
     settle(6000);
-    ring_read(REG_WALK, value);
-    if (value != walk_reset()) begin
-      fail($sformatf("WALK reads %08h after core reset, expected %08h", value, walk_reset()));
-    end
-    check_counters(1, 0);
-    stale_sent = 0;
-    ring_write(REG_STALE_CMP, 32'h0, status);
 
-    // a ring access that meets a core reset
-    hold_core_reset = 1'b1;
-    clear_scoreboard();
-    core_cycles(20);
-    ring_access(1'b0, {1'b0, SLICE_ID}, REG_WALK, 32'h0, reply, got);
-    if (!got || reply[45:44] != RING_RESET_ABORT) begin
-      fail($sformatf("ring access during core reset answered %012h", reply));
-    end
-    clear_scoreboard();
-    hold_core_reset = 1'b0;
-    wait_ready(3000);
+    // The core reset ended after the station's last ring reset, so every
+    // access is refused until the next one. The writes must not land.
+    ring_abort(1'b1, REG_WALK, 32'h0000_0003, "after a core reset alone");
+    ring_abort(1'b1, REG_INJECT, 32'h0000_4242, "after a core reset alone");
+    ring_abort(1'b0, REG_VALID, 32'h0, "after a core reset alone");
 
-    // ring reset in mid-traffic, a lost message and an access in its first cycle
-    ring_write(REG_WALK, 32'h0000_0206, status);
+    // A ring reset in mid-traffic ends the refusals. The access in its first
+    // cycle finds WALK at its reset value, so no refused write landed.
     fill_to(700, 20000);
     mix_insert  = 25;
     mix_release = 25;
     traffic     = 1'b1;
+    core_cycles(200);
+    ring_reset_then(8, 1'b0, REG_WALK, 32'h0, reply, got);
+    if (!got || reply !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_WALK, walk_reset()}) begin
+      fail($sformatf("ring access in the first cycle after the ring reset that follows a core reset answered %012h",
+                     reply));
+    end
+    ring_read(REG_INJECT, value);
+    if (value != 0) begin
+      fail($sformatf("INJECT reads %08h after a refused write", value));
+    end
+
+    // ring reset alone in mid-traffic, a lost message and an access in its
+    // first cycle, which finds WALK as last written
+    ring_write(REG_WALK, 32'h0000_0206, status);
     core_cycles(200);
     for (int i = 0; i < 6; i++) begin
       logic [47:0] message = {2'b01, 2'b00, 1'b0, SLICE_ID, REG_WALK, 32'h0000_0003};
       ring_bytes.push_back(message[47 - 8 * i -: 8]);
     end
     repeat (3) @(negedge ring_clk);
-    hold_ring_reset = 1'b1;
-    ring_bytes.delete();
-    repeat (8) @(negedge ring_clk);
-    if (ring_replies.size() != 0) begin
-      fail("a message cut off by ring reset was answered");
-    end
-    ring_replies.delete();
-    for (int i = 0; i < 6; i++) begin
-      logic [47:0] message = {2'b00, 2'b00, 1'b0, SLICE_ID, REG_WALK, 32'h0};
-      ring_bytes.push_back(message[47 - 8 * i -: 8]);
-    end
-    hold_ring_reset = 1'b0;
-    for (int t = 0; t < 2000 && ring_replies.size() == 0; t++) begin
-      @(negedge ring_clk);
-    end
-    reply = (ring_replies.size() > 0) ? ring_replies.pop_front() : 48'h0;
-    if (reply !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_WALK, 32'h0000_0206}) begin
+    ring_reset_then(8, 1'b0, REG_WALK, 32'h0, reply, got);
+    if (!got || reply !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_WALK, 32'h0000_0206}) begin
       fail($sformatf("ring access in the first cycle after ring reset answered %012h", reply));
     end
     core_cycles(2000);
     traffic = 1'b0;
     drain(20000);
-    check_counters(0, 0);
+    check_counters(stale_sent, 0);
+  endtask
+
+  // The ring pin stays high from time 0, so the station's ring side is never
+  // reset and may hold any state. It is given RING_SETTLE ring cycles to
+  // finish what it holds, and one access during the core reset, which its
+  // ring side answers itself, leaves it idle with no request raised.
+  task automatic run_core_alone();
+    logic [31:0] value;
+    logic [1:0]  status;
+    logic [47:0] reply;
+    bit          got;
+
+    repeat (RING_SETTLE) @(negedge ring_clk);
+    ring_judged = 1'b1;
+    ring_abort(1'b0, REG_WALK, 32'h0, "during the power-on core reset");
+    hold_core_reset = 1'b0;
+    core_cycles(1);
+
+    // host traffic runs while every access is refused
+    agent_delay = 64;
+    fork
+      begin
+        fill_to(600, 20000);
+        mix_insert  = 25;
+        mix_release = 25;
+        core_cycles(1500);
+      end
+      begin
+        ring_abort(1'b0, REG_WALK, 32'h0, "with the ring never reset");
+        ring_abort(1'b1, REG_WALK, 32'h0000_0003, "with the ring never reset");
+        ring_abort(1'b1, REG_INJECT, 32'h0000_4242, "with the ring never reset");
+        ring_abort(1'b1, REG_SEED0 + 8'd1, 32'h0123_4567, "with the ring never reset");
+        ring_abort(1'b0, REG_VALID, 32'h0, "with the ring never reset");
+      end
+    join
+    ring_abort(1'b0, REG_SEED0 + 8'd1, 32'h0, "with the ring never reset");
+
+    // the first ring reset ends the refusals, from its first cycle on
+    ring_reset_then(16, 1'b0, REG_WALK, 32'h0, reply, got);
+    if (!got || reply[47:32] !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_WALK}) begin
+      fail($sformatf("ring access in the first cycle after the first ring reset answered %012h", reply));
+    end
+    take_n_cand(reply[31:0]);
+    ring_read(REG_INJECT, value);
+    if (value != 0) begin
+      fail($sformatf("INJECT reads %08h after a refused write", value));
+    end
+    ring_read(REG_SEED0 + 8'd1, value);
+    if (value != {4'h0, RESET_SEED[1]}) begin
+      fail($sformatf("SEED1 reads %08h after a refused write", value));
+    end
+    ring_write(REG_WALK, 32'h0000_1205, status);
+    ring_read(REG_WALK, value);
+    if (status != RING_OK || value != 32'h0000_1205) begin
+      fail($sformatf("WALK write answered %0d and reads %08h after the ring reset", status, value));
+    end
+    core_cycles(1000);
+    traffic = 1'b0;
+    drain(20000);
+    check_counters(stale_sent, 0);
+  endtask
+
+  // The core pin stays high from time 0, so the core is never reset and its
+  // outputs are not judged. The ring works without it, and messages to other
+  // stations pass unchanged. No message goes to this station before the
+  // core reset that follows, which comes as the top delivers it.
+  task automatic run_ring_alone();
+    logic [31:0] value;
+    logic [1:0]  status;
+    logic [47:0] reply;
+    bit          got;
+    int          waited;
+    Request      early;
+
+    repeat (20) @(negedge ring_clk);
+    hold_ring_reset = 1'b0;
+    @(negedge ring_clk);
+    ring_check(1'b0, 4'd2, REG_WALK, 32'h0, RING_OK, 32'h0, 0);
+    ring_check(1'b1, 4'd8, 8'h00, 32'h1234_5678, RING_OK, 32'h0, 0);
+    ring_check(1'b1, 4'd6, REG_WALK, 32'hFFFF_FFFF, RING_OK, 32'h0, 0);
+    ring_check(1'b0, 4'd13, REG_VALID, 32'h0, RING_OK, 32'h0, 0);
+
+    // core reset with the ring reset around its end, a request waiting from
+    // its first cycle and an access in the first cycle after the ring reset
+    hold_core_reset = 1'b1;
+    hold_ring_reset = 1'b1;
+    clear_scoreboard();
+    @(negedge ring_clk);
+    core_cycles(17);
+    early = make_request(fresh_line(), OP_READ_SHARED, 4'd6, 2'd1);
+    request_queue.push_back(early);
+    hold_core_reset = 1'b0;
+    ring_reset_then(RING_AFTER, 1'b0, REG_WALK, 32'h0, reply, got);
+    if (!got || reply[47:32] !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_WALK}) begin
+      fail($sformatf("ring access in the first cycle after the resets answered %012h", reply));
+    end
+    take_n_cand(reply[31:0]);
+    waited = 0;
+    while (early.accept == 0 && waited < 3000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (early.accept == 0) begin
+      fail("request waiting from the first cycle after core reset was never taken");
+    end else if (early.accept < 256) begin
+      fail($sformatf("request accepted %0d cycles after core reset, before the init sweep ends", early.accept));
+    end
+
+    // host traffic and register accesses
+    agent_delay = 64;
+    fill_to(600, 20000);
+    mix_insert  = 25;
+    mix_release = 25;
+    ring_write(REG_WALK, 32'h0000_2104, status);
+    ring_read(REG_WALK, value);
+    if (status != RING_OK || value != 32'h0000_2104) begin
+      fail($sformatf("WALK write answered %0d and reads %08h", status, value));
+    end
+    core_cycles(1000);
+    traffic = 1'b0;
+    drain(20000);
+    check_counters(stale_sent, 0);
   endtask
 
   task automatic run_random();
@@ -1722,13 +1896,144 @@ module qsf_slice_tb;
   endtask
 
   // ==========================================================================
+  // Held response places across a core reset
+  // ==========================================================================
+
+  // Every seed is written 0, so each way indexes set addr[11:3], the fifth
+  // line of a set walks and evicts, and the bank is addr[3].
+  //
+  // Each round starts from a core reset, so the sixteen walks that fill the
+  // victim buffer, whose responses all pass through the queue, leave its tail
+  // at slot 0. With rsp_ready low, three lookups take the output register and
+  // slots 0 and 1, and the follower of a walk that cannot evict takes a held
+  // place at slot 2. After the next reset a walk of the same engine and its
+  // follower take slots 0 and 1, and lookups follow after a gap. A held flag
+  // left from before the reset takes the fill if the first lookup writes
+  // slot 2 on the same edge, so the gaps of the rounds run around the one
+  // that does, found from a walk's latency.
+  localparam int HELD_STREAM = 6;
+  localparam int HELD_SPREAD = 3;
+  localparam int WALK_TO_GAP = 7;      // walk latency less the gap that meets its fill
+
+  int held_tag = 0;
+
+  function automatic logic [39:0] set_line(int set);
+    held_tag++;
+    return {28'(held_tag), 9'(set), SLICE_ID};
+  endfunction
+
+  task automatic zero_seeds();
+    logic [1:0] status;
+    for (int way = 0; way < 4; way++) begin
+      ring_write(REG_SEED0 + 8'(way), 32'h0, status);
+      if (status != RING_OK) begin
+        fail($sformatf("SEED%0d write of 0 answered status %0d", way, status));
+      end
+    end
+  endtask
+
+  task automatic fill_set(int set, int count);
+    for (int k = 0; k < count; k++) begin
+      send(set_line(set), OP_READ_SHARED, 4'(k));
+    end
+    settle(2000);
+  endtask
+
+  function automatic Request queue_at(logic [39:0] addr, logic [2:0] op, int issue);
+    Request request = make_request(addr, op, 4'(below(16)), 2'(below(4)));
+    request.issue   = issue;
+    request.late_ok = 1'b1;
+    request_queue.push_back(request);
+    return request;
+  endfunction
+
+  task automatic check_answered(string when);
+    foreach (outstanding[tag]) begin
+      fail($sformatf("tag %0d (%s %010h) never answered %s", tag, op_name(outstanding[tag].op),
+                     outstanding[tag].addr, when));
+    end
+  endtask
+
+  // walk, its follower, then a lookup every cycle after the gap
+  task automatic walk_and_lookups(input int gap, output int latency);
+    logic [39:0] line;
+    Request      walk;
+    int          start;
+    zero_seeds();
+    fill_set(2, 4);
+    line  = set_line(2);
+    start = cycle + 4;
+    walk  = queue_at(line, OP_READ_OWN, start);
+    void'(queue_at(line, OP_LOOKUP, start + 1));
+    for (int k = 0; k < HELD_STREAM; k++) begin
+      void'(queue_at(fresh_line() | 40'h8, OP_LOOKUP, start + 2 + gap + k));
+    end
+    settle(2000);
+    check_answered($sformatf("after a walk with a gap of %0d", gap));
+    latency = walk.rsp_cycle - walk.accept;
+  endtask
+
+  task automatic held_place();
+    logic [39:0] line;
+    int          start;
+    zero_seeds();
+    fill_set(4, 4);
+    for (int k = 0; k < 40 && open_victims() < 16; k++) begin
+      send(set_line(4), OP_READ_SHARED, 4'(k));
+      settle(2000);
+      core_cycles(8);
+    end
+    if (open_victims() != 16) begin
+      fail($sformatf("victim buffer holds %0d victims, 16 wanted", open_victims()));
+    end
+
+    rsp_stall = 1'b1;
+    line  = set_line(4);
+    start = cycle + 4;
+    for (int k = 0; k < 3; k++) begin
+      void'(queue_at(fresh_line() | 40'h8, OP_LOOKUP, start + k));
+    end
+    void'(queue_at(line, OP_READ_OWN, start + 3));
+    void'(queue_at(line, OP_LOOKUP, start + 4));
+    core_cycles(24);
+    if (outstanding.size() != 5 || rsp_valid !== 1'b1) begin
+      fail($sformatf("%0d requests open with rsp_valid %b before the core reset", outstanding.size(), rsp_valid));
+    end
+    rsp_stall = 1'b0;
+  endtask
+
+  task automatic run_held_reset();
+    int latency;
+    int center;
+
+    // no completion comes, so victims stay until the next reset
+    agent_delay = 1000000;
+    core_reset(16);
+    walk_and_lookups(0, latency);
+    center = latency - WALK_TO_GAP;
+    $display("walk answered %0d cycles after it was taken, gaps %0d to %0d", latency,
+             center - HELD_SPREAD, center + HELD_SPREAD);
+    for (int gap = center - HELD_SPREAD; gap <= center + HELD_SPREAD; gap++) begin
+      core_reset(16);
+      held_place();
+      core_reset(4 + below(8));
+      walk_and_lookups(gap < 0 ? 0 : gap, latency);
+    end
+
+    // the last victims are dropped by a reset
+    agent_delay = 64;
+    core_reset(16);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   int watchdog_cycles = 400000;
 
   initial begin
-    int seed_value;
+    int    seed_value;
+    string then_name;
     $timeformat(-9, 1, " ns", 12);
     trace = $test$plusargs("trace");
     if (!$value$plusargs("cases=%s", cases)) begin
@@ -1743,12 +2048,30 @@ module qsf_slice_tb;
     end
     clear_scoreboard();
 
-    repeat (4) @(negedge ring_clk);
-    hold_ring_reset = 1'b0;
-    core_cycles(8);
-    hold_core_reset = 1'b0;
-    @(negedge core_clk);
-    read_n_cand();
+    // Power-on. The two single-reset runs hold the other pin high from time
+    // 0. Every other run starts as the top delivers it: the core reset ends
+    // while the ring reset still holds, and the ring reset RING_AFTER ring
+    // cycles later.
+    case (test_name)
+      "core_alone": begin
+        hold_ring_reset  = 1'b0;
+        ring_rst_n       = 1'b1;
+        ring_rst_sampled = 1'b1;
+        ring_judged      = 1'b0;
+      end
+      "ring_alone": begin
+        hold_core_reset = 1'b0;
+        core_rst_n      = 1'b1;
+      end
+      default: begin
+        repeat (4) @(negedge ring_clk);
+        hold_core_reset = 1'b0;
+        repeat (RING_AFTER) @(negedge ring_clk);
+        hold_ring_reset = 1'b0;
+        @(negedge core_clk);
+        read_n_cand();
+      end
+    endcase
 
     case (test_name)
       "workload":     run_workload(1'b0);
@@ -1767,9 +2090,24 @@ module qsf_slice_tb;
         play({cases, "/slice_ecc.hex"});
       end
       "resets":       run_resets();
+      "core_alone":   run_core_alone();
+      "ring_alone":   run_ring_alone();
       "random":       run_random();
+      "held_reset": begin
+        minimum = 200;
+        run_held_reset();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The bench takes twelve runs at most, so a run may go on to a second
+    // test after the first.
+    if ($value$plusargs("then=%s", then_name)) begin
+      case (then_name)
+        "held_reset": run_held_reset();
+        default:      fail($sformatf("unknown test %s", then_name));
+      endcase
+    end
 
     foreach (lines[addr]) begin
       if (lines[addr].state == GONE && lines[addr].victim < 0) begin

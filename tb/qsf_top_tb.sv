@@ -20,8 +20,8 @@ module qsf_top_tb;
 
   logic   core_clk    = 1'b0;
   logic   ring_clk    = 1'b0;
-  logic   core_rst_n  = 1'b0;
-  logic   ring_rst_n  = 1'b0;
+  logic   core_rst_n;
+  logic   ring_rst_n;
   longint cycle       = 0;
   longint ring_cycle  = 0;
 
@@ -311,7 +311,11 @@ module qsf_top_tb;
 
   // reset monitors
   bit     checks_armed        = 1'b0;
+  bit     core_was_reset      = 1'b0;
   longint core_release_cycle  = 0;
+  longint core_release_ring   = 0;
+  longint ring_release_ring   = 0;
+  longint slices_out_cycle    = -1;
   longint core_fall_ring      = 0;
   longint first_ready_cycle   [4];
   longint first_accept_cycle  [4];
@@ -1207,22 +1211,27 @@ module qsf_top_tb;
       return;
     end
 
+    // the slices leave reset SLICE_HOLD ring cycles after core_rst_n and
+    // then clear their SRAMs
     since = cycle + 1 - core_release_cycle;
+    if (slices_out_cycle < 0 && ring_cycle - core_release_ring >= SLICE_HOLD) slices_out_cycle = cycle;
     for (int port = 0; port < 4; port++) begin
       if (req_ready[port] === 1'b1) begin
-        if (since <= INIT_ROWS) begin
-          fail($sformatf("hp%0d_req_ready high %0d cycles after core reset, before the SRAM sweep can end", port, since));
+        if (slices_out_cycle < 0 || cycle + 1 - slices_out_cycle <= INIT_ROWS) begin
+          fail($sformatf("hp%0d_req_ready high %0d cycles after core reset, before the slices held %0d ring cycles can end their SRAM sweep",
+                         port, since, SLICE_HOLD));
         end
         if (first_ready_cycle[port] < 0) first_ready_cycle[port] = cycle + 1;
       end
     end
 
-    // completions are taken from the first cycles after the reset
+    // completions are taken from the first cycles after the slices' reset
     if (cmp_ready_watch) begin
       for (int port = 0; port < 4; port++) begin
         if (cmp_ready[port] === 1'b1 && cmp_ready_first[port] < 0) cmp_ready_first[port] = since;
-        if (since >= CMP_READY_GRACE && cmp_ready[port] !== 1'b1) begin
-          fail($sformatf("hp%0d_cmp_ready low %0d cycles after core reset", port, since));
+        if (slices_out_cycle >= 0 && cycle + 1 - slices_out_cycle >= CMP_READY_GRACE && cmp_ready[port] !== 1'b1) begin
+          fail($sformatf("hp%0d_cmp_ready low %0d cycles after the slices left core reset", port,
+                         cycle + 1 - slices_out_cycle));
         end
       end
       if (first_ready_cycle[0] >= 0 && first_ready_cycle[1] >= 0 &&
@@ -1240,14 +1249,26 @@ module qsf_top_tb;
   // ==========================================================================
 
   // Every input is driven and every output is sampled on the falling edge,
-  // half a cycle away from the edge that transfers.
+  // half a cycle away from the edge that transfers. A core that was never
+  // reset holds any state, so until its first reset its ports are held idle
+  // and not judged.
   always @(negedge core_clk) begin
-    generate_traffic();
-    for (int port = 0; port < 4; port++) drive_request(port);
-    for (int port = 0; port < 4; port++) sink_response(port);
-    for (int port = 0; port < 4; port++) sink_snoop(port);
-    for (int port = 0; port < 4; port++) drive_completion(port);
-    core_reset_monitor();
+    if (core_rst_n === 1'b0) core_was_reset = 1'b1;
+    if (!core_was_reset) begin
+      for (int port = 0; port < 4; port++) begin
+        req_valid[port] = 1'b0;
+        rsp_ready[port] = 1'b0;
+        snp_ready[port] = 1'b0;
+        cmp_valid[port] = 1'b0;
+      end
+    end else begin
+      generate_traffic();
+      for (int port = 0; port < 4; port++) drive_request(port);
+      for (int port = 0; port < 4; port++) sink_response(port);
+      for (int port = 0; port < 4; port++) sink_snoop(port);
+      for (int port = 0; port < 4; port++) drive_completion(port);
+      core_reset_monitor();
+    end
   end
 
   // ==========================================================================
@@ -1397,9 +1418,17 @@ module qsf_top_tb;
       return;
     end
 
-    // core reset holds the ring input
-    if (core_rst_n !== 1'b1 && ring_cycle - core_fall_ring >= RING_CORE_GRACE && ring_in_ready !== 1'b0) begin
-      fail("ring_in_ready high while the core is in reset");
+    // A core reset resets the ring too: a started message is lost, and one
+    // not yet started waits for ring_in_ready.
+    if (core_rst_n !== 1'b1) begin
+      if (ring_cycle - core_fall_ring >= RING_CORE_GRACE && ring_in_ready !== 1'b0) begin
+        fail("ring_in_ready high while the core is in reset");
+      end
+      if (ring_cycle - core_fall_ring >= RESET_GRACE && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid not low in core reset");
+      end
+      if ((ring_state == RING_SEND && ring_index > 0) || ring_state == RING_WAIT) ring_state = RING_LOST;
+      ring_reply_count = 0;
     end
 
     if (ring_state == RING_SEND && ring_index == 6) begin
@@ -1444,6 +1473,18 @@ module qsf_top_tb;
       ring_in_data  = 8'd0;
     end
 
+    // Ready rises only once the last reset has passed the whole ring. The
+    // first edges after power-on are not judged, as in the reset checks.
+    if (ring_in_ready === 1'b1 && !ring_ready_prev && ring_cycle > RESET_GRACE) begin
+      if (ring_cycle - ring_release_ring < RING_STATIONS) begin
+        fail($sformatf("ring_in_ready rose %0d ring cycles after ring_rst_n, before the reset can have passed the ring",
+                       ring_cycle - ring_release_ring));
+      end
+      if (core_was_reset && ring_cycle - core_release_ring < RING_HOLD) begin
+        fail($sformatf("ring_in_ready rose %0d ring cycles after core_rst_n, inside the ring reset that the core reset holds",
+                       ring_cycle - core_release_ring));
+      end
+    end
     if (ring_in_ready === 1'b1 && !ring_ready_prev) ring_ready_rise = ring_cycle + 1;
     ring_ready_prev = ring_in_ready === 1'b1;
   endfunction
@@ -1693,6 +1734,8 @@ module qsf_top_tb;
     #(real'(random_below(1000)) * core_period / 1000.0);
     core_rst_n         = 1'b1;
     core_release_cycle = cycle;
+    core_release_ring  = ring_cycle;
+    slices_out_cycle   = -1;
     for (int port = 0; port < 4; port++) begin
       first_ready_cycle[port]  = -1;
       first_accept_cycle[port] = -1;
@@ -1720,7 +1763,8 @@ module qsf_top_tb;
 
   task automatic ring_reset_release();
     #(real'(random_below(1000)) * ring_period / 1000.0);
-    ring_rst_n = 1'b1;
+    ring_rst_n        = 1'b1;
+    ring_release_ring = ring_cycle;
   endtask
 
   task automatic wait_ring_ready();
@@ -2045,10 +2089,10 @@ module qsf_top_tb;
     bit [39:0] pending_line [4];
     int        pending_id [4];
     bit [1:0]  status;
-    bit [1:0]  abort_status;
+    bit [1:0]  lost_status;
     bit [31:0] value;
     bit        replied;
-    bit        abort_replied;
+    bit        lost_replied;
     int        waited;
     int        messages_before;
 
@@ -2084,10 +2128,12 @@ module qsf_top_tb;
       note($sformatf("%0d completions outstanding, %0d requests in flight at the core reset", queued, in_flight));
     end
 
-    // a ring read that meets the reset, then one presented during it
+    // A ring read in flight when the reset comes, which the reset of the
+    // ring loses (a reply byte after it fails the ring checks), then one
+    // presented during the reset.
     fork
       begin
-        ring_access(1'b0, 4'd6, REG_SEED0, 32'd0, abort_status, value, abort_replied);
+        ring_access(1'b0, 4'd6, REG_SEED0, 32'd0, lost_status, value, lost_replied);
         ring_access(1'b0, 4'd3, REG_WALK, 32'd0, status, value, replied);
       end
     join_none
@@ -2115,10 +2161,6 @@ module qsf_top_tb;
     idle(random_below(20));
     core_reset_release();
     while (ring_state != RING_IDLE || !(ring_bytes[1] == REG_WALK && ring_messages_done >= messages_before + 2)) @(negedge ring_clk);
-    if (!abort_replied) fail("ring read that met the core reset got no reply");
-    else if (abort_status != RING_RESET_ABORT) begin
-      fail($sformatf("ring read that met the core reset replied %s, not RESET_ABORT", ring_status_name(abort_status)));
-    end
     if (!replied || status != RING_OK) begin
       fail($sformatf("first ring read after core reset replied %s", replied ? ring_status_name(status) : "nothing"));
     end else if (value != walk_reset_value()) begin
@@ -2356,6 +2398,121 @@ module qsf_top_tb;
       wait_request(id, 200);
     end
     ring_expect(4'(slice), REG_ECC_CORR, 32'd0);
+  endtask
+
+  // ==========================================================================
+  // Tests: one reset alone at power-on
+  // ==========================================================================
+
+  // A request on every port, sent during a core reset, must be taken on the
+  // first cycle of req_ready after it.
+  task automatic send_waiting(output int waiting [4]);
+    for (int port = 0; port < 4; port++) begin
+      waiting[port] = send(port, fresh_line((port * 5 + 2) % 8), OP_READ_SHARED, 4'(port + 8));
+    end
+  endtask
+
+  task automatic check_waiting(input int waiting [4]);
+    wait_core_ready();
+    for (int port = 0; port < 4; port++) begin
+      wait_request(waiting[port], 400);
+      if (first_accept_cycle[port] != first_ready_cycle[port]) begin
+        fail($sformatf("port %0d took its first request at %0d, req_ready rose at %0d", port,
+                       first_accept_cycle[port], first_ready_cycle[port]));
+      end
+    end
+  endtask
+
+  // The ring pin is high from time 0 and the core reset alone brings up both
+  // domains, since it resets the ring. A ring read of the far slice and a
+  // request on every port wait through the reset and go in on the first
+  // ready cycle.
+  task automatic power_on_core_alone();
+    bit [1:0]  status;
+    bit [31:0] value;
+    bit        replied;
+    int        waiting [4];
+    send_waiting(waiting);
+    fork
+      ring_access(1'b0, 4'd7, REG_WALK, 32'd0, status, value, replied);
+    join_none
+    ring_idle(10);
+    if (!(ring_state == RING_SEND && ring_index == 0)) fail("ring message went in while the core was in reset");
+    core_reset_release();
+    check_waiting(waiting);
+    while (ring_state != RING_IDLE || ring_messages_done == 0) @(negedge ring_clk);
+    // CAND_LIMIT resets to N_CAND, which the ID read gives later
+    if (!replied || status != RING_OK || (value & ~32'h1F) != 32'h0000_2200) begin
+      fail($sformatf("ring read waiting through the power-on core reset replied %s %08h",
+                     replied ? ring_status_name(status) : "nothing", value));
+    end
+    if (ring_first_taken != ring_ready_rise) begin
+      fail($sformatf("ring message waiting in reset taken at ring cycle %0d, ring_in_ready rose at %0d",
+                     ring_first_taken, ring_ready_rise));
+    end
+  endtask
+
+  // The core pin is high from time 0, so the core runs unreset and its ports
+  // are not judged. The ring comes up on its own reset: the top's register
+  // answers, and messages to stations 9, 12 and 15 pass all eight slices and
+  // come back NO_TARGET. No message goes to a slice before the core reset,
+  // which follows with a ring read of a slice and a request on every port
+  // waiting through it.
+  task automatic power_on_ring_alone();
+    bit [1:0]  status;
+    bit [31:0] value;
+    bit        replied;
+    int        messages_before;
+    int        waiting [4];
+    ring_reset_release();
+    wait_ring_ready();
+    ring_read(STATION_TOP, REG_ID, value);
+    if (value[31:8] != TOP_ID) fail($sformatf("top ID reads %06h before any core reset", value[31:8]));
+    ring_expect_status(1'b1, STATION_TOP, REG_ID, RING_REJECTED);
+    for (int station = 9; station < 16; station += 3) begin
+      ring_expect_status(station == 12, 4'(station), REG_WALK, RING_NO_TARGET);
+    end
+
+    messages_before = ring_messages_done;
+    idle(random_below(40));
+    core_reset_assert();
+    send_waiting(waiting);
+    ring_idle(RING_CORE_GRACE + 1);
+    fork
+      ring_access(1'b0, 4'd2, REG_SEED0 + 8'd3, 32'd0, status, value, replied);
+    join_none
+    ring_idle(RESET_HOLD);
+    if (!(ring_state == RING_SEND && ring_index == 0)) fail("ring message went in while the core was in reset");
+    core_reset_release();
+    check_waiting(waiting);
+    while (ring_state != RING_IDLE || ring_messages_done < messages_before + 1) @(negedge ring_clk);
+    if (!replied || status != RING_OK || value != {4'h0, RESET_SEED[3]}) begin
+      fail($sformatf("ring read waiting through the core reset replied %s %08h",
+                     replied ? ring_status_name(status) : "nothing", value));
+    end
+    if (ring_first_taken != ring_ready_rise) begin
+      fail($sformatf("ring message waiting in reset taken at ring cycle %0d, ring_in_ready rose at %0d",
+                     ring_first_taken, ring_ready_rise));
+    end
+  endtask
+
+  // After either power-on: host traffic to every slice, with the register
+  // reset values and write masks of two slices checked alongside it.
+  task automatic test_single_reset();
+    bit [31:0] value;
+    ring_read(4'd7, REG_WALK, value);
+    if (value != walk_reset_value()) fail($sformatf("slice 7 WALK reads %08h after power-on", value));
+    queue_register_sweep(test_name == "core_alone" ? 2 : 4, test_name == "core_alone" ? 3 : 5);
+    snoop_delay_min = 20;
+    snoop_delay_max = 90;
+    set_slices(1, -1, 0);
+    set_mix(35, 15, 25, 15, 8, 2, 0);
+    traffic_on      = 1'b1;
+    ring_background = 1'b1;
+    for (int count = 0; count < 8000 && (ring_checks.size() > 0 || ring_busy); count++) idle(1);
+    ring_background_stop();
+    idle(400);
+    traffic_on = 1'b0;
   endtask
 
   // ==========================================================================
@@ -3044,6 +3201,119 @@ module qsf_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: no transfer while the slices are held in core reset
+  // ==========================================================================
+
+  // The slices leave core reset SLICE_HOLD ring cycles after core_rst_n
+  // rises. Until then no port may take a request or a completion, so every
+  // transfer from the rise on is checked against that count. The run
+  // reset_accept offers a completion and a request on every port from the
+  // rise, at power-on and after a core reset in mid-traffic. The watch is
+  // on from time 0, since the power-on reset need not show a falling edge.
+  bit     held_watch         = 1'b1;
+  longint held_release_ring  = -1;
+  longint held_release_cycle = 0;
+  longint held_first_taken   = -1;
+  int     held_requests      [4];
+  int     held_stale         [8] = '{default: 0};
+
+  always @(negedge core_rst_n) begin
+    held_watch        = 1'b1;
+    held_release_ring = -1;
+  end
+
+  always @(posedge core_rst_n) begin
+    if (held_watch) begin
+      held_release_ring  = ring_cycle;
+      held_release_cycle = cycle;
+      held_first_taken   = -1;
+      if (test_name == "reset_accept") offer_at_release();
+    end
+  end
+
+  // Valid and ready are read before the edge's updates, so each hit is a
+  // transfer on this edge.
+  always @(posedge core_clk) begin
+    if (held_release_ring >= 0) begin
+      if (ring_cycle - held_release_ring >= SLICE_HOLD) held_watch = 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        if (held_watch && req_valid[port] === 1'b1 && req_ready[port] === 1'b1) begin
+          fail($sformatf("hp%0d took a request %0d ring cycles after core_rst_n rose, with the slices held %0d",
+                         port, ring_cycle - held_release_ring, SLICE_HOLD));
+        end
+        if (cmp_valid[port] === 1'b1 && cmp_ready[port] === 1'b1) begin
+          if (held_watch) begin
+            fail($sformatf("hp%0d took a completion %0d ring cycles after core_rst_n rose, with the slices held %0d",
+                           port, ring_cycle - held_release_ring, SLICE_HOLD));
+          end
+          if (held_first_taken < 0) held_first_taken = cycle;
+        end
+      end
+    end
+  end
+
+  // A stale completion to a different slice on each port, and an insert
+  // into another slice, both waiting from the rise of core_rst_n.
+  function automatic void offer_at_release();
+    for (int port = 0; port < 4; port++) begin
+      int slice;
+      slice = (port * 3 + 2) % 8;
+      queue_completion(port, {3'(slice), 4'(port + 5), 5'(port * 7)}, 4'(port * 4 + 1), 0, -1);
+      held_stale[slice]++;
+      held_requests[port] = send(port, fresh_line((port * 5 + 1) % 8), OP_READ_SHARED, 4'(port + 10));
+    end
+  endfunction
+
+  // Every offer is taken once the slices are out, and only then.
+  task automatic check_offers(string when);
+    for (int count = 0; count < 400 && held_first_taken < 0; count++) idle(1);
+    if (held_first_taken < 0) begin
+      fail($sformatf("no completion taken within 400 cycles of the slices leaving core reset (%s)", when));
+    end else begin
+      note($sformatf("first completion taken %0d cycles after core_rst_n rose (%s)",
+                     held_first_taken + 1 - held_release_cycle, when));
+    end
+    wait_core_ready();
+    for (int port = 0; port < 4; port++) wait_request(held_requests[port], 400);
+    idle(20);
+    for (int port = 0; port < 4; port++) begin
+      if (cmp_busy[port] || cmp_queue[port].size() > 0) fail($sformatf("completion still waiting on hp%0d (%s)", port, when));
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      if (held_stale[slice] > 0) begin
+        if (exp_stale[slice] != held_stale[slice]) begin
+          fail($sformatf("bench: %0d of %0d completions to slice %0d taken (%s)", exp_stale[slice],
+                         held_stale[slice], slice, when));
+        end
+        ring_expect(4'(slice), REG_STALE_CMP, 32'(held_stale[slice]));
+      end
+    end
+  endtask
+
+  task automatic test_reset_accept();
+    check_offers("power-on");
+
+    // snoops outstanding at a core reset alone
+    snoop_delay_min = 150;
+    snoop_delay_max = 400;
+    set_slices(1, -1, 0);
+    set_mix(40, 10, 20, 15, 10, 5, 0);
+    traffic_on = 1'b1;
+    idle(1500);
+    traffic_on = 1'b0;
+    core_reset_assert();
+    for (int slice = 0; slice < 8; slice++) held_stale[slice] = 0;
+    ring_idle(RESET_HOLD);
+    core_reset_release();
+    check_offers("core reset in mid-traffic");
+    wait_ring_ready();
+
+    traffic_on = 1'b1;
+    idle(1000);
+    traffic_on = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3052,6 +3322,11 @@ module qsf_top_tb;
     longint limit_ns;
 
     void'($value$plusargs("test=%s", test_name));
+
+    // the pin that a single-reset run never resets is high from time 0
+    core_rst_n = test_name == "ring_alone";
+    ring_rst_n = test_name == "core_alone";
+
     void'($value$plusargs("seed=%d", run_seed));
     void'($value$plusargs("period_ns=%f", core_period));
     trace_on = $value$plusargs("trace=%h", trace_line);
@@ -3128,20 +3403,26 @@ module qsf_top_tb;
       end
     join_none
 
-    // both resets from time zero, low together for the power-on order, then
-    // released in a random order
+    // Both resets from time zero and released in a random order, or in the
+    // single-reset runs one reset alone
     idle(4);
     checks_armed      = 1'b1;
     ring_checks_armed = 1'b1;
     ring_idle(RESET_HOLD);
-    if (random_below(2) == 0) begin
-      ring_reset_release();
-      core_reset_release();
-    end else begin
-      core_reset_release();
-      ring_idle(2);
-      ring_reset_release();
-    end
+    case (test_name)
+      "core_alone": power_on_core_alone();
+      "ring_alone": power_on_ring_alone();
+      default: begin
+        if (random_below(2) == 0) begin
+          ring_reset_release();
+          core_reset_release();
+        end else begin
+          core_reset_release();
+          ring_idle(2);
+          ring_reset_release();
+        end
+      end
+    endcase
     wait_core_ready();
     wait_ring_ready();
 
@@ -3161,11 +3442,14 @@ module qsf_top_tb;
       "routing":      test_routing();
       "core_reset":   test_core_reset();
       "ring":         test_ring();
+      "core_alone":   test_single_reset();
+      "ring_alone":   test_single_reset();
       "backpressure": test_backpressure();
       "overtake":     test_overtake();
       "random":       test_random();
       "ageing":       test_ageing();
       "bursts":       test_bursts();
+      "reset_accept": test_reset_accept();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -59,6 +59,11 @@ package qsf_top_tb_pkg;
   localparam int SLICE_ENTRIES = 2048;
   localparam int INIT_ROWS     = 256;
 
+  // reset timing in ring cycles after core_rst_n or ring_rst_n rises
+  localparam int SLICE_HOLD    = 9;     // slices still in core reset
+  localparam int RING_HOLD     = 16;    // ring still in the reset that a core reset starts
+  localparam int RING_STATIONS = 9;     // one ring cycle for each station to pass the reset on
+
   // ==========================================================================
   // Names
   // ==========================================================================
