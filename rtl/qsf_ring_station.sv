@@ -115,7 +115,11 @@ module qsf_ring_station (
       reply_count <= '0;
     end else begin
       case (ring_state)
+        // The request is low outside RING_REQUEST. A station that has never
+        // been reset may start with it high, and would then wait on its own
+        // stale acknowledge for ever.
         RING_IDLE: begin
+          request <= 1'b0;
           if (own_message && ring_in_valid && byte_position == 3'd5) begin
             ring_state <= RING_PENDING;
           end
