@@ -116,8 +116,8 @@ module qsf_ring_station (
     end else begin
       case (ring_state)
         // The request is low outside RING_REQUEST. A station that has never
-        // been reset may start with it high, and would then wait on its own
-        // stale acknowledge for ever.
+        // been reset may start with it high in RING_IDLE or RING_PENDING, and
+        // would then wait on its own stale acknowledge for ever.
         RING_IDLE: begin
           request <= 1'b0;
           if (own_message && ring_in_valid && byte_position == 3'd5) begin
@@ -131,6 +131,8 @@ module qsf_ring_station (
           if (!acknowledge_ring && !core_busy_ring) begin
             ring_state <= RING_REQUEST;
             request    <= 1'b1;
+          end else begin
+            request    <= 1'b0;
           end
         end
 
