@@ -2,13 +2,15 @@
 # signoff.mk  Whole sign-off of both levels, and the hand-off views
 # ============================================================================
 
-.PHONY: layout-all own-checks power-sources abstract-top check-top-views check-top-views-cases
+.PHONY: layout-slice layout-top layout-all own-checks power-sources abstract-top check-top-views check-top-views-cases
 
-# The top's run reads eight slices flat in its layout checks, so it gets
-# fewer jobs than the slice's to stay within the machine's memory.
-SIGNOFF_JOBS_SLICE ?= 8
-SIGNOFF_JOBS_TOP   ?= 6
+# Jobs of each sign-off run, from the measured memory of their checks
+# (runs/signoff-time.rst): the slice's run goes beside the top's layout, and
+# the top's beside the project's own checks.
+SIGNOFF_JOBS_SLICE ?= 6
+SIGNOFF_JOBS_TOP   ?= 8
 SIGNOFF_FLAGS      ?=
+SIGNOFF_LOGS       := $(BUILD)/signoff_logs
 
 # The project's own checks, which the sign-off command does not make.
 OWN_CHECKS         := check-floorplan check-top-floorplan scan-shift-slice scan-shift-top \
@@ -21,23 +23,37 @@ OWN_CHECKS         := check-floorplan check-top-floorplan scan-shift-slice scan-
 # Each level is its own make call, so that the top's choice of slice views
 # sees the routed slice.
 
-layout-all:
+layout-slice:
 	$(MAKE) --no-print-directory route-slice gds-slice timing-slice
 	$(MAKE) --no-print-directory abstract-slice ABSTRACT_STAGE=11_final
+
+layout-top:
 	$(MAKE) --no-print-directory route-top gds-top
+
+layout-all: layout-slice
+	$(MAKE) --no-print-directory layout-top
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the target fails when
-# any did. The slice's run comes first, because the top's levels check reads
-# its verdict.
+# any did. The slice's run goes beside the top's layout, which needs only
+# the slice's views. The top's run starts once the slice's has ended, since
+# its levels check reads the slice's verdict, and the project's own checks
+# go beside it. Each run's output goes to its own log.
 
-signoff: layout-all
-	@failed=""; \
-	signoff run signoff/qsf_slice.toml -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_FLAGS) || failed="$$failed qsf_slice"; \
-	signoff run signoff/qsf_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) || failed="$$failed qsf_top"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+signoff: layout-slice
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	signoff run signoff/qsf_slice.toml -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/qsf_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory layout-top > $(SIGNOFF_LOGS)/layout_top.log 2>&1 || failed="$$failed layout-top"; \
+	wait $$slice || failed="$$failed qsf_slice"; \
+	tail -n 3 $(SIGNOFF_LOGS)/qsf_slice.log; \
+	signoff run signoff/qsf_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/qsf_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1 || failed="$$failed own-checks"; \
+	wait $$top || failed="$$failed qsf_top"; \
+	tail -n 3 $(SIGNOFF_LOGS)/qsf_top.log; tail -n 1 $(SIGNOFF_LOGS)/own_checks.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
