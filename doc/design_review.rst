@@ -18,8 +18,16 @@ was reviewed, and each fix is now part of the Queanbeyan-SF specification.
 Table 1-1 lists the findings, the first eleven from the first review and the
 next six from the second. Rows 18 and 19 come from the first layout of the
 top and from the four-state reset runs, not from a review. The return lane
-skids of row 18 change the spine's flow control and have not yet had a
-review of their own. Sections and rules in the fix column are those of
+skids of row 18 and the reset guard of row 19 changed the architecture, so
+they were reviewed in the same way by a reviewer who had only the
+requirements and the specification's sections on the spine, the slice ports
+and the resets, with the RTL of the changed modules. That review gave rows 20
+to 22. It ran its own simulations of the spine station (200,000 random
+cycles), of the return lanes at the top under back-pressure with core resets
+in mid-traffic, and of each reset order, overlap and single reset, and found
+no other fault there. It did not examine the crossbars, the ingress queues or
+the slice's internals beyond the response queue, ran no snoop traffic at the
+top, and ran no gate-level or scan runs. Sections and rules in the fix column are those of
 the specification. The covering runs are tests of the slice and top
 testbenches and the cases of the two Murphi models, which ``make model-cases`` runs with each fix turned off in turn.
 
@@ -114,8 +122,28 @@ testbenches and the cases of the two Murphi models, which ``make model-cases`` r
         through the arbiters to another slice's             word through (``qsf_port_xbar``).
         ready across up to 330 um of spine, and
         misses the clock by 90 ps.
-   19   A core reset released before the ring     medium    The interface sets the power-on order:  ``make reset-x-netlist``, case
-        reset has passed every station leaves a             both resets low together for 16 ring    ``ring_early`` (fails, listed in
-        station's request unknown, which the                cycles before ``core_rst_n`` rises.     ``signoff/pending``)
-        core side can take as a register access.            The design does not guard against it.
+   19   A core reset released before the ring     medium    A core reset resets the ring too, the   ``make reset-x-netlist``, cases
+        reset has passed every station leaves a             slices leave core reset only once the   ``ring_early``, ``core_alone`` and
+        station's request unknown, which the                ring reset has passed every station,    ``ring_alone`` at both levels
+        core side can take as a register access.            and a station's core side serves the
+                                                            ring only after it has seen its ring
+                                                            reset since its core reset began
+                                                            (sections 3.9, 4.5 and 7). A station
+                                                            never reset holds its request low
+                                                            outside ``RING_REQUEST``.
+   20   After a core reset a held flag of the     high      The held flags are reset with the core  ``qsf_slice_tb +test=walk_race``
+        response queue, left from a walk before             (``qsf_slice_rsp_queue``).              ``+then=held_reset``
+        the reset, matches the next walk of its
+        engine in whatever slot it stands: one
+        response is sent twice and another is
+        lost.
+   21   The top's ingress queues leave reset      high      The top's own core logic leaves reset   ``qsf_top_tb +test=reset_accept``
+        with ``core_rst_n`` while the slices are            on the edge on which the slices'        and the port monitor of every
+        held 9 ring cycles longer, so a host                registers do (section 4.5).             top run
+        port takes completions while the logic
+        behind it is in reset.
+   22   The top ring's ready keeps a core term    low       The term is removed, since a core       equivalence and the top's ring tests
+        that the reset guard made dead, and its             reset now resets the ring.
+        comment says ready holds through a core
+        reset, which no longer holds.
    ===  ========================================  ========  ======================================  ====================================
