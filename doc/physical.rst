@@ -134,6 +134,13 @@ repeats every 1.344 um, on M5 tracks, which takes 18% of M5. Over an SRAM a
 macro grid joins the straps to its M4 supply pins. The straps are the
 slice's supply pins, for the top's M6 straps to cross.
 
+The straps start 0.264 um from the core's edge. The SRAMs' supply bars stop
+48 nm short of the edge that carries their signal pins, and a strap that
+ends over the last 0.1 um of a bar gets a via whose M4 lies under 40 nm from
+the pin column (M4.S.2). At an offset of 0.504 um that happened at SRAMs 2
+and 6 (run slice-r12). At 0.264 um every strap is at least 0.11 um from any
+SRAM pin edge, and the floorplan stops on any such via.
+
 The strap pitch follows from the rails. A rail of M1 and M2 in parallel has
 about 28 ohm/um. At the synthesis estimate of 36 mW, taken as if all of it
 came through the 17,900 um2 of the logic band, a rail carries 0.77 mA/um,
@@ -268,12 +275,15 @@ thread count is fixed at 8.
    8_shift_hold          hold repair under the shift constraints
    9_global_route        global routes, repair on their wires       grt-slice
    10_detail_route       detailed routes and their check
+   10_eco                repair of what still fails, on the routed
+                         wires, with only the touched nets routed
+                         again (nothing on a clean database)
    11_final              fillers, final database, DEF, netlist      route-slice
                          and SPEF
    views                 LEF abstract, Liberty at SS, FF and TT     abstract-slice
    timing                each mode and corner on the SPEF           timing-slice
    GDS                   final DEF merged with the cell layouts     gds-slice
-   hand-off              views, netlist, SPEF, SDC and GDS          handoff-slice
+   hand-off              views, netlist, SPEF, SDC and GDS          handoff
    ====================  =========================================  ================
 
 The timing at placement is at the slow corner (SS, 0.63 V), with ideal
@@ -460,22 +470,10 @@ from the functional constraints without ``set_driving_cell`` (the SDC tests
 ``timing_view``), because the model writer counts the clock port's driving
 cell into every arc. On a routed stage the views read its SPEF.
 
-``make handoff-slice`` writes the views of the routed slice into
-``build/handoff/qsf_slice/``, with the files of Table 8d and their SHA-256
-sums.
-
-.. table:: Table 8d. Hand-off files
-
-   ==============================  =========================================
-   file                            contents
-   ==============================  =========================================
-   qsf_slice.lef                   abstract
-   qsf_slice_ss.lib, _ff, _tt      timing view per corner
-   qsf_slice.v                     final netlist, fillers left out
-   qsf_slice_ss.spef, _ff, _tt     parasitics (one extraction)
-   qsf_slice.sdc, _shift.sdc       constraints of both modes
-   qsf_slice.gds                   layout
-   ==============================  =========================================
+``make handoff`` writes the views of both routed levels into
+``build/handoff/``, with their SPEF, SDC, netlists, GDS and pin files. The
+integration notes list the files, and ``make check-slice-views`` holds the
+slice's views to its routed netlist.
 
 The GDS is the final DEF merged by KLayout with the cell layouts of the
 three flavours, through the platform's layer map. The platform ships no
