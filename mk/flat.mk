@@ -16,19 +16,34 @@ FLAT_SDC_shift      := constraints/qsf_top_shift.sdc
 FLAT_SLICE_SDC_func := constraints/qsf_slice.sdc
 FLAT_SLICE_SDC_shift:= constraints/qsf_slice_shift.sdc
 
-# FLAT_STAGE=9_global_route is for development only: the top's netlist of
-# that stage with its wires estimated from the global routes.
+# Flat timing reads what sign-off read and extracted: each level's netlist
+# from its run's layout folder, and each corner's SPEF from its parasitics
+# folder. FLAT_FROM=flow takes the flow's files instead, with one extraction
+# for every corner, for work between sign-off runs. FLAT_STAGE=9_global_route
+# (with FLAT_FROM=flow) is for development only: the top's netlist of that
+# stage with its wires estimated from the global routes.
+FLAT_FROM           ?= signoff
 FLAT_STAGE          ?= 11_final
+FLAT_TOP_DB         ?= $(FLAT_TOP_DIR)/$(FLAT_STAGE).odb
+ifeq ($(FLAT_FROM),signoff)
+FLAT_TOP_NETLIST    ?= $(BUILD)/signoff/qsf_top/layout/final.v
+FLAT_TOP_DEF        ?= $(BUILD)/signoff/qsf_top/layout/final.def
+FLAT_TOP_SPEF_AT    ?= $(BUILD)/signoff/qsf_top/parasitics/CORNER.spef
+FLAT_SLICE_NETLIST  ?= $(BUILD)/signoff/qsf_slice/layout/final.v
+FLAT_SLICE_SPEF_AT  ?= $(BUILD)/signoff/qsf_slice/parasitics/CORNER.spef
+else
 FLAT_TOP_NETLIST    ?= $(FLAT_TOP_DIR)/$(FLAT_STAGE).v
 FLAT_TOP_DEF        ?= $(FLAT_TOP_DIR)/$(FLAT_STAGE).def
-FLAT_TOP_DB         ?= $(FLAT_TOP_DIR)/$(FLAT_STAGE).odb
-FLAT_TOP_SPEF       ?= $(if $(filter 11_final,$(FLAT_STAGE)),$(FLAT_TOP_DIR)/11_final.spef,$(FLAT_DIR)/top_estimate.spef)
+FLAT_TOP_SPEF_AT    ?= $(if $(filter 11_final,$(FLAT_STAGE)),$(FLAT_TOP_DIR)/11_final.spef,$(FLAT_DIR)/top_estimate.spef)
 FLAT_SLICE_NETLIST  ?= $(FLAT_SLICE_DIR)/11_final.v
-FLAT_SLICE_SPEF     ?= $(FLAT_SLICE_DIR)/11_final.spef
+FLAT_SLICE_SPEF_AT  ?= $(FLAT_SLICE_DIR)/11_final.spef
+endif
+FLAT_TOP_SPEF       ?= $(subst CORNER,SS,$(FLAT_TOP_SPEF_AT))
+FLAT_SLICE_SPEF     ?= $(subst CORNER,SS,$(FLAT_SLICE_SPEF_AT))
+FLAT_SPEFS           = $(sort $(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_TOP_SPEF_AT) $(FLAT_SLICE_SPEF_AT))))
 FLAT_SLICE_SIGNOFF  ?= $(BUILD)/signoff/qsf_slice/report.json
 
-FLAT_INPUTS          = $(FLAT_TOP_NETLIST) $(FLAT_TOP_DEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
-                       $(if $(filter 11_final,$(FLAT_STAGE)),$(FLAT_TOP_SPEF))
+FLAT_INPUTS          = $(FLAT_TOP_NETLIST) $(FLAT_TOP_DEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
 
 FLAT_ENV             = FLOW_BLOCK=qsf_top FLOW_THREADS=$(THREADS) SLICE_VIEWS=$(FLAT_SLICE_DIR)/views \
                        FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST)
@@ -73,13 +88,15 @@ FLAT_REDUCE = python3 scripts/port_budgets.py --runs $(FLAT_RUNS) --def $(FLAT_T
               --slice-reports $(FLAT_SLICE_DIR)/reports --slice-signoff $(FLAT_SLICE_SIGNOFF) \
               --slice-def $(FLAT_SLICE_DIR)/11_final.def
 
-flat-timing: $(FLAT_INPUTS) $(FLAT_TOP_SPEF) $(FLAT_DIR)/slice_budgets_func.sdc $(FLAT_DIR)/slice_budgets_shift.sdc
+flat-timing: $(FLAT_INPUTS) $(FLAT_SPEFS) $(FLAT_DIR)/slice_budgets_func.sdc $(FLAT_DIR)/slice_budgets_shift.sdc
 	@status=0; \
 	for run in $(FLAT_RUNS); do \
 	    mode=$${run%:*}; corner=$${run#*:}; sdc=$(FLAT_SDC_func); \
 	    if [ $$mode = shift ]; then sdc=$(FLAT_SDC_shift); fi; \
-	    echo "flat timing $$mode $$corner"; \
-	    $(call flat_run,$(FLAT_DIR),$${mode},$${corner},$$sdc,$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF)) \
+	    top_spef=$(FLAT_TOP_SPEF_AT); top_spef=$${top_spef//CORNER/$$corner}; \
+	    slice_spef=$(FLAT_SLICE_SPEF_AT); slice_spef=$${slice_spef//CORNER/$$corner}; \
+	    echo "flat timing $$mode $$corner: $$top_spef, $$slice_spef"; \
+	    $(call flat_run,$(FLAT_DIR),$${mode},$${corner},$$sdc,$$top_spef,$$slice_spef) \
 	        || { status=1; tail -n 3 $(FLAT_DIR)/logs/$${mode}_$$corner.log; }; \
 	done; \
 	$(FLAT_REDUCE) --reports $(FLAT_DIR)/reports --out $(FLAT_DIR)/budgets.txt || status=1; \
@@ -117,6 +134,6 @@ flat-timing-cases: $(FLAT_INPUTS) $(FLAT_TOP_SPEF)
 	    --budgets func=$(FLAT_CASES)/tight.sdc --reports $(FLAT_CASES)/normal/reports > $(FLAT_CASES)/tight.txt)
 	grep -q '^over budget: func setup req_\* in' $(FLAT_CASES)/tight.txt
 	@echo "missing routed SPEF"
-	status=0; $(MAKE) --no-print-directory flat-timing FLAT_TOP_SPEF=$(FLAT_CASES)/absent.spef \
+	status=0; $(MAKE) --no-print-directory flat-timing FLAT_TOP_SPEF_AT=$(FLAT_CASES)/absent.spef \
 	    > $(FLAT_CASES)/make.log 2>&1 || status=$$?; test $$status -ne 0
 	grep -q "No rule to make target '$(FLAT_CASES)/absent.spef'" $(FLAT_CASES)/make.log
