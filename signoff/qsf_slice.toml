@@ -146,6 +146,13 @@ reason = "slice_id is tied at the top and never switches"
 
 [[crossing]]
 scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring.u_ring_reset_sync.meta"]
+modes  = ["func"]
+reason = "the station's ring reset enters a two-stage qsf_sync in core_clk, which no reset clears, so that the core side sees a ring reset that falls inside a core reset"
+
+[[crossing]]
+scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "the core reset enters the ring station through its own reset synchronizer"
