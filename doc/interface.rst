@@ -458,7 +458,8 @@ snoops sent before the reset must be dropped by the agent. The directory is empt
 must invalidate every host copy of the window before its traffic resumes. The
 slice registers take their reset values. The core's side stays in reset for 9
 ``ring_clk`` cycles after ``core_rst_n`` rises, so that the ring's reset has
-passed every station first. The ring is in reset from the fall of
+passed every station first, and for at most 10 ``core_clk`` cycles more
+(synchronizer and reset pipeline). The ring is in reset from the fall of
 ``core_rst_n`` until 16 ``ring_clk`` cycles after its rise, as under a ring
 reset below: a message in flight is lost without a reply, and
 ``ring_in_ready`` is low until that reset has passed the whole ring.

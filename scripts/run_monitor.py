@@ -99,6 +99,21 @@ def main():
     checks = {}
     lowest_available = available_kb()
     peak_total = 0
+    written = 0.0
+
+    def write_table(state):
+        with open(args.table, "w") as table:
+            table.write(f"# command: {' '.join(command)}\n")
+            table.write(f"# {state}, {time.time() - start:.0f} s, "
+                        f"peak tree resident {peak_total / 1048576:.1f} GB, "
+                        f"least available {lowest_available / 1048576:.1f} GB\n")
+            table.write(f"{'check':<16} {'first_s':>8} {'last_s':>8} {'span_min':>9} {'peak_gb':>8} {'procs':>6}\n")
+            for name, (first, last, peak, most) in sorted(checks.items(), key=lambda item: item[1][0]):
+                table.write(f"{name:<16} {first:8.0f} {last:8.0f} {(last - first) / 60:9.1f} "
+                            f"{peak / 1048576:8.1f} {most:6d}\n")
+
+    # The table is written again every minute, so that a stopped run keeps
+    # what was measured.
     while process.poll() is None:
         now = time.time() - start
         sums = {}
@@ -114,17 +129,12 @@ def main():
         for name, (resident, count) in sums.items():
             first, last, peak, most = checks.get(name, (now, now, 0, 0))
             checks[name] = (first, now, max(peak, resident), max(most, count))
+        if now - written >= 60.0:
+            write_table("running")
+            written = now
         time.sleep(SAMPLE_SECONDS)
 
-    with open(args.table, "w") as table:
-        table.write(f"# command: {' '.join(command)}\n")
-        table.write(f"# exit {process.returncode}, {time.time() - start:.0f} s, "
-                    f"peak tree resident {peak_total / 1048576:.1f} GB, "
-                    f"least available {lowest_available / 1048576:.1f} GB\n")
-        table.write(f"{'check':<16} {'first_s':>8} {'last_s':>8} {'span_min':>9} {'peak_gb':>8} {'procs':>6}\n")
-        for name, (first, last, peak, most) in sorted(checks.items(), key=lambda item: item[1][0]):
-            table.write(f"{name:<16} {first:8.0f} {last:8.0f} {(last - first) / 60:9.1f} "
-                        f"{peak / 1048576:8.1f} {most:6d}\n")
+    write_table(f"exit {process.returncode}")
     return process.returncode
 
 

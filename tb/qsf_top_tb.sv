@@ -322,7 +322,7 @@ module qsf_top_tb;
   bit     cmp_ready_watch     = 1'b0;
   int     cmp_ready_delay_max = 0;
   longint cmp_ready_first     [4];
-  localparam int CMP_READY_GRACE  = 6;
+  localparam int CMP_READY_GRACE  = 10;
   localparam int RING_CORE_GRACE  = 5;
   localparam int RESET_GRACE      = 4;
   localparam int RESET_HOLD       = 20;
