@@ -816,9 +816,10 @@ The testbench takes the following readings.
   section 7 of the interface specification allows. The agent takes nothing
   while a reset is low, so a request taken in the first edges stays on the bus
   and is sent again after the reset.
-* ``cmp_ready`` must be high 6 cycles after the slices leave core reset,
+* ``cmp_ready`` must be high 10 cycles after the slices leave core reset,
   taken as the ninth ring edge after ``core_rst_n`` rises, which leaves room
-  for the synchronizers. ``ring_in_ready`` may stay high for 4 ring cycles
+  for the synchronizer and the reset pipeline (interface specification,
+  section 7). ``ring_in_ready`` may stay high for 4 ring cycles
   after ``core_rst_n`` falls, for the same reason.
 * No port may take a request or a completion before the ninth ring edge
   after ``core_rst_n`` rises, when the interface lets the slices leave core
