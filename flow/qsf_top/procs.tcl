@@ -311,6 +311,57 @@ proc top_spread_reset_pipe {} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Slice output budgets in repair
+# ----------------------------------------------------------------------------
+# The top may take 700 ps after a slice's core_clk output, counted from the
+# slice's registers' mean clock, so the slice may take the rest of the cycle
+# (1111 - 30 - 700 = 381 ps) from that clock to its pin. Its Liberty arcs are
+# 160 to 230 ps shorter, so the top's own timing let its part grow to 743 to
+# 799 ps in flat timing (run top-r10). While the top is placed and repaired,
+# each such arc shorter than the slice's whole share, insertion at SS
+# included, is timed at that share, in the functional scenes given or in
+# the session's one scene. Sign-off, the final reports and the top's views
+# see the arcs as the Liberty gives them.
+
+proc top_budget_slice_outputs {{scenes {}}} {
+    global slice_master slice_output_ports slice_output_budget core_period core_uncertainty
+    set share [expr {$core_period - $core_uncertainty - $slice_output_budget
+                     + [top_view_insertion core_clk SS]}]
+    set assigned 0
+    foreach inst [get_cells -filter "ref_name == $slice_master"] {
+        set name  [get_full_name $inst]
+        set clock [get_pins $name/core_clk]
+        foreach port $slice_output_ports {
+            foreach pin [get_pins $name/$port] {
+                set longest 0.0
+                foreach edge [get_timing_edges -from $clock -to $pin] {
+                    foreach property {delay_max_rise delay_max_fall} {
+                        set value [get_property $edge $property]
+                        if {[string is double -strict $value] && $value > $longest} {
+                            set longest $value
+                        }
+                    }
+                }
+                if {$longest == 0.0} {
+                    error "no clock-to-output arc from $name/core_clk to [get_full_name $pin]"
+                }
+                if {$longest < $share} {
+                    if {[llength $scenes]} {
+                        foreach scene $scenes {
+                            set_assigned_delay -cell -max -scene $scene -from $clock -to $pin $share
+                        }
+                    } else {
+                        set_assigned_delay -cell -max -from $clock -to $pin $share
+                    }
+                    incr assigned
+                }
+            }
+        }
+    }
+    puts [format "slice outputs timed at their budget share of %.1f ps: %d arcs" $share $assigned]
+}
+
 proc top_report_cells {name} {
     global report_dir kit_fill
     set block [ord::get_db_block]

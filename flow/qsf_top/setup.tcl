@@ -15,6 +15,13 @@ set slice_master         qsf_slice
 set slice_views          $::env(SLICE_VIEWS)
 set slice_lef            $slice_views/qsf_slice.lef
 
+# The slice's core_clk outputs and the time the top may take after them
+# (qsf_slice.sdc: core_clk period, setup uncertainty, output budget).
+set slice_output_ports   {req_ready rsp_valid rsp_data* rsp_port* snp_valid snp_data* cmp_ready}
+set slice_output_budget  700
+set core_period          1111
+set core_uncertainty     30
+
 # ----------------------------------------------------------------------------
 # Die
 # ----------------------------------------------------------------------------

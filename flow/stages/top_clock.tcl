@@ -21,6 +21,7 @@ top_close_fences
 # built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $design_sdc
+top_budget_slice_outputs {SS FF}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 set_mode func
 stage_settings
 top_tool_settings
+top_budget_slice_outputs {SS FF}
 
 # Shift scenes time the slices by their own view of the corner.
 proc top_eco_views {corner} {

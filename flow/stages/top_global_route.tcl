@@ -6,6 +6,7 @@ source flow/qsf_top/procs.tcl
 source flow/lib/clocks.tcl
 
 top_open 8_shift_hold {SS FF}
+top_budget_slice_outputs {SS FF}
 
 # ----------------------------------------------------------------------------
 # Routes
