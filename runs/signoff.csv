@@ -1,16 +1,16 @@
 name,figure,value
-qsf_slice,bench_evict_all_throughput,0.493
-qsf_slice,bench_slice_throughput,0.607
-qsf_slice,cell_area_um2,8136.53
+qsf_slice,bench_evict_all_throughput,0.481
+qsf_slice,bench_slice_throughput,0.606
+qsf_slice,cell_area_um2,8097.43
 qsf_slice,core_area_um2,24110.9
 qsf_slice,die_area_um2,24798.6
-qsf_slice,excepted_endpoints,184
-qsf_slice,exceptions,6
-qsf_slice,hold_slack_ns,0.009864
-qsf_slice,max_delays_ns,1.111
+qsf_slice,excepted_endpoints,187
+qsf_slice,exceptions,7
+qsf_slice,hold_slack_ns,0.009639
+qsf_slice,max_delays_ns,7.722
 qsf_slice,period_ns,1.111
-qsf_slice,power_mw,40.3385
-qsf_slice,setup_slack_ns,0.050023
-qsf_slice,synth_cells,50985
-qsf_slice,timed_endpoints,35020
-qsf_slice,wire_length_um,436032
+qsf_slice,power_mw,39.9382
+qsf_slice,setup_slack_ns,0.038095
+qsf_slice,synth_cells,50547
+qsf_slice,timed_endpoints,35032
+qsf_slice,wire_length_um,435774

@@ -92,7 +92,7 @@ def main():
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command:
         parser.error("no command given")
-    out_dir = os.path.abspath(args.out)
+    out_dir = os.path.realpath(args.out)
 
     start = time.time()
     process = subprocess.Popen(command)
