@@ -805,7 +805,34 @@ stacks under the denser M7 straps of section 9.6 block more of M3 to M6 in
 the spine.
 ``runs/qsf_top_routed.png`` shows the routed top without its fillers.
 
-9.10 Checks
+9.10 Changes of runs top-r10 and top-r11
+-----------------------------------------
+
+Flat timing of the layouts after top-r6 found four faults that the top's
+own timing does not see. Each is now handled in the flow, as runs top-r10
+and top-r11 record.
+
+* ``ring_clk`` must lead ``core_clk`` inside the slices by about 20 to
+  140 ps at FF, for shift hold of the crossings inside them. Buffers at the
+  ring tree's root delay it until the estimated lead at SS is at most
+  150 ps, which after routing leaves about 30 to 70 ps at FF.
+* The core reset pipe's stages, and the gates that only they drive, move up
+  the spine a third of the way each, since global placement packed them at
+  the base and the far pair's reset missed its 611 ps input budget.
+* ``repair_design`` keeps 20% of slew and 15% of capacitance in hand, so
+  routed slews stay clear of the 320 ps limit.
+* While the top is placed and repaired, each slice output arc in
+  ``core_clk`` is timed at the slice's whole share of the cycle (its SS
+  insertion plus 381 ps, 694.7 ps) where the Liberty gives less, so that
+  the top's part stays within the 700 ps output budget.
+
+Stage ``10_eco`` runs between detailed routing and the final stage at both
+levels. It times the routed block in both modes at SS and FF, repairs slew,
+capacitance, setup and hold only where a check fails, and routes again only
+the nets it touched (run eco-e1). On top-r11 it mended 11.4 ps of setup
+at SS and two slew misses left by detailed routing, with 494 cells added.
+
+9.11 Checks
 -----------
 
 ``make check-top-floorplan`` holds the placed top to this section with
@@ -840,8 +867,12 @@ slice netlist as the module of all eight copies, and links them with the
 hierarchy kept, because the slice's SPEF is read under each copy
 (``read_spef -path u_sliceN``) and names the slice's own ports. The top's
 SPEF ends at the slice pins and each copy's begins there, so the two parts
-of a net that crosses a pin are joined. The kit has one set of extraction
-rules, so one SPEF of each level serves both corners.
+of a net that crosses a pin are joined. Both netlists are those that the
+levels' sign-off runs read (``build/signoff/NAME/layout/final.v``), and each
+corner's SPEF is the one that sign-off extracted for it
+(``parasitics/SS.spef`` and ``FF.spef``). ``FLAT_FROM=flow`` takes the
+flow's ``11_final`` files instead, one SPEF for both corners, for work
+between sign-off runs.
 
 Each mode is timed at SS and at FF in a session of its own, as at sign-off.
 The session reads the mode's committed SDC, propagates the clocks, and times
@@ -853,8 +884,8 @@ setup and 8 ps of hold uncertainty on both clocks. The SPEF is read after
 the SDC, because the SDC asks for clock arrivals for its port budgets.
 
 Two things differ from the top's sign-off, where the slices are macros.
-The top's SDC has no exception between ``core_clk`` and ``ring_clk``,
-because no path of the top crosses, but the slices' own crossings are
+The top's SDC bounds only its own crossing, from the ring reset's release
+delay into the slices' core reset hold, but the slices' own crossings are
 visible here. In functional mode the script therefore sets the slice's bound
 again on the endpoints inside the slices (1,111 ps without clock latency,
 and no hold check), while top paths keep the top's constraints. And
@@ -876,8 +907,9 @@ fillers and taps included.
 group (``func_ss_paths.txt``), the times at every slice pin
 (``func_ss_ports.tsv``) and the mean clock arrival of each slice and of the
 top (``func_ss_clocks.tsv``). ``budgets.txt`` holds the tables of this
-section. The target reads the routed netlists, the top's DEF and both SPEFs
-of ``11_final``, and stops when one of them is missing.
+section. A port's budget is read against its own clock only, so a path that
+crosses into a synchronizer of the other clock sets no time at a port. The
+target stops when a netlist, the top's DEF or a SPEF is missing.
 ``FLAT_STAGE=9_global_route`` is a development switch only, which times the
 top's netlist of that stage on wires estimated from its global routes.
 
