@@ -379,9 +379,14 @@ without passing through the forward.
 
 The figures below were measured on the RTL as last changed in commit
 310028d, with ``signoff run signoff/qsf_slice.toml --only
-lock,design,bench,coverage,mutants -j 4``. All ten runs pass. They also pass
-in the four-state simulator, with a behavioural clock-gate cell in place of
-the kit's, and print the same figures. Table 1-5 gives the figures.
+lock,design,bench,coverage,mutants -j 4``, when the bench had ten runs. They
+also passed in the four-state simulator, with a behavioural clock-gate cell
+in place of the kit's, and printed the same figures. Table 1-5 gives the
+figures. With the reset guard and the twelve runs of commit ``0ba1243``, the
+whole sign-off of run slice-s4 passed every run in 7.7 s of simulation, and
+the power-on order that the top now delivers moved the workload's
+throughput to 0.606 and the evict-all run's to 0.481; the other rows were
+not measured again.
 
 .. table:: Table 1-5. Measured figures
 
@@ -791,11 +796,14 @@ The bursts run also prints, as a note, the lowest rate at which a slice took
 a burst of lookups, counted over 300 cycles that start 40 cycles into the
 burst.
 
-Table 2-3 gives the figures measured on the RTL of commit 624cde8. The nine
-runs take about 157,000 core cycles and 23 s together in Verilator, 11 s of
-them in the ageing run, whose length is set by the wrap of the age distance
-(256 ticks of 256 cycles at ``AGE_RATE`` 0). All nine also pass in the
-four-state simulator, with the same figures.
+Table 2-3 gives the figures measured on the RTL of commit 624cde8, when the
+bench had nine runs. They took about 157,000 core cycles and 23 s together
+in Verilator, 11 s of them in the ageing run, whose length is set by the
+wrap of the age distance (256 ticks of 256 cycles at ``AGE_RATE`` 0). All
+nine also passed in the four-state simulator, with the same figures. With
+the reset guard, the bench has twelve runs, which passed in 31.9 to 34.7 s
+of simulation on commit ``d947efc`` and later; the far-slice latency stayed
+at 11 cycles and the workload's throughput at 0.616.
 
 .. table:: Table 2-3. Measured figures
 
