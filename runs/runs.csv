@@ -52,3 +52,8 @@ top-r7,9_global_route,52.8,0,12.6,0,-,-,trial: ring_clk delayed at its root (bra
 top-r8,11_final,41.1,0,10.0,0,0,-,trial: ring_clk root delay to a 130 ps lead (branch top-ring-delay); flat shift hold inside the slices meets; sign-off slack and electrical pass; not taken
 top-s2,11_final,27.6,0,5.2,0,-,5532,whole top sign-off of top-r6: every finished check passes but ir (stale pending row only); stopped after 180 of 558 DRC windows
 top-d1,11_final,-,-,-,-,36,-,DRC of top-r6 alone (-j 12): 36 M4.S.2 markers beside the pins of SRAMs 2 and 6 inside the slices
+slice-r12,11_final,21.3,0,10.1,0,0,-,reset guard and review fixes; M5 straps off the SRAM pin columns (offset 0.264 um); ECO stage found nothing to fix
+slice-s4,11_final,38.1,0,9.6,0,0,-,whole slice sign-off of slice-r12: SIGNOFF PASS (28 checks; 39.94 mW; IR 0.058%; mutants 27/30 and 16/20)
+eco-e1,10_eco,-,-,-,-,0,-,ECO stage on the routed slice-r10 and top-r6: clean databases unchanged; damaged ones from -480.7/-288.2 ps to +6.8/+9.3 ps
+top-r10,11_final,14.8,0,11.8,0,0,-,ring_clk delay stops at 150 ps; reset pipe up the spine; repair_design with slew margin; ECO mended -18.6 ps and 16 slews; three output budgets over in flat timing
+top-r11,11_final,6.5,0,1.8,0,0,-,the slices' output arcs timed at their budget share in repair; ECO mended -11.4 ps; flat timing passes with every budget held
