@@ -8,6 +8,10 @@ run's output folder. Writes a table of each check's first and last sample,
 peak summed resident memory and peak process count, and the machine's peak.
 
     run_monitor.py --out OUTDIR --table FILE -- signoff run ...
+    run_monitor.py --out OUTDIR --table FILE --pid PID
+
+With --pid it follows a run that is already going, such as the one that
+make signoff starts, until that process ends.
 """
 
 import argparse
@@ -83,19 +87,41 @@ def available_kb():
     return 0
 
 
+class Followed:
+    """A process that this monitor did not start: poll() is None while it
+    runs, and its exit code is unknown once it has ended."""
+
+    def __init__(self, pid):
+        self.pid = pid
+        self.returncode = None
+
+    def poll(self):
+        if os.path.isdir(f"/proc/{self.pid}"):
+            return None
+        self.returncode = "unknown (followed)"
+        return self.returncode
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="the run's output folder")
     parser.add_argument("--table", required=True, help="where to write the table")
+    parser.add_argument("--pid", type=int, help="follow this running process instead of starting one")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
-    if not command:
-        parser.error("no command given")
+    if bool(command) == bool(args.pid):
+        parser.error("give either a command or --pid")
     out_dir = os.path.realpath(args.out)
 
     start = time.time()
-    process = subprocess.Popen(command)
+    if args.pid:
+        if not os.path.isdir(f"/proc/{args.pid}"):
+            parser.error(f"no process {args.pid}")
+        process = Followed(args.pid)
+        command = [f"process {args.pid}"]
+    else:
+        process = subprocess.Popen(command)
     checks = {}
     lowest_available = available_kb()
     peak_total = 0
@@ -135,7 +161,7 @@ def main():
         time.sleep(SAMPLE_SECONDS)
 
     write_table(f"exit {process.returncode}")
-    return process.returncode
+    return process.returncode if isinstance(process.returncode, int) else 0
 
 
 if __name__ == "__main__":
