@@ -5,17 +5,23 @@
 .PHONY: layout-slice layout-top layout-all own-checks power-sources abstract-top check-top-views check-top-views-cases
 
 # Jobs of each sign-off run, from the measured memory of their checks
-# (runs/signoff-time.rst): the slice's run goes beside the top's layout, and
-# the top's beside the project's own checks.
+# (run record signoff-m1): the slice's run goes beside the top's layout, and
+# the top's beside the project's own checks, which take a few minutes. The
+# top's DRC windows take about 0.4 GB each and its heaviest check, the clock
+# tree's, 16 GB at eight jobs, so twelve leave the machine room.
 SIGNOFF_JOBS_SLICE ?= 6
-SIGNOFF_JOBS_TOP   ?= 8
+SIGNOFF_JOBS_TOP   ?= 12
 SIGNOFF_FLAGS      ?=
 SIGNOFF_LOGS       := $(BUILD)/signoff_logs
 
-# The project's own checks, which the sign-off command does not make.
-OWN_CHECKS         := check-floorplan check-top-floorplan scan-shift-slice scan-shift-top \
-                      reset-x-rtl reset-x-netlist flat-timing latency-netlist check-top-views-cases \
+# The project's own checks, which the sign-off command does not make. Flat
+# timing reads the netlists and SPEF of both levels' sign-off runs, so it
+# goes after the top's run; the rest go beside it.
+OWN_CHECKS_BESIDE  := check-floorplan check-top-floorplan scan-shift-slice scan-shift-top \
+                      reset-x-rtl reset-x-netlist latency-netlist check-top-views-cases \
                       check-slice-views-cases
+OWN_CHECKS_AFTER   := flat-timing
+OWN_CHECKS         := $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 
 # ----------------------------------------------------------------------------
 # Both levels to GDS
@@ -40,20 +46,29 @@ layout-all: layout-slice
 # any did. The slice's run goes beside the top's layout, which needs only
 # the slice's views. The top's run starts once the slice's has ended, since
 # its levels check reads the slice's verdict, and the project's own checks
-# go beside it. Each run's output goes to its own log.
+# go beside it, but for flat timing, which reads both runs' outputs and goes
+# last. Each run's output goes to its own log, and the run monitor writes
+# each run's time and memory by check beside it.
+
+SIGNOFF_RUN         = python3 scripts/run_monitor.py --out $(BUILD)/signoff/$(1) \
+                      --table $(SIGNOFF_LOGS)/$(1)_monitor.txt -- \
+                      signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS)
 
 signoff: layout-slice
-	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
-	signoff run signoff/qsf_slice.toml -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_LOGS)/qsf_slice.log 2>&1 & slice=$$!; \
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; start=$$(date +%s); \
+	$(call SIGNOFF_RUN,qsf_slice,$(SIGNOFF_JOBS_SLICE)) > $(SIGNOFF_LOGS)/qsf_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory layout-top > $(SIGNOFF_LOGS)/layout_top.log 2>&1 || failed="$$failed layout-top"; \
 	wait $$slice || failed="$$failed qsf_slice"; \
-	tail -n 3 $(SIGNOFF_LOGS)/qsf_slice.log; \
-	signoff run signoff/qsf_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_LOGS)/qsf_top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1 || failed="$$failed own-checks"; \
+	tail -n 1 $(SIGNOFF_LOGS)/qsf_slice.log; \
+	$(call SIGNOFF_RUN,qsf_top,$(SIGNOFF_JOBS_TOP)) > $(SIGNOFF_LOGS)/qsf_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_BESIDE)" \
+	    > $(SIGNOFF_LOGS)/own_checks.log 2>&1 || failed="$$failed own-checks"; \
 	wait $$top || failed="$$failed qsf_top"; \
-	tail -n 3 $(SIGNOFF_LOGS)/qsf_top.log; tail -n 1 $(SIGNOFF_LOGS)/own_checks.log; \
+	tail -n 1 $(SIGNOFF_LOGS)/qsf_top.log; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_AFTER)" \
+	    > $(SIGNOFF_LOGS)/own_checks_after.log 2>&1 || failed="$$failed own-checks-after"; \
+	tail -n 1 $(SIGNOFF_LOGS)/own_checks.log; tail -n 1 $(SIGNOFF_LOGS)/own_checks_after.log; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the slice's layout"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
@@ -62,7 +77,8 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
 
 # ----------------------------------------------------------------------------
 # Top abstract and timing views
