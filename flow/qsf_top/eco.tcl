@@ -8,6 +8,12 @@ set eco_rounds           3
 # Margins of the repair. It starts only where a check fails, and small
 # margins keep the change small.
 set eco_setup_margin     5
-set eco_hold_margin      5
+
+# Hold at the top's ports reads better here than at sign-off: on top-r11 the
+# path from scan_in[17] had +1.8 ps here and -6.3 ps in sign-off (shift, FF;
+# run top-s4), where both clock arrivals read about 30 ps later and their
+# skew 8.1 ps larger. Hold is therefore repaired below 12 ps, to 15 ps.
+set eco_hold_below       12
+set eco_hold_margin      15
 set eco_slew_margin      10
 set eco_cap_margin       10

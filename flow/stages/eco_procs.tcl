@@ -54,13 +54,16 @@ proc eco_figures {} {
 }
 
 # What the figures ask for: setup, hold, limits, or nothing.
+# Hold starts a repair below eco_hold_below (ps, default 0): a level whose
+# hold reads better here than at sign-off sets it to the gap it has seen.
 proc eco_needs {figures} {
     global eco_scenes
+    set hold_below [expr {[info exists ::eco_hold_below] ? $::eco_hold_below : 0}]
     set needs {}
     foreach item $eco_scenes {
         lassign [dict get $figures [lindex $item 0]] setup_wns setup_tns hold_wns hold_tns
         if {$setup_wns < 0 && "setup" ni $needs} { lappend needs setup }
-        if {$hold_wns < 0 && "hold" ni $needs} { lappend needs hold }
+        if {$hold_wns < $hold_below && "hold" ni $needs} { lappend needs hold }
     }
     lassign [dict get $figures limits] slews caps fanouts
     if {$slews + $caps > 0} { lappend needs limits }
