@@ -831,6 +831,11 @@ levels. It times the routed block in both modes at SS and FF, repairs slew,
 capacitance, setup and hold only where a check fails, and routes again only
 the nets it touched (run eco-e1). On top-r11 it mended 11.4 ps of setup
 at SS and two slew misses left by detailed routing, with 494 cells added.
+At the top, hold starts a repair below 12 ps and is repaired to 15 ps,
+because sign-off read the shift-mode hold from ``scan_in[17]`` 8.1 ps
+worse than the stage's own timer (run top-s4, +1.8 ps against -6.3 ps);
+on top-r12 that took 99 hold buffers and left +12.5 ps at sign-off. The
+slice keeps a trigger of 0 ps, and its stage changes nothing.
 
 9.11 Checks
 -----------

@@ -436,6 +436,17 @@ held low.
    106     control   hash-unit rotation register bit 0 inverted   as 100
    ======  ========  ===========================================  ===============================================
 
+The whole sign-offs slice-s4 and slice-s5, on the RTL with the reset guard
+(commit ``0ba1243`` and later), drew 30 and 20 mutants again and caught 27
+and 16. The survivors of slice-s5, whose notes were read, are 13, 28 and
+29 of the whole design, with the
+changes given above, and 97, 101, 103 and 107 in control logic. Numbers 101
+and 107 make the changes of 100 and 106 above (the hash-unit rotation
+advancing by 0, and its bit 0 inverted). Two are new in this draw, have no
+test yet, and were not analysed: 97, walk engine 3's ``restart_hit`` with
+``status[k] == DONE`` stuck at 0, and 103, the tracker's write of bit 3 of
+an offered word stuck off. They are listed misses.
+
 The burst checks, the lone bad candidate and the ageing case in every bank
 were written for mutants that survived the first run of this draw: a
 request path that took every request through the skid buffer (half rate,
@@ -909,7 +920,14 @@ check runs outside CI.
    1    310028d  the first seven runs                    22 of 30      14 of 20
    2    b8965e2  with the ageing and bursts runs         27 of 30      15 of 20
    3    624cde8  as described in this section            27 of 30      15 of 20
+   4    b7f4c55  with the reset guard's runs (top-s4)    27 of 30      15 of 20
    ===  =======  ======================================  ============  =============
+
+Run 4 is the mutants check of the whole sign-off run top-s4 (twelve jobs,
+45 minutes), on the RTL with the reset guard. Its survivors make the same
+changes as run 3's, in the same units and slices, numbered one higher from
+run 3's 28 on: 5, 26, 29, 97, 98, 107, 108 and 109 are run 3's 5, 26, 28,
+96, 97, 106, 107 and 108 of Table 2-5.
 
 The ageing and bursts runs were written for the survivors of run 1. In run 3
 the ageing run catches the sweep's clamp with bit 7 of the age counter stuck

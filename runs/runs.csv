@@ -57,3 +57,8 @@ slice-s4,11_final,38.1,0,9.6,0,0,-,whole slice sign-off of slice-r12: SIGNOFF PA
 eco-e1,10_eco,-,-,-,-,0,-,ECO stage on the routed slice-r10 and top-r6: clean databases unchanged; damaged ones from -480.7/-288.2 ps to +6.8/+9.3 ps
 top-r10,11_final,14.8,0,11.8,0,0,-,ring_clk delay stops at 150 ps; reset pipe up the spine; repair_design with slew margin; ECO mended -18.6 ps and 16 slews; three output budgets over in flat timing
 top-r11,11_final,6.5,0,1.8,0,0,-,the slices' output arcs timed at their budget share in repair; ECO mended -11.4 ps; flat timing passes with every budget held
+top-s3,11_final,-,-,-,-,-,-,whole top sign-off of top-r11 cut off when the machine was shut down after 159 of 558 DRC windows; every finished check had passed
+handoff-h1,11_final,-,-,-,-,-,-,make handoff from a clean clone of 3a86b35: 12 slice and 15 top files; netlists equal to those of signoff-m1
+slice-s5,11_final,38.1,0,9.6,0,0,8097,make signoff of b7f4c55 (signoff-m1): SIGNOFF PASS with 28 checks; figures equal to slice-s4's
+top-s4,11_final,104.4,0,-6.3,0,0,5710,make signoff of b7f4c55 (signoff-m1): SIGNOFF FAIL on one shift FF hold at scan_in[17]; DRC clean on 558 windows; IR 0.726%; 330.71 mW
+top-r12,10_eco,67.0,0,12.5,0,-,-,ECO repairs hold below 12 ps to 15 ps; sign-off slack and electrical pass with --only; worst slew 314.5 ps of 320

@@ -9,7 +9,7 @@ top-r10: ring delay, reset pipe up the spine, slew margin, ECO
 Run top-r10 is the top of commit ``e8a9335`` around the slice of run
 slice-r12, laid out with ``make layout-top THREADS=8`` (about 13 minutes to
 GDS). Runs top-r9 (commit ``31fe567``) and its successor on ``8af56bb`` were
-the steps to it and are summed up below. Its whole sign-off is run top-s3.
+the steps to it and are summed up below. Its successor top-r11 was signed off whole in run top-s4.
 
 Changes
 =======

@@ -79,4 +79,6 @@ and FF, and every budget holds:
 
 The top's own hold in shift mode at FF is the thinnest margin, 1.8 ps by the
 ECO's timer and 5.7 ps in flat timing; the ECO repairs hold only below zero.
-Its sign-off is run top-s3.
+Its whole sign-off, run top-s3, was cut off by the machine's shut-down; run top-s4
+signed it off whole and failed one hold item in shift mode (layout top-r12
+mends it).
