@@ -62,3 +62,6 @@ handoff-h1,11_final,-,-,-,-,-,-,make handoff from a clean clone of 3a86b35: 12 s
 slice-s5,11_final,38.1,0,9.6,0,0,8097,make signoff of b7f4c55 (signoff-m1): SIGNOFF PASS with 28 checks; figures equal to slice-s4's
 top-s4,11_final,104.4,0,-6.3,0,0,5710,make signoff of b7f4c55 (signoff-m1): SIGNOFF FAIL on one shift FF hold at scan_in[17]; DRC clean on 558 windows; IR 0.726%; 330.71 mW
 top-r12,10_eco,67.0,0,12.5,0,-,-,ECO repairs hold below 12 ps to 15 ps; sign-off slack and electrical pass with --only; worst slew 314.5 ps of 320
+slice-s6,11_final,38.1,0,9.6,0,0,8097,make signoff of 14cfdc6 (signoff-m2): SIGNOFF PASS with 28 checks
+top-s5,11_final,67.0,0,12.5,0,0,5710,make signoff of 14cfdc6 (signoff-m2): SIGNOFF PASS with 29 checks; IR 0.726%; 330.71 mW; flat timing and every own check pass
+handoff-h2,11_final,-,-,-,-,-,-,hand-off files of the layouts of signoff-m2 (slice-r12 and top-r12): view checks pass; latency 11 cycles on the netlists

@@ -2,9 +2,9 @@
 .. signoff-m1.rst  make signoff from a clean checkout of b7f4c55
 .. ============================================================================
 
-=====================================================
+=======================================================
 signoff-m1: make signoff from a clean checkout, b7f4c55
-=====================================================
+=======================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
 ``b7f4c55`` with an empty ``build/`` (a link to a scratch disk), on the

@@ -14,3 +14,18 @@ qsf_slice,setup_slack_ns,0.038095
 qsf_slice,synth_cells,50547
 qsf_slice,timed_endpoints,35032
 qsf_slice,wire_length_um,435774
+qsf_top,bench_far_slice_latency_cycles,11
+qsf_top,bench_slice_throughput,0.616
+qsf_top,cell_area_um2,5719.03
+qsf_top,core_area_um2,267358
+qsf_top,die_area_um2,269830
+qsf_top,excepted_endpoints,96
+qsf_top,exceptions,10
+qsf_top,hold_slack_ns,0.012549
+qsf_top,max_delays_ns,11.111
+qsf_top,period_ns,1.111
+qsf_top,power_mw,330.707
+qsf_top,setup_slack_ns,0.067033
+qsf_top,synth_cells,23289
+qsf_top,timed_endpoints,26148
+qsf_top,wire_length_um,1.44513e+06
