@@ -16,9 +16,10 @@ Queanbeyan-SF interface specification. This datasheet gives what chip
 integration needs beyond them.
 
 Figures that come from a layout name the run that made them. The layouts
-of both levels are being redone on the RTL of commit ``ff3c616`` and its
-constraints, so slack, clock arrival, IR drop and latency will change with
-them, and none of the figures given here is final.
+are those of runs slice-r12 and top-r12, as ``make signoff`` rebuilt them
+from a clean checkout of commit ``14cfdc6`` in run signoff-m2 and signed
+them off (runs slice-s6 and top-s5). The hand-off files were written from
+that build's layouts (run handoff-h2).
 
 1 Placement and pins
 ====================
@@ -114,14 +115,16 @@ sign-off measured.
    ===========  ======  ===================================  =============================
    level        share   measured                             run
    ===========  ======  ===================================  =============================
-   qsf_slice    1.0%    0.061% on VSS, from its M5 pins      slice-s3 (layout slice-r10)
-   qsf_top      2.0%    0.73% on VDD, 0.62% on VSS, from     top-r6, repeated in top-s2
+   qsf_slice    1.0%    0.056% on VDD, 0.058% on VSS, from   slice-s6 (layout slice-r12)
+                        its M5 pins
+   qsf_top      2.0%    0.726% on VDD, 0.614% on VSS, from   top-s5 (layout top-r12)
                         the bump pads to the slice pins
    ===========  ======  ===================================  =============================
 
 The chip's own drop from its supply to the bump pads is outside the 3% and
-belongs to the chip's budget. The block drew 333.5 mW in the sign-off of
-run top-r6, and one slice 40.3 mW in its own (run slice-s3).
+belongs to the chip's budget. The block drew 330.71 mW in the sign-off
+of run top-r12 (run top-s5), and one slice 39.94 mW in its own (run
+slice-s6).
 
 3 Clocks
 ========
@@ -154,27 +157,27 @@ The top's ``core_clk`` tree is a trunk up the spine with a tap at each pair,
 balanced to the slices' own insertion as their views give it. The hand-off
 models carry the insertion of both clocks as their shortest and longest
 clock tree paths, and the chip balances its clock tree to them. Table 5
-gives them at the sharpest input slew, from the models of the last
-hand-off (runs top-r6 and slice-r10).
+gives them for the rising clock edge at the sharpest input slew, from the
+models of hand-off handoff-h2 (layouts top-r12 and slice-r12), as
+``scripts/insertion_table.py`` prints them.
 
 .. table:: Table 5. Clock tree delays of the hand-off models (ps)
 
    ======  ============  ================  ================
    corner  clock         qsf_top           qsf_slice
    ======  ============  ================  ================
-   SS      ``core_clk``  701.7 to 816.9    316.1 to 350.9
-   SS      ``ring_clk``  442.4 to 502.8    94.4 to 110.4
-   TT      ``core_clk``  517.5 to 597.6    224.1 to 248.6
-   TT      ``ring_clk``  323.3 to 367.9    66.6 to 77.5
-   FF      ``core_clk``  405.4 to 470.6    169.1 to 189.8
-   FF      ``ring_clk``  253.5 to 292.6    50.4 to 58.8
+   SS      ``core_clk``  695.9 to 789.0    291.0 to 336.3
+   SS      ``ring_clk``  579.9 to 665.3    85.5 to 95.9
+   TT      ``core_clk``  508.6 to 572.8    206.8 to 237.3
+   TT      ``ring_clk``  424.1 to 487.4    60.5 to 67.6
+   FF      ``core_clk``  398.3 to 451.6    157.6 to 180.6
+   FF      ``ring_clk``  332.2 to 383.0    46.1 to 51.6
    ======  ============  ================  ================
 
-The delays grow with the input slew, by about 60 ps for the block at SS
-over the models' range. Flat timing of top-r6 with slice-r10, with the
-input driver of section 6, put the mean late ``core_clk`` arrival at each
-slice's registers at 797.0 to 837.1 ps at SS and 455.0 to 485.8 ps at FF,
-and the top's own registers at a mean of 987 ps at SS. The host-port
+The delays grow with the input slew, by about 75 ps for a slice at SS
+over the models' range. The top's ``ring_clk`` tree is delayed at its root,
+so that it reaches the slices' registers about 150 ps before ``core_clk``
+rather than 270 to 315 ps before it (section 3.3). The host-port
 budgets of section 6 count from the mean arrival at the block's registers,
 so any difference between the agent's register clock and that arrival comes
 out of the agent's 445 ps, one for one.
@@ -186,15 +189,14 @@ In shift mode both clocks must come from one source, in phase at the
 block's pins. Skew between the two pins adds to, or takes from, the lead of
 ``ring_clk`` over ``core_clk`` inside the slices, one for one. That lead
 sets the hold of the ring stations' registers into the first ``core_clk``
-scan flops. On top-r6 ``ring_clk`` led by 272.8 to 314.6 ps at SS and 143.5
-to 184.4 ps at FF, and flat shift hold failed inside the slices (-46.7 ps at
-FF, 283 ends, all on D pins that a shifting flop does not sample). The trial
-top-r8 delayed ``ring_clk`` at its root to a lead of 130 ps on estimated
-wires, and flat shift hold then met inside every slice with +25.5 ps at SS
-and +10.2 ps at FF. Commit ``31fe567`` takes that delay into the top's
-layout. The skew between the two clock pins in shift mode must stay well
-below the hold margin of the layout handed off, about 10 ps at FF on
-top-r8.
+scan flops. On the layout top-r6, without a delay, ``ring_clk`` led by 143
+to 315 ps and flat shift hold failed inside the slices (-46.7 ps at FF).
+Layouts top-r11 and top-r12 delay ``ring_clk`` at its root so that its
+tree stops at an estimated lead of 150 ps, and flat timing of top-r12 with
+slice-r12 on the sign-off runs' netlists and SPEF (run signoff-m2) meets
+shift hold
+with +22.1 ps at SS and +9.6 ps at FF. The skew between the two clock pins in shift mode
+must stay well below that margin.
 
 4 Resets
 ========
@@ -251,12 +253,10 @@ station's core side serves the ring only once it has seen its station's
 ring reset since its own core reset began, so a station that a reset has
 not yet reached is never taken for an access.
 
-The layouts of runs top-r6 and slice-r10 predate commit ``ff3c616``. On them
-a core reset leaves the ring as it is, and a ring access that meets a core
-reset replies ``RESET_ABORT``. At power-on both resets must then be low
-together, with both clocks running, for at least 16 ``ring_clk`` cycles
-before ``core_rst_n`` rises, so that the ring reset has reached every
-station first.
+The four-state reset runs (``make reset-x-rtl`` and ``make
+reset-x-netlist``) hold this for each reset alone, both together and each
+order, on the RTL and on the routed netlists of slice-r12 and top-r12
+(run signoff-m2).
 
 4.3 Timing
 ----------
@@ -279,27 +279,28 @@ register is an ``SDFH`` flop, which has only an inverted output. Chain 0 of
 every level starts in a ring station, so its ``ring_clk`` flops shift
 first, and it passes once into ``core_clk`` through a lockup latch (DLLx1,
 open while ``ring_clk`` is low). Table 7 gives the chains as the scan trace
-found them in the routed netlists of top-r6 and slice-r10.
+found them in the routed netlists of top-r12 and slice-r12 (hand-off
+handoff-h2).
 
 .. table:: Table 7. Scan chains
 
    ==========================  ====================  ======  ========  ======================  ===================
    top ports                   registers             length  polarity  clocks in shift order   lockup latch
    ==========================  ====================  ======  ========  ======================  ===================
-   ``scan_in[2k]``,            ``u_slice<k>``,       4,207   inverted  ``ring_clk`` 74,        ``scan_lockup_0``
-   ``scan_out[2k]``            chain 0                                 ``core_clk`` 4,133      in the slice
-   ``scan_in[2k+1]``,          ``u_slice<k>``,       4,207   inverted  ``core_clk`` 4,207      none
+   ``scan_in[2k]``,            ``u_slice<k>``,       4,208   true      ``ring_clk`` 74,        ``scan_lockup_0``
+   ``scan_out[2k]``            chain 0                                 ``core_clk`` 4,134      in the slice
+   ``scan_in[2k+1]``,          ``u_slice<k>``,       4,209   inverted  ``core_clk`` 4,209      none
    ``scan_out[2k+1]``          chain 1
-   ``scan_in[16]``,            top, chain 0          2,977   inverted  ``ring_clk`` 86,        ``scan_lockup_16``
-   ``scan_out[16]``                                                    ``core_clk`` 2,891
-   ``scan_in[17]``,            top, chain 1          2,978   true      ``core_clk`` 2,978      none
+   ``scan_in[16]``,            top, chain 0          2,980   true      ``ring_clk`` 86,        ``scan_lockup_16``
+   ``scan_out[16]``                                                    ``core_clk`` 2,894
+   ``scan_in[17]``,            top, chain 1          2,981   inverted  ``core_clk`` 2,981      none
    ``scan_out[17]``
    ==========================  ====================  ======  ========  ======================  ===================
 
 Slice k is 0 to 7. Polarity is that of the bit at ``scan_out`` against the
 bit shifted in. The even ``scan_in`` ports belong to ``ring_clk`` and the
-odd ones to ``core_clk``. The longest chain takes 4,207 shift cycles, or
-42.07 us at 10 ns. The stages of every synchronizer stay together and in
+odd ones to ``core_clk``. The longest chain takes 4,209 shift cycles, or
+42.09 us at 10 ns. The stages of every synchronizer stay together and in
 order, and no chain ends on a first stage. The top's three reset
 synchronizers are not on a chain.
 
@@ -365,7 +366,10 @@ in the slice's SDC. Table 8a gives them.
 
 On top-r6 the top used 738.0 ps after ``cmp_ready`` and 720.0 ps after
 ``snp_data[13]`` against the 700 ps of the outputs, although flat timing
-met. The trial top-r8 used at most 707.5 ps.
+met. Layouts top-r11 and top-r12 time the slices' output arcs at their
+budget share while they repair, and flat timing of signoff-m2 holds every
+budget of
+Table 8a in both orientations of the slice, the outputs with 108.9 ps or more to spare.
 
 7 Hand-off
 ==========
@@ -377,38 +381,38 @@ met. The trial top-r8 used at most 707.5 ps.
 ``build/handoff/qsf_slice/`` and ``build/handoff/qsf_top/``, each folder with
 a ``SHA256SUMS`` of its files. ``make handoff-files`` writes the same files
 from the routed layouts as they stand, without laying them out again. The
-Run column gives the layout runs of the last hand-off built, with the
-sign-off run of the same layout. None of the files is committed.
+Run column gives the layout runs of the last hand-off built (handoff-h2),
+with the sign-off run of the same layout. None of the files is committed.
 
 .. table:: Table 9. Hand-off files
 
    ================================  ===========================================  ===================  ====================
    file                              contents                                     target               run
    ================================  ===========================================  ===================  ====================
-   ``qsf_top.v``                     routed netlist with the scan chains,         route-top            top-r6 (top-s2)
+   ``qsf_top.v``                     routed netlist with the scan chains,         route-top            top-r12 (top-s5)
                                      fillers left out; the slices are
                                      instances of ``qsf_slice``, linked by name
-   ``qsf_top.gds``                   routed layout merged with the cells and      gds-top              top-r6 (top-d1)
+   ``qsf_top.gds``                   routed layout merged with the cells and      gds-top              top-r12 (top-s5)
                                      eight copies of ``qsf_slice.gds``
-   ``qsf_top.lef``                   abstract, written at SS                      abstract-top         top-r6
-   ``qsf_top_ss.lib``, ``_tt``,      timing model of each corner                  abstract-top         top-r6
+   ``qsf_top.lef``                   abstract, written at SS                      abstract-top         top-r12
+   ``qsf_top_ss.lib``, ``_tt``,      timing model of each corner                  abstract-top         top-r12
    ``_ff``
-   ``qsf_top_ss.spef``, ``_tt``,     parasitics of the top's nets, ending at      route-top            top-r6
+   ``qsf_top_ss.spef``, ``_tt``,     parasitics of the top's nets, ending at      route-top            top-r12
    ``_ff``                           the slice pins
-   ``qsf_top_func.sdc``,             constraints of each mode as the timer        handoff-files-top    top-r6
+   ``qsf_top_func.sdc``,             constraints of each mode as the timer        handoff-files-top    top-r12
    ``qsf_top_shift.sdc``             holds them on the routed top
    ``qsf_top.pins``                  frozen pin order, from ``pins/``             handoff-files-top    -
-   ``qsf_top_latency.txt``,          farthest-slice latency of the netlists       latency-netlist      top-r6, slice-r10
+   ``qsf_top_latency.txt``,          farthest-slice latency of the netlists       latency-netlist      top-r12, slice-r12
    ``qsf_top_latency.log``           and the testbench's log
-   ``qsf_top_scan_chains.txt``       chains traced in the netlists                handoff-files-top    top-r6, slice-r10
-   ``qsf_slice.v``                   routed slice netlist, module ``qsf_slice``   route-slice          slice-r10 (slice-s3)
-   ``qsf_slice.gds``                 routed slice layout                          gds-slice            slice-r10 (slice-s3)
-   ``qsf_slice.lef``                 abstract, written at SS                      abstract-slice       slice-r10
-   ``qsf_slice_ss.lib``, ``_tt``,    timing model of each corner                  abstract-slice       slice-r10
+   ``qsf_top_scan_chains.txt``       chains traced in the netlists                handoff-files-top    top-r12, slice-r12
+   ``qsf_slice.v``                   routed slice netlist, module ``qsf_slice``   route-slice          slice-r12 (slice-s6)
+   ``qsf_slice.gds``                 routed slice layout                          gds-slice            slice-r12 (slice-s6)
+   ``qsf_slice.lef``                 abstract, written at SS                      abstract-slice       slice-r12
+   ``qsf_slice_ss.lib``, ``_tt``,    timing model of each corner                  abstract-slice       slice-r12
    ``_ff``
-   ``qsf_slice_ss.spef``, ``_tt``,   parasitics of the slice                      route-slice          slice-r10
+   ``qsf_slice_ss.spef``, ``_tt``,   parasitics of the slice                      route-slice          slice-r12
    ``_ff``
-   ``qsf_slice_func.sdc``,           constraints of each mode as the timer        handoff-files-slice  slice-r10
+   ``qsf_slice_func.sdc``,           constraints of each mode as the timer        handoff-files-slice  slice-r12
    ``qsf_slice_shift.sdc``           holds them on the routed slice
    ``qsf_slice.pins``                frozen pin order, from ``pins/``             handoff-files-slice  -
    ================================  ===========================================  ===================  ====================
@@ -423,7 +427,8 @@ The hand-off SDC files are written by the timer from the committed
 constraints on the routed block, so they need none of the project's
 helpers. Each is read back in a session of its own, and the hand-off stops
 unless it gives the same worst setup and hold slack as the committed file
-(+39.11 and +25.47 ps for the slice in functional mode on slice-r10). The
+(+21.26 and +22.78 ps for the slice in functional mode on slice-r12, and
++67.00 and +34.38 ps for the top on top-r12, handoff-h2). The
 scan trace and the latency run also read the committed RTL and testbench,
 so they refuse netlists of an older RTL than the checkout's.
 
@@ -438,7 +443,8 @@ arc, so the chip's own drivers apply. The model writer also leaves out
 exceptions given with ``-through`` or ``-to``, so the models keep the arcs to
 ``scan_out`` that functional mode declares false, and chip timing must set
 that false path itself, as ``qsf_top_func.sdc`` does. Each model's
-``area`` is the area of the cells and SRAMs (114,654 um2 for the block),
+``area`` is the area of the cells and SRAMs (114,529 um2 for the block on
+top-r12),
 not of the outline, so the footprint is the LEF ``SIZE``.
 
 ``make check-top-views`` and ``make check-slice-views`` hold the views of a
@@ -485,8 +491,10 @@ contention in 11 cycles against the limit of 12, counted from the edge that
 accepts the request to the edge that accepts the response. The top
 testbench measures it on the RTL and on the routed netlists of both levels
 (``make latency-netlist``), and the hand-off carries the netlist run's
-figure with the hashes of the netlists that it read. The netlists of top-r6
-and slice-r10 gave 11 cycles with ``BENCH PASS``. Slices 4 and 5 also take
+figure with the hashes of the netlists that it read. The netlists of
+top-r12 and slice-r12 (``d4598310e3bf`` and ``c03b2801673d``) gave 11 cycles
+with ``BENCH PASS`` in ``make signoff`` (run signoff-m2) and in the hand-off
+handoff-h2. Slices 4 and 5 also take
 11 cycles, and slices 0 to 3 take 9.
 
 10 Caveats
@@ -504,11 +512,11 @@ saw the SRAMs' pins and obstructions as the abstract draws them, and the
 wires and vias around them, but nothing inside them. LVS compared the SRAMs
 at their pins as black boxes, so their inner connections and supply are
 unchecked. DRC also ran on a sample of windows: 56 of the slice's 280
-(slice-s3) and 558 of the block's 2,788 (top-d1). The block's sample found
-36 M4 spacing markers beside the pins of SRAMs 2 and 6 inside every slice,
-where the slice's sample had drawn no window. Commit ``8c2e2ee`` moves the
-slice's M5 straps off those pin columns for the next slice layout.
-
-The layouts of the last hand-off predate commit ``ff3c616`` (section 4.2)
-and miss flat shift hold (section 3.3). Both are mended in the layouts now
-being made.
+(slice-s6) and 558 of the block's 2,788 (top-s5). An earlier sample of the
+block (top-d1, layout top-r6) found 36 M4 spacing markers beside the pins
+of SRAMs 2 and 6 inside every slice, where supply vias of the slice's M5
+straps stood 30 nm from the pin column. Layout slice-r12 moves the straps
+off the pin columns, and its floorplan stops on any supply via nearer than
+40 nm to an SRAM pin. The block's whole sign-off runs top-s4 and top-s5 then passed DRC on
+their 558 windows, which lie over the pin columns of every SRAM slot in
+four to six of the eight slices.
