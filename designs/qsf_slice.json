@@ -62,7 +62,7 @@
    "+test=workload",
    "+test=evict_all",
    "+test=directed",
-   "+test=collide",
+   "+test=collide +then=engine_race",
    "+test=walk_race +then=held_reset",
    "+test=backpressure",
    "+test=ecc_ring",

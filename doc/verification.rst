@@ -234,6 +234,11 @@ files and their cases.
    \                             ``stale_walk_candidates``    an update of the oldest candidate of an
                                                               evicting walk at 18 offsets from 1 to 24
                                                               cycles (scoreboard alone)
+   ``slice_engine_race.hex``     ``last_engine_victim``       three walks that hold engines 0 to 2, then an
+                                                              evicting walk in engine 3 whose oldest
+                                                              candidate is candidate 6, and an invalidate of
+                                                              that line at 19 offsets from 2 to 38 cycles
+                                                              after the walk's insert (scoreboard alone)
    ``slice_ecc.hex``             ``ecc_every_bit``            a single-bit error in each of the 46 tag,
                                                               sharer and state bits of a word in each of the
                                                               eight banks, read back and freed, then a double
@@ -269,7 +274,8 @@ RTL of commit d947efc.
                                      insert evicts; prints ``FIGURE evict_all_throughput``
    ``+test=directed``                ``slice_directed.hex``, then after a core reset                  1.66 s
                                      ``slice_ageing.hex``
-   ``+test=collide``                 ``slice_collide.hex``                                            0.10 s
+   ``+test=collide``                 with ``+then=engine_race``: ``slice_collide.hex``, then after a  1.41 s
+                                     core reset ``slice_engine_race.hex``
    ``+test=walk_race``               with ``+then=held_reset``: ``slice_walk_race.hex``, then         2.61 s
                                      ``held_reset`` (below)
    ``+test=backpressure``            12 lines of 16 sharers, fill to 85%, then traffic with           0.31 s
@@ -309,7 +315,9 @@ The workload figure is printed whatever its value, and the throughput goal is
 judged by sign-off.
 
 Sign-off takes twelve runs at most, so a run may name a second test with
-``+then=NAME``, which starts after the first has drained. The ``walk_race``
+``+then=NAME``, which starts after the first has drained. The ``collide`` run
+continues with ``engine_race``, which is also a test of its own
+(``+test=engine_race``). The ``walk_race``
 run continues with ``held_reset``, which covers the response queue's held
 places across a core reset (section 3.4 of the specification). Its rounds
 start from a core reset and write every seed to 0, so that each way indexes
@@ -327,6 +335,17 @@ of a walk measured first. Every tag must come back exactly once. On the
 response queue of commit 31fe567, whose held flags kept their value through a
 core reset, the round with that gap returned the walk's response twice and
 lost the first lookup's.
+
+A new walk takes the lowest idle engine, so engine 3 walks only while
+engines 0 to 2 are busy. ``engine_race`` builds three walks with a free
+second-level slot and an evicting walk whose oldest line sits at candidate
+6 (the way-3 child of the way-0 slot), all four trees disjoint. The four
+inserts are sent in consecutive cycles, so the evicting walk runs in engine
+3 and decides last. An invalidate of its victim follows at 19 offsets, each
+round starting from a core reset. An invalidate that lands after the walk
+has read the slot must restart the walk, which then finds the slot free and
+moves into it without an eviction. A walk that decides on its old copy
+snoops a line that the scoreboard already holds as absent.
 
 1.5 Protocol model cases
 ------------------------
@@ -442,10 +461,31 @@ and 16. The survivors of slice-s5, whose notes were read, are 13, 28 and
 29 of the whole design, with the
 changes given above, and 97, 101, 103 and 107 in control logic. Numbers 101
 and 107 make the changes of 100 and 106 above (the hash-unit rotation
-advancing by 0, and its bit 0 inverted). Two are new in this draw, have no
-test yet, and were not analysed: 97, walk engine 3's ``restart_hit`` with
-``status[k] == DONE`` stuck at 0, and 103, the tracker's write of bit 3 of
-an offered word stuck off. They are listed misses.
+advancing by 0, and its bit 0 inverted).
+
+Number 97 holds the ``DONE`` compare of candidate 6 at 0 in walk engine 3.
+The compare feeds both ``restart_hit`` and ``s4_hit``, so a write that lands
+on that slot after the engine has read it neither restarts the walk nor
+stops its decision. No run had four walks at once with a write to candidate
+6 of the last one, so the ``engine_race`` case was written for it. With the
+mutant in a copy of the RTL, the run fails in 6 of its 19 rounds, each with
+a snoop of the invalidated line::
+
+   ERROR 35908.0 ns: snoop for line e8d98d76ed, which is not in the directory
+   BENCH FAIL: 24 errors
+
+Number 103 makes the change of 102 through another path. Bit 174 of the
+tracker's 456-bit ``data`` is bit 3 of entry 3, age bit 0, and the stuck
+select is that of lane 0's write (the new line's word, whose age is the
+counter). The bit is lost only when lane 0 takes entry 3, with entries 0 to
+2 held, and it is read only through the S3 forward. A forwarded way is a
+hit, so the entry's age never reaches ``start_dist`` or a write, as for 102.
+It has no test, and the runs pass with it in a copy of the RTL.
+
+With ``engine_race`` in the bench, ``signoff run signoff/qsf_slice.toml
+--only mutants -j 4`` caught 27 of 30 mutants of the whole design and 17 of
+20 in control logic, 97 among them in the ``collide`` run. The survivors are
+13, 28, 29, 101, 103 and 107.
 
 The burst checks, the lone bad candidate and the ageing case in every bank
 were written for mutants that survived the first run of this draw: a

@@ -1388,6 +1388,46 @@ def walk_race(seed, slice_id, n_cand):
 
 
 # ============================================================================
+# Four walks at once
+# ============================================================================
+
+def engine_race(seed, slice_id, n_cand):
+    """Three walks keep engines 0 to 2 busy, so the fourth insert walks in
+    engine 3. Its victim is candidate 6, the way-3 child of the way-0 slot,
+    and an invalidate of that line lands at every offset around the walk's
+    reads and decision."""
+    b = Builder(seed, slice_id, n_cand)
+    m = b.model
+    b.mark("last_engine_victim")
+    for offset in range(2, 40, 2):
+        b.reset()
+        b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 2, 0))
+        case_fill(b, 60)
+        line, tree, _ = b.build_at("evict", 6)
+        avoid = set(slot for slot, _, _ in tree)
+        others = []
+        for _ in range(3):
+            other, other_tree, _ = b.build("free2", avoid=avoid)
+            avoid |= set(slot for slot, _, _ in other_tree)
+            others.append(other)
+        kind, tree, target = m.plan_walk(line)
+        if kind != "evict" or target != 6:
+            raise GenError("the last walk no longer evicts candidate 6")
+        victim = b.occupant(tree[target][0])
+        moved = b.occupant(tree[path_of(tree, target)[0]][0])
+        b.loose(delay=16)
+        start = b.safe(b.cycle, 200)
+        for k, addr in enumerate(others + [line]):
+            b.req(ref.READ_SHARED, addr, 9, at=start + k, late=True, check="loose")
+        b.req(ref.INVALIDATE, victim, 3, at=start + 3 + offset, late=True, check="loose")
+        b.cycle = start + 200
+        for addr in others + [line, moved, victim]:
+            b.req(ref.LOOKUP, addr, 1, check="loose")
+    b.end()
+    return b
+
+
+# ============================================================================
 # Error correction in every bank
 # ============================================================================
 
@@ -1450,7 +1490,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     for name, build in (("slice_directed", directed), ("slice_ageing", ageing),
                         ("slice_collide", collide), ("slice_walk_race", walk_race),
-                        ("slice_ecc", ecc_sweep)):
+                        ("slice_ecc", ecc_sweep), ("slice_engine_race", engine_race)):
         builder = build(args.seed, args.slice, args.n_cand)
         path = os.path.join(args.out, name + ".hex")
         count = write_file(path, args.seed, args.slice, args.n_cand, builder.items)

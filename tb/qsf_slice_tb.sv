@@ -2083,6 +2083,7 @@ module qsf_slice_tb;
       end
       "collide":      play({cases, "/slice_collide.hex"});
       "walk_race":    play({cases, "/slice_walk_race.hex"});
+      "engine_race":  play({cases, "/slice_engine_race.hex"});
       "backpressure": run_backpressure();
       "ecc_ring": begin
         run_ecc_ring();
@@ -2105,6 +2106,10 @@ module qsf_slice_tb;
     if ($value$plusargs("then=%s", then_name)) begin
       case (then_name)
         "held_reset": run_held_reset();
+        "engine_race": begin
+          core_reset(16);
+          play({cases, "/slice_engine_race.hex"});
+        end
         default:      fail($sformatf("unknown test %s", then_name));
       endcase
     end
