@@ -61,7 +61,7 @@
   "plusargs": [
    "+test=workload",
    "+test=evict_all",
-   "+test=directed",
+   "+test=directed +then=tracker_overlap",
    "+test=collide +then=engine_race",
    "+test=walk_race +then=held_reset",
    "+test=backpressure",

@@ -166,84 +166,89 @@ files and their cases.
 
 .. table:: Table 1-2. Vector files and their cases
 
-   ============================  ===========================  =================================================
-   file                          case                         content
-   ============================  ===========================  =================================================
-   ``slice_directed.hex``        ``ring_registers``           ``WALK`` limits at ``N_CAND`` plus and minus one
-                                                              and bits outside fields, messages to other
-                                                              stations, unknown registers and their aliases
-   \                             ``fill``                     300 fills
-   \                             ``opcodes``                  every opcode on hits and misses, reserved
-                                                              opcodes, wrong slice
-   \                             ``walks``                    walks with one move, then updates and
-                                                              invalidation of the moved lines, and an
-                                                              eviction among lines that a walk moved
-   \                             ``deepest_victim``           eviction of the deepest candidate, with a move
-   \                             ``victim_buffer_retry``      ``RETRY`` in the victim buffer
-   \                             ``stale_completions``        a line of 16 sharers evicted; duplicate,
-                                                              wrong-host, wrong-generation and free-entry
-                                                              completions
-   \                             ``walk_limits``              ``CAND_LIMIT`` 4, ``MOVE_LIMIT`` 1 and 0
-   \                             ``full_victim_buffer``       a waiting walk, ``RETRY`` for its line, an
-                                                              update of its oldest candidate, a second
-                                                              waiting walk whose first-level slot is freed
-   \                             ``seed_rejected``            a seed write refused
-   \                             ``ecc_counters``             after a core reset: seed writes taken,
-                                                              single errors in all eight banks and in data,
-                                                              parity and check bits, a double error
-   \                             ``bad_candidate``            an uncorrectable second-level candidate of an
-                                                              evicting walk
-   \                             ``bad_candidate_alone``      the same as candidate 10, the only read of its
-                                                              group under ``CAND_LIMIT`` 7, with every other
-                                                              candidate touched after it
-   ``slice_ageing.hex``          ``ageing_every_bank``        at ``AGE_RATE`` 0, a line in each of the eight
-                                                              banks left past the wrap of the age counter,
-                                                              under a lookup burst of 148 ticks; the other
-                                                              candidates touched 60 ticks before the inserts,
-                                                              so only the clamp at 128 evicts the old lines
-   \                             ``ageing_all_clamped``       a walk whose candidates all clamp at 128
-   ``slice_collide.hex``         ``same_line_burst``          one line in consecutive cycles from one port
-                                                              and from four
-   \                             ``two_fills_one_slot``       two inserts whose free slot is the same slot
-   \                             ``second_insert_undecided``  a second insert, a lookup and a reserved
-                                                              opcode for a line whose insert walks; then a
-                                                              release that restarts the walk followed by a
-                                                              second insert (scoreboard alone)
-   ``slice_walk_race.hex``       ``lookup_misses_decision``   lookups of the moved and new lines in every
-                                                              cycle around a decision
-   \                             ``move_seen_twice``          each line of a chain looked up in every cycle
-                                                              around a decision; an update of the line that
-                                                              an evicting walk moves, at ten offsets around
-                                                              its decision
-   \                             ``tracker_beats_update``     two updates in consecutive cycles of the moved
-                                                              line, at every other offset from 4 to 28 cycles
-   \                             ``walk_positions``           a free slot at each further candidate position
-                                                              and a victim at each position
-   \                             ``held_request_deadlock``    updates of the chain and of one more candidate
-                                                              during a walk, so that it restarts twice, then a
-                                                              lookup of the chain
-   \                             ``back_to_back_walks``       nine walks in consecutive cycles and lookups of
-                                                              their moved lines
-   \                             ``concurrent_walks``         four walks at once with updates of their
-                                                              chains, then four evictions at once
-   \                             ``tracker_freed_early``      a lookup of a walk's new line at each offset
-                                                              from 11 to 22 cycles, with a second walk, owned
-                                                              by another host, one cycle behind the first
-   \                             ``fill_into_read_slot``      a fill into a slot that a walk has read
-                                                              (scoreboard alone)
-   \                             ``stale_walk_candidates``    an update of the oldest candidate of an
-                                                              evicting walk at 18 offsets from 1 to 24
-                                                              cycles (scoreboard alone)
-   ``slice_engine_race.hex``     ``last_engine_victim``       three walks that hold engines 0 to 2, then an
-                                                              evicting walk in engine 3 whose oldest
-                                                              candidate is candidate 6, and an invalidate of
-                                                              that line at 19 offsets from 2 to 38 cycles
-                                                              after the walk's insert (scoreboard alone)
-   ``slice_ecc.hex``             ``ecc_every_bit``            a single-bit error in each of the 46 tag,
-                                                              sharer and state bits of a word in each of the
-                                                              eight banks, read back and freed, then a double
-                                                              error in each bank
-   ============================  ===========================  =================================================
+   =============================  ===========================  =================================================
+   file                           case                         content
+   =============================  ===========================  =================================================
+   ``slice_directed.hex``         ``ring_registers``           ``WALK`` limits at ``N_CAND`` plus and minus one
+                                                               and bits outside fields, messages to other
+                                                               stations, unknown registers and their aliases
+   \                              ``fill``                     300 fills
+   \                              ``opcodes``                  every opcode on hits and misses, reserved
+                                                               opcodes, wrong slice
+   \                              ``walks``                    walks with one move, then updates and
+                                                               invalidation of the moved lines, and an
+                                                               eviction among lines that a walk moved
+   \                              ``deepest_victim``           eviction of the deepest candidate, with a move
+   \                              ``victim_buffer_retry``      ``RETRY`` in the victim buffer
+   \                              ``stale_completions``        a line of 16 sharers evicted; duplicate,
+                                                               wrong-host, wrong-generation and free-entry
+                                                               completions
+   \                              ``walk_limits``              ``CAND_LIMIT`` 4, ``MOVE_LIMIT`` 1 and 0
+   \                              ``full_victim_buffer``       a waiting walk, ``RETRY`` for its line, an
+                                                               update of its oldest candidate, a second
+                                                               waiting walk whose first-level slot is freed
+   \                              ``seed_rejected``            a seed write refused
+   \                              ``ecc_counters``             after a core reset: seed writes taken,
+                                                               single errors in all eight banks and in data,
+                                                               parity and check bits, a double error
+   \                              ``bad_candidate``            an uncorrectable second-level candidate of an
+                                                               evicting walk
+   \                              ``bad_candidate_alone``      the same as candidate 10, the only read of its
+                                                               group under ``CAND_LIMIT`` 7, with every other
+                                                               candidate touched after it
+   ``slice_ageing.hex``           ``ageing_every_bank``        at ``AGE_RATE`` 0, a line in each of the eight
+                                                               banks left past the wrap of the age counter,
+                                                               under a lookup burst of 148 ticks; the other
+                                                               candidates touched 60 ticks before the inserts,
+                                                               so only the clamp at 128 evicts the old lines
+   \                              ``ageing_all_clamped``       a walk whose candidates all clamp at 128
+   ``slice_collide.hex``          ``same_line_burst``          one line in consecutive cycles from one port
+                                                               and from four
+   \                              ``two_fills_one_slot``       two inserts whose free slot is the same slot
+   \                              ``second_insert_undecided``  a second insert, a lookup and a reserved
+                                                               opcode for a line whose insert walks; then a
+                                                               release that restarts the walk followed by a
+                                                               second insert (scoreboard alone)
+   ``slice_walk_race.hex``        ``lookup_misses_decision``   lookups of the moved and new lines in every
+                                                               cycle around a decision
+   \                              ``move_seen_twice``          each line of a chain looked up in every cycle
+                                                               around a decision; an update of the line that
+                                                               an evicting walk moves, at ten offsets around
+                                                               its decision
+   \                              ``tracker_beats_update``     two updates in consecutive cycles of the moved
+                                                               line, at every other offset from 4 to 28 cycles
+   \                              ``walk_positions``           a free slot at each further candidate position
+                                                               and a victim at each position
+   \                              ``held_request_deadlock``    updates of the chain and of one more candidate
+                                                               during a walk, so that it restarts twice, then a
+                                                               lookup of the chain
+   \                              ``back_to_back_walks``       nine walks in consecutive cycles and lookups of
+                                                               their moved lines
+   \                              ``concurrent_walks``         four walks at once with updates of their
+                                                               chains, then four evictions at once
+   \                              ``tracker_freed_early``      a lookup of a walk's new line at each offset
+                                                               from 11 to 22 cycles, with a second walk, owned
+                                                               by another host, one cycle behind the first
+   \                              ``fill_into_read_slot``      a fill into a slot that a walk has read
+                                                               (scoreboard alone)
+   \                              ``stale_walk_candidates``    an update of the oldest candidate of an
+                                                               evicting walk at 18 offsets from 1 to 24
+                                                               cycles (scoreboard alone)
+   ``slice_engine_race.hex``      ``last_engine_victim``       three walks that hold engines 0 to 2, then an
+                                                               evicting walk in engine 3 whose oldest
+                                                               candidate is candidate 6, and an invalidate of
+                                                               that line at 19 offsets from 2 to 38 cycles
+                                                               after the walk's insert (scoreboard alone)
+   ``slice_tracker_overlap.hex``  ``four_tracker_entries``     two walks of one move that decide back to back,
+                                                               with lookups of the first walk's lines holding
+                                                               its two entries while the second takes two
+                                                               more, at 16 offsets from 9 to 24 cycles; each
+                                                               round ends with a lookup of line ``0x5``
+   ``slice_ecc.hex``              ``ecc_every_bit``            a single-bit error in each of the 46 tag,
+                                                               sharer and state bits of a word in each of the
+                                                               eight banks, read back and freed, then a double
+                                                               error in each bank
+   =============================  ===========================  =================================================
 
 The files are regenerated with ``python3 model/gen_cases.py`` (seed 1,
 ``N_CAND`` 8, about 30 s) and are never edited by hand. ``--n-cand`` takes 8
@@ -259,8 +264,9 @@ the four oldest open victims.
 Table 1-3 lists the runs. Each is selected by ``+test=NAME``; the sign-off
 harness appends ``+period_ns``. The times are those of the sign-off run of
 section 1.6, except for the three reset runs, which were timed on the RTL of
-commit ff3c616, and the ``walk_race`` run with ``held_reset``, timed on the
-RTL of commit d947efc.
+commit ff3c616, the ``walk_race`` run with ``held_reset``, timed on the
+RTL of commit d947efc, and the ``directed`` run with ``tracker_overlap``,
+timed with ``--only bench`` on the RTL of commit 15f94d3.
 
 .. table:: Table 1-3. Slice testbench runs
 
@@ -272,8 +278,9 @@ RTL of commit d947efc.
                                      prints ``FIGURE slice_throughput`` over 6,000 cycles
    ``+test=evict_all``               fill all 2,048 slots, then inserts and lookups only, so every    0.60 s
                                      insert evicts; prints ``FIGURE evict_all_throughput``
-   ``+test=directed``                ``slice_directed.hex``, then after a core reset                  1.66 s
-                                     ``slice_ageing.hex``
+   ``+test=directed``                with ``+then=tracker_overlap``: ``slice_directed.hex``, then     2.21 s
+                                     after a core reset ``slice_ageing.hex`` and, after another,
+                                     ``slice_tracker_overlap.hex``
    ``+test=collide``                 with ``+then=engine_race``: ``slice_collide.hex``, then after a  1.41 s
                                      core reset ``slice_engine_race.hex``
    ``+test=walk_race``               with ``+then=held_reset``: ``slice_walk_race.hex``, then         2.61 s
@@ -316,8 +323,9 @@ judged by sign-off.
 
 Sign-off takes twelve runs at most, so a run may name a second test with
 ``+then=NAME``, which starts after the first has drained. The ``collide`` run
-continues with ``engine_race``, which is also a test of its own
-(``+test=engine_race``). The ``walk_race``
+continues with ``engine_race`` and the ``directed`` run with
+``tracker_overlap``, each also a test of its own (``+test=engine_race``,
+``+test=tracker_overlap``). The ``walk_race``
 run continues with ``held_reset``, which covers the response queue's held
 places across a core reset (section 3.4 of the specification). Its rounds
 start from a core reset and write every seed to 0, so that each way indexes
@@ -346,6 +354,31 @@ round starting from a core reset. An invalidate that lands after the walk
 has read the slot must restart the walk, which then finds the slot free and
 moves into it without an eviction. A walk that decides on its old copy
 snoops a line that the scoreboard already holds as absent.
+
+The move tracker gives the three lanes the three lowest free entries and
+stores the offered words in them every cycle, whether or not a decision is
+taken, so entry 6 is written only while four entries below it are valid. At
+``N_CAND`` = 8 a decision writes at most two entries. An entry stays valid
+after its write lands only while a request that matched it in S0 is in S1 to
+S3, and a second decision comes two cycles after the last lane lands at the
+earliest. When every lane lands on the cycle after its decision, a lookup
+holds one entry of the first decision while the second takes two, three in
+all. ``tracker_overlap`` builds two walks with a free second-level slot,
+their trees and moved lines' slots disjoint, and inserts them one cycle
+apart. A read-shared of another line, resident in the way of the first
+walk's second move, is sent 3 cycles before a lookup of the first walk's new
+line and reaches S4 on the cycle after the decision, so that move waits a
+cycle in its lane. The lookup of the new line reaches S0 on the decision edge
+and a lookup of the moved line follows in the next cycle, and each takes one
+of the first walk's entries. The second walk then decides with both held and
+takes entries 2 and 3. Lane 2 carries no write at ``N_CAND`` = 8, and the word
+it offers in entry 6 names the line of tag 0 and base 0 (``0x5`` in slice 5)
+with state 0. The bank parities are chosen so that neither lookup waits for a
+pending write. The lookup offset runs from 9 to 24 cycles after the first
+insert, and each round ends with a lookup of ``0x5``, which must miss. In a
+copy of the tracker that printed its valid entries, the round at offset 15
+was the only one with four entries valid, and the ``directed`` and
+``ageing`` files before it reached three.
 
 1.5 Protocol model cases
 ------------------------
@@ -424,8 +457,9 @@ not measured again.
    =================================  ========  ==============================================
 
 Table 1-6 lists the mutants that survive the default draw. Five of them
-cannot change what the ports show at ``N_CAND`` = 8, and the sixth needs a
-state that no run reaches. A further mutant of the draw, the SRAM clock
+cannot change what the ports show at ``N_CAND`` = 8, and the sixth needed a
+state that no run reached until the ``tracker_overlap`` case was written. A
+further mutant of the draw, the SRAM clock
 gate's test pin held at 0, is set aside by sign-off because ``scan_en`` is
 held low.
 
@@ -437,14 +471,14 @@ held low.
    13      whole     tracker, ``pick_ok[2]`` inverted where the   lane 2 carries only the third write of a
                      offered words are stored                     two-move chain, which needs third-level
                                                                   candidates, and ``pick_ok[2]`` is low only with
-                                                                  six tracker entries valid; the runs reach three
+                                                                  six tracker entries valid; the runs reach four
    28      whole     walk engine, ``target_level == 3`` read as   changes the way of the second write only when
                      ``== 1`` for the second write's way          that write is off (a first-level target) or at
                                                                   level 3, which ``N_CAND`` = 8 does not have
    29      whole     S0 tracker compare without the valid and     differs only through tracker entry 6, which is
-                     forward terms, for entry 6                   written only while four entries are valid; the
-                                                                  runs reach three, so this is a test that the
-                                                                  testbench does not reach, not a proof
+                     forward terms, for entry 6                   written only while four entries are valid;
+                                                                  caught by ``tracker_overlap`` in a copy of the
+                                                                  RTL, after the last whole run
    100     control   hash-unit rotation advances by 0             changes which walk engine is served first, so
                                                                   only walk latency, which the interface leaves
                                                                   open
@@ -486,6 +520,24 @@ With ``engine_race`` in the bench, ``signoff run signoff/qsf_slice.toml
 --only mutants -j 4`` caught 27 of 30 mutants of the whole design and 17 of
 20 in control logic, 97 among them in the ``collide`` run. The survivors are
 13, 28, 29, 101, 103 and 107.
+
+Number 29 drops the valid, error and forward terms of entry 6's S0 compare
+(in the sign-off's ``mutated.v``, select bit 29 is ORed into the term that
+holds ``entry_forward[6]``, so only entry 6's line compare is left). A request
+then matches entry 6 whenever its line
+equals the entry's, even after the entry has landed and been freed, and it
+takes the entry's word in place of the way that the entry names. The twelve
+runs of the bench before the case pass with the mutant in a copy of the RTL.
+The ``tracker_overlap`` case writes it with the line ``0x5`` and an empty
+word, so the lookups of ``0x5`` that follow are answered as hits. With the
+mutant, the ``directed`` run fails in the 10 rounds from offset 15 on, and
+each of those lookups fails against both the file and the scoreboard::
+
+   ERROR 176662.0 ns: LOOKUP 0000000005 host 1 tag 484 accepted at cycle 7613: got SHARED 0000, expected MISS 0000
+   BENCH FAIL: 20 errors
+
+The mutants check was not run again with the case in the bench, so the
+figures of Table 1-5 still count 29 as a survivor.
 
 The burst checks, the lone bad candidate and the ageing case in every bank
 were written for mutants that survived the first run of this draw: a

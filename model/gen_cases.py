@@ -1428,6 +1428,66 @@ def engine_race(seed, slice_id, n_cand):
 
 
 # ============================================================================
+# Two decisions in the tracker at once
+# ============================================================================
+
+def tracker_overlap(seed, slice_id, n_cand):
+    """Two walks that decide back to back, each writing the new line and one
+    move. Lookups of the first walk's two lines hold its entries while the
+    second walk takes two more, so four entries are valid and entry 6 takes
+    the word of the unused third lane."""
+    b = Builder(seed, slice_id, n_cand)
+    m = b.model
+    stale = ref.line_address(0, 0, slice_id)
+    case_fill(b, 200)
+
+    b.mark("four_tracker_entries")
+    for offset in range(9, 25):
+        for _ in range(40):
+            first, tree1, target1 = b.build("free2")
+            first_slot = tree1[path_of(tree1, target1)[0]][0]
+            target_way, target_index = tree1[target1][0]
+            moved = b.occupant(first_slot)
+            if (m.index(target_way, first) ^ target_index) & 1 == 0:
+                continue
+            avoid = set(slot for slot, _, _ in tree1) | set(m.slots_of(moved))
+            second, tree2, target2 = b.build("free2", avoid=avoid)
+            avoid |= set(slot for slot, _, _ in tree2)
+            avoid |= set(m.slots_of(b.occupant(tree2[path_of(tree2, target2)[0]][0])))
+            plans = [m.plan_walk(line) for line in (first, second)]
+            if plans != [("free", tree1, target1), ("free", tree2, target2)]:
+                continue
+            writers = [addr for addr, (slot, _, _) in sorted(m.lines().items())
+                       if slot[0] == target_way and slot[1] != target_index
+                       and (slot[1] ^ target_index) & 1 == 0
+                       and not avoid & set(m.slots_of(addr))]
+            if writers:
+                break
+        else:
+            raise GenError("no pair of walks for the tracker overlap")
+
+        # The update lands in the way of the first walk's second move on the
+        # cycle after its decision, so that move waits a cycle in its lane.
+        writer = writers[0]
+        sharers = m.read(m.find(writer), count=False)[2][1]
+        host = [h for h in range(16) if not (sharers >> h) & 1][0]
+        start = b.safe(b.cycle, 200)
+        b.req(ref.READ_SHARED, first, 9, port=0, at=start, late=True)
+        b.req(ref.READ_OWN, second, 4, port=1, at=start + 1, late=True)
+        b.req(ref.READ_SHARED, writer, host, port=2, at=start + offset - 3, late=True)
+        b.req(ref.LOOKUP, first, 2, port=3, at=start + offset, late=True, check="peek")
+        b.req(ref.LOOKUP, moved, 2, port=3, at=start + offset + 1, late=True)
+        b.cycle = start + 120
+        for addr in (first, second, moved, writer):
+            b.req(ref.LOOKUP, addr, 1)
+
+        # once four entries were valid, entry 6 names this line, never inserted
+        b.req(ref.LOOKUP, stale, 1)
+    b.end()
+    return b
+
+
+# ============================================================================
 # Error correction in every bank
 # ============================================================================
 
@@ -1490,7 +1550,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     for name, build in (("slice_directed", directed), ("slice_ageing", ageing),
                         ("slice_collide", collide), ("slice_walk_race", walk_race),
-                        ("slice_ecc", ecc_sweep), ("slice_engine_race", engine_race)):
+                        ("slice_ecc", ecc_sweep), ("slice_engine_race", engine_race),
+                        ("slice_tracker_overlap", tracker_overlap)):
         builder = build(args.seed, args.slice, args.n_cand)
         path = os.path.join(args.out, name + ".hex")
         count = write_file(path, args.seed, args.slice, args.n_cand, builder.items)

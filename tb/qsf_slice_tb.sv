@@ -2084,6 +2084,7 @@ module qsf_slice_tb;
       "collide":      play({cases, "/slice_collide.hex"});
       "walk_race":    play({cases, "/slice_walk_race.hex"});
       "engine_race":  play({cases, "/slice_engine_race.hex"});
+      "tracker_overlap": play({cases, "/slice_tracker_overlap.hex"});
       "backpressure": run_backpressure();
       "ecc_ring": begin
         run_ecc_ring();
@@ -2109,6 +2110,10 @@ module qsf_slice_tb;
         "engine_race": begin
           core_reset(16);
           play({cases, "/slice_engine_race.hex"});
+        end
+        "tracker_overlap": begin
+          core_reset(16);
+          play({cases, "/slice_tracker_overlap.hex"});
         end
         default:      fail($sformatf("unknown test %s", then_name));
       endcase
