@@ -477,8 +477,8 @@ held low.
                                                                   level 3, which ``N_CAND`` = 8 does not have
    29      whole     S0 tracker compare without the valid and     differs only through tracker entry 6, which is
                      forward terms, for entry 6                   written only while four entries are valid;
-                                                                  caught by ``tracker_overlap`` in a copy of the
-                                                                  RTL, after the last whole run
+                                                                  caught by ``tracker_overlap`` since commit
+                                                                  ``b0ba7bb`` (run slice-s8)
    100     control   hash-unit rotation advances by 0             changes which walk engine is served first, so
                                                                   only walk latency, which the interface leaves
                                                                   open
@@ -536,8 +536,12 @@ each of those lookups fails against both the file and the scoreboard::
    ERROR 176662.0 ns: LOOKUP 0000000005 host 1 tag 484 accepted at cycle 7613: got SHARED 0000, expected MISS 0000
    BENCH FAIL: 20 errors
 
-The mutants check was not run again with the case in the bench, so the
-figures of Table 1-5 still count 29 as a survivor.
+The release sign-off slice-s8 (commit ``b0ba7bb``, with both cases in the
+bench) drew the same mutants and caught 28 of 30 of the whole design and 17
+of 20 in control logic, 29 in the ``directed`` run and 97 in the
+``collide`` run. The survivors are 13, 28, 101, 103 and 107, whose changes
+are given above. It covered 98.8% of lines and 96.7% of branches, and the
+twelve runs took 6.6 s of simulation.
 
 The burst checks, the lone bad candidate and the ageing case in every bank
 were written for mutants that survived the first run of this draw: a

@@ -65,3 +65,5 @@ top-r12,10_eco,67.0,0,12.5,0,-,-,ECO repairs hold below 12 ps to 15 ps; sign-off
 slice-s6,11_final,38.1,0,9.6,0,0,8097,make signoff of 14cfdc6 (signoff-m2): SIGNOFF PASS with 28 checks
 top-s5,11_final,67.0,0,12.5,0,0,5710,make signoff of 14cfdc6 (signoff-m2): SIGNOFF PASS with 29 checks; IR 0.726%; 330.71 mW; flat timing and every own check pass
 handoff-h2,11_final,-,-,-,-,-,-,hand-off files of the layouts of signoff-m2 (slice-r12 and top-r12): view checks pass; latency 11 cycles on the netlists
+slice-s7,11_final,38.1,0,9.6,0,0,8097,signoff run --release on the build of signoff-m2 (14cfdc6): SIGNOFF PASS with 29 checks; record passes on 17 figures
+slice-s8,11_final,38.1,0,9.6,0,0,8097,make signoff --release of b0ba7bb (signoff-m3): SIGNOFF PASS with 29 checks under the release bars; mutants 28 of 30 and 17 of 20
