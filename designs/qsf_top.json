@@ -76,7 +76,7 @@
    "+test=overtake",
    "+test=random +seed=1",
    "+test=ageing",
-   "+test=bursts",
+   "+test=bursts +then=engine_race",
    "+test=reset_accept"
   ]
  },

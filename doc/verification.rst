@@ -769,6 +769,11 @@ lists the checks.
                                         reset limits, or does not evict exactly one of its
                                         first-level lines with ``CAND_LIMIT`` 0 or with
                                         ``MOVE_LIMIT`` 0 (ageing run)
+   walks at once                        four walks, each with its one free slot at candidate 10,
+                                        make a victim, or the third of three walks, with
+                                        ``CAND_LIMIT`` written to 0 while its free candidate 4
+                                        waits, does not evict exactly one of its first-level
+                                        lines (``engine_race``)
    counters                             ``VALID`` differs from the model, ``STALE_CMP`` from the
                                         stale completions sent, ``REJECTED`` from the refused seed
                                         writes, ``ECC_CORR`` from two reads of each injected
@@ -863,11 +868,12 @@ latency. Table 2-2 lists the runs, each selected by ``+test=NAME``.
                                      ``MOVE_LIMIT`` 0 and with both at reset; a seed written and an
                                      unknown register accessed in every slice; ``VALID``,
                                      ``STALE_CMP`` and both ECC counters of every slice
-   ``+test=bursts``                  three seed writes to every empty slice while fresh lines are
-                                     inserted on its port and invalidated three requests later,
-                                     with lookups that miss in between, then ``REJECTED`` of every
-                                     slice; a burst of lookups from all four ports to each slice in
-                                     turn at ``AGE_RATE`` 2
+   ``+test=bursts``                  with ``+then=engine_race``: three seed writes to every empty
+                                     slice while fresh lines are inserted on its port and
+                                     invalidated three requests later, with lookups that miss in
+                                     between, then ``REJECTED`` of every slice; a burst of lookups
+                                     from all four ports to each slice in turn at ``AGE_RATE`` 2;
+                                     then ``engine_race`` (below)
    ``+test=reset_accept``            a stale completion and an insert offered on every port from
                                      the rise of ``core_rst_n``, at power-on and after a core reset
                                      alone in mid-traffic with snoops open; each completion and
@@ -882,6 +888,48 @@ run keeps every ``cmp_valid`` high through that time. On the top of commit
 31fe567, whose ingress queues and completion router left reset with the
 synchronized ``core_rst_n``, it failed at power-on and after the core reset,
 with a completion taken on every port in the first ring cycle after the rise.
+
+Sign-off takes twelve runs at most, so a run may name a second test with
+``+then=NAME``, which starts after the first has drained. The ``bursts`` run
+continues with ``engine_race``, which is also a test of its own
+(``+test=engine_race``). A new walk takes the lowest idle engine, so engine 2
+of a slice walks only while engines 0 and 1 are busy, and engine 3 only while
+all three are. Each walk of the case is given a placed cluster of its own,
+filled in placement order and then given one free slot by an invalidate, so
+that no walk writes a slot that another has read. While the inserts go in on
+the slice's own port, the other three ports send lookups whose slot in one
+way lies in one bank. A request takes a bank ahead of a walk read, and a
+lower engine ahead of a higher one, so a walk's read of a free slot in that
+bank waits until the lookups stop. The case has three parts:
+
+* In slices 0 and 7, four walks whose only free slot is candidate 10 (the
+  way-0 slot of the first-level line in way 2), with the lookups held on
+  that bank until 200 cycles after the fourth insert is taken. Every walk
+  must then move its line into the free slot, and the slice must make no
+  victim.
+* In slice 7 at ``AGE_RATE`` 7, three walks whose free slot is candidate 4
+  (the way-1 slot of the first-level line in way 0). ``WALK`` is written
+  with ``CAND_LIMIT`` 0 once the third insert is taken, and the lookups stop
+  at the reply, so the write lands while the third walk, in engine 2, still
+  waits for the read. That walk must drop the candidate and evict exactly
+  one line of its cluster, a first-level line. The lines of a cluster are
+  equally old, so the tie goes to the first-level line in way 0.
+* Eight seed writes of way 0 to slice 7, emptied first, each met by a
+  steady stream on port 3: an insert, two lookups, an invalidate of the
+  inserted line and four more lookups, repeated. The start of the stream
+  moves one cycle further from the write's first ring edge in each round,
+  so in some rounds an insert is in flight when the write arrives, with its
+  invalidate still held outside the pipeline. A write that is made then lets the
+  invalidate look for the line under the new seed, and the invalidate is
+  answered ``MISS``. ``REJECTED`` is read at the end.
+
+The case adds about 5,500 core cycles to the ``bursts`` run (17,180 cycles
+in all at the default seed, against 11,704 before). With ``signoff run
+signoff/qsf_top.toml --only bench``, the run took 3.2 s, against 2.3 s
+without the case, and all twelve runs passed. Its walks are judged only
+through victims and responses, so it needs no knowledge of which engine
+takes which walk. The mutants of section 2.9 show that the engines
+named above are reached.
 
 2.6 Figures
 -----------
@@ -987,11 +1035,12 @@ The testbench takes the following readings.
 
 The scoreboard does not model placement or walks, so outside the ageing
 run's placed clusters it checks only that every victim's snoops match its
-sharers and never which line is chosen. The placed clusters take one walk at
-a time, so the second, third and fourth walk engines of a slice are reached
-only by the cluster storms of the other runs. The ageing sweep is judged
-through victim choice at two points in time, not slot by slot. A ``RETRY`` is
-checked against observed evictions with loose time windows. The final
+sharers and never which line is chosen. The placed clusters of the ageing
+run take one walk at a time. Only ``engine_race`` places walks for the
+third and fourth engines, in slices 0 and 7 alone, and elsewhere those
+engines are reached only by the cluster storms of the other runs. The
+ageing sweep is judged through victim choice at two points in time, not
+slot by slot. A ``RETRY`` is checked against observed evictions with loose time windows. The final
 ``VALID`` and ``STALE_CMP`` reads cover the slices that the run used (two to
 four), except in the ageing run, which reads all eight. The hold of new requests after two
 walk restarts is not exercised, and no run sets out to make a walk decide
@@ -1062,23 +1111,49 @@ their checks was seen to fail on a copy of the RTL whose walker ignored
    96      control   walk engine 2 of slice 2, parent compare    the base of a second-level parent serves only
                      for candidate 5 stuck at 0                  third-level candidates, which ``N_CAND`` = 8 does
                                                                  not have
-   97      control   idle of slice 7 inverted                    a seed write may be made while an insert is in
-                                                                 flight; the seed writes under traffic catch it
-                                                                 only when a write arrives with an insert past its
-                                                                 hash and its invalidation still outside the
-                                                                 slice, which one to three seeds in nine of the
-                                                                 bursts run meet, but not the default one
-   106     control   walk engine 2 of slice 7, a constant bit    changes which unread candidates the third engine
-                     of the unread test inverted                 drops; it needs three walks open at once in
-                                                                 slice 7, and no run was seen to expose it
-   107     control   walk engine 3 of slice 0, the               every further candidate of the fourth engine is
-                     ``CAND_LIMIT`` compare stuck at 1           dropped; the routing run's storm caught it in run
-                                                                 1 and missed it once the power-on order moved its
-                                                                 random stream
-   108     control   walk engine 0 of slice 7, first-level       not exposed by the walk-limit cases, whose lone
-                     expansion test stuck at 0                   walk in slice 7 still moved a line to the free
-                                                                 slot; not analysed further
+   97      control   idle of slice 7 inverted, so that it is     a seed write may be made while an insert is in
+                     high only while the pipeline or a walk is   flight; caught by the seed writes of
+                     busy                                        ``engine_race`` in a copy of the RTL
+   106     control   walk engine 2 of slice 7, a constant bit    a dropped candidate 4 is still read; it differs
+                     of the unread test inverted, for            only when ``CAND_LIMIT`` or ``MOVE_LIMIT`` falls
+                     candidate 4 alone                           while the read waits, and is caught by
+                                                                 ``engine_race`` in a copy of the RTL
+   107     control   walk engine 3 of slice 0, the               candidate 10 is dropped at its first offer, so
+                     ``CAND_LIMIT`` compare of candidate 10      it is read only if that offer wins the bank;
+                     stuck at 1                                  caught by ``engine_race`` in a copy of the RTL
+   108     control   walk engine 0 of slice 7, first-level       the term belongs to the way-3 line, whose
+                     expansion test of the way-3 line stuck at   children (candidates 13 to 15) lie past every
+                     0                                           ``CAND_LIMIT`` at ``N_CAND`` = 8, so it cannot
+                                                                 change the ports
    ======  ========  ==========================================  ==================================================
+
+The ``engine_race`` case was written for run 4's survivors 98, 107 and 108
+(97, 106 and 107 above). Each was put into a copy of the RTL, on its own
+slice and engine alone and selected by a plusarg, and the twelve runs as
+they stood before the case all passed with each. With the case, the ``bursts``
+run fails with every one of them and passes on the clean RTL::
+
+   107: BENCH FAIL [bursts] cycle 12359: slice 7 evicted 0 lines, 0 of them first-level, for the third of three walks with CAND_LIMIT written to 0 while its free candidate waited
+   108: BENCH FAIL [bursts] cycle 11147: slice 0 made 1 victims from four walks at once, each with a free slot at candidate 10
+   98:  BENCH FAIL [bursts] cycle 13674: request 10460 (port 3 tag 1263 INVALIDATE host 0 line 5d83f9df0f slice 7, accepted 13660) answered MISS 0000, model expects SHARED 0800
+   98:  BENCH FAIL [bursts] cycle 16893: slice 7 VALID reads 1, the model holds 0
+
+With seeds 2 to 7, mutant 98 was caught again and the clean RTL passed, and
+mutants 107 and 108 were caught with seeds 2 to 4. In the mutants check,
+mutant 108 holds the ``CAND_LIMIT`` compare of candidate
+10 alone at 1, not the whole limit. A dropped candidate that is still marked
+``NEED`` is offered once more, and a word that comes back is still taken
+into the choice, so the mutant changes a walk only when that one offer loses
+its bank. With four walks at once and no such contention, engine 3 still
+read the slot and the case passed, so the lookups were added.
+
+Mutant 109 (108 above) holds at 0 the ``&l1_done`` term of the way-3 line's
+hash job alone. That job expands candidates 13 to 15, and it is wanted only
+while 9 is below ``CAND_LIMIT``. A ``WALK`` write saturates the field at
+``N_CAND``, 8 at the top, so the term is never used and the mutant cannot
+change the ports. The runs pass with it, the case included, and the
+sign-off's equivalence proof did not settle it. The mutants check was not run again with the case in the
+bench.
 
 
 3 Reset with unknown state

@@ -16,6 +16,7 @@ module qsf_top_tb;
   real    ring_period = 10.0;
   real    ring_phase  = 0.0;
   string  test_name   = "workload";
+  string  then_name   = "";
   int     run_seed    = 1;
 
   logic   core_clk    = 1'b0;
@@ -3120,6 +3121,22 @@ module qsf_top_tb;
     note($sformatf("lookup bursts taken at %0.3f a cycle or more", lowest));
   endtask
 
+  // A seed write under traffic is made with the new seed or refused with
+  // the old one.
+  function automatic void seed_reply(int slice, int way, bit [27:0] seed, bit [1:0] status, bit [31:0] value,
+                                     bit replied);
+    if (!replied) begin
+      fail($sformatf("no reply to a seed write of slice %0d under traffic", slice));
+    end else if (status == RING_OK && value == {4'h0, seed}) begin
+      seeds[slice][way] = seed;
+    end else if (status == RING_REJECTED && value == {4'h0, seeds[slice][way]}) begin
+      seed_rejected[slice]++;
+    end else begin
+      fail($sformatf("seed write %07h to slice %0d under traffic replied %s %08h", seed, slice,
+                     ring_status_name(status), value));
+    end
+  endfunction
+
   // A seed write to an empty slice while fresh lines are inserted and then
   // invalidated three requests later, with lookups that miss in between. The
   // write must wait until no request is in flight and is then made only if no
@@ -3157,16 +3174,7 @@ module qsf_top_tb;
           end
         end
       join
-      if (!replied) begin
-        fail($sformatf("no reply to a seed write of slice %0d under traffic", slice));
-      end else if (status == RING_OK && value == {4'h0, seed}) begin
-        seeds[slice][way] = seed;
-      end else if (status == RING_REJECTED && value == {4'h0, seeds[slice][way]}) begin
-        seed_rejected[slice]++;
-      end else begin
-        fail($sformatf("seed write %07h to slice %0d under traffic replied %s %08h", seed, slice,
-                       ring_status_name(status), value));
-      end
+      seed_reply(slice, way, seed, status, value, replied);
       wait_all_answered(400);
     end
   endtask
@@ -3198,6 +3206,273 @@ module qsf_top_tb;
     end
     ring_background = 1'b1;
     lookup_bursts();
+  endtask
+
+  // ==========================================================================
+  // Test: walk engines all busy
+  // ==========================================================================
+
+  // A new walk takes the lowest idle engine, so the last engines of a slice
+  // walk only while the ones below hold walks of their own. Each walk here
+  // gets a full cluster of its own with one slot freed, so the walks share
+  // no slot and none restarts another.
+  bit [39:0] race_line [6][16];
+
+  function automatic int slot_of(int slice, int way, bit [39:0] line);
+    return int'(way_index(seeds[slice][way], line)[1:0]);
+  endfunction
+
+  task automatic race_fill(int slice, int cluster);
+    bit [39:0] lines [16];
+    if (!cluster_lines(slice, cluster, 4, lines)) return;
+    for (int k = 0; k < 16; k++) begin
+      race_line[cluster][k] = lines[k];
+      void'(send(slice % 4, lines[k], OP_READ_SHARED, 4'(random_below(16))));
+    end
+  endtask
+
+  // Candidate 10 is the way-0 slot of the first-level line in way 2. The
+  // insert is pinned in ways 0 to 2 so that this slot, in the bank of the
+  // given parity, is the only free one its walk reads, and candidate 7, the
+  // way-0 slot of the way-1 line, is not.
+  function automatic bit tenth_candidate_insert(int slice, int cluster, int parity, output bit [39:0] line,
+                                                output int free_slot);
+    int start;
+    line      = '0;
+    free_slot = 0;
+    start     = random_below(64);
+    for (int step = 0; step < 64; step++) begin
+      bit [3:0][1:0] slots;
+      int            choice;
+      choice    = (start + step) % 64;
+      slots     = {2'(random_below(4)), 2'(choice / 16), 2'(choice / 4 % 4), 2'(choice % 4)};
+      free_slot = slot_of(slice, 0, race_line[cluster][8 + slots[2]]);
+      if (free_slot % 2 != parity || slots[0] == free_slot) continue;
+      if (slot_of(slice, 0, race_line[cluster][4 + slots[1]]) == free_slot) continue;
+      if (placed_line(slice, placed_pattern[slice][cluster], 4'b0111, slots, line)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Lookups of lines whose slot in the given way lies in the bank of the
+  // given parity, so that a walk read of that bank waits, while the inserts
+  // go in on the slice's own port. The lookups start 40 cycles ahead of the
+  // inserts and stop 200 cycles after the last insert is taken, or, with
+  // walk_write set, at the reply to a WALK write sent at that point.
+  task automatic bank_burst(int slice, int way, int parity, bit [39:0] insert [4], int count,
+                            bit walk_write, bit [31:0] walk_value);
+    bit [39:0] lines [8];
+    int        last;
+    int        port;
+    bit        done;
+    port = slice % 4;
+    last = -1;
+    done = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      do lines[k] = fresh_line(slice);
+      while (way_index(seeds[slice][way], lines[k])[0] != 1'(parity));
+    end
+    fork
+      begin
+        idle(40);
+        for (int n = 0; n < count; n++) last = send(port, insert[n], OP_READ_SHARED, 4'(random_below(16)));
+        while (!requests[last].taken) @(negedge core_clk);
+        if (walk_write) ring_write_expect(4'(slice), REG_WALK, walk_value, RING_OK, walk_value, 1'b1);
+        else            idle(200);
+        done = 1'b1;
+      end
+      begin
+        while (!done) begin
+          for (int other = 0; other < 4; other++) begin
+            if ((other != port || (last >= 0 && requests[last].taken)) && request_queue[other].size() < 2) begin
+              void'(send(other, lines[random_below(8)], OP_LOOKUP, 4'(other)));
+            end
+          end
+          @(negedge core_clk);
+        end
+      end
+    join
+    wait_all_answered(1000);
+    drain(3000);
+  endtask
+
+  // Four walks at once, each of which must move its way-2 line into the
+  // free slot at candidate 10 and evict nothing. The lookups hold back
+  // every read of candidate 10 until the four walks are open, so the last
+  // runs in engine 3 and its first offer of the read loses the bank.
+  task automatic last_engine_free(int slice);
+    bit [39:0] insert [4];
+    int        made_before;
+    int        parity;
+    int        next;
+    parity = random_below(2);
+    next   = 0;
+    for (int walk = 0; walk < 4; walk++) begin
+      bit found;
+      int free_slot;
+      found = 1'b0;
+      while (!found && next < 6) begin
+        race_fill(slice, next);
+        found = tenth_candidate_insert(slice, next, parity, insert[walk], free_slot);
+        if (found) void'(send(slice % 4, race_line[next][free_slot], OP_INVALIDATE, 4'd0));
+        next++;
+      end
+      if (!found) begin
+        fail($sformatf("bench: no insert with its free slot at candidate 10 in slice %0d", slice));
+        return;
+      end
+    end
+    wait_all_answered(2000);
+
+    made_before = victims_per_slice[slice];
+    bank_burst(slice, 0, parity, insert, 4, 1'b0, 0);
+    if (victims_per_slice[slice] != made_before) begin
+      fail($sformatf("slice %0d made %0d victims from four walks at once, each with a free slot at candidate 10",
+                     slice, victims_per_slice[slice] - made_before));
+    end
+  endtask
+
+  // Candidate 4 is the way-1 slot of the first-level line in way 0, and
+  // its slot is the one freed. Lookups that read that bank in every cycle
+  // hold back the read. Candidate 11, the way-1 slot of the way-2 line, is
+  // put in the same bank where the cluster allows, so that the walks of the
+  // lower engines wait for two reads there.
+  function automatic bit fourth_candidate_insert(int slice, int cluster, int parity, output bit [39:0] line,
+                                                 output int free_slot);
+    int start;
+    line      = '0;
+    free_slot = 0;
+    start     = random_below(64);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int step = 0; step < 64; step++) begin
+        bit [3:0][1:0] slots;
+        int            choice;
+        int            eleventh;
+        choice    = (start + step) % 64;
+        slots     = {2'(random_below(4)), 2'(choice / 16), 2'(choice / 4 % 4), 2'(choice % 4)};
+        free_slot = slot_of(slice, 1, race_line[cluster][slots[0]]);
+        eleventh  = slot_of(slice, 1, race_line[cluster][8 + slots[2]]);
+        if (free_slot % 2 != parity || eleventh == free_slot || slots[1] == free_slot) continue;
+        if (pass == 0 && eleventh % 2 != parity) continue;
+        if (placed_line(slice, placed_pattern[slice][cluster], 4'b0111, slots, line)) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Three walks whose free slot is candidate 4, inserted on the slice's own
+  // port while the other ports send lookups that read candidate 4's bank in
+  // every cycle. Requests win the bank over walks and lower engines over
+  // higher ones, so the third walk, in engine 2, still waits for that read
+  // when a write of CAND_LIMIT 0 lands. It must then drop the candidate and
+  // evict one of its first-level lines.
+  task automatic third_engine_limit(int slice);
+    bit [39:0] insert  [4];
+    int        cluster [3];
+    int        next;
+    int        parity;
+    int        port;
+    int        evicted;
+    int        first_level;
+    port   = slice % 4;
+    parity = random_below(2);
+    set_walk(slice, 7, 2, n_cand);
+    // a cluster whose way-0 lines have no way-1 slot in the bank is left
+    // full and the next one is tried
+    next = 0;
+    for (int walk = 0; walk < 3; walk++) begin
+      bit found;
+      int free_slot;
+      found = 1'b0;
+      while (!found && next < 6) begin
+        race_fill(slice, next);
+        found        = fourth_candidate_insert(slice, next, parity, insert[walk], free_slot);
+        cluster[walk] = next;
+        next++;
+      end
+      if (!found) begin
+        fail($sformatf("bench: no insert with its free slot at candidate 4 in slice %0d", slice));
+        return;
+      end
+      void'(send(port, race_line[cluster[walk]][4 + free_slot], OP_INVALIDATE, 4'd0));
+    end
+    wait_all_answered(2000);
+    bank_burst(slice, 1, parity, insert, 3, 1'b1, 32'h7200);
+
+    evicted     = 0;
+    first_level = 0;
+    for (int k = 0; k < 16; k++) evicted += int'(victim_history.exists(race_line[cluster[2]][k]));
+    for (int way = 0; way < 4; way++) begin
+      first_level += int'(victim_history.exists(race_line[cluster[2]][4 * way + slot_of(slice, way, insert[2])]));
+    end
+    if (evicted != 1 || first_level != 1) begin
+      fail($sformatf("slice %0d evicted %0d lines, %0d of them first-level, for the third of three walks with CAND_LIMIT written to 0 while its free candidate waited",
+                     slice, evicted, first_level));
+    end
+    set_walk(slice, 2, 2, n_cand);
+  endtask
+
+  // Seed writes to an empty slice, each met by a steady stream on the
+  // slice's own port: an insert, two lookups, an invalidate of the inserted
+  // line and four more lookups, over and over. The stream starts one cycle
+  // later from the write's first ring edge in every round, so that over the
+  // eight rounds an insert is in flight as the write arrives with its
+  // invalidate still outside the slice. The write must wait for the insert
+  // and be refused, or be made after the invalidate. It is a write of way 0,
+  // because an insert into an empty slice takes way 0.
+  task automatic seed_write_offsets(int slice);
+    bit [39:0] lines [$];
+    int        port;
+    port  = slice % 4;
+    lines = present[slice];
+    foreach (lines[i]) void'(send(port, lines[i], OP_INVALIDATE, 4'd0));
+    if (slice >= 6) latency_line_set[slice] = 1'b0;
+    wait_all_answered(400);
+
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [27:0] seed;
+      bit [1:0]  status;
+      bit [31:0] value;
+      bit        replied;
+      bit        done;
+      int        way;
+      way  = 0;
+      seed = random32()[27:0];
+      done = 1'b0;
+      @(negedge ring_clk);
+      fork
+        begin
+          ring_access(1'b1, 4'(slice), REG_SEED0 + 8'(way), {4'h0, seed}, status, value, replied);
+          done = 1'b1;
+        end
+        begin
+          idle(offset);
+          while (!done) begin
+            if (request_queue[port].size() == 0) begin
+              bit [39:0] line;
+              line = fresh_line(slice);
+              void'(send(port, line, OP_READ_SHARED, 4'(random_below(16))));
+              repeat (2) void'(send(port, fresh_line(slice), OP_LOOKUP, 4'd0));
+              void'(send(port, line, OP_INVALIDATE, 4'd0));
+              repeat (4) void'(send(port, fresh_line(slice), OP_LOOKUP, 4'd0));
+            end
+            @(negedge core_clk);
+          end
+        end
+      join
+      seed_reply(slice, way, seed, status, value, replied);
+      wait_all_answered(400);
+    end
+    ring_expect(4'(slice), REG_REJECTED, 32'(seed_rejected[slice]));
+  endtask
+
+  task automatic test_engine_race();
+    watch_slices |= 8'h81;
+    ring_checks_finish();
+    last_engine_free(0);
+    last_engine_free(7);
+    third_engine_limit(7);
+    seed_write_offsets(7);
   endtask
 
   // ==========================================================================
@@ -3316,6 +3591,26 @@ module qsf_top_tb;
   // ==========================================================================
   // Run
   // ==========================================================================
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "routing":      test_routing();
+      "core_reset":   test_core_reset();
+      "ring":         test_ring();
+      "core_alone":   test_single_reset();
+      "ring_alone":   test_single_reset();
+      "backpressure": test_backpressure();
+      "overtake":     test_overtake();
+      "random":       test_random();
+      "ageing":       test_ageing();
+      "bursts":       test_bursts();
+      "reset_accept": test_reset_accept();
+      "engine_race":  test_engine_race();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
 
   initial begin
     int     test_hash;
@@ -3437,21 +3732,11 @@ module qsf_top_tb;
 
     measure_far_latency();
 
-    case (test_name)
-      "workload":     test_workload();
-      "routing":      test_routing();
-      "core_reset":   test_core_reset();
-      "ring":         test_ring();
-      "core_alone":   test_single_reset();
-      "ring_alone":   test_single_reset();
-      "backpressure": test_backpressure();
-      "overtake":     test_overtake();
-      "random":       test_random();
-      "ageing":       test_ageing();
-      "bursts":       test_bursts();
-      "reset_accept": test_reset_accept();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      drain(8000);
+      run_test(then_name);
+    end
 
     final_checks();
     note($sformatf("%0d requests, %0d victims, %0d RETRY, %0d void grants, %0d ring messages, %0d cycles",
