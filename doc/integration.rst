@@ -15,11 +15,14 @@ abuts the home agent. Ports, fields, opcodes and outcomes are those of the
 Queanbeyan-SF interface specification. This datasheet gives what chip
 integration needs beyond them.
 
-Figures that come from a layout name the run that made them. The layouts
-are those of runs slice-r12 and top-r12, as ``make signoff`` rebuilt them
-from a clean checkout of commit ``14cfdc6`` in run signoff-m2 and signed
-them off (runs slice-s6 and top-s5). The hand-off files were written from
-that build's layouts (run handoff-h2).
+This datasheet describes release 1.0 (commit ``b0ba7bb``). Figures that
+come from a layout name the run that made them. The layouts are those of
+runs slice-r12 and top-r12, as ``make signoff`` rebuilt them from a clean
+checkout of commit ``14cfdc6`` in run signoff-m2 and signed them off (runs
+slice-s6 and top-s5). The release build of run signoff-m3 made the same
+layouts to the byte and signed them off again under the release bars (runs
+slice-s8 and top-s6), with the same figures. The hand-off files were
+written from that build (run handoff-h3).
 
 1 Placement and pins
 ====================
@@ -115,16 +118,16 @@ sign-off measured.
    ===========  ======  ===================================  =============================
    level        share   measured                             run
    ===========  ======  ===================================  =============================
-   qsf_slice    1.0%    0.056% on VDD, 0.058% on VSS, from   slice-s6 (layout slice-r12)
+   qsf_slice    1.0%    0.056% on VDD, 0.058% on VSS, from   slice-s8 (layout slice-r12)
                         its M5 pins
-   qsf_top      2.0%    0.726% on VDD, 0.614% on VSS, from   top-s5 (layout top-r12)
+   qsf_top      2.0%    0.726% on VDD, 0.614% on VSS, from   top-s6 (layout top-r12)
                         the bump pads to the slice pins
    ===========  ======  ===================================  =============================
 
 The chip's own drop from its supply to the bump pads is outside the 3% and
 belongs to the chip's budget. The block drew 330.71 mW in the sign-off
-of run top-r12 (run top-s5), and one slice 39.94 mW in its own (run
-slice-s6).
+of run top-r12 (runs top-s5 and top-s6), and one slice 39.94 mW in its own
+(runs slice-s6 and slice-s8).
 
 3 Clocks
 ========
@@ -158,7 +161,7 @@ balanced to the slices' own insertion as their views give it. The hand-off
 models carry the insertion of both clocks as their shortest and longest
 clock tree paths, and the chip balances its clock tree to them. Table 5
 gives them for the rising clock edge at the sharpest input slew, from the
-models of hand-off handoff-h2 (layouts top-r12 and slice-r12), as
+models of hand-off handoff-h3 (layouts top-r12 and slice-r12), as
 ``scripts/insertion_table.py`` prints them.
 
 .. table:: Table 5. Clock tree delays of the hand-off models (ps)
@@ -193,7 +196,7 @@ scan flops. On the layout top-r6, without a delay, ``ring_clk`` led by 143
 to 315 ps and flat shift hold failed inside the slices (-46.7 ps at FF).
 Layouts top-r11 and top-r12 delay ``ring_clk`` at its root so that its
 tree stops at an estimated lead of 150 ps, and flat timing of top-r12 with
-slice-r12 on the sign-off runs' netlists and SPEF (run signoff-m2) meets
+slice-r12 on the sign-off runs' netlists and SPEF (runs signoff-m2 and signoff-m3) meets
 shift hold
 with +22.1 ps at SS and +9.6 ps at FF. The skew between the two clock pins in shift mode
 must stay well below that margin.
@@ -256,7 +259,7 @@ not yet reached is never taken for an access.
 The four-state reset runs (``make reset-x-rtl`` and ``make
 reset-x-netlist``) hold this for each reset alone, both together and each
 order, on the RTL and on the routed netlists of slice-r12 and top-r12
-(run signoff-m2).
+(runs signoff-m2 and signoff-m3).
 
 4.3 Timing
 ----------
@@ -279,8 +282,8 @@ register is an ``SDFH`` flop, which has only an inverted output. Chain 0 of
 every level starts in a ring station, so its ``ring_clk`` flops shift
 first, and it passes once into ``core_clk`` through a lockup latch (DLLx1,
 open while ``ring_clk`` is low). Table 7 gives the chains as the scan trace
-found them in the routed netlists of top-r12 and slice-r12 (hand-off
-handoff-h2).
+found them in the routed netlists of top-r12 and slice-r12 (hand-offs
+handoff-h2 and handoff-h3).
 
 .. table:: Table 7. Scan chains
 
@@ -367,7 +370,7 @@ in the slice's SDC. Table 8a gives them.
 On top-r6 the top used 738.0 ps after ``cmp_ready`` and 720.0 ps after
 ``snp_data[13]`` against the 700 ps of the outputs, although flat timing
 met. Layouts top-r11 and top-r12 time the slices' output arcs at their
-budget share while they repair, and flat timing of signoff-m2 holds every
+budget share while they repair, and flat timing of signoff-m2 and signoff-m3 holds every
 budget of
 Table 8a in both orientations of the slice, the outputs with 108.9 ps or more to spare.
 
@@ -381,7 +384,7 @@ Table 8a in both orientations of the slice, the outputs with 108.9 ps or more to
 ``build/handoff/qsf_slice/`` and ``build/handoff/qsf_top/``, each folder with
 a ``SHA256SUMS`` of its files. ``make handoff-files`` writes the same files
 from the routed layouts as they stand, without laying them out again. The
-Run column gives the layout runs of the last hand-off built (handoff-h2),
+Run column gives the layout runs of the last hand-off built (handoff-h3),
 with the sign-off run of the same layout. None of the files is committed.
 
 .. table:: Table 9. Hand-off files
@@ -389,10 +392,10 @@ with the sign-off run of the same layout. None of the files is committed.
    ================================  ===========================================  ===================  ====================
    file                              contents                                     target               run
    ================================  ===========================================  ===================  ====================
-   ``qsf_top.v``                     routed netlist with the scan chains,         route-top            top-r12 (top-s5)
+   ``qsf_top.v``                     routed netlist with the scan chains,         route-top            top-r12 (top-s6)
                                      fillers left out; the slices are
                                      instances of ``qsf_slice``, linked by name
-   ``qsf_top.gds``                   routed layout merged with the cells and      gds-top              top-r12 (top-s5)
+   ``qsf_top.gds``                   routed layout merged with the cells and      gds-top              top-r12 (top-s6)
                                      eight copies of ``qsf_slice.gds``
    ``qsf_top.lef``                   abstract, written at SS                      abstract-top         top-r12
    ``qsf_top_ss.lib``, ``_tt``,      timing model of each corner                  abstract-top         top-r12
@@ -405,8 +408,8 @@ with the sign-off run of the same layout. None of the files is committed.
    ``qsf_top_latency.txt``,          farthest-slice latency of the netlists       latency-netlist      top-r12, slice-r12
    ``qsf_top_latency.log``           and the testbench's log
    ``qsf_top_scan_chains.txt``       chains traced in the netlists                handoff-files-top    top-r12, slice-r12
-   ``qsf_slice.v``                   routed slice netlist, module ``qsf_slice``   route-slice          slice-r12 (slice-s6)
-   ``qsf_slice.gds``                 routed slice layout                          gds-slice            slice-r12 (slice-s6)
+   ``qsf_slice.v``                   routed slice netlist, module ``qsf_slice``   route-slice          slice-r12 (slice-s8)
+   ``qsf_slice.gds``                 routed slice layout                          gds-slice            slice-r12 (slice-s8)
    ``qsf_slice.lef``                 abstract, written at SS                      abstract-slice       slice-r12
    ``qsf_slice_ss.lib``, ``_tt``,    timing model of each corner                  abstract-slice       slice-r12
    ``_ff``
@@ -428,7 +431,7 @@ constraints on the routed block, so they need none of the project's
 helpers. Each is read back in a session of its own, and the hand-off stops
 unless it gives the same worst setup and hold slack as the committed file
 (+21.26 and +22.78 ps for the slice in functional mode on slice-r12, and
-+67.00 and +34.38 ps for the top on top-r12, handoff-h2). The
++67.00 and +34.38 ps for the top on top-r12, handoff-h2 and handoff-h3). The
 scan trace and the latency run also read the committed RTL and testbench,
 so they refuse netlists of an older RTL than the checkout's.
 
@@ -493,8 +496,8 @@ testbench measures it on the RTL and on the routed netlists of both levels
 (``make latency-netlist``), and the hand-off carries the netlist run's
 figure with the hashes of the netlists that it read. The netlists of
 top-r12 and slice-r12 (``d4598310e3bf`` and ``c03b2801673d``) gave 11 cycles
-with ``BENCH PASS`` in ``make signoff`` (run signoff-m2) and in the hand-off
-handoff-h2. Slices 4 and 5 also take
+with ``BENCH PASS`` in ``make signoff`` (runs signoff-m2 and signoff-m3) and
+in the hand-offs handoff-h2 and handoff-h3. Slices 4 and 5 also take
 11 cycles, and slices 0 to 3 take 9.
 
 10 Caveats
@@ -512,11 +515,11 @@ saw the SRAMs' pins and obstructions as the abstract draws them, and the
 wires and vias around them, but nothing inside them. LVS compared the SRAMs
 at their pins as black boxes, so their inner connections and supply are
 unchecked. DRC also ran on a sample of windows: 56 of the slice's 280
-(slice-s6) and 558 of the block's 2,788 (top-s5). An earlier sample of the
+(slice-s6, slice-s8) and 558 of the block's 2,788 (top-s5, top-s6). An earlier sample of the
 block (top-d1, layout top-r6) found 36 M4 spacing markers beside the pins
 of SRAMs 2 and 6 inside every slice, where supply vias of the slice's M5
 straps stood 30 nm from the pin column. Layout slice-r12 moves the straps
 off the pin columns, and its floorplan stops on any supply via nearer than
-40 nm to an SRAM pin. The block's whole sign-off runs top-s4 and top-s5 then passed DRC on
+40 nm to an SRAM pin. The block's whole sign-off runs top-s4, top-s5 and top-s6 then passed DRC on
 their 558 windows, which lie over the pin columns of every SRAM slot in
 four to six of the eight slices.

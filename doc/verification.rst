@@ -1152,8 +1152,14 @@ hash job alone. That job expands candidates 13 to 15, and it is wanted only
 while 9 is below ``CAND_LIMIT``. A ``WALK`` write saturates the field at
 ``N_CAND``, 8 at the top, so the term is never used and the mutant cannot
 change the ports. The runs pass with it, the case included, and the
-sign-off's equivalence proof did not settle it. The mutants check was not run again with the case in the
-bench.
+sign-off's equivalence proof did not settle it.
+
+With the case in the bench (commit ``d55a760``), ``signoff run
+signoff/qsf_top.toml --only lock,design,bench,coverage,mutants`` drew the
+same mutants as run 4 and caught 27 of 30 of the whole design and 18 of 20
+in control logic, 98, 107 and 108 among them (run bench-t1). The survivors
+are 5, 26 and 29 of the whole design and 97 and 109 in control logic. The
+release runs top-s5 and top-s6 came before the case and caught 15 of 20.
 
 
 3 Reset with unknown state

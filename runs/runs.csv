@@ -67,3 +67,6 @@ top-s5,11_final,67.0,0,12.5,0,0,5710,make signoff of 14cfdc6 (signoff-m2): SIGNO
 handoff-h2,11_final,-,-,-,-,-,-,hand-off files of the layouts of signoff-m2 (slice-r12 and top-r12): view checks pass; latency 11 cycles on the netlists
 slice-s7,11_final,38.1,0,9.6,0,0,8097,signoff run --release on the build of signoff-m2 (14cfdc6): SIGNOFF PASS with 29 checks; record passes on 17 figures
 slice-s8,11_final,38.1,0,9.6,0,0,8097,make signoff --release of b0ba7bb (signoff-m3): SIGNOFF PASS with 29 checks under the release bars; mutants 28 of 30 and 17 of 20
+top-s6,11_final,67.0,0,12.5,0,0,5710,make signoff --release of b0ba7bb (signoff-m3): SIGNOFF PASS with 30 checks under the release bars; record passes; flat timing and every own check pass
+handoff-h3,11_final,-,-,-,-,-,-,make handoff of the release build (b0ba7bb): 12 slice and 15 top files; view checks pass; latency 11 cycles on the netlists
+bench-t1,-,-,-,-,-,-,-,top bench coverage and mutants at d55a760 with engine_race: 27 of 30 and 18 of 20 caught (top-s6: 15 of 20)
