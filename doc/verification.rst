@@ -900,7 +900,7 @@ that no walk writes a slot that another has read. While the inserts go in on
 the slice's own port, the other three ports send lookups whose slot in one
 way lies in one bank. A request takes a bank ahead of a walk read, and a
 lower engine ahead of a higher one, so a walk's read of a free slot in that
-bank waits until the lookups stop. The case has three parts:
+bank waits until the lookups stop. The case has four parts:
 
 * In slices 0 and 7, four walks whose only free slot is candidate 10 (the
   way-0 slot of the first-level line in way 2), with the lookups held on
@@ -922,6 +922,20 @@ bank waits until the lookups stop. The case has three parts:
   invalidate still held outside the pipeline. A write that is made then lets the
   invalidate look for the line under the new seed, and the invalidate is
   answered ``MISS``. ``REJECTED`` is read at the end.
+* In slice 5, with every snoop held back, cluster inserts fill the victim
+  buffer until an insert waits, so that its evicting walk holds engine 0 and
+  each later walk runs in engine 1. A placed cluster is filled and three of
+  its slots are freed: the way-0 and way-1 slots of the insert's way-2 line
+  (candidates 10 and 11) and a way-3 slot that neither insert below reads
+  first. The insert's walk must move its way-2 line into candidate 10. On
+  port 1 the insert is followed by 10 to 29 lookups of fresh lines, one more
+  in each round, and then by a second insert whose way-0 slot is
+  candidate 10 and which reads no other slot that the walk writes. A walk
+  waits one cycle before it claims while a request waits in S0, so with the
+  lookups in front the second insert is in S1 when the walk claims in some
+  round. The walk must then wait for it. Every line of the cluster and both
+  inserts are invalidated against the model at the end of each round, and
+  the snoops are let go after the last.
 
 The case adds about 5,500 core cycles to the ``bursts`` run (17,180 cycles
 in all at the default seed, against 11,704 before). With ``signoff run
@@ -1043,8 +1057,10 @@ ageing sweep is judged through victim choice at two points in time, not
 slot by slot. A ``RETRY`` is checked against observed evictions with loose time windows. The final
 ``VALID`` and ``STALE_CMP`` reads cover the slices that the run used (two to
 four), except in the ageing run, which reads all eight. The hold of new requests after two
-walk restarts is not exercised, and no run sets out to make a walk decide
-while a request in the pipeline has read a slot of its chain. The time from
+walk restarts is not exercised. Only the slice-5 part of ``engine_race``
+sets out to have a request that has read a slot of a walk's chain in the
+pipeline as the walk claims, and only for the walk's target slot and S1
+(section 2.9). The time from
 the release of a reset to the first ``req_ready`` or ``cmp_ready`` is bounded
 only loosely (section 2.7).
 
@@ -1102,12 +1118,11 @@ their checks was seen to fail on a copy of the RTL whose walker ignored
    26      whole     first stage of the core reset               core reset ends one cycle earlier; the interface
                      synchronizer stuck at 1                     bounds only the latest release, so a test would
                                                                  have to fix the synchronizer's depth
-   28      whole     walker conflict compare of slice 5 with     a walk may decide while a request in S1 to S3 has
-                     bit 6 of a stage's set index inverted       read a slot of its chain; harm needs an update of
-                                                                 a chain line in S3 in the very cycle of the
-                                                                 decision, which storms of 8,000 cycles at slice 5
-                                                                 and a directed race of updates against a pinned
-                                                                 insert, both tried and not kept, never met
+   28      whole     walker conflict compare of slice 5 with     the compare is that of engine 1's target slot
+                     bit 6 of a stage's set index inverted       against S1, so a walk in engine 1 may claim while
+                                                                 the request just issued has read its target; the
+                                                                 runs never met that, and the slice-5 part of
+                                                                 ``engine_race`` catches it in a copy of the RTL
    96      control   walk engine 2 of slice 2, parent compare    the base of a second-level parent serves only
                      for candidate 5 stuck at 0                  third-level candidates, which ``N_CAND`` = 8 does
                                                                  not have
@@ -1160,6 +1175,44 @@ same mutants as run 4 and caught 27 of 30 of the whole design and 18 of 20
 in control logic, 98, 107 and 108 among them (run bench-t1). The survivors
 are 5, 26 and 29 of the whole design and 97 and 109 in control logic. The
 release runs top-s5 and top-s6 came before the case and caught 15 of 20.
+
+Mutant 29 (28 of Table 2-5) inverts bit 6 at the output of one of the 36
+index selects of slice 5's conflict compare. Read from the mutated netlist,
+it is the select that serves engine 1's second chain slot (the target of a
+walk with one move) against S1, so only that one compare is lost. A request
+that was issued in the cycle before the claim is in S1 when the walk
+decides, and that happens only while requests follow each other in S0,
+because a walk defers its claim by one cycle when a request waits there.
+The request must read the target slot and no other slot of the chain. An
+update of a victim in that place is still refused, because the victim
+buffer compare in S2 already holds the victim, so the request that does harm
+is an insert that reads the target as free and fills it. Engine 1 takes a
+walk only while engine 0 holds one. The twelve runs without the slice-5 part
+passed on a copy of the RTL with the change in slice 5's walker alone, under
+``+mutant=29``, and a probe in that copy that reported every decision of
+engine 1 with S1 on its target slot never fired. A first copy that inverted
+the bit in all 36 compares of the slice was caught by the ring run and was
+stopped by the pipeline's own assertion in the routing run, so it did not
+stand for the mutant.
+
+With the slice-5 part, the probe fires once in the ``bursts`` run at the
+default seed and the run fails on the copy. The moved line and the second
+insert are both written into the target, so one of them is lost while
+``VALID`` counts both. The pipeline's assertion that no decided move lands on a slot that S1 to
+S3 has read stops the run first, so the lines below come from a copy with
+that assertion removed, judged by the scoreboard alone::
+
+   29: BENCH FAIL [bursts] cycle 16905: request 11886 (port 1 tag 776 INVALIDATE host 0 line b7f620af6d slice 5, accepted 16892) answered MISS 0000, model expects SHARED 0100
+   29: BENCH FAIL [bursts] cycle 20355: slice 5 VALID reads 25, the model holds 24
+
+The clean RTL passes. The part adds about 3,900 core cycles to the
+``bursts`` run (21,074 in all at the default seed). With ``signoff run
+signoff/qsf_top.toml --only bench -j 4``, all twelve runs passed and the
+``bursts`` run took 2.5 s, against 2.0 s for the same run without the part
+on the same machine. Other seeds were not tried. With the part in the bench
+(run bench-t2), the mutants check caught 28 of 30 of the whole design, 29
+among them, and 18 of 20 in control logic. The survivors are 5, 26, 97 and
+109, each analysed above.
 
 
 3 Reset with unknown state

@@ -1681,9 +1681,9 @@ module qsf_top_tb;
     fail($sformatf("%s not answered within %0d cycles", request_text(id), limit));
   endtask
 
-  task automatic wait_all_answered(int limit);
+  task automatic wait_all_answered(int limit, int left_open = 0);
     for (int count = 0; count < limit; count++) begin
-      if (in_flight == 0 && request_queue[0].size() == 0 && request_queue[1].size() == 0 &&
+      if (in_flight == left_open && request_queue[0].size() == 0 && request_queue[1].size() == 0 &&
           request_queue[2].size() == 0 && request_queue[3].size() == 0 &&
           bus_request[0] < 0 && bus_request[1] < 0 && bus_request[2] < 0 && bus_request[3] < 0) return;
       @(negedge core_clk);
@@ -3466,13 +3466,115 @@ module qsf_top_tb;
     ring_expect(4'(slice), REG_REJECTED, 32'(seed_rejected[slice]));
   endtask
 
+  // Slice 5 with its victim buffer full and the snoops stopped, so that an
+  // evicting walk waits in engine 0 and each later walk runs in engine 1.
+  // That walk moves the way-2 line of its insert into the free way-0 slot
+  // at candidate 10. A second insert whose way-0 slot is that one follows
+  // the first after a stream of lookups one longer in each round, so that in
+  // some round it issues in the cycle before the walk claims. It must not
+  // take the slot with the view it read before the move.
+
+  // Slots of the cluster at race_line[0]: free[0] at candidate 10, free[1]
+  // at candidate 11, and free[3] a way-3 slot that neither the walk nor the
+  // second insert reads first, so that neither of them evicts.
+  function automatic bit stolen_slot_inserts(int slice, output bit [39:0] insert, output bit [39:0] thief,
+                                             output bit [3:0][1:0] free);
+    int start;
+    insert = '0;
+    thief  = '0;
+    free   = '0;
+    start  = random_below(256);
+    for (int step = 0; step < 256; step++) begin
+      bit [3:0][1:0] slots;
+      bit [3:0][1:0] other;
+      bit [3:0]      used;
+      bit [39:0]     moved;
+      bit [39:0]     first;
+      bit [39:0]     second;
+      int            choice;
+      choice = (start + step) % 256;
+      slots  = {2'(choice / 64), 2'(choice / 16 % 4), 2'(choice / 4 % 4), 2'(choice % 4)};
+      first  = race_line[0][slots[0]];
+      second = race_line[0][4 + slots[1]];
+      moved  = race_line[0][8 + slots[2]];
+      free[0] = 2'(slot_of(slice, 0, moved));
+      free[1] = 2'(slot_of(slice, 1, moved));
+      if (slots[0] == free[0] || slots[1] == free[1]) continue;
+      if (slot_of(slice, 1, first) == free[1] || slot_of(slice, 0, second) == free[0]) continue;
+      used = (4'd1 << slots[3]) | (4'd1 << slot_of(slice, 3, first)) | (4'd1 << slot_of(slice, 3, second));
+      if (used == 4'hF) continue;
+      for (int slot = 3; slot >= 0; slot--) if (!used[slot]) free[3] = 2'(slot);
+      if (!placed_line(slice, placed_pattern[slice][0], 4'hF, slots, insert)) continue;
+      other = {free[3], 2'(slots[2] + 2'd1), 2'(free[1] + 2'd1), free[0]};
+      if (placed_line(slice, placed_pattern[slice][0], 4'hF, other, thief)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic stolen_slot(int slice);
+    bit [39:0] line;
+    int        port;
+    int        waiting;
+    port            = slice % 4;
+    waiting         = -1;
+    snoop_delay_min = 5;
+    snoop_delay_max = 30;
+
+    // victim buffer filled from a cluster, until an insert waits
+    new_cluster(slice);
+    for (int each = 0; each < 4; each++) snp_hold[each] = 1'b1;
+    for (int count = 0; count < 80 && waiting < 0; count++) begin
+      int id;
+      if (!cluster_line(slice, 1'b0, 9'd0, line)) break;
+      id = send(port, line, OP_READ_SHARED, 4'(random_below(16)));
+      for (int wait_cycles = 0; wait_cycles < 150 && !requests[id].done; wait_cycles++) idle(1);
+      if (!requests[id].done) waiting = id;
+    end
+    if (waiting < 0) begin
+      fail($sformatf("bench: no insert waited for the victim buffer at slice %0d", slice));
+      return;
+    end
+
+    for (int lookups = 10; lookups < 30; lookups++) begin
+      bit [39:0]     insert;
+      bit [39:0]     thief;
+      bit [3:0][1:0] free;
+      race_fill(slice, 0);
+      wait_all_answered(400, 1);
+      if (!stolen_slot_inserts(slice, insert, thief, free)) begin
+        fail($sformatf("bench: no pair of inserts for a stolen slot in slice %0d", slice));
+        break;
+      end
+      void'(send(port, race_line[0][free[0]], OP_INVALIDATE, 4'd0));
+      void'(send(port, race_line[0][4 + free[1]], OP_INVALIDATE, 4'd0));
+      void'(send(port, race_line[0][12 + free[3]], OP_INVALIDATE, 4'd0));
+      wait_all_answered(400, 1);
+
+      void'(send(port, insert, OP_READ_SHARED, 4'(random_below(16))));
+      repeat (lookups) void'(send(port, fresh_line(slice), OP_LOOKUP, 4'd0));
+      void'(send(port, thief, OP_READ_SHARED, 4'(random_below(16))));
+      repeat (4) void'(send(port, fresh_line(slice), OP_LOOKUP, 4'd0));
+      wait_all_answered(600, 1);
+
+      // every line of the cluster invalidated against the model
+      for (int k = 0; k < 16; k++) void'(send(port, race_line[0][k], OP_INVALIDATE, 4'd0));
+      void'(send(port, insert, OP_INVALIDATE, 4'd0));
+      void'(send(port, thief, OP_INVALIDATE, 4'd0));
+      wait_all_answered(400, 1);
+    end
+
+    for (int each = 0; each < 4; each++) snp_hold[each] = 1'b0;
+    wait_request(waiting, 2000);
+  endtask
+
   task automatic test_engine_race();
-    watch_slices |= 8'h81;
+    watch_slices |= 8'hA1;
     ring_checks_finish();
     last_engine_free(0);
     last_engine_free(7);
     third_engine_limit(7);
     seed_write_offsets(7);
+    stolen_slot(5);
   endtask
 
   // ==========================================================================
