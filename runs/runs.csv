@@ -70,3 +70,4 @@ slice-s8,11_final,38.1,0,9.6,0,0,8097,make signoff --release of b0ba7bb (signoff
 top-s6,11_final,67.0,0,12.5,0,0,5710,make signoff --release of b0ba7bb (signoff-m3): SIGNOFF PASS with 30 checks under the release bars; record passes; flat timing and every own check pass
 handoff-h3,11_final,-,-,-,-,-,-,make handoff of the release build (b0ba7bb): 12 slice and 15 top files; view checks pass; latency 11 cycles on the netlists
 bench-t1,-,-,-,-,-,-,-,top bench coverage and mutants at d55a760 with engine_race: 27 of 30 and 18 of 20 caught (top-s6: 15 of 20)
+bench-t2,-,-,-,-,-,-,-,top bench coverage and mutants at cea9a5d with the slice-5 race: 28 of 30 and 18 of 20 caught
