@@ -339,6 +339,10 @@ earlier one's result exactly as if they had been sent far apart.
                                                              if an entry has become valid
    12  completion with the wrong host, generation or a       counted in ``STALE_CMP``, no change
        free entry
+   13  clearing write of ``EVICTIONS`` and an eviction       the eviction is counted: the register reads 1
+       taken at the same edge
+   14  read of ``EVICTIONS`` and an eviction taken at the    the reply includes the eviction
+       same edge
    ==  ====================================================  ==================================================
 
 5.1 Snoop and response order
@@ -418,6 +422,8 @@ value.
    0x0A    ``STALE_CMP``   rc    0                      stale completions
    0x0B    ``REJECTED``    rc    0                      rejected register writes
    0x0C    ``VALID``       r     0                      [11:0] valid entries
+   0x0D    ``EVICTIONS``   rc    0                      lines evicted into the victim
+                                                        buffer
    ======  ==============  ====  =====================  =================================
 
 A seed write is accepted only when ``VALID`` is 0 and no request, walk or
@@ -425,6 +431,16 @@ tracker entry is in flight, and new requests are held during the update.
 ``CAND_LIMIT`` above ``N_CAND`` is stored as ``N_CAND`` and ``MOVE_LIMIT``
 above 2 as 2. ``INJECT`` flips the enabled bits of the next SRAM word that the
 slice writes and then clears its enables. Bits outside the fields read as 0.
+
+``EVICTIONS`` counts one for each line that the victim buffer takes, whatever
+its sharer count. The event is taken at the ``core_clk`` edge at which the
+line is written into its victim buffer entry, one cycle after the walk decides
+the eviction. A ring access is carried out at one ``core_clk`` edge. A
+clearing write and an event taken at the same edge leave the event counted,
+so the counter reads 1 afterwards, and this holds for every counter. A read
+returns the register as it stands after the edge at which the read is carried
+out, so it includes an eviction taken at that edge. Release 1.0 answered an
+access to 0x0D with ``NO_TARGET``.
 
 6.3 Top registers
 -----------------
