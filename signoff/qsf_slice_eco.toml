@@ -15,6 +15,37 @@ name  = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------------
+# ECO 1 on release 1.0
+# ----------------------------------------------------------------------------
+# The slice stays a drop-in for the top: outline, ports, pins and their
+# order are those of the release, and no cell of the release moves or goes.
+
+[frozen]
+start  = "build/flow/qsf_slice/11_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "EVICTIONS (0x0D) is added to the routed slice of release 1.0 without spare cells"
+
+# Stated from the patch before the layout ECO ran: 16 scan flops, 6 cells of
+# the access decode, 2 of the reply status, 87 of the counter and 38 of the
+# read data and its decode; the nets are the 138 new ones and the 45 of the
+# release that gain or lose a pin.
+[[goal]]
+figure = "cells_added"
+max    = 138
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 183
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
