@@ -21,7 +21,7 @@ model = ["tb/fakeram_256x64.v"]
 # order are those of the release, and no cell of the release moves or goes.
 
 [frozen]
-start  = "build/flow/qsf_slice/11_final.odb"
+start  = "build/flow/qsf_slice/11_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "EVICTIONS (0x0D) is added to the routed slice of release 1.0 without spare cells"
 

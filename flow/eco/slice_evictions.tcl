@@ -75,14 +75,18 @@ proc new_net {name} {
     odb::dbNet_create $block ${eco_prefix}_$name
 }
 
-# Gate MASTER named NAME with its inputs in pin order; returns its output net.
+# Gate MASTER named NAME with its inputs in pin order; returns its output
+# net, NAME_out, since a net and a cell may not share a name in Verilog.
 proc gate {master name pins inputs} {
     global block db eco_prefix new_cells
     set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_R] ${eco_prefix}_$name]
     foreach pin $pins net $inputs {
         [$inst findITerm $pin] connect $net
     }
-    set output [new_net $name]
+    if {![regexp {^(.*?)(\[\d+\])?$} $name -> stem index]} {
+        error "bad gate name $name"
+    }
+    set output [new_net ${stem}_out$index]
     [$inst findITerm Y] connect $output
     lappend new_cells $inst
     return $output
