@@ -127,3 +127,11 @@ $(ECO_SLICE_VIEWS)/qsf_slice.lef: $(ECO_SLICE_VIEWS)/inputs.sha
 
 eco-slice: $(ECO_SLICE_SYNTH)/qsf_slice.v $(ECO_SLICE_FINAL).gds $(ECO_SLICE_DIR)/reports/12_eco_all_timing.txt \
            $(ECO_SLICE_VIEWS)/qsf_slice.lef
+
+# ----------------------------------------------------------------------------
+# Both ECOs
+# ----------------------------------------------------------------------------
+# The top's ECO reads the ECO'd slice's views, so it is a make call of its own.
+
+eco: eco-slice
+	$(MAKE) --no-print-directory eco-top

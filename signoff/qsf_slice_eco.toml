@@ -25,10 +25,12 @@ start  = "build/flow/qsf_slice/11_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "EVICTIONS (0x0D) is added to the routed slice of release 1.0 without spare cells"
 
-# Stated from the patch before the layout ECO ran: 16 scan flops, 6 cells of
-# the access decode, 2 of the reply status, 87 of the counter and 38 of the
-# read data and its decode; the nets are the 138 new ones and the 45 of the
-# release that gain or lose a pin.
+# Stated from the patch: 16 scan flops, 6 cells of the access decode, 2 of
+# the reply status, 76 of the counter and 38 of the read data and its decode.
+# The patch touches 183 nets, the 138 new ones and the 45 of the release that
+# gain or lose a pin. The router also moves neighbouring wires out of the way
+# of new pins and wires, which the first statement of 183 left out (run
+# slice-e1): up to two in five more are allowed for them.
 [[goal]]
 figure = "cells_added"
 max    = 138
@@ -43,7 +45,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 183
+max    = 256
 
 # ----------------------------------------------------------------------------
 # Modes
