@@ -5,7 +5,7 @@
 # are the release's files with the patches of eco/ applied, in a copy under
 # $(ECO_SRC) that the ECO's sign-off configurations read.
 
-.PHONY: eco eco-src eco-synth-slice eco-slice
+.PHONY: eco eco-src eco-synth-slice eco-slice eco-drc-seeds eco-drc-coverage
 
 ECO_DIR      := $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
@@ -135,3 +135,29 @@ eco-slice: $(ECO_SLICE_SYNTH)/qsf_slice.v $(ECO_SLICE_FINAL).gds $(ECO_SLICE_DIR
 
 eco: eco-slice
 	$(MAKE) --no-print-directory eco-top
+
+# ----------------------------------------------------------------------------
+# DRC windows over the slice ECO
+# ----------------------------------------------------------------------------
+# Sign-off's DRC checks a draw of the slice's windows. Further draws, each
+# with its own seed and folder, are added until the windows of all of them,
+# with the whole sign-off's, cover every cell and wire of the ECO.
+
+ECO_DRC_SEEDS    ?= 1 2 3 4 5 6 7 8
+ECO_DRC_JOBS     ?= 3
+ECO_DRC_PARALLEL ?= 4
+ECO_DRC_SIGNOFF  ?= $(BUILD)/signoff/qsf_slice_eco
+ECO_DRC_FOLDERS   = $(ECO_DRC_SIGNOFF) $(foreach seed,$(ECO_DRC_SEEDS),$(BUILD)/signoff/eco_drc_s$(seed))
+ECO_CELL_LEFS     = $(foreach flavour,R L SL,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+eco-drc-seeds:
+	@mkdir -p $(BUILD)/signoff
+	@echo $(ECO_DRC_SEEDS) | tr ' ' '\n' | xargs -P $(ECO_DRC_PARALLEL) -I SEED sh -c \
+	    'signoff run signoff/qsf_slice_eco.toml --only drc --seed SEED -j $(ECO_DRC_JOBS) \
+	        --out $(BUILD)/signoff/eco_drc_sSEED > $(BUILD)/signoff/eco_drc_sSEED.log 2>&1; \
+	     echo "seed SEED: $$(tail -n 1 $(BUILD)/signoff/eco_drc_sSEED.log)"; \
+	     grep -q "^PASS  drc" $(BUILD)/signoff/eco_drc_sSEED.log'
+
+eco-drc-coverage:
+	$(PYTHON_EXE) scripts/eco_drc_windows.py --def $(ECO_SLICE_FINAL).def --start $(ECO_RELEASE_SLICE)/11_final.def \
+	    --report $(ECO_SLICE_DIR)/reports/12_eco.txt $(ECO_CELL_LEFS) $(ECO_DRC_FOLDERS)

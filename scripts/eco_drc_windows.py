@@ -3,13 +3,16 @@
 # eco_drc_windows.py  ECO cells and wires under sampled DRC windows
 # ============================================================================
 """Reads the cells that an ECO added and the nets that it rerouted from its
-report, finds their places and wires in the ECO's DEF, and lays them under
-the windows that sign-off's DRC drew (window*.gds in each run's drc folder).
-Prints, for each run, the windows that hold ECO cells or wires, and what of
-the ECO no window of any run covers.
+report, adds every other net whose wiring differs from the start DEF (the
+router moves neighbours out of the way), finds their places and wires in
+the ECO's DEF, and lays them under the windows that sign-off's DRC drew
+(window*.gds in each run's drc folder). Prints, for each run, the windows
+that hold ECO cells or wires, and what of the ECO no window of any run
+covers.
 
     eco_drc_windows.py --def build/eco/qsf_slice/12_eco.def \\
-        --report build/eco/qsf_slice/reports/12_eco.txt --lef CELLS.lef [--lef ...] \
+        --start build/flow/qsf_slice/11_final.def \\
+        --report build/eco/qsf_slice/reports/12_eco.txt --lef CELLS.lef [--lef ...] \\
         RUN_DIR [RUN_DIR ...]
 
 Exits 1 unless every added cell and every rerouted wire segment lies under a
@@ -42,6 +45,31 @@ def changes(report_path):
     if not cells and not nets:
         raise SystemExit(f"{report_path}: no added cell or rerouted net listed")
     return cells, nets
+
+
+def wiring(def_path):
+    """The routing text of each net of a DEF, by name."""
+    routes, in_nets, name, parts = {}, False, None, []
+    with open(def_path) as text:
+        for line in text:
+            stripped = line.strip()
+            if stripped.startswith("NETS "):
+                in_nets = True
+                continue
+            if stripped.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            if stripped.startswith("- "):
+                name, parts = stripped.split()[1].replace("\\", ""), []
+            parts.append(stripped)
+            if stripped.endswith(";") and name:
+                body = " ".join(parts)
+                routes[name] = body[body.find("+ ROUTED"):] if "+ ROUTED" in body else ""
+                name = None
+    if not routes:
+        raise SystemExit(f"{def_path}: no nets")
+    return routes
 
 
 def cell_sizes(lef_paths):
@@ -140,11 +168,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--start", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
     cells, nets = changes(args.report)
+    before, after = wiring(args.start), wiring(args.def_path)
+    moved = {net for net, route in after.items() if net in before and before[net] != route} - nets
+    print(f"nets of the ECO: {len(nets)}, other nets with new wires: {len(moved)}")
+    nets |= moved
     boxes, segments = def_shapes(args.def_path, cells, nets, cell_sizes(args.lef))
     drawn = [(run, name, kdb.DBox(*box)) for run in args.runs for name, box in windows(run)]
     all_windows = [box for _, _, box in drawn]
