@@ -61,14 +61,14 @@
   "plusargs": [
    "+test=workload",
    "+test=evict_all",
-   "+test=directed +then=tracker_overlap",
-   "+test=collide +then=engine_race",
-   "+test=walk_race +then=held_reset",
-   "+test=backpressure",
-   "+test=ecc_ring",
-   "+test=resets",
+   "+test=directed +then=tracker_overlap +cases=build/eco/src/tests/cases",
+   "+test=collide +then=engine_race +cases=build/eco/src/tests/cases",
+   "+test=walk_race +then=held_reset +cases=build/eco/src/tests/cases",
+   "+test=backpressure +then=evict_edge",
+   "+test=ecc_ring +cases=build/eco/src/tests/cases",
+   "+test=resets +then=evict_resets",
    "+test=core_alone",
-   "+test=ring_alone",
+   "+test=ring_alone +then=evict_saturate",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ]
