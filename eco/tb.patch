@@ -87,7 +87,7 @@
    task automatic play(input string path);
      logic [127:0] header;
      int           count;
-@@ -2026,16 +2064,367 @@
+@@ -2026,16 +2064,372 @@
    endtask
  
    // ==========================================================================
@@ -313,6 +313,11 @@
 +    core_reset(16);
 +    stale_base = stale_sent;
 +    expect_evictions(0, "after a core reset with the ring's");
++    // the addresses beside EVICTIONS and above it hold no register
++    ring_check(1'b1, {1'b0, SLICE_ID}, 8'h0E, 32'h0000_0001, RING_NO_TARGET, 32'h0, 0);
++    ring_check(1'b0, {1'b0, SLICE_ID}, 8'h10, 32'h0, RING_NO_TARGET, 32'h0, 0);
++    ring_check(1'b1, {1'b0, SLICE_ID}, 8'h13, 32'h0123_4567, RING_NO_TARGET, 32'h0, 0);
++    ring_check(1'b0, {1'b0, SLICE_ID}, 8'h1D, 32'h0, RING_NO_TARGET, 32'h0, 0);
 +    evict_setup(0, RESET_SETS);
 +    agent_delay = 24;
 +    evict_lines(5, 0, RESET_SETS);
@@ -455,7 +460,7 @@
      if (!$value$plusargs("cases=%s", cases)) begin
        cases = "tests/cases";
      end
-@@ -2099,24 +2488,20 @@
+@@ -2099,24 +2493,20 @@
          minimum = 200;
          run_held_reset();
        end
