@@ -7,9 +7,11 @@
 
 .PHONY: flat-timing flat-timing-cases
 
-FLAT_DIR            := $(BUILD)/flat
+FLAT_DIR            ?= $(BUILD)/flat
 FLAT_TOP_DIR        ?= $(BUILD)/flow/qsf_top
 FLAT_SLICE_DIR      ?= $(BUILD)/flow/qsf_slice
+FLAT_SIGNOFF_TOP    ?= $(BUILD)/signoff/qsf_top
+FLAT_SIGNOFF_SLICE  ?= $(BUILD)/signoff/qsf_slice
 FLAT_RUNS           := func:SS func:FF shift:SS shift:FF
 FLAT_SDC_func       := constraints/qsf_top.sdc
 FLAT_SDC_shift      := constraints/qsf_top_shift.sdc
@@ -21,27 +23,32 @@ FLAT_SLICE_SDC_shift:= constraints/qsf_slice_shift.sdc
 # folder. FLAT_FROM=flow takes the flow's files instead, with one extraction
 # for every corner, for work between sign-off runs. FLAT_STAGE=9_global_route
 # (with FLAT_FROM=flow) is for development only: the top's netlist of that
-# stage with its wires estimated from the global routes.
+# stage with its wires estimated from the global routes. The ECO's levels
+# are read by pointing the folders and runs at them, with stage 12_eco.
 FLAT_FROM           ?= signoff
 FLAT_STAGE          ?= 11_final
+FLAT_SLICE_STAGE    ?= 11_final
+FLAT_EXTRACTED      := 11_final 12_eco
 FLAT_TOP_DB         ?= $(FLAT_TOP_DIR)/$(FLAT_STAGE).odb
 ifeq ($(FLAT_FROM),signoff)
-FLAT_TOP_NETLIST    ?= $(BUILD)/signoff/qsf_top/layout/final.v
-FLAT_TOP_DEF        ?= $(BUILD)/signoff/qsf_top/layout/final.def
-FLAT_TOP_SPEF_AT    ?= $(BUILD)/signoff/qsf_top/parasitics/CORNER.spef
-FLAT_SLICE_NETLIST  ?= $(BUILD)/signoff/qsf_slice/layout/final.v
-FLAT_SLICE_SPEF_AT  ?= $(BUILD)/signoff/qsf_slice/parasitics/CORNER.spef
+FLAT_TOP_NETLIST    ?= $(FLAT_SIGNOFF_TOP)/layout/final.v
+FLAT_TOP_DEF        ?= $(FLAT_SIGNOFF_TOP)/layout/final.def
+FLAT_TOP_SPEF_AT    ?= $(FLAT_SIGNOFF_TOP)/parasitics/CORNER.spef
+FLAT_SLICE_NETLIST  ?= $(FLAT_SIGNOFF_SLICE)/layout/final.v
+FLAT_SLICE_SPEF_AT  ?= $(FLAT_SIGNOFF_SLICE)/parasitics/CORNER.spef
 else
 FLAT_TOP_NETLIST    ?= $(FLAT_TOP_DIR)/$(FLAT_STAGE).v
 FLAT_TOP_DEF        ?= $(FLAT_TOP_DIR)/$(FLAT_STAGE).def
-FLAT_TOP_SPEF_AT    ?= $(if $(filter 11_final,$(FLAT_STAGE)),$(FLAT_TOP_DIR)/11_final.spef,$(FLAT_DIR)/top_estimate.spef)
-FLAT_SLICE_NETLIST  ?= $(FLAT_SLICE_DIR)/11_final.v
-FLAT_SLICE_SPEF_AT  ?= $(FLAT_SLICE_DIR)/11_final.spef
+FLAT_TOP_SPEF_AT    ?= $(if $(filter $(FLAT_EXTRACTED),$(FLAT_STAGE)),$(FLAT_TOP_DIR)/$(FLAT_STAGE).spef,$(FLAT_DIR)/top_estimate.spef)
+FLAT_SLICE_NETLIST  ?= $(FLAT_SLICE_DIR)/$(FLAT_SLICE_STAGE).v
+FLAT_SLICE_SPEF_AT  ?= $(FLAT_SLICE_DIR)/$(FLAT_SLICE_STAGE).spef
 endif
 FLAT_TOP_SPEF       ?= $(subst CORNER,SS,$(FLAT_TOP_SPEF_AT))
 FLAT_SLICE_SPEF     ?= $(subst CORNER,SS,$(FLAT_SLICE_SPEF_AT))
 FLAT_SPEFS           = $(sort $(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_TOP_SPEF_AT) $(FLAT_SLICE_SPEF_AT))))
-FLAT_SLICE_SIGNOFF  ?= $(BUILD)/signoff/qsf_slice/report.json
+FLAT_SLICE_SIGNOFF  ?= $(FLAT_SIGNOFF_SLICE)/report.json
+FLAT_SLICE_DEF      ?= $(FLAT_SLICE_DIR)/$(FLAT_SLICE_STAGE).def
+FLAT_SLICE_REPORTS  ?= $(FLAT_SLICE_DIR)/reports
 
 FLAT_INPUTS          = $(FLAT_TOP_NETLIST) $(FLAT_TOP_DEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
 
@@ -85,8 +92,8 @@ $(FLAT_DIR)/slice_budgets_%.sdc: $(FLAT_SLICE_NETLIST) FORCE
 
 FLAT_REDUCE = python3 scripts/port_budgets.py --runs $(FLAT_RUNS) --def $(FLAT_TOP_DEF) \
               --budgets func=$(FLAT_DIR)/slice_budgets_func.sdc shift=$(FLAT_DIR)/slice_budgets_shift.sdc \
-              --slice-reports $(FLAT_SLICE_DIR)/reports --slice-signoff $(FLAT_SLICE_SIGNOFF) \
-              --slice-def $(FLAT_SLICE_DIR)/11_final.def
+              --slice-reports $(FLAT_SLICE_REPORTS) --slice-signoff $(FLAT_SLICE_SIGNOFF) \
+              --slice-def $(FLAT_SLICE_DEF)
 
 flat-timing: $(FLAT_INPUTS) $(FLAT_SPEFS) $(FLAT_DIR)/slice_budgets_func.sdc $(FLAT_DIR)/slice_budgets_shift.sdc
 	@status=0; \

@@ -135,12 +135,19 @@ handoff-files-top:
 # The views are held to the routed netlist, the frozen outline and the pin
 # file of the slice's settings.
 
-SLICE_VIEW_FILES    = --lef $(SLICE_VIEWS)/qsf_slice.lef --ss $(SLICE_VIEWS)/qsf_slice_ss.lib \
-                      --ff $(SLICE_VIEWS)/qsf_slice_ff.lib --tt $(SLICE_VIEWS)/qsf_slice_tt.lib
-SLICE_VIEW_CHECK    = python3 scripts/check_views.py --cell qsf_slice --netlist $(SLICE_FINAL).v \
-                      --settings flow/qsf_slice/setup.tcl
+# The views of another layout, such as the ECO's, are checked as they stand
+# (SLICE_VIEW_FIRST names their LEF in place of the views' rewrite).
 
-check-slice-views: slice-views-routed
+SLICE_VIEW_DIR       ?= $(SLICE_VIEWS)
+SLICE_VIEW_NETLIST   ?= $(SLICE_FINAL).v
+SLICE_VIEW_FIRST     ?= slice-views-routed
+SLICE_VIEW_CASES_DIR ?= $(SLICE_VIEW_DIR)/cases
+SLICE_VIEW_FILES      = --lef $(SLICE_VIEW_DIR)/qsf_slice.lef --ss $(SLICE_VIEW_DIR)/qsf_slice_ss.lib \
+                        --ff $(SLICE_VIEW_DIR)/qsf_slice_ff.lib --tt $(SLICE_VIEW_DIR)/qsf_slice_tt.lib
+SLICE_VIEW_CHECK      = python3 scripts/check_views.py --cell qsf_slice --netlist $(SLICE_VIEW_NETLIST) \
+                        --settings flow/qsf_slice/setup.tcl
+
+check-slice-views: $(SLICE_VIEW_FIRST)
 	$(SLICE_VIEW_CHECK) $(SLICE_VIEW_FILES)
 
 # Each case is NAME:VIEW:OPTION:LINE. The sed script tests/cases/NAME.sed is
@@ -159,15 +166,15 @@ endef
 export SLICE_VIEW_CASES
 
 check-slice-views-cases: check-slice-views
-	@mkdir -p $(SLICE_VIEWS)/cases
+	@mkdir -p $(SLICE_VIEW_CASES_DIR)
 	@failed=0; \
 	for file in tests/cases/sliceviews_*.sed; do \
 	    name=$$(basename $$file .sed); \
 	    grep -q "^$$name:" <<< "$$SLICE_VIEW_CASES" || { echo "UNLISTED  $$file"; failed=1; }; \
 	done; \
 	while IFS=: read -r name view option line; do \
-	    case $$view in lef) written=$(SLICE_VIEWS)/qsf_slice.lef ;; *) written=$(SLICE_VIEWS)/qsf_slice_$$view.lib ;; esac; \
-	    log=$(SLICE_VIEWS)/cases/$$name.log; \
+	    case $$view in lef) written=$(SLICE_VIEW_DIR)/qsf_slice.lef ;; *) written=$(SLICE_VIEW_DIR)/qsf_slice_$$view.lib ;; esac; \
+	    log=$(SLICE_VIEW_CASES_DIR)/$$name.log; \
 	    status=0; \
 	    $(SLICE_VIEW_CHECK) $(SLICE_VIEW_FILES) --$$option <(sed -f tests/cases/$$name.sed $$written) \
 	        > $$log 2>&1 || status=$$?; \

@@ -6,7 +6,8 @@
 FORCE:
 
 FLOW_HOME        ?= /opt/orfs/flow
-LATENCY_DIR      := $(BUILD)/latency
+LATENCY_DIR      ?= $(BUILD)/latency
+LATENCY_TB       ?= tb
 LATENCY_TOP      ?= $(BUILD)/flow/qsf_top/11_final.v
 LATENCY_SLICE    ?= $(BUILD)/flow/qsf_slice/11_final.v
 LATENCY_PLUSARGS ?= +test=overtake
@@ -24,14 +25,14 @@ LATENCY_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 LATENCY_MODELS   := $(addprefix $(LATENCY_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v \
                     asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
                     asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-LATENCY_BENCH    := tb/qsf_top_tb_pkg.sv tb/qsf_top_tb.sv
-LATENCY_SOURCES  := $(LATENCY_BENCH) $(LATENCY_TOP) $(LATENCY_SLICE) tb/fakeram_256x64.v \
+LATENCY_BENCH    := $(LATENCY_TB)/qsf_top_tb_pkg.sv $(LATENCY_TB)/qsf_top_tb.sv
+LATENCY_SOURCES  := $(LATENCY_BENCH) $(LATENCY_TOP) $(LATENCY_SLICE) $(LATENCY_TB)/fakeram_256x64.v \
                     $(LATENCY_MODELS) $(LATENCY_DIR)/cells.v
 LATENCY_PROGRAM  := $(LATENCY_DIR)/obj/Vqsf_top_tb
 LATENCY_FORMAT   := %e s, %M kB peak
 LATENCY_TIME      = $(if $(wildcard /usr/bin/time),/usr/bin/time -f '$(LATENCY_FORMAT)' -o $(1))
 
-$(LATENCY_DIR)/cells.v: tb/qsf_top_gate_cells.py $(LATENCY_MODELS)
+$(LATENCY_DIR)/cells.v: $(LATENCY_TB)/qsf_top_gate_cells.py $(LATENCY_MODELS)
 	@mkdir -p $(@D)
 	python3 $< $(LATENCY_MODELS) -o $@
 
@@ -71,6 +72,7 @@ latency-netlist: $(LATENCY_PROGRAM)
 	@$(MAKE) --no-print-directory latency-netlist-check LATENCY_LOG=$(LATENCY_LOG)
 	@{ echo "top       $(LATENCY_TOP) $$(sha256sum < $(LATENCY_TOP) | cut -c1-12)"; \
 	   echo "slice     $(LATENCY_SLICE) $$(sha256sum < $(LATENCY_SLICE) | cut -c1-12)"; \
+	   echo "bench     $(LATENCY_BENCH)"; \
 	   echo "plusargs  $(LATENCY_PLUSARGS) $(SIM_COMPILE_START)"; \
 	   echo "build     $$(tail -n 1 $(LATENCY_DIR)/build.time 2>/dev/null || echo not measured)"; \
 	   echo "run       $$(tail -n 1 $(LATENCY_LOG:.log=.time) 2>/dev/null || echo not measured)"; \

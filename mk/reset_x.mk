@@ -4,11 +4,18 @@
 
 .PHONY: reset-x-rtl reset-x-netlist reset-x-cases
 
-RESET_X_DIR     := $(BUILD)/reset_x
-RESET_X_BENCH   := tb/qsf_reset_x_tb.sv
-RESET_X_RAM     := tb/fakeram_256x64.v
+RESET_X_DIR     ?= $(BUILD)/reset_x
 RESET_X_CASES   := both core ring ring_early core_alone ring_alone
 RESET_X_TIMEOUT ?= 1200
+
+# Sources of the release, or of the ECO's patched copy. The design file
+# lists the RTL, and the bench and memory model come from the tb folder.
+RESET_X_RTL          ?= rtl
+RESET_X_TB           ?= tb
+RESET_X_SLICE_DESIGN ?= designs/qsf_slice.json
+RESET_X_TOP_DESIGN   ?= designs/qsf_top.json
+RESET_X_BENCH        := $(RESET_X_TB)/qsf_reset_x_tb.sv
+RESET_X_RAM          := $(RESET_X_TB)/fakeram_256x64.v
 
 # Cell models are read where the platform keeps them. It has RVT models
 # only, so the LVT and SLVT cells of the netlists get wrappers around them.
@@ -20,7 +27,7 @@ RESET_X_ICG     := $(RESET_X_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The routed top is used once it exists. RESET_X_TOP_SLICES = rtl puts the
 # slices' RTL under the top netlist instead of the routed slice.
-RESET_X_SLICE_NET  := $(BUILD)/flow/qsf_slice/11_final.v
+RESET_X_SLICE_NET  ?= $(BUILD)/flow/qsf_slice/11_final.v
 RESET_X_TOP_NET    ?= $(firstword $(wildcard $(BUILD)/flow/qsf_top/11_final.v) \
                         $(BUILD)/flow/qsf_top/6_place_repair.v)
 RESET_X_TOP_SLICES ?= netlist
@@ -43,12 +50,12 @@ $(RESET_X_DIR)/cells_vt.v: $(RESET_X_MODELS)
 	    $(RESET_X_MODELS) >> $@
 	test "$$(grep -c '^module' $@)" -gt 300
 
-$(RESET_X_DIR)/slice_rtl.f: designs/qsf_slice.json FORCE
+$(RESET_X_DIR)/slice_rtl.f: $(RESET_X_SLICE_DESIGN) FORCE
 	mkdir -p $(@D)
 	{ $(call reset_x_rtl,$<); echo $(RESET_X_RAM); echo "$(SIM_LIBRARY) $(RESET_X_ICG)"; \
 	  echo $(RESET_X_BENCH); } > $@
 
-$(RESET_X_DIR)/top_rtl.f: designs/qsf_top.json FORCE
+$(RESET_X_DIR)/top_rtl.f: $(RESET_X_TOP_DESIGN) FORCE
 	mkdir -p $(@D)
 	{ $(call reset_x_rtl,$<); echo $(RESET_X_RAM); echo "$(SIM_LIBRARY) $(RESET_X_ICG)"; \
 	  echo $(RESET_X_BENCH); } > $@
@@ -61,7 +68,7 @@ $(RESET_X_DIR)/slice_netlist.f: $(RESET_X_DIR)/cells_vt.v FORCE
 $(RESET_X_DIR)/top_netlist.f: $(RESET_X_DIR)/cells_vt.v FORCE
 	test -s $(RESET_X_TOP_NET) || { echo "no top netlist $(RESET_X_TOP_NET)"; exit 1; }
 	{ echo $(RESET_X_TOP_NET); \
-	  if [ "$(RESET_X_TOP_SLICES)" = rtl ]; then $(call reset_x_rtl,designs/qsf_slice.json); \
+	  if [ "$(RESET_X_TOP_SLICES)" = rtl ]; then $(call reset_x_rtl,$(RESET_X_SLICE_DESIGN)); \
 	  else test -s $(RESET_X_SLICE_NET) && echo $(RESET_X_SLICE_NET); fi; \
 	  echo $(RESET_X_RAM); $(reset_x_libraries); echo $(RESET_X_BENCH); } > $@
 
@@ -97,7 +104,8 @@ reset-x-rtl: $(RESET_X_DIR)/slice_rtl.f $(RESET_X_DIR)/top_rtl.f
 
 reset-x-netlist: $(RESET_X_DIR)/slice_netlist.f $(RESET_X_DIR)/top_netlist.f
 	@{ echo "top netlist with slices as $(RESET_X_TOP_SLICES)"; \
-	   sha256sum $(RESET_X_SLICE_NET) $(RESET_X_TOP_NET) | cut -c 1-16,65-; } | tee $(RESET_X_DIR)/netlist_inputs.txt
+	   sha256sum $(RESET_X_SLICE_NET) $(RESET_X_TOP_NET) $(RESET_X_BENCH) | cut -c 1-16,65-; } \
+	    | tee $(RESET_X_DIR)/netlist_inputs.txt
 	$(call reset_x_runs,netlist,slice top)
 
 # ----------------------------------------------------------------------------
@@ -105,11 +113,11 @@ reset-x-netlist: $(RESET_X_DIR)/slice_netlist.f $(RESET_X_DIR)/top_netlist.f
 # ----------------------------------------------------------------------------
 
 # Each case deletes the reset of one control register, the line that sets
-# REGISTER to 1'b0, from a copy of one RTL file, runs one case at one level,
-# and must end in a failure that names the output. The last six show that
-# each single-reset case judges what it claims to: the core alone, the ring
-# alone, the core reset that follows a ring reset alone, and at the top the
-# ring under a core reset alone.
+# REGISTER to 1'b0, from a copy of one RTL file of RESET_X_RTL, runs one
+# case at one level, and must end in a failure that names the output. The
+# last six show that each single-reset case judges what it claims to: the
+# core alone, the ring alone, the core reset that follows a ring reset
+# alone, and at the top the ring under a core reset alone.
 # NAME:LEVEL:CASE:FILE:REGISTER:OUTPUT
 RESET_X_DAMAGE := slice_req_ready:slice:both:qsf_slice_pipe.sv:req_ready:req_ready \
                   slice_cmp_ready:slice:core:qsf_victim_buffer.sv:cmp_ready:cmp_ready \
@@ -129,13 +137,14 @@ reset-x-cases: $(RESET_X_DIR)/slice_rtl.f $(RESET_X_DIR)/top_rtl.f
 	    IFS=: read -r name level case file register output <<< "$$damage"; \
 	    folder=$(RESET_X_DIR)/damaged/$$name; mkdir -p $$folder; \
 	    reset_line="^[[:space:]]*$$register[[:space:]]*<=[[:space:]]*1'b0;[[:space:]]*$$"; \
-	    grep -vE "$$reset_line" rtl/$$file > $$folder/$$file || true; \
-	    removed=$$(( $$(wc -l < rtl/$$file) - $$(wc -l < $$folder/$$file) )); \
+	    grep -vE "$$reset_line" $(RESET_X_RTL)/$$file > $$folder/$$file || true; \
+	    removed=$$(( $$(wc -l < $(RESET_X_RTL)/$$file) - $$(wc -l < $$folder/$$file) )); \
 	    if [ $$removed -ne 1 ]; then \
-	        echo "$$name: $$removed reset lines of $$register in rtl/$$file, not 1" | tee -a $$summary; \
+	        echo "$$name: $$removed reset lines of $$register in $(RESET_X_RTL)/$$file, not 1" | tee -a $$summary; \
 	        failed=1; continue; fi; \
-	    sed "s#^rtl/$$file\$$#$$folder/$$file#" $(RESET_X_DIR)/$${level}_rtl.f > $$folder/list.f; \
-	    grep -qx "$$folder/$$file" $$folder/list.f || { echo "$$name: rtl/$$file not in the list"; failed=1; continue; }; \
+	    sed "s#^$(RESET_X_RTL)/$$file\$$#$$folder/$$file#" $(RESET_X_DIR)/$${level}_rtl.f > $$folder/list.f; \
+	    grep -qx "$$folder/$$file" $$folder/list.f \
+	        || { echo "$$name: $(RESET_X_RTL)/$$file not in the list"; failed=1; continue; }; \
 	    log=$$folder/run.log; \
 	    timeout $(RESET_X_TIMEOUT) $(SIM_UNTIMED) $(SIM_LIST) $$folder/list.f \
 	        $(SIM_TOP) qsf_reset_x_$${level}_tb +case=$$case > $$log 2>&1 && status=0 || status=$$?; \

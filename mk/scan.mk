@@ -5,7 +5,7 @@
 .PHONY: scan-shift-slice scan-shift-top scan-shift-cases
 
 SCAN               := python3 scripts/scan_chains.py
-SCAN_BUILD         := $(BUILD)/scan
+SCAN_BUILD         ?= $(BUILD)/scan
 SCAN_SEED          ?= 1
 
 # The script puts its own file list in place of {files}.

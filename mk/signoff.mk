@@ -110,27 +110,30 @@ abstract-top: $(TOP_VIEWS)/qsf_top.lef
 # Check of the top views
 # ----------------------------------------------------------------------------
 # Each damaged case must be refused with exit code 1. The cases are sed
-# scripts applied to the views as written, so they follow the layout.
+# scripts applied to the views as written, so they follow the layout. The
+# views of another layout, such as the ECO's, are checked as they stand.
 
-TOP_VIEW_FILES      = --lef $(TOP_VIEWS)/qsf_top.lef --ss $(TOP_VIEWS)/qsf_top_ss.lib \
-                      --ff $(TOP_VIEWS)/qsf_top_ff.lib --tt $(TOP_VIEWS)/qsf_top_tt.lib
-TOP_VIEW_CHECK      = python3 scripts/check_views.py --netlist $(TOP_FINAL).v --settings flow/qsf_top/setup.tcl
+TOP_VIEW_DIR       ?= $(TOP_VIEWS)
+TOP_VIEW_NETLIST   ?= $(TOP_FINAL).v
+TOP_VIEW_FILES      = --lef $(TOP_VIEW_DIR)/qsf_top.lef --ss $(TOP_VIEW_DIR)/qsf_top_ss.lib \
+                      --ff $(TOP_VIEW_DIR)/qsf_top_ff.lib --tt $(TOP_VIEW_DIR)/qsf_top_tt.lib
+TOP_VIEW_CHECK      = python3 scripts/check_views.py --netlist $(TOP_VIEW_NETLIST) --settings flow/qsf_top/setup.tcl
 
-check-top-views: $(TOP_VIEWS)/qsf_top.lef
+check-top-views: $(TOP_VIEW_DIR)/qsf_top.lef
 	$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES)
 
 check-top-views-cases: check-top-views
 	@for case in tests/cases/topviews_dropped_pin.sed tests/cases/topviews_grown_die.sed \
 	            tests/cases/topviews_swapped_pins.sed; do \
 	    echo "$$case"; \
-	    $(call refused,$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES) --lef <(sed -f $$case $(TOP_VIEWS)/qsf_top.lef)); \
+	    $(call refused,$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES) --lef <(sed -f $$case $(TOP_VIEW_DIR)/qsf_top.lef)); \
 	done
 	@echo tests/cases/topviews_lib_dropped_pin.sed
 	$(call refused,$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES) \
-	    --tt <(sed -f tests/cases/topviews_lib_dropped_pin.sed $(TOP_VIEWS)/qsf_top_tt.lib))
+	    --tt <(sed -f tests/cases/topviews_lib_dropped_pin.sed $(TOP_VIEW_DIR)/qsf_top_tt.lib))
 	@echo tests/cases/topviews_slow_as_fast.sed
 	$(call refused,$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES) \
-	    --ff <(sed -f tests/cases/topviews_slow_as_fast.sed $(TOP_VIEWS)/qsf_top_ss.lib))
+	    --ff <(sed -f tests/cases/topviews_slow_as_fast.sed $(TOP_VIEW_DIR)/qsf_top_ss.lib))
 
 # ----------------------------------------------------------------------------
 # Supply feed points of the top
