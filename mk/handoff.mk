@@ -2,22 +2,72 @@
 # handoff.mk  Hand-off files of both levels for chip integration
 # ============================================================================
 
-.PHONY: handoff handoff-files handoff-files-slice handoff-files-top slice-views-routed \
+.PHONY: handoff handoff-1.0 handoff-files handoff-files-slice handoff-files-top slice-views-routed \
         check-slice-views check-slice-views-cases
 
-HANDOFF_DIR        := $(BUILD)/handoff
+HANDOFF_DIR        ?= $(BUILD)/handoff
 HANDOFF_MODES      := func shift
 HANDOFF_CORNERS    := ss tt ff
 
 # ----------------------------------------------------------------------------
+# Layouts handed off
+# ----------------------------------------------------------------------------
+# HANDOFF_LAYOUT=flow takes the routed layouts of the release's flow, and
+# =eco the ECO's, whose views the ECO writes. The constraints stage opens
+# 11_final in its folder, so the ECO's database and SPEF are linked under
+# that name in a folder of the hand-off's own.
+
+HANDOFF_LAYOUT     ?= flow
+ifeq ($(HANDOFF_LAYOUT),eco)
+HANDOFF_SLICE       = $(ECO_SLICE)/12_eco
+HANDOFF_TOP         = $(ECO_TOP)/12_eco
+HANDOFF_SLICE_VIEWS = $(ECO_SLICE)/views
+HANDOFF_TOP_VIEWS   = $(ECO_TOP)/views
+HANDOFF_WORK        = $(ECO_CHECKS)
+HANDOFF_SLICE_STAGE = $(ECO_CHECKS)/handoff/qsf_slice
+HANDOFF_TOP_STAGE   = $(ECO_CHECKS)/handoff/qsf_top
+HANDOFF_SLICE_ENV   = FLOW_BLOCK=qsf_slice FLOW_DIR=$(HANDOFF_SLICE_STAGE) FLOW_THREADS=$(THREADS)
+HANDOFF_TOP_ENV     = FLOW_BLOCK=qsf_top FLOW_DIR=$(HANDOFF_TOP_STAGE) FLOW_THREADS=$(THREADS) \
+                      SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) FLOW_HOOK=$(PNR_TOP_HOOK)
+HANDOFF_SLICE_LOGS  = $(HANDOFF_SLICE_STAGE)/logs
+HANDOFF_TOP_LOGS    = $(HANDOFF_TOP_STAGE)/logs
+HANDOFF_CHECK_VARS  = $(ECO_CHECK_VARS)
+else
+HANDOFF_SLICE       = $(SLICE_FINAL)
+HANDOFF_TOP         = $(TOP_FINAL)
+HANDOFF_SLICE_VIEWS = $(SLICE_VIEWS)
+HANDOFF_TOP_VIEWS   = $(TOP_VIEWS)
+HANDOFF_WORK        = $(BUILD)
+HANDOFF_SLICE_ENV   = $(SLICE_STAGE_ENV)
+HANDOFF_TOP_ENV     = $(TOP_STAGE_ENV)
+HANDOFF_SLICE_LOGS  = $(SLICE_DIR)/logs
+HANDOFF_TOP_LOGS    = $(TOP_DIR)/logs
+HANDOFF_CHECK_VARS  =
+endif
+
+# handoff_stage FOLDER, LAYOUT: the layout's database and SPEF as 11_final
+define handoff_stage
+	rm -rf $(1) && mkdir -p $(1)/logs
+	ln -s $(abspath $(2)).odb $(1)/11_final.odb
+	ln -s $(abspath $(2)).spef $(1)/11_final.spef
+endef
+
+# ----------------------------------------------------------------------------
 # Whole hand-off
 # ----------------------------------------------------------------------------
-# Both levels are laid out first, each in its own make call as for sign-off.
-# The files are then taken from the routed layouts as they stand.
+# Both levels are laid out first, each in its own make call as for sign-off,
+# and the ECO is made on them. The files are then taken from the layouts as
+# they stand. Release 1.0 goes into a folder of its own.
 
 handoff:
 	$(MAKE) --no-print-directory layout-all
-	$(MAKE) --no-print-directory handoff-files
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory handoff-files HANDOFF_LAYOUT=eco
+
+handoff-1.0:
+	$(MAKE) --no-print-directory layout-all
+	$(MAKE) --no-print-directory handoff-files HANDOFF_DIR=$(BUILD)/handoff-1.0
 
 handoff-files:
 	$(MAKE) --no-print-directory handoff-files-slice
@@ -81,16 +131,22 @@ HANDOFF_SLICE_DIR  := $(HANDOFF_DIR)/qsf_slice
 HANDOFF_SLICE_NEW  := $(HANDOFF_SLICE_DIR).new
 
 handoff-files-slice:
-	$(MAKE) --no-print-directory check-slice-views
+	$(MAKE) --no-print-directory check-slice-views $(HANDOFF_CHECK_VARS)
+ifeq ($(HANDOFF_LAYOUT),eco)
+	@test -f $(HANDOFF_SLICE).odb -a -f $(HANDOFF_SLICE).spef -a -f $(HANDOFF_SLICE).gds \
+	    || { echo "no ECO'd slice in $(ECO_SLICE)"; exit 1; }
+	$(call handoff_stage,$(HANDOFF_SLICE_STAGE),$(HANDOFF_SLICE))
+else
 	$(MAKE) --no-print-directory gds-slice -o $(SLICE_FINAL).odb
+endif
 	rm -rf $(HANDOFF_SLICE_NEW) && mkdir -p $(HANDOFF_SLICE_NEW)
-	$(call handoff_sdc,$(SLICE_STAGE_ENV),$(SLICE_DIR)/logs,$(HANDOFF_SLICE_NEW)/qsf_slice)
-	cp $(SLICE_VIEWS)/qsf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/qsf_slice_$(corner).lib) \
-	    $(HANDOFF_SLICE_NEW)/
-	cp $(SLICE_FINAL).v $(HANDOFF_SLICE_NEW)/qsf_slice.v
-	cp $(SLICE_FINAL).gds $(HANDOFF_SLICE_NEW)/qsf_slice.gds
+	$(call handoff_sdc,$(HANDOFF_SLICE_ENV),$(HANDOFF_SLICE_LOGS),$(HANDOFF_SLICE_NEW)/qsf_slice)
+	cp $(HANDOFF_SLICE_VIEWS)/qsf_slice.lef \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/qsf_slice_$(corner).lib) $(HANDOFF_SLICE_NEW)/
+	cp $(HANDOFF_SLICE).v $(HANDOFF_SLICE_NEW)/qsf_slice.v
+	cp $(HANDOFF_SLICE).gds $(HANDOFF_SLICE_NEW)/qsf_slice.gds
 	cp pins/qsf_slice.pins $(HANDOFF_SLICE_NEW)/
-	$(call handoff_spef,$(SLICE_FINAL).spef,$(HANDOFF_SLICE_NEW)/qsf_slice)
+	$(call handoff_spef,$(HANDOFF_SLICE).spef,$(HANDOFF_SLICE_NEW)/qsf_slice)
 	$(call handoff_sums,$(HANDOFF_SLICE_DIR))
 
 # ----------------------------------------------------------------------------
@@ -102,31 +158,38 @@ handoff-files-slice:
 
 HANDOFF_TOP_DIR    := $(HANDOFF_DIR)/qsf_top
 HANDOFF_TOP_NEW    := $(HANDOFF_TOP_DIR).new
-HANDOFF_LATENCY    := $(BUILD)/latency/handoff.log
-HANDOFF_SCAN       := $(BUILD)/scan/handoff
+HANDOFF_LATENCY     = $(HANDOFF_WORK)/latency/handoff.log
+HANDOFF_SCAN        = $(HANDOFF_WORK)/scan/handoff
 
 handoff-files-top:
-	@test -f $(TOP_FINAL).odb -a -f $(TOP_FINAL).spef -a -f $(TOP_FINAL).v \
-	    || { echo "no routed top in $(TOP_DIR)"; exit 1; }
+	@test -f $(HANDOFF_TOP).odb -a -f $(HANDOFF_TOP).spef -a -f $(HANDOFF_TOP).v \
+	    || { echo "no routed top at $(HANDOFF_TOP)"; exit 1; }
+ifeq ($(HANDOFF_LAYOUT),eco)
+	@test -f $(HANDOFF_TOP).gds || { echo "no ECO'd top GDS at $(HANDOFF_TOP)"; exit 1; }
+	$(MAKE) --no-print-directory check-top-views $(HANDOFF_CHECK_VARS)
+	$(call handoff_stage,$(HANDOFF_TOP_STAGE),$(HANDOFF_TOP))
+else
 	$(MAKE) --no-print-directory slice-views-routed
 	$(MAKE) --no-print-directory check-top-views
 	$(MAKE) --no-print-directory gds-slice gds-top -o $(SLICE_FINAL).odb -o $(TOP_FINAL).odb
+endif
 	rm -rf $(HANDOFF_SCAN) && mkdir -p $(HANDOFF_SCAN)
-	python3 scripts/scan_chains.py trace $(TOP_FINAL).v --block qsf_slice=$(SLICE_FINAL).v \
+	python3 scripts/scan_chains.py trace $(HANDOFF_TOP).v --block qsf_slice=$(HANDOFF_SLICE).v \
 	    --out $(HANDOFF_SCAN) > $(HANDOFF_SCAN).log 2>&1 || { tail -n 10 $(HANDOFF_SCAN).log; exit 1; }
-	$(MAKE) --no-print-directory latency-netlist LATENCY_TOP=$(TOP_FINAL).v LATENCY_SLICE=$(SLICE_FINAL).v \
-	    LATENCY_LOG=$(HANDOFF_LATENCY)
+	@mkdir -p $(dir $(HANDOFF_LATENCY))
+	$(MAKE) --no-print-directory latency-netlist $(HANDOFF_CHECK_VARS) LATENCY_TOP=$(HANDOFF_TOP).v \
+	    LATENCY_SLICE=$(HANDOFF_SLICE).v LATENCY_LOG=$(HANDOFF_LATENCY)
 	rm -rf $(HANDOFF_TOP_NEW) && mkdir -p $(HANDOFF_TOP_NEW)
-	$(call handoff_sdc,$(TOP_STAGE_ENV),$(TOP_DIR)/logs,$(HANDOFF_TOP_NEW)/qsf_top)
-	cp $(TOP_VIEWS)/qsf_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/qsf_top_$(corner).lib) \
-	    $(HANDOFF_TOP_NEW)/
-	cp $(TOP_FINAL).v $(HANDOFF_TOP_NEW)/qsf_top.v
-	cp $(TOP_FINAL).gds $(HANDOFF_TOP_NEW)/qsf_top.gds
+	$(call handoff_sdc,$(HANDOFF_TOP_ENV),$(HANDOFF_TOP_LOGS),$(HANDOFF_TOP_NEW)/qsf_top)
+	cp $(HANDOFF_TOP_VIEWS)/qsf_top.lef \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/qsf_top_$(corner).lib) $(HANDOFF_TOP_NEW)/
+	cp $(HANDOFF_TOP).v $(HANDOFF_TOP_NEW)/qsf_top.v
+	cp $(HANDOFF_TOP).gds $(HANDOFF_TOP_NEW)/qsf_top.gds
 	cp pins/qsf_top.pins $(HANDOFF_TOP_NEW)/
 	cp $(HANDOFF_LATENCY:.log=.summary) $(HANDOFF_TOP_NEW)/qsf_top_latency.txt
 	cp $(HANDOFF_LATENCY) $(HANDOFF_TOP_NEW)/qsf_top_latency.log
 	cp $(HANDOFF_SCAN)/chains.txt $(HANDOFF_TOP_NEW)/qsf_top_scan_chains.txt
-	$(call handoff_spef,$(TOP_FINAL).spef,$(HANDOFF_TOP_NEW)/qsf_top)
+	$(call handoff_spef,$(HANDOFF_TOP).spef,$(HANDOFF_TOP_NEW)/qsf_top)
 	$(call handoff_sums,$(HANDOFF_TOP_DIR))
 
 # ----------------------------------------------------------------------------
