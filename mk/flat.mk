@@ -92,7 +92,7 @@ $(FLAT_DIR)/slice_budgets_%.sdc: $(FLAT_SLICE_NETLIST) FORCE
 
 FLAT_REDUCE = python3 scripts/port_budgets.py --runs $(FLAT_RUNS) --def $(FLAT_TOP_DEF) \
               --budgets func=$(FLAT_DIR)/slice_budgets_func.sdc shift=$(FLAT_DIR)/slice_budgets_shift.sdc \
-              --slice-reports $(FLAT_SLICE_REPORTS) --slice-signoff $(FLAT_SLICE_SIGNOFF) \
+              --slice-reports $(FLAT_SLICE_REPORTS) --slice-stage $(FLAT_SLICE_STAGE) --slice-signoff $(FLAT_SLICE_SIGNOFF) \
               --slice-def $(FLAT_SLICE_DEF)
 
 flat-timing: $(FLAT_INPUTS) $(FLAT_SPEFS) $(FLAT_DIR)/slice_budgets_func.sdc $(FLAT_DIR)/slice_budgets_shift.sdc

@@ -28,7 +28,12 @@ OWN_CHECKS         := $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 # DEFs, since the ECO leaves no placed stage.
 OWN_CHECKS_ECO_BESIDE := check-floorplan-eco check-top-floorplan-eco \
                          $(filter-out check-floorplan check-top-floorplan,$(OWN_CHECKS_BESIDE))
-OWN_CHECKS_ECO        := $(OWN_CHECKS_ECO_BESIDE) $(OWN_CHECKS_AFTER)
+
+# The DRC draws that, with the slice ECO's whole sign-off, put every cell
+# and wire of the ECO under a window (run eco-d1). They run last, when the
+# machine is free.
+OWN_CHECKS_ECO_AFTER  := $(OWN_CHECKS_AFTER) eco-drc-seeds eco-drc-coverage
+OWN_CHECKS_ECO        := $(OWN_CHECKS_ECO_BESIDE) $(OWN_CHECKS_ECO_AFTER)
 
 # ----------------------------------------------------------------------------
 # Inputs of the checks on the ECO's levels
@@ -135,7 +140,7 @@ signoff:
 	$(MAKE) --no-print-directory layout-slice
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory eco-slice
-	$(call signoff_levels,qsf_slice_eco,qsf_top_eco,layout-top eco-top,_eco,$(OWN_CHECKS_ECO_BESIDE),$(OWN_CHECKS_AFTER),$(ECO_CHECK_VARS))
+	$(call signoff_levels,qsf_slice_eco,qsf_top_eco,layout-top eco-top,_eco,$(OWN_CHECKS_ECO_BESIDE),$(OWN_CHECKS_ECO_AFTER),$(ECO_CHECK_VARS))
 
 # Release 1.0 as it was signed off (run signoff-m3)
 signoff-1.0: layout-slice

@@ -249,7 +249,7 @@ def slack_of(values, key):
     return None if text in (None, "none") else float(text.replace(" ps", ""))
 
 
-def inside_table(reports, runs, slices, slice_reports, signoff, slice_def):
+def inside_table(reports, runs, slices, slice_reports, slice_stage, signoff, slice_def):
     figures, same_layout = {}, None
     if signoff and Path(signoff).is_file():
         record = json.loads(read_text(signoff))
@@ -267,7 +267,7 @@ def inside_table(reports, runs, slices, slice_reports, signoff, slice_def):
             row += [ps(min((value for value in within if value is not None), default=None)),
                     ps(min((value for value in into if value is not None), default=None))]
             own = None
-            report = Path(slice_reports) / f"11_final_{mode}_{corner.lower()}.txt" if slice_reports else None
+            report = Path(slice_reports) / f"{slice_stage}_{mode}_{corner.lower()}.txt" if slice_reports else None
             if report and report.is_file():
                 own = slack_of(read_summary(report), f"{side}_wns")
             row.append(ps(own))
@@ -293,6 +293,7 @@ def main():
     parser.add_argument("--budgets", nargs="+", required=True, help="MODE=SDC written from the slice")
     parser.add_argument("--def", dest="def_path", required=True, help="the top's DEF")
     parser.add_argument("--slice-reports", help="the slice's own timing reports")
+    parser.add_argument("--slice-stage", default="11_final", help="the stage those reports are of")
     parser.add_argument("--slice-signoff", help="the slice's sign-off report.json")
     parser.add_argument("--slice-def", help="the slice DEF that the sign-off record names")
     parser.add_argument("--out", type=Path, help="file for the tables")
@@ -318,7 +319,7 @@ def main():
             mode_text, mode_failures = budget_tables(mode, rows)
             text += mode_text + "\n"
             failures += mode_failures
-        text += inside_table(args.reports, runs, slices, args.slice_reports, args.slice_signoff, args.slice_def)
+        text += inside_table(args.reports, runs, slices, args.slice_reports, args.slice_stage, args.slice_signoff, args.slice_def)
     # An input that cannot be read ends with 2, apart from an overrun budget.
     except (InputError, KeyError, ValueError, IndexError) as error:
         print(f"port_budgets: {error}", file=sys.stderr)
