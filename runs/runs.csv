@@ -71,3 +71,4 @@ top-s6,11_final,67.0,0,12.5,0,0,5710,make signoff --release of b0ba7bb (signoff-
 handoff-h3,11_final,-,-,-,-,-,-,make handoff of the release build (b0ba7bb): 12 slice and 15 top files; view checks pass; latency 11 cycles on the netlists
 bench-t1,-,-,-,-,-,-,-,top bench coverage and mutants at d55a760 with engine_race: 27 of 30 and 18 of 20 caught (top-s6: 15 of 20)
 bench-t2,-,-,-,-,-,-,-,top bench coverage and mutants at cea9a5d with the slice-5 race: 28 of 30 and 18 of 20 caught
+top-e1,12_eco,67.0,0,12.5,-,0,-,ECO 1 slew margin on the routed release: 3 buffers and 1 size on 8 nets; worst slew 287.5 ps of the 288 ps bar at SS; frozen; slice views of the release
