@@ -23,8 +23,10 @@ CI_ECO_JOBS   ?= 2
 
 ci-function: ci-function-slice ci-function-top ci-function-slice-eco ci-model-tests
 
-ci-model-tests:
+ci-model-tests: eco-src
 	python3 model/test_qsf_ref.py
+	python3 $(ECO_SRC)/model/test_qsf_ref.py
+	python3 $(ECO_SRC)/model/test_evictions.py
 
 ci-function-slice:
 	signoff run signoff/qsf_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_qsf_slice

@@ -4,8 +4,9 @@
 # ============================================================================
 """Reads the cells that an ECO added and the nets that it rerouted from its
 report, adds every other net whose wiring differs from the start DEF (the
-router moves neighbours out of the way), finds their places and wires in
-the ECO's DEF, and lays them under the windows that sign-off's DRC drew
+router moves neighbours out of the way), finds their places and the wire
+segments that the start DEF does not have in the ECO's DEF, and lays them
+under the windows that sign-off's DRC drew
 (window*.gds in each run's drc folder). Prints, for each run, the windows
 that hold ECO cells or wires, and what of the ECO no window of any run
 covers.
@@ -86,7 +87,7 @@ def cell_sizes(lef_paths):
     return sizes
 
 
-def def_shapes(def_path, cells, nets, sizes):
+def def_shapes(def_path, cells, nets, sizes, need_wires=True):
     """(cell boxes by name, wire segments by net) in um."""
     units = None
     boxes, segments = {}, {net: [] for net in nets}
@@ -147,7 +148,7 @@ def def_shapes(def_path, cells, nets, sizes):
     if missing:
         raise SystemExit(f"{def_path}: added cells not placed: {', '.join(missing[:5])}")
     unrouted = sorted(net for net, parts in segments.items() if not parts)
-    if unrouted:
+    if unrouted and need_wires:
         raise SystemExit(f"{def_path}: rerouted nets without wires: {', '.join(unrouted[:5])}")
     return boxes, segments
 
@@ -178,7 +179,17 @@ def main():
     moved = {net for net, route in after.items() if net in before and before[net] != route} - nets
     print(f"nets of the ECO: {len(nets)}, other nets with new wires: {len(moved)}")
     nets |= moved
-    boxes, segments = def_shapes(args.def_path, cells, nets, cell_sizes(args.lef))
+    sizes = cell_sizes(args.lef)
+    boxes, segments = def_shapes(args.def_path, cells, nets, sizes)
+
+    # A segment that the start DEF has on the same net was not rerouted.
+    _, kept = def_shapes(args.start, set(), nets & set(before), sizes, need_wires=False)
+    for net, parts in segments.items():
+        old = {(round(part.left, 3), round(part.bottom, 3), round(part.right, 3), round(part.top, 3))
+               for part in kept.get(net, [])}
+        segments[net] = [part for part in parts if (round(part.left, 3), round(part.bottom, 3),
+                                                    round(part.right, 3), round(part.top, 3)) not in old]
+    print(f"new wire segments: {sum(map(len, segments.values()))}")
     drawn = [(run, name, kdb.DBox(*box)) for run in args.runs for name, box in windows(run)]
     all_windows = [box for _, _, box in drawn]
 

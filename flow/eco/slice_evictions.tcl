@@ -388,9 +388,97 @@ set touched [eco_touched_nets $pins_release [eco_net_pins] $changes]
 puts "nets touched: [llength $touched], wires taken away: [eco_destroy_wires $touched]"
 
 global_route -end_incremental -congestion_report_file $report_dir/${eco_stage}_congestion.rpt
+
+# Routed plainly, the router moved 61 sound nets out of the way of the new
+# wires, one of them a clock net 40 um from any new cell (run slice-e1).
+# Every other net's wiring is therefore copied into special wiring, which
+# the router takes as fixed, and its own wire is detached while the touched
+# nets are routed. Where a new pin is hemmed in by held wires, the nets of
+# those markers are freed for a second pass.
+proc hold_wire {net} {
+    set wire    [$net getWire]
+    set special [odb::dbSWire_create $net ROUTED]
+    set shapes  [odb::dbWireShapeItr]
+    set shape   [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $special $via $x $y NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    return $wire
+}
+
+proc hold_nets {free} {
+    global block
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $free [$net getName]]} continue
+        lappend held $net [hold_wire $net]
+    }
+    return $held
+}
+
+proc release_nets {held} {
+    foreach {net wire} $held {
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            error "the router wired held net [$net getName]"
+        }
+        $wire attach $net
+    }
+}
+
+# Nets named by the router's markers in a check report
+proc marker_nets {file} {
+    set nets [dict create]
+    set in [open $file]
+    foreach line [split [read $in] \n] {
+        if {[string match "*srcs:*" $line]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                dict set nets $name 1
+            }
+        }
+    }
+    close $in
+    return [dict keys $nets]
+}
+
+set free [dict create]
+foreach name $touched {
+    dict set free $name 1
+}
 lassign [split $route_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $report_dir/${eco_stage}_route_drc.txt -verbose 1
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set held [hold_nets $free]
+    puts "route pass $pass: [expr {[llength $held] / 2}] nets held"
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $report_dir/${eco_stage}_route_drc.txt -verbose 1
+    set markers [stage_route_violations $report_dir/${eco_stage}_route_pass$pass.txt]
+    release_nets $held
+    if {!$markers} break
+    set freed {}
+    foreach name [marker_nets $report_dir/${eco_stage}_route_pass$pass.txt] {
+        if {![dict exists $free $name]} {
+            dict set free $name 1
+            lappend freed $name
+        }
+    }
+    puts "route pass $pass: $markers markers, nets freed: [join $freed { }]"
+}
 
 set violations [stage_route_violations $report_dir/${eco_stage}_route_check.txt]
 puts "router violations: $violations"
