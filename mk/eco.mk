@@ -141,10 +141,11 @@ eco: eco-slice
 # ----------------------------------------------------------------------------
 # Sign-off's DRC checks a draw of the slice's windows. Further draws, each
 # with its own seed and folder, are added until the windows of all of them,
-# with the whole sign-off's, cover every cell and wire of the ECO.
+# with the whole sign-off's, cover every cell and wire of the ECO. Seeds 2,
+# 4 and 6 did so for this ECO (run eco-d1).
 
-ECO_DRC_SEEDS    ?= 1 2 3 4 5 6 7 8
-ECO_DRC_JOBS     ?= 3
+ECO_DRC_SEEDS    ?= 2 4 6
+ECO_DRC_JOBS     ?= 4
 ECO_DRC_PARALLEL ?= 4
 ECO_DRC_SIGNOFF  ?= $(BUILD)/signoff/qsf_slice_eco
 ECO_DRC_FOLDERS   = $(ECO_DRC_SIGNOFF) $(foreach seed,$(ECO_DRC_SEEDS),$(BUILD)/signoff/eco_drc_s$(seed))
