@@ -82,16 +82,57 @@ router moved out of the way of the new pins and wires (its first pass had
 246 markers, cleared in the second). The goal now allows two in five more
 than the 183 nets of the patch, 256 in all, and its reason says so.
 
+Second layout: neighbours held
+==============================
+
+One of the 61 moved neighbours was a clock net (``clknet_leaf_3_core_clk``)
+with new segments along the north edge, 40 um from any new cell, where
+sign-off's DRC seldom draws a window (run eco-d1). The script now copies
+the wiring of every other net into special wiring, which the router takes
+as fixed, detaches the net's own wire while the touched nets are routed,
+and attaches it again after. With every net held, 20 markers remained where
+new M2 pins are hemmed in by held wires (16 shorts, 4 spacing). The nets
+of those markers are freed for a second pass:
+
+.. code-block:: text
+
+   route pass 1: 56925 nets held
+   route pass 1: 20 markers, nets freed: _035481_ _043814_ net2408 net2550
+       _004973_ _016251_ net2386 _015416_ _039741_ _000236_ net3813 _000239_
+       _015700_ _015686_
+   route pass 2: 56911 nets held
+   router violations: 0
+
+Holding only the nets outside the new cells' area widened by 10 um was
+tried first, and made it worse: the router then moved 280 nets inside that
+area. The second layout, which ``make eco-slice`` builds at ``bf96093``,
+moves 14 neighbours, all beside the new cells, so 197 nets carry new wires
+(goal: at most 256). Its DEF (``81c9a96e5940``) and netlist
+(``0269d233b7de``) came out the same in the clean clone of run signoff-m4.
+
+.. table:: Slice timing of the release and the second ECO layout
+
+   ======================  =========  =========
+   figure                  release    ECO
+   ======================  =========  =========
+   setup WNS, func SS      +39.4 ps   +39.0 ps
+   setup WNS, func FF      +231.8 ps  +231.5 ps
+   hold WNS, func SS       +22.8 ps   +22.8 ps
+   hold WNS, func FF       +10.1 ps   +10.1 ps
+   hold WNS, shift FF      +10.1 ps   +10.1 ps
+   slew, cap, fanout       0, 0, 0    0, 0, 0
+   ======================  =========  =========
+
 Other results
 =============
 
 - The ECO's LEF abstract is equal to the release's, byte for byte.
-- Scan shift through both chains of the ECO netlist passed: chain 0 4,208
+- Scan shift through both chains of the first layout's netlist passed: chain 0 4,208
   flops, chain 1 4,225 (the release's 4,209 and the 16 counter flops, spliced
   ahead of ``u_regs.rejected[15]``).
-- The ECO's own timing reports, one mode and corner a session, give the
-  same setup and hold at SS and hold at FF as the table; setup at func FF
-  reads +230.3 ps there.
+- The ECO's own timing reports of the second layout, one mode and corner a
+  session, give the same setup and hold at SS and hold at FF as its table;
+  setup at func FF reads +231.6 ps there.
 
 Not run here: bench, coverage, mutants and gatesim with the patched
 testbench, DRC, LVS, power and IR, which the ECO's whole sign-off runs.
