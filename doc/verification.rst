@@ -1731,3 +1731,161 @@ judged by the sign-off's timing analysis. The LVT and SLVT wrappers assume
 that each flavour has the function of its RVT twin. A dedicated run of reset,
 initialization and the measurement alone would take about half the run
 time, but was not added to the testbench.
+
+6 ECO 1: the EVICTIONS register
+===============================
+
+ECO 1 adds the counter ``EVICTIONS`` (0x0D) to the slice, as given in Table
+6-3 of the interface specification, the paragraph after it and rows 13 and 14
+of Table 5-1. Release 1.0's RTL, testbenches, model and vectors are not
+changed. The ECO changes them only through ``eco/rtl.patch``,
+``eco/model.patch`` and ``eco/tb.patch``, which ``make eco-src`` applies to a
+copy of ``rtl``, ``tb``, ``model`` and ``tests/cases`` under
+``build/eco/src``.
+
+6.1 Runs
+--------
+
+``signoff/qsf_slice_eco.toml`` reads the copy through
+``designs/qsf_slice_eco.json``. Its bench keeps the twelve runs of Table 1-3
+with the copy's vectors, and three runs go on to a new case: ``backpressure``
+to ``evict_edge``, ``resets`` to ``evict_resets`` and ``ring_alone`` to
+``evict_saturate``. CI runs its ``--only lock,design,bench`` (``make
+ci-function-slice-eco``) and the unit tests of both models and of
+``model/test_evictions.py`` in the copy. The patched top testbench runs only
+in the sign-off of ``signoff/qsf_top_eco.toml``. The bench, coverage and
+mutant figures are in the run records of the ECO's sign-off.
+
+6.2 Reference model
+-------------------
+
+Every victim adds one, whatever its sharers, at the edge one cycle after its
+walk decides it, when the line is written into its buffer entry. An access is
+carried out at one edge (the message's start plus the variant's ring latency).
+It first takes the victims of earlier edges, a write then clears the count,
+and the victims of the access's own edge are added last, so a clearing write
+that meets a victim leaves 1 and a read includes it. The count saturates at
+0xFFFF, and a core reset clears it with the victims not yet taken. The model
+has no ring reset, and its other counters are unchanged.
+
+``model/test_evictions.py`` holds eleven tests: the reset value and the
+registers beside 0x0D, one count for a victim of 16 sharers, none for fills or
+free walks, a clear by any value, saturation and a clear after it, a clearing
+write and a read with a victim one edge before, at and after their own, the
+count one cycle after the decision under two timing variants, a core reset,
+and a generated case whose variants agree on a settled count.
+
+6.3 Vectors
+-----------
+
+The testbench patch also changes ``model/gen_cases.py`` and carries the
+regenerated ``slice_directed.hex``. ``ring_registers`` no longer expects
+``NO_TARGET`` at 0x0D and reads ``EVICTIONS`` at its reset value. A new case,
+``evictions_counted``, follows ``seed_rejected``. Once the slice is quiet it
+reads 41, the model's count of every victim since the start of the file,
+writes 0xABCD, which must reply ``OK`` with 0, and reads 0. The file ends with
+a read of 2, the victims since its core reset. The copy's generator, run as in
+section 1.3, writes that file with 1,196 records instead of 1,192 and the
+other six files unchanged.
+
+6.4 Slice testbench
+-------------------
+
+``check_counters``, which nine of the twelve runs and the new cases call once
+the slice is quiet, now first reads ``EVICTIONS``. It must equal the victims
+that the scoreboard has seen, each at its first snoop, since the last core
+reset or clearing write. In ``workload`` and ``evict_all`` the first 1,500
+cycles of the mix also hold four reads. A victim is counted when it enters the
+buffer, before its first snoop, so each read must lie between the victims
+snooped before it started and those snooped by its reply plus 16, and must not
+fall below the read before. A run may now name a third test with
+``+then2=NAME``, which the bench does not use.
+
+Each new case starts from its own core reset, writes every seed 0 and ``WALK``
+0x7000 (``CAND_LIMIT`` 0, ``MOVE_LIMIT`` 0, ``AGE_RATE`` 7), and fills whole
+sets with four lines, so every insert of a fresh line evicts exactly one line.
+
+Each trial of ``evict_edge`` takes one victim, then starts a clearing write of
+0xFFFFFFFF and queues an evicting insert a given offset later. The reply and a
+read after the drain must be 0 or 1, because a write that kept the old count
+would show 2. Offsets from 0 to 160 cycles in steps of 8 must show victims
+cleared and victims counted, none cleared later than one counted, and every
+offset between is then tried. The clocks' phase moves the write's edge by a
+cycle between trials, so up to 16 more rounds around the meeting point repeat
+the trial until a write replies 1 (row 13). A clear, a read and a second write
+follow at that offset. When both writes reply 1, the read must reply 1 (row
+14). The case fails unless both are found.
+
+``evict_resets`` checks that 0x0E, 0x10, 0x13 and 0x1D answer ``NO_TARGET``.
+Five victims must read 5. Three more are taken during a ring reset alone, and
+the access in its first cycle after must read 8. After a clear and two
+victims, the first access after another ring reset alone must read 2. With
+completions held back, four victims stay open and the count reads 6. A read
+during the core reset alone that follows, and a write after it, get
+``RESET_ABORT``. The first access after the next ring reset must read 0, and
+three new victims read 3.
+
+``evict_saturate`` fills 64 sets. After 65,534 victims the count must read
+0xFFFE, after one more 0xFFFF, and after three more still 0xFFFF. A write of
+0xFFFFFFFF must reply ``OK``, the count then reads 0, and one more victim
+reads 1.
+
+6.5 Top testbench
+-----------------
+
+The top testbench counts each slice's victims at their first snoops, from a
+base set at every core reset. The final checks of every run read ``EVICTIONS``
+of each watched slice, which must equal that count. As the ``workload`` mix
+stops, slice 7, the last station on the ring, is read within the bounds of
+section 6.4, then exactly once quiet, then written with 0x100, which must
+reply ``OK`` with 0. In the ``ring`` run a write to slice 7's 0x0D now expects
+``OK`` with 0, 0x0E stands for the unknown register, and slice 7 must read 0
+after the core reset. The ``ageing`` run tries 0x11 in place of 0x0D.
+
+6.6 Points covered
+------------------
+
+Table 6-1 gives each case or check and the point of the interface
+specification that it covers.
+
+.. table:: Table 6-1. Checks of EVICTIONS
+
+   ============================  ==================  ==============================================
+   case or check                 run                 point covered
+   ============================  ==================  ==============================================
+   ``test_evictions.py``         model unit tests    Table 6-3 and rows 13 and 14, in the model
+   ``ring_registers``            ``directed``        0x0D answers ``OK``, reset value 0
+   ``evictions_counted``         ``directed``        one count a victim whatever its sharers,
+                                                     against the model, and a clear by any value
+   ``check_counters``            nine runs and the   count equals the victims since the last core
+                                 new cases           reset or clear, once quiet
+   reads under traffic           ``workload``,       count within the victims snooped, never falls
+                                 ``evict_all``
+   ``evict_edge``, writes        ``backpressure``    Table 5-1 row 13
+   ``evict_edge``, read          ``backpressure``    Table 5-1 row 14
+   ``evict_resets``, ring        ``resets``          a ring reset alone keeps the count and counts
+                                                     victims taken during it
+   ``evict_resets``, core        ``resets``          a core reset alone clears the count with
+                                                     victims open
+   ``evict_resets``, addresses   ``resets``          0x0E, 0x10, 0x13 and 0x1D stay ``NO_TARGET``
+   ``evict_saturate``            ``ring_alone``      16 bits, saturating, cleared by a write
+   final checks                  every top run       the count of each watched slice at the top
+   slice 7 read and clear        top ``workload``    access through the whole ring, clear
+   ``ring`` run                  top ``ring``        write answered ``OK``, 0 after a core reset
+   ============================  ==================  ==============================================
+
+6.7 Not checked
+---------------
+
+The reference model judges the count only in the directed file, at its four
+reads and one clear. Under traffic (``workload``, ``evict_all`` and the top's
+workload) the count is bounded by the scoreboard's victims, not compared with
+the model, and matched exactly only once quiet. The edge at which a read is
+carried out is not seen at the ports, so row 14 is judged on a read between
+two writes at the same offset that met their victims. The event's edge, one
+cycle after the decision, is checked in the model alone. The interface gives
+the rule of row 13 for every counter, but only ``EVICTIONS`` is tested for it.
+Saturation is reached only at the slice with the slice quiet, and the clear at
+saturation meets no victim. The write refused after the core reset alone finds
+the count at 0, so it cannot be seen to have landed. At the top no run sets
+out to have victims counted in a slice when a core reset comes.
