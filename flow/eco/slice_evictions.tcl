@@ -70,16 +70,24 @@ proc register_inverted {name} {
 set eco_prefix eco1_evictions
 set new_cells  {}
 
+# Brackets in a name are stored escaped, as the netlist reader stores those
+# of synthesis. Unescaped, the timer takes them for a bus bit, and the
+# extracted parasitics of every net on such a cell no longer match its pins.
+proc eco_name {name} {
+    global eco_prefix
+    string map [list "\[" "\\\[" "\]" "\\\]"] ${eco_prefix}_$name
+}
+
 proc new_net {name} {
-    global block eco_prefix
-    odb::dbNet_create $block ${eco_prefix}_$name
+    global block
+    odb::dbNet_create $block [eco_name $name]
 }
 
 # Gate MASTER named NAME with its inputs in pin order; returns its output
 # net, NAME_out, since a net and a cell may not share a name in Verilog.
 proc gate {master name pins inputs} {
-    global block db eco_prefix new_cells
-    set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_R] ${eco_prefix}_$name]
+    global block db new_cells
+    set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_R] [eco_name $name]]
     foreach pin $pins net $inputs {
         [$inst findITerm $pin] connect $net
     }
