@@ -5,7 +5,7 @@
 # are the release's files with the patches of eco/ applied, in a copy under
 # $(ECO_SRC) that the ECO's sign-off configurations read.
 
-.PHONY: eco eco-src eco-synth-slice eco-slice eco-drc-seeds eco-drc-coverage
+.PHONY: eco eco-src eco-synth-slice eco-slice eco-drc-seeds eco-drc-coverage picture-eco
 
 ECO_DIR      := $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
@@ -162,3 +162,15 @@ eco-drc-seeds:
 eco-drc-coverage:
 	$(PYTHON_EXE) scripts/eco_drc_windows.py --def $(ECO_SLICE_FINAL).def --start $(ECO_RELEASE_SLICE)/11_final.def \
 	    --report $(ECO_SLICE_DIR)/reports/12_eco.txt $(ECO_CELL_LEFS) $(ECO_DRC_FOLDERS)
+
+# ----------------------------------------------------------------------------
+# Pictures of the ECO'd layouts
+# ----------------------------------------------------------------------------
+
+picture-eco: $(ECO_SLICE_FINAL).def
+	klayout -zz -r flow/stages/picture.py -rd def_file=$(ECO_SLICE_FINAL).def \
+	    -rd out=runs/qsf_slice_eco_routed.png -rd width=420 -rd height=600 \
+	    > $(ECO_SLICE_DIR)/logs/picture.log 2>&1
+	klayout -zz -r flow/qsf_top/picture.py -rd def_file=$(ECO_DIR)/qsf_top/12_eco.def \
+	    -rd slice_lef=$(ECO_SLICE_VIEWS)/qsf_slice.lef -rd out=runs/qsf_top_eco_routed.png \
+	    -rd width=320 -rd height=820 > $(ECO_DIR)/qsf_top/logs/picture.log 2>&1
