@@ -15,7 +15,11 @@ abuts the home agent. Ports, fields, opcodes and outcomes are those of the
 Queanbeyan-SF interface specification. This datasheet gives what chip
 integration needs beyond them.
 
-This datasheet describes release 1.0 (commit ``b0ba7bb``). Figures that
+This datasheet describes release 1.0 and, in section 11, release 1.1, which
+is ECO 1 on the layouts of release 1.0 and is not yet signed off under the
+release bars (run signoff-m5). Section 11 gives what the ECO changed;
+sections 1 to 10 give release 1.0 (commit ``b0ba7bb``) and stand for
+release 1.1 except where section 11 says otherwise. Figures that
 come from a layout name the run that made them. The layouts are those of
 runs slice-r12 and top-r12, as ``make signoff`` rebuilt them from a clean
 checkout of commit ``14cfdc6`` in run signoff-m2 and signed them off (runs
@@ -523,3 +527,130 @@ off the pin columns, and its floorplan stops on any supply via nearer than
 40 nm to an SRAM pin. The block's whole sign-off runs top-s4, top-s5 and top-s6 then passed DRC on
 their 558 windows, which lie over the pin columns of every SRAM slot in
 four to six of the eight slices.
+
+11 Release 1.1
+==============
+
+Release 1.1 is ECO 1 on the routed layouts of release 1.0. It adds the
+slice register ``EVICTIONS`` and widens the top's slew margin. Release 1.0's
+RTL, constraints, layout scripts and testbenches are unchanged in the
+repository, so ``make signoff-1.0`` and ``make handoff-1.0`` still rebuild
+release 1.0 to the byte. The RTL, model and testbench changes are patches in
+``eco/``, and the layouts are changed by scripts on the release databases
+(``flow/eco/slice_evictions.tcl`` and ``flow/eco/top_slew.tcl``).
+
+11.1 EVICTIONS
+--------------
+
+Each slice has a new register at 0x0D, given in Table 6-3 of the interface
+specification. It counts the lines that the slice evicts into its victim
+buffer, one for each victim whatever its sharer count, in 16 bits that
+saturate at 0xFFFF. A write of any value clears it, a core reset alone
+resets it, and a ring reset leaves it as it is. Reads answer ``OK``, where
+release 1.0 answered ``NO_TARGET``. A clearing write and an eviction at the
+same edge leave a count of 1, and a read at the edge of an eviction includes
+it (rows 13 and 14 of Table 5-1 of the interface specification). Software
+that reads the register of release 1.0 must treat ``NO_TARGET`` as "no
+counter", since the address is otherwise unused.
+
+11.2 Layouts
+------------
+
+The release databases have no spare cells, so the slice's ECO changes every
+layer from the cells up. It places 16 scan flops (SDFHx1) and 122 gates in
+free sites next to the logic that they join, and no existing cell moves or
+is removed. The new flops join the slice's chain 1 ahead of
+``u_regs.rejected[15]``. The top's ECO adds a BUFx4 beside each of three
+weak scan flops of the return fence, whose far load buffers had the block's
+worst slews, and sizes one load buffer from BUFx2 to BUFx3 in place. Table
+11 gives the changes.
+
+.. table:: Table 11. Layout changes of release 1.1
+
+   ===========================  ===================  ===================
+   figure                       slice                top
+   ===========================  ===================  ===================
+   cells added                  138                  3
+   cells resized                0                    1
+   cells moved or removed       0                    0
+   nets with new wiring         197         8
+   scan chain lengths           chain 1: 4,225       unchanged
+                                (4,209 before)
+   ===========================  ===================  ===================
+
+11.3 Hand-off files
+-------------------
+
+``make handoff`` now writes the files of Table 9 from the ECO's databases
+and views, with the same names. Table 12 gives what changed in each, from
+the checksums of ``make handoff`` and ``make handoff-1.0`` on one build
+(run signoff-m5).
+
+.. table:: Table 12. Hand-off files of release 1.1 against release 1.0
+
+   ==================================  =============================================================
+   file                                change
+   ==================================  =============================================================
+   ``qsf_slice.v``                     138 more cells, the new flops on chain 1
+   ``qsf_slice.gds``                   new cells and wires inside the same outline
+   ``qsf_slice.lef``                   none: equal to release 1.0's to the byte
+   ``qsf_slice_ss.lib``, ``_tt``,      written again from the ECO's database, with the same pins
+   ``_ff``                             and clocks
+   ``qsf_slice_ss.spef``, ``_tt``,     extracted again
+   ``_ff``
+   ``qsf_slice_func.sdc``,             written again from the same constraints
+   ``qsf_slice_shift.sdc``
+   ``qsf_slice.pins``                  none
+   ``qsf_top.v``                       three buffers more and one buffer sized
+   ``qsf_top.gds``                     the new buffers and wires, and eight copies of the new
+                                       slice layout
+   ``qsf_top.lef``                     none: equal to release 1.0's to the byte
+   ``qsf_top_ss.lib``, ``_tt``,        written again from the ECO's database and the new slice
+   ``_ff``                             views
+   ``qsf_top_ss.spef``, ``_tt``,       extracted again
+   ``_ff``
+   ``qsf_top_func.sdc``,               none: equal to release 1.0's to the byte
+   ``qsf_top_shift.sdc``
+   ``qsf_top.pins``                    none
+   ``qsf_top_scan_chains.txt``         each slice's chain 1 is 16 flops longer
+   ``qsf_top_latency.txt``             the same 11 cycles, on the ECO's netlists
+   ==================================  =============================================================
+
+Pins, pin order, outlines, supply pins and obstructions of both levels are
+unchanged, so the block remains a drop-in for release 1.0 at the chip and
+the slice a drop-in at the top. The port budgets of Tables 8 and 8a and
+the constraints are unchanged. Flat timing of the two ECO'd levels has not
+run yet (run signoff-m5).
+
+11.4 Figures
+------------
+
+Table 13 compares figures of the two releases. Sections 1 to
+10 give release 1.0's figures, and those not in Table 13 stand for release
+1.1.
+
+.. table:: Table 13. Figures of release 1.0 and release 1.1
+
+   ===============================  ==================  ==================
+   figure                           release 1.0         release 1.1
+   ===============================  ==================  ==================
+   slice setup slack, func SS       +38.1 ps            +39.8 ps
+   slice hold slack, func FF        +9.6 ps             +9.6 ps
+   slice worst slew, SS             259.1 ps            259.1 ps
+   slice power, workload            39.94 mW            39.81 mW
+   slice placed cells               56,253              56,391
+   top worst slew, SS               314.5 ps            287.5 ps *
+   top setup slack, func SS         +67.0 ps            +63.2 ps before and
+                                                        after the ECO *
+   top hold slack, shift FF         +12.5 ps            +12.7 ps before and
+                                                        after the ECO *
+   farthest-slice latency           11 cycles           11 cycles
+   ===============================  ==================  ==================
+
+Release 1.0's figures are those of runs slice-s8 and top-s6. Release
+1.1's slice figures are those of the whole run slice-s11; its top figures
+are those of the ECO's own report in run signoff-m5 (extraction with
+sign-off's via resistances), since the top's whole run had not ended, and
+the latency is the hand-off's netlist run. The rows marked * read the
+ECO's own timing, which is not sign-off's and gives the same slack before
+and after the ECO.

@@ -72,3 +72,10 @@ handoff-h3,11_final,-,-,-,-,-,-,make handoff of the release build (b0ba7bb): 12 
 bench-t1,-,-,-,-,-,-,-,top bench coverage and mutants at d55a760 with engine_race: 27 of 30 and 18 of 20 caught (top-s6: 15 of 20)
 bench-t2,-,-,-,-,-,-,-,top bench coverage and mutants at cea9a5d with the slice-5 race: 28 of 30 and 18 of 20 caught
 top-e1,12_eco,67.0,0,12.5,-,0,-,ECO 1 slew margin on the routed release: 3 buffers and 1 size on 8 nets; worst slew 287.5 ps of the 288 ps bar at SS; frozen; slice views of the release
+slice-e1,12_eco,39.0,0,10.1,-,0,-,ECO 1 EVICTIONS on the routed release slice: 138 cells in free sites; neighbours held; 197 nets rerouted; none moved or removed
+eco-d1,12_eco,-,-,-,-,0,-,DRC draws over the slice ECO: the default draw and seeds 2 4 6 cover 138 of 138 new cells and 8118 of 8118 new segments
+slice-s9,12_eco,-,-,-,-,-,-,whole sign-off of the slice ECO at bf96093 (signoff-m4): FAIL parasitics on 141 nets of new gates with bare brackets in their names
+slice-s10,12_eco,39.8,0,9.6,0,0,8117,whole sign-off of the slice ECO at a8db9ad (signoff-m4): SIGNOFF PASS with 29 checks; frozen 0 changes; mutants 28 of 30 and 17 of 20
+top-s7,12_eco,-,-,-,-,-,-,whole sign-off of the top ECO (signoff-m4): 15 checks passed when the machine was shut down; no verdict
+slice-s11,12_eco,39.8,0,9.6,0,0,8117,record run of the slice ECO at b589582 (signoff-m5): SIGNOFF PASS with 29 checks; mutants 29 of 30 and 17 of 20
+top-s8,12_eco,-,-,-,-,0,-,record run of the top ECO at b589582 (signoff-m5): 28 checks passed with routing levels goals and record still running

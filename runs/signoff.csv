@@ -14,6 +14,21 @@ qsf_slice,setup_slack_ns,0.038095
 qsf_slice,synth_cells,50547
 qsf_slice,timed_endpoints,35032
 qsf_slice,wire_length_um,435774
+qsf_slice_eco,bench_evict_all_throughput,0.481
+qsf_slice_eco,bench_slice_throughput,0.606
+qsf_slice_eco,cell_area_um2,8116.73
+qsf_slice_eco,core_area_um2,24110.9
+qsf_slice_eco,die_area_um2,24798.6
+qsf_slice_eco,excepted_endpoints,187
+qsf_slice_eco,exceptions,7
+qsf_slice_eco,hold_slack_ns,0.009639
+qsf_slice_eco,max_delays_ns,7.722
+qsf_slice_eco,period_ns,1.111
+qsf_slice_eco,power_mw,39.805
+qsf_slice_eco,setup_slack_ns,0.03979
+qsf_slice_eco,synth_cells,50851
+qsf_slice_eco,timed_endpoints,35096
+qsf_slice_eco,wire_length_um,438068
 qsf_top,bench_far_slice_latency_cycles,11
 qsf_top,bench_slice_throughput,0.616
 qsf_top,cell_area_um2,5719.03

@@ -108,7 +108,8 @@ tried first, and made it worse: the router then moved 280 nets inside that
 area. The second layout, which ``make eco-slice`` builds at ``bf96093``,
 moves 14 neighbours, all beside the new cells, so 197 nets carry new wires
 (goal: at most 256). Its DEF (``81c9a96e5940``) and netlist
-(``0269d233b7de``) came out the same in the clean clone of run signoff-m4.
+(``0269d233b7de``) came out the same in the clean clone of run signoff-m4,
+before the names of its cells were changed (below).
 
 .. table:: Slice timing of the release and the second ECO layout
 
@@ -122,6 +123,31 @@ moves 14 neighbours, all beside the new cells, so 197 nets carry new wires
    hold WNS, shift FF      +10.1 ps   +10.1 ps
    slew, cap, fanout       0, 0, 0    0, 0, 0
    ======================  =========  =========
+
+Names of the new cells
+======================
+
+The first whole sign-off of the second layout (run slice-s9, signoff-m4)
+failed parasitics at every corner, while slack passed:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 859 s
+         fail SS: 141 of 57108 loaded nets have no or partial parasitics
+         (unrouted or open?): _021533_, _021536_, _021539_, _021540_,
+         _021541_ and 136 more
+
+Every one of the 141 nets has a pin on a new gate whose name holds an index
+(``eco1_evictions_carry[10]``, ``eco1_evictions_reply_data[7]``), and the
+nets were routed and extracted. The script gave those names to the database
+with bare brackets, while the names that synthesis gives
+(``u_ring.acc_addr\[5\]$_DFFE_PP_``) and the new flops' own are stored
+with escaped brackets. The timer read a bare bracket as a bus bit, so the
+extracted networks no longer met the pins. From ``a8db9ad`` the script
+escapes them. The layout is otherwise the same: the same 20 markers and 14
+freed nets, and the same slack to the tenth of a picosecond. Its DEF is
+``aab4bbab1b03`` and its netlist ``3e04515f1108``, and parasitics passed on
+it in run slice-s10.
 
 Other results
 =============

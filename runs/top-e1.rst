@@ -115,6 +115,17 @@ cells_resized 1, cells_moved 0 and nets_rerouted 8. Setup was +67.0 ps and
 hold +12.5 ps, as in the release, and the worst slew 0.2875 ns at
 ``load_slew47111/A`` at SS in both modes.
 
-Not run: the whole sign-off, with DRC, LVS, power and the bench, and flat
-timing. The ECO'd slice views will change the slice outputs' slews and the
-timing at the slice pins, so the ECO is to be run again on them.
+Not run here: the whole sign-off, with DRC, LVS, power and the bench, and
+flat timing.
+
+On the ECO'd slice
+==================
+
+``make eco-top`` was run again on the views of the ECO'd slice (layout of
+``a8db9ad``) in the build of run signoff-m4, whose release top netlist was
+``d4598310e3bf``. Its report gave the figures of the table above to the
+tenth of a picosecond: worst slew 287.5 ps at SS on ``load_slew47111/A``,
+no pin over 288 ps, setup +63.2 ps (func SS), hold +14.3 ps (func FF) and
++12.7 ps (shift FF), three cells added, one resized and eight nets routed
+again. Its first whole sign-off, run top-s7 of signoff-m4, was cut off by
+a machine shutdown; run top-s8 of signoff-m5 is the release's.
