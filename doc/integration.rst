@@ -639,18 +639,13 @@ Table 13 compares figures of the two releases. Sections 1 to
    slice worst slew, SS             259.1 ps            259.1 ps
    slice power, workload            39.94 mW            39.81 mW
    slice placed cells               56,253              56,391
-   top worst slew, SS               314.5 ps            287.5 ps *
-   top setup slack, func SS         +67.0 ps            +63.2 ps before and
-                                                        after the ECO *
-   top hold slack, shift FF         +12.5 ps            +12.7 ps before and
-                                                        after the ECO *
+   top worst slew, SS               314.5 ps            287.5 ps
+   top setup slack, func SS         +67.0 ps            +67.0 ps
+   top hold slack, shift FF         +12.5 ps            +12.5 ps
+   top power, workload              330.71 mW           329.49 mW
    farthest-slice latency           11 cycles           11 cycles
    ===============================  ==================  ==================
 
 Release 1.0's figures are those of runs slice-s8 and top-s6. Release
-1.1's slice figures are those of the whole run slice-s11; its top figures
-are those of the ECO's own report in run signoff-m5 (extraction with
-sign-off's via resistances), since the top's whole run had not ended, and
-the latency is the hand-off's netlist run. The rows marked * read the
-ECO's own timing, which is not sign-off's and gives the same slack before
-and after the ECO.
+1.1's are those of the whole runs slice-s11 and top-s8, made without the
+release bars, and the latency is the hand-off's netlist run.

@@ -78,4 +78,4 @@ slice-s9,12_eco,-,-,-,-,-,-,whole sign-off of the slice ECO at bf96093 (signoff-
 slice-s10,12_eco,39.8,0,9.6,0,0,8117,whole sign-off of the slice ECO at a8db9ad (signoff-m4): SIGNOFF PASS with 29 checks; frozen 0 changes; mutants 28 of 30 and 17 of 20
 top-s7,12_eco,-,-,-,-,-,-,whole sign-off of the top ECO (signoff-m4): 15 checks passed when the machine was shut down; no verdict
 slice-s11,12_eco,39.8,0,9.6,0,0,8117,record run of the slice ECO at b589582 (signoff-m5): SIGNOFF PASS with 29 checks; mutants 29 of 30 and 17 of 20
-top-s8,12_eco,-,-,-,-,0,-,record run of the top ECO at b589582 (signoff-m5): 28 checks passed with routing levels goals and record still running
+top-s8,12_eco,67.0,0,12.5,0,0,5719,record run of the top ECO at b589582 (signoff-m5): SIGNOFF PASS with 30 checks; worst slew 287.5 ps of 288; 3 added 1 resized

@@ -8,9 +8,9 @@ signoff-m5: release 1.1 build from an empty folder, record runs
 
 Run signoff-m5 built release 1.1 in a clean clone at ``b589582``, with
 ``build/`` linked to an empty folder on a scratch disk, on a new 15-core,
-48 GB machine. It is not yet the release run: the top's record run had not
-ended when these records were written, and ``make signoff
-SIGNOFF_FLAGS=--release`` has not run.
+48 GB machine. Both levels' record runs passed. It is not the release run: ``make signoff
+SIGNOFF_FLAGS=--release``, which compares each level with the record, has
+not run.
 
 Start
 =====
@@ -87,13 +87,30 @@ Top: run top-s8
 ===============
 
 ``signoff run signoff/qsf_top_eco.toml --record -j 12`` (through the run
-monitor) had passed 28 checks when these records were written: lock, size,
-structure, design, equiv, rtl, frozen, bench, crossings, coverage,
-gatesim, mutants, grid, parasitics, electrical, slack (45 items), corners,
-lvs, placement, constrained, exceptions, clocks, sdc, macros, power, drc
-(558 windows) and ir; antenna and rebuilt were not applicable. Routing,
-levels, goals and record were still running, so the run has no verdict
-here.
+monitor) gave SIGNOFF PASS with 30 checks; not applicable: antenna,
+rebuilt, faults and record (15 figures written to ``runs/signoff.csv``).
+The levels check read the slice's run slice-s11.
+
+.. table:: Figures of top-s8 against release 1.0's top-s6
+
+   ===============================  ==================  ==================
+   figure                           top-s6 (1.0)        top-s8
+   ===============================  ==================  ==================
+   setup slack, func SS             +67.0 ps            +67.0 ps
+   hold slack, FF (func / shift)    - / +12.5 ps        +14.3 / +12.5 ps
+   worst slew, SS                   314.5 ps of 320     287.5 ps of 288
+                                                        (load_slew47111/A)
+   IR drop, worst rail              0.726%              0.724%
+   power, workload                  330.71 mW           329.49 mW
+   placed cells                     37,836              37,839
+   lines, branches covered          97.3%, 94.5%        97.5%, 94.7%
+   mutants caught, all / control    27 of 30, 15 of 20  28 of 30, 18 of 20
+   DRC markers judged               0 (558 windows)     0 (558 windows)
+   ===============================  ==================  ==================
+
+The frozen check and goals measured 3 cells added, 1 resized, 0 removed, 0
+moved and 8 nets with new wiring. The surviving mutants were 5, 26, 97 and
+109, those of run bench-t2.
 
 Own checks
 ==========
@@ -106,8 +123,8 @@ shift through the slice's 2 chains (8,597 bits) and the top's 18 chains
 ``ring_early`` and ``core_alone`` cases among them), the netlist latency
 (11 cycles), and the view checks of both levels, whose bad-view cases were
 each refused. Flat timing and the ECO's DRC draws (``make eco-drc-seeds
-eco-drc-coverage``), which read the top's finished run, have not run in
-this build.
+eco-drc-coverage``), which go after the top's run, have not run in this
+build.
 
 Hand-off
 ========

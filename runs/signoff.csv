@@ -44,3 +44,18 @@ qsf_top,setup_slack_ns,0.067033
 qsf_top,synth_cells,23289
 qsf_top,timed_endpoints,26148
 qsf_top,wire_length_um,1.44513e+06
+qsf_top_eco,bench_far_slice_latency_cycles,11
+qsf_top_eco,bench_slice_throughput,0.616
+qsf_top_eco,cell_area_um2,5719.35
+qsf_top_eco,core_area_um2,267358
+qsf_top_eco,die_area_um2,269830
+qsf_top_eco,excepted_endpoints,96
+qsf_top_eco,exceptions,10
+qsf_top_eco,hold_slack_ns,0.012549
+qsf_top_eco,max_delays_ns,11.111
+qsf_top_eco,period_ns,1.111
+qsf_top_eco,power_mw,329.486
+qsf_top_eco,setup_slack_ns,0.067033
+qsf_top_eco,synth_cells,23289
+qsf_top_eco,timed_endpoints,26148
+qsf_top_eco,wire_length_um,1.44514e+06
