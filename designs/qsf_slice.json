@@ -64,11 +64,11 @@
    "+test=directed +then=tracker_overlap",
    "+test=collide +then=engine_race",
    "+test=walk_race +then=held_reset",
-   "+test=backpressure",
+   "+test=backpressure +then=evict_edge",
    "+test=ecc_ring",
-   "+test=resets",
+   "+test=resets +then=evict_resets",
    "+test=core_alone",
-   "+test=ring_alone",
+   "+test=ring_alone +then=evict_saturate",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ]

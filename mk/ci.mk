@@ -2,7 +2,7 @@
 # ci.mk  Checks run at every landing
 # ============================================================================
 
-.PHONY: ci-function ci-function-slice ci-function-top ci-function-slice-eco ci-model-tests ci-flow ci-early \
+.PHONY: ci-function ci-function-slice ci-function-top ci-model-tests ci-flow ci-early \
         check-placed-slice check-placed-cases
 
 CI_CHECKS     ?= lock,design,bench,mutants,coverage
@@ -11,32 +11,21 @@ CI_CHECKS     ?= lock,design,bench,mutants,coverage
 # because every mutant rebuilds nothing but runs eight slices' worth of RTL.
 CI_TOP_CHECKS ?= lock,design,bench,coverage
 
-# The ECO's slice is judged on its patched copy alone, since its layout is
-# made outside CI.
-CI_ECO_CHECKS ?= lock,design,bench
-CI_ECO_JOBS   ?= 2
-
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench, mutants and coverage at both levels, and
-# the ECO's slice
+# Function: lock, design, bench, mutants and coverage at both levels
 # ----------------------------------------------------------------------------
 
-ci-function: ci-function-slice ci-function-top ci-function-slice-eco ci-model-tests
+ci-function: ci-function-slice ci-function-top ci-model-tests
 
-ci-model-tests: eco-src
+ci-model-tests:
 	python3 model/test_qsf_ref.py
-	python3 $(ECO_SRC)/model/test_qsf_ref.py
-	python3 $(ECO_SRC)/model/test_evictions.py
+	python3 model/test_evictions.py
 
 ci-function-slice:
 	signoff run signoff/qsf_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_qsf_slice
 
 ci-function-top:
 	signoff run signoff/qsf_top.toml --only $(CI_TOP_CHECKS) --out $(BUILD)/signoff/ci_qsf_top
-
-ci-function-slice-eco: eco-src
-	signoff run signoff/qsf_slice_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_ECO_JOBS) \
-	    --out $(BUILD)/signoff/ci_qsf_slice_eco
 
 # ----------------------------------------------------------------------------
 # Flow of the slice through placement, with its checks and proof

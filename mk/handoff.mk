@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off files of both levels for chip integration
 # ============================================================================
 
-.PHONY: handoff handoff-1.0 handoff-files handoff-files-slice handoff-files-top slice-views-routed \
+.PHONY: handoff handoff-files handoff-files-slice handoff-files-top slice-views-routed \
         check-slice-views check-slice-views-cases
 
 HANDOFF_DIR        ?= $(BUILD)/handoff
@@ -12,27 +12,8 @@ HANDOFF_CORNERS    := ss tt ff
 # ----------------------------------------------------------------------------
 # Layouts handed off
 # ----------------------------------------------------------------------------
-# HANDOFF_LAYOUT=flow takes the routed layouts of the release's flow, and
-# =eco the ECO's, whose views the ECO writes. The constraints stage opens
-# 11_final in its folder, so the ECO's database and SPEF are linked under
-# that name in a folder of the hand-off's own.
+# The routed layouts of the flow.
 
-HANDOFF_LAYOUT     ?= flow
-ifeq ($(HANDOFF_LAYOUT),eco)
-HANDOFF_SLICE       = $(ECO_SLICE)/12_eco
-HANDOFF_TOP         = $(ECO_TOP)/12_eco
-HANDOFF_SLICE_VIEWS = $(ECO_SLICE)/views
-HANDOFF_TOP_VIEWS   = $(ECO_TOP)/views
-HANDOFF_WORK        = $(ECO_CHECKS)
-HANDOFF_SLICE_STAGE = $(ECO_CHECKS)/handoff/qsf_slice
-HANDOFF_TOP_STAGE   = $(ECO_CHECKS)/handoff/qsf_top
-HANDOFF_SLICE_ENV   = FLOW_BLOCK=qsf_slice FLOW_DIR=$(HANDOFF_SLICE_STAGE) FLOW_THREADS=$(THREADS)
-HANDOFF_TOP_ENV     = FLOW_BLOCK=qsf_top FLOW_DIR=$(HANDOFF_TOP_STAGE) FLOW_THREADS=$(THREADS) \
-                      SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) FLOW_HOOK=$(PNR_TOP_HOOK)
-HANDOFF_SLICE_LOGS  = $(HANDOFF_SLICE_STAGE)/logs
-HANDOFF_TOP_LOGS    = $(HANDOFF_TOP_STAGE)/logs
-HANDOFF_CHECK_VARS  = $(ECO_CHECK_VARS)
-else
 HANDOFF_SLICE       = $(SLICE_FINAL)
 HANDOFF_TOP         = $(TOP_FINAL)
 HANDOFF_SLICE_VIEWS = $(SLICE_VIEWS)
@@ -43,31 +24,16 @@ HANDOFF_TOP_ENV     = $(TOP_STAGE_ENV)
 HANDOFF_SLICE_LOGS  = $(SLICE_DIR)/logs
 HANDOFF_TOP_LOGS    = $(TOP_DIR)/logs
 HANDOFF_CHECK_VARS  =
-endif
-
-# handoff_stage FOLDER, LAYOUT: the layout's database and SPEF as 11_final
-define handoff_stage
-	rm -rf $(1) && mkdir -p $(1)/logs
-	ln -s $(abspath $(2)).odb $(1)/11_final.odb
-	ln -s $(abspath $(2)).spef $(1)/11_final.spef
-endef
 
 # ----------------------------------------------------------------------------
 # Whole hand-off
 # ----------------------------------------------------------------------------
 # Both levels are laid out first, each in its own make call as for sign-off,
-# and the ECO is made on them. The files are then taken from the layouts as
-# they stand. Release 1.0 goes into a folder of its own.
+# and the files are then taken from the layouts as they stand.
 
 handoff:
 	$(MAKE) --no-print-directory layout-all
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory handoff-files HANDOFF_LAYOUT=eco
-
-handoff-1.0:
-	$(MAKE) --no-print-directory layout-all
-	$(MAKE) --no-print-directory handoff-files HANDOFF_DIR=$(BUILD)/handoff-1.0
+	$(MAKE) --no-print-directory handoff-files
 
 handoff-files:
 	$(MAKE) --no-print-directory handoff-files-slice
@@ -132,13 +98,7 @@ HANDOFF_SLICE_NEW  := $(HANDOFF_SLICE_DIR).new
 
 handoff-files-slice:
 	$(MAKE) --no-print-directory check-slice-views $(HANDOFF_CHECK_VARS)
-ifeq ($(HANDOFF_LAYOUT),eco)
-	@test -f $(HANDOFF_SLICE).odb -a -f $(HANDOFF_SLICE).spef -a -f $(HANDOFF_SLICE).gds \
-	    || { echo "no ECO'd slice in $(ECO_SLICE)"; exit 1; }
-	$(call handoff_stage,$(HANDOFF_SLICE_STAGE),$(HANDOFF_SLICE))
-else
 	$(MAKE) --no-print-directory gds-slice -o $(SLICE_FINAL).odb
-endif
 	rm -rf $(HANDOFF_SLICE_NEW) && mkdir -p $(HANDOFF_SLICE_NEW)
 	$(call handoff_sdc,$(HANDOFF_SLICE_ENV),$(HANDOFF_SLICE_LOGS),$(HANDOFF_SLICE_NEW)/qsf_slice)
 	cp $(HANDOFF_SLICE_VIEWS)/qsf_slice.lef \
@@ -164,15 +124,9 @@ HANDOFF_SCAN        = $(HANDOFF_WORK)/scan/handoff
 handoff-files-top:
 	@test -f $(HANDOFF_TOP).odb -a -f $(HANDOFF_TOP).spef -a -f $(HANDOFF_TOP).v \
 	    || { echo "no routed top at $(HANDOFF_TOP)"; exit 1; }
-ifeq ($(HANDOFF_LAYOUT),eco)
-	@test -f $(HANDOFF_TOP).gds || { echo "no ECO'd top GDS at $(HANDOFF_TOP)"; exit 1; }
-	$(MAKE) --no-print-directory check-top-views $(HANDOFF_CHECK_VARS)
-	$(call handoff_stage,$(HANDOFF_TOP_STAGE),$(HANDOFF_TOP))
-else
 	$(MAKE) --no-print-directory slice-views-routed
 	$(MAKE) --no-print-directory check-top-views
 	$(MAKE) --no-print-directory gds-slice gds-top -o $(SLICE_FINAL).odb -o $(TOP_FINAL).odb
-endif
 	rm -rf $(HANDOFF_SCAN) && mkdir -p $(HANDOFF_SCAN)
 	python3 scripts/scan_chains.py trace $(HANDOFF_TOP).v --block qsf_slice=$(HANDOFF_SLICE).v \
 	    --out $(HANDOFF_SCAN) > $(HANDOFF_SCAN).log 2>&1 || { tail -n 10 $(HANDOFF_SCAN).log; exit 1; }
@@ -198,7 +152,6 @@ endif
 # The views are held to the routed netlist, the frozen outline and the pin
 # file of the slice's settings.
 
-# The views of another layout, such as the ECO's, are checked as they stand
 # (SLICE_VIEW_FIRST names their LEF in place of the views' rewrite).
 
 SLICE_VIEW_DIR       ?= $(SLICE_VIEWS)

@@ -2,8 +2,8 @@
 # signoff.mk  Whole sign-off of both levels, and the hand-off views
 # ============================================================================
 
-.PHONY: layout-slice layout-top layout-all signoff-1.0 own-checks own-checks-eco power-sources abstract-top \
-        check-top-views check-top-views-cases check-floorplan-eco check-top-floorplan-eco
+.PHONY: layout-slice layout-top layout-all own-checks power-sources abstract-top \
+        check-top-views check-top-views-cases
 
 # Jobs of each sign-off run, from the measured memory of their checks
 # (run record signoff-m1): the slice's run goes beside the top's layout, and
@@ -23,59 +23,6 @@ OWN_CHECKS_BESIDE  := check-floorplan check-top-floorplan scan-shift-slice scan-
                       check-slice-views-cases
 OWN_CHECKS_AFTER   := flat-timing
 OWN_CHECKS         := $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
-
-# The same on the ECO's levels, whose floorplans are checked on the routed
-# DEFs, since the ECO leaves no placed stage.
-OWN_CHECKS_ECO_BESIDE := check-floorplan-eco check-top-floorplan-eco \
-                         $(filter-out check-floorplan check-top-floorplan,$(OWN_CHECKS_BESIDE))
-
-# The DRC draws that, with the slice ECO's whole sign-off, put every cell
-# and wire of the ECO under a window (run eco-d1). They run last, when the
-# machine is free.
-OWN_CHECKS_ECO_AFTER  := $(OWN_CHECKS_AFTER) eco-drc-seeds eco-drc-coverage
-OWN_CHECKS_ECO        := $(OWN_CHECKS_ECO_BESIDE) $(OWN_CHECKS_ECO_AFTER)
-
-# ----------------------------------------------------------------------------
-# Inputs of the checks on the ECO's levels
-# ----------------------------------------------------------------------------
-# Given to a make call, these point the own checks at the ECO's netlists,
-# SPEF, views and sign-off runs and at the patched copy's RTL and benches,
-# and their results go under ECO_CHECKS, beside those of the release.
-
-ECO_SLICE          = $(ECO_DIR)/qsf_slice
-ECO_TOP            = $(ECO_DIR)/qsf_top
-ECO_CHECKS         = $(ECO_DIR)/checks
-
-ECO_CHECK_VARS     = SCAN_BUILD=$(ECO_CHECKS)/scan \
-                     SCAN_SLICE_NETLIST=$(ECO_SLICE)/12_eco.v \
-                     SCAN_TOP_NETLIST=$(ECO_TOP)/12_eco.v \
-                     RESET_X_DIR=$(ECO_CHECKS)/reset_x \
-                     RESET_X_RTL=$(ECO_SRC)/rtl \
-                     RESET_X_TB=$(ECO_SRC)/tb \
-                     RESET_X_SLICE_DESIGN=designs/qsf_slice_eco.json \
-                     RESET_X_TOP_DESIGN=designs/qsf_top_eco.json \
-                     RESET_X_SLICE_NET=$(ECO_SLICE)/12_eco.v \
-                     RESET_X_TOP_NET=$(ECO_TOP)/12_eco.v \
-                     LATENCY_DIR=$(ECO_CHECKS)/latency \
-                     LATENCY_TB=$(ECO_SRC)/tb \
-                     LATENCY_TOP=$(ECO_TOP)/12_eco.v \
-                     LATENCY_SLICE=$(ECO_SLICE)/12_eco.v \
-                     FLAT_DIR=$(ECO_CHECKS)/flat \
-                     FLAT_TOP_DIR=$(ECO_TOP) \
-                     FLAT_SLICE_DIR=$(ECO_SLICE) \
-                     FLAT_STAGE=12_eco \
-                     FLAT_SLICE_STAGE=12_eco \
-                     FLAT_SIGNOFF_TOP=$(BUILD)/signoff/qsf_top_eco \
-                     FLAT_SIGNOFF_SLICE=$(BUILD)/signoff/qsf_slice_eco \
-                     SLICE_VIEW_DIR=$(ECO_SLICE)/views \
-                     SLICE_VIEW_NETLIST=$(ECO_SLICE)/12_eco.v \
-                     SLICE_VIEW_FIRST=$(ECO_SLICE)/views/qsf_slice.lef \
-                     SLICE_VIEW_CASES_DIR=$(ECO_CHECKS)/slice_views \
-                     TOP_VIEW_DIR=$(ECO_TOP)/views \
-                     TOP_VIEW_NETLIST=$(ECO_TOP)/12_eco.v
-
-own-checks-eco: eco-src
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_ECO)" $(ECO_CHECK_VARS)
 
 # ----------------------------------------------------------------------------
 # Both levels to GDS
@@ -133,17 +80,9 @@ define signoff_levels
 	echo "make $@: every level and check passed"
 endef
 
-# Release 1.1 is ECO 1 on the layouts of release 1.0. The slice's ECO comes
-# before the slice's run, and the top's, which reads the slice's views, after
-# the top's layout beside that run.
-signoff:
-	$(MAKE) --no-print-directory layout-slice
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory eco-slice
-	$(call signoff_levels,qsf_slice_eco,qsf_top_eco,layout-top eco-top,_eco,$(OWN_CHECKS_ECO_BESIDE),$(OWN_CHECKS_ECO_AFTER),$(ECO_CHECK_VARS))
-
-# Release 1.0 as it was signed off (run signoff-m3)
-signoff-1.0: layout-slice
+# Both levels are laid out from the RTL; the slice's run goes beside the
+# top's layout.
+signoff: layout-slice
 	$(call signoff_levels,qsf_slice,qsf_top,layout-top,,$(OWN_CHECKS_BESIDE),$(OWN_CHECKS_AFTER),)
 
 own-checks:
@@ -208,36 +147,6 @@ check-top-views-cases: check-top-views
 	@echo tests/cases/topviews_slow_as_fast.sed
 	$(call refused,$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES) \
 	    --ff <(sed -f tests/cases/topviews_slow_as_fast.sed $(TOP_VIEW_DIR)/qsf_top_ss.lib))
-
-# ----------------------------------------------------------------------------
-# Floorplan checks of the ECO's levels
-# ----------------------------------------------------------------------------
-# The routed DEF holds the fillers, which the slice's utilization check
-# would count as cells, so that check reads a copy without them. The top is
-# checked with the ECO's slice abstract, and must refuse that abstract made
-# five rows taller, which closes the channels between the pairs.
-
-ECO_FLOORPLAN      = $(ECO_CHECKS)/floorplan
-ECO_TOP_CHECK      = python3 scripts/check_top_floorplan.py --settings flow/qsf_top/setup.tcl \
-                     --pins pins/qsf_top.pins --def $(ECO_TOP)/12_eco.def
-
-check-floorplan-eco: $(ECO_SLICE)/12_eco.def $(ECO_SLICE)/12_eco.v
-	@mkdir -p $(ECO_FLOORPLAN)
-	awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	     !(inside && / FILLER(xp5)?_ASAP7_75t_(R|L|SL) /)' $< > $(ECO_FLOORPLAN)/qsf_slice_no_fillers.def
-	python3 scripts/check_floorplan.py --def $(ECO_FLOORPLAN)/qsf_slice_no_fillers.def \
-	    --settings flow/qsf_slice/setup.tcl --pins pins/qsf_slice.pins
-	python3 scripts/slvt_share.py $(ECO_SLICE)/12_eco.v
-
-check-top-floorplan-eco: $(ECO_TOP)/12_eco.def $(ECO_SLICE)/views/qsf_slice.lef
-	$(ECO_TOP_CHECK) --slice-lef $(ECO_SLICE)/views/qsf_slice.lef
-	@mkdir -p $(ECO_FLOORPLAN)
-	sed 's/^\( *SIZE [0-9.]* BY \)190\.08 ;/\1200.88 ;/' $(ECO_SLICE)/views/qsf_slice.lef \
-	    > $(ECO_FLOORPLAN)/qsf_slice_taller.lef
-	! cmp -s $(ECO_SLICE)/views/qsf_slice.lef $(ECO_FLOORPLAN)/qsf_slice_taller.lef
-	$(call refused,$(ECO_TOP_CHECK) --slice-lef $(ECO_FLOORPLAN)/qsf_slice_taller.lef \
-	    > $(ECO_FLOORPLAN)/taller.log)
-	grep -q '^FAIL  channel between pairs' $(ECO_FLOORPLAN)/taller.log
 
 # ----------------------------------------------------------------------------
 # Supply feed points of the top

@@ -776,7 +776,7 @@ def case_ring(b):
     for cand in (b.n_cand + 1, b.n_cand, b.n_cand - 1):
         b.ring(True, ref.REG_WALK, walk_word(cand, 1, 7))
     b.ring(True, ref.REG_WALK, walk_word(b.n_cand, 2, 0) | 0xFFFF0000)
-    for reg in (0x06, 0x07, 0x0D, 0x0F, 0x40, 0xFF, 0x14, 0x24, 0x2C, 0x44, 0x48, 0x84, 0x8A):
+    for reg in (0x06, 0x07, 0x0F, 0x40, 0xFF, 0x14, 0x24, 0x2C, 0x44, 0x48, 0x84, 0x8A):
         b.ring(False, reg)
     b.ring(True, 0x0E, 0x55)
     b.ring(True, 0x24, 0x3010)
@@ -787,7 +787,7 @@ def case_ring(b):
     for reg in range(4):
         b.ring(False, ref.REG_SEED0 + reg)
     for reg in (ref.REG_INJECT, ref.REG_ECC_CORR, ref.REG_ECC_UNCORR, ref.REG_STALE_CMP,
-                ref.REG_REJECTED, ref.REG_VALID):
+                ref.REG_REJECTED, ref.REG_VALID, ref.REG_EVICTIONS):
         b.ring(False, reg)
 
 
@@ -973,6 +973,13 @@ def directed(seed, slice_id, n_cand):
     b.ring(False, ref.REG_VALID)
     b.ring(False, ref.REG_ECC_CORR)
     b.ring(False, ref.REG_ECC_UNCORR)
+    # ECO 1: every victim of the cases above, one a line whatever its
+    # sharers, and a clearing write of any value
+    b.mark("evictions_counted")
+    b.quiet()
+    b.ring(False, ref.REG_EVICTIONS)
+    b.ring(True, ref.REG_EVICTIONS, 0x0000ABCD)
+    b.ring(False, ref.REG_EVICTIONS)
     b.reset()
     b.mark("ecc_counters")
     case_ecc(b)
@@ -980,6 +987,9 @@ def directed(seed, slice_id, n_cand):
     case_bad_candidate(b)
     b.mark("bad_candidate_alone")
     case_bad_candidate_alone(b)
+    # ECO 1: the victims since the core reset alone
+    b.quiet()
+    b.ring(False, ref.REG_EVICTIONS)
     b.end()
     return b
 

@@ -43,6 +43,7 @@ REG_ECC_UNCORR = 0x09
 REG_STALE_CMP = 0x0A
 REG_REJECTED = 0x0B
 REG_VALID = 0x0C
+REG_EVICTIONS = 0x0D
 
 # stale completion plans, one per snoop
 CMP_NORMAL = 0
@@ -220,6 +221,8 @@ class Slice:
         self.ecc_uncorr = 0
         self.stale_cmp = 0
         self.rejected = 0
+        self.evictions = 0
+        self.evictions_due = []
         self.now = 0
         self.ticks = 0
         self.victims = []
@@ -396,6 +399,28 @@ class Slice:
             self.events.append(("snp", victim.number, addr, host, self.agent_delay, plan, extra))
         victim.free_time = last_cmp + 1 + self.variant.free_latency
         self.victims.append(victim)
+        # EVICTIONS takes the line at the edge at which it is written into
+        # its buffer entry, one cycle after the decision.
+        self.evictions_due.append(decided + 1)
+
+    def take_evictions(self, cycle, at_edge=True):
+        """Count into EVICTIONS every victim taken before the edge of cycle,
+        and with at_edge those taken at that edge too. Returns the count."""
+        left = []
+        for due in self.evictions_due:
+            if due < cycle or (at_edge and due == cycle):
+                self.evictions = min(self.evictions + 1, 0xFFFF)
+            else:
+                left.append(due)
+        self.evictions_due = left
+        return self.evictions
+
+    def eviction_count(self, cycle=None):
+        """EVICTIONS as it stands after the edge of cycle (default now),
+        without changing the model."""
+        cycle = self.now if cycle is None else cycle
+        taken = sum(1 for due in self.evictions_due if due <= cycle)
+        return min(self.evictions + taken, 0xFFFF)
 
     # ------------------------------------------------------------------
     # requests
@@ -644,6 +669,14 @@ class Slice:
             if write:
                 setattr(self, counters[reg], 0)
             return RING_OK, getattr(self, counters[reg])
+        if reg == REG_EVICTIONS:
+            # An access is carried out at one edge: what was taken before it
+            # is cleared by a write, and a victim taken at the same edge is
+            # counted after the clear and shows in the reply.
+            self.take_evictions(self.now, at_edge=False)
+            if write:
+                self.evictions = 0
+            return RING_OK, self.take_evictions(self.now)
         if reg == REG_VALID:
             if write:
                 return RING_REJECTED, self.valid_count()

@@ -77,6 +77,7 @@ module qsf_slice #(
   logic [3:0]       ecc_corr_inc;
   logic [3:0]       ecc_uncorr_inc;
   logic             stale_cmp_inc;
+  logic             evict_inc;
 
   qsf_ring_station u_ring (
     .ring_clk       (ring_clk),
@@ -121,7 +122,8 @@ module qsf_slice #(
     .valid_count    (valid_count),
     .ecc_corr_inc   (ecc_corr_inc),
     .ecc_uncorr_inc (ecc_uncorr_inc),
-    .stale_cmp_inc  (stale_cmp_inc)
+    .stale_cmp_inc  (stale_cmp_inc),
+    .evict_inc      (evict_inc)
   );
 
   // ==========================================================================
@@ -504,7 +506,8 @@ module qsf_slice #(
     .cmp_valid     (cmp_valid),
     .cmp_ready     (cmp_ready),
     .cmp_data      (cmp_data),
-    .stale_inc     (stale_cmp_inc)
+    .stale_inc     (stale_cmp_inc),
+    .evict_inc     (evict_inc)
   );
 
   qsf_slice_rsp_queue #(

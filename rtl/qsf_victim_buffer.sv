@@ -24,7 +24,10 @@ module qsf_victim_buffer (
   input  logic        cmp_valid,
   output logic        cmp_ready,
   input  logic [17:0] cmp_data,
-  output logic        stale_inc
+  output logic        stale_inc,
+
+  // line taken into an entry
+  output logic        evict_inc
 );
 
   // ==========================================================================
@@ -60,6 +63,8 @@ module qsf_victim_buffer (
     take_addr    <= alloc_addr[39:3];
     take_sharers <= alloc_sharers;
   end
+
+  assign evict_inc = take;
 
   always_comb begin
     query_match = 1'b0;

@@ -225,6 +225,7 @@ module qsf_slice_tb;
   int  snoops = 0;
   int  stale_sent = 0;
   int  evictions = 0;
+  int  evictions_base = 0;      // victims before the last core reset or clearing write of EVICTIONS
   bit  allow_error = 1'b0;
   int  agent_delay = 64;
 
@@ -1178,6 +1179,7 @@ module qsf_slice_tb;
   endtask
 
   function automatic void clear_scoreboard();
+    evictions_base = evictions;
     lines.delete();
     outstanding.delete();
     victims.delete();
@@ -1292,8 +1294,20 @@ module qsf_slice_tb;
     core_cycles(40);
   endtask
 
+  // EVICTIONS as the scoreboard counts it: each victim once, at its first
+  // snoop, since the last core reset or clearing write, saturating
+  function automatic int expected_evictions();
+    int count = evictions - evictions_base;
+    return count > 32'hFFFF ? 32'hFFFF : count;
+  endfunction
+
   task automatic check_counters(input int stale, input int rejected);
     logic [31:0] value;
+    ring_read(REG_EVICTIONS, value);
+    if (value != 32'(expected_evictions())) begin
+      fail($sformatf("EVICTIONS reads %0d, %0d victims were snooped since its last reset or clear",
+                     value, evictions - evictions_base));
+    end
     ring_read(REG_VALID, value);
     if (value != present_list.size()) begin
       fail($sformatf("VALID reads %0d, the directory holds %0d lines", value, present_list.size()));
@@ -1393,7 +1407,10 @@ module qsf_slice_tb;
     fill_to(target, evict_all ? 60000 : 30000);
     mix_insert  = 25;
     mix_release = evict_all ? 0 : 25;
-    core_cycles(1500);
+    fork
+      core_cycles(1500);
+      evictions_under_traffic(4);
+    join
     measure = 1'b1;
     core_cycles(6000);
     measure = 1'b0;
@@ -1412,6 +1429,27 @@ module qsf_slice_tb;
     check_counters(0, 0);
     if (evict_all && present_list.size() != ENTRIES) begin
       fail($sformatf("directory holds %0d lines after the all-evicting run", present_list.size()));
+    end
+  endtask
+
+  // EVICTIONS read while the traffic runs. A victim is counted when it is
+  // written into the buffer, before its first snoop, so a read finds at
+  // least the victims snooped before it started and at most those snooped
+  // by its reply and the 16 that the buffer may hold unsnooped. Reads never
+  // fall while nothing clears the counter.
+  task automatic evictions_under_traffic(input int reads);
+    logic [31:0] value;
+    logic [31:0] last = 0;
+    for (int k = 0; k < reads; k++) begin
+      int low = expected_evictions();
+      ring_read(REG_EVICTIONS, value);
+      $display("EVICTIONS under traffic reads %0d: %0d victims snooped before the read, %0d by its reply",
+               value, low, expected_evictions());
+      if (value < low || value > expected_evictions() + 16 || value < last) begin
+        fail($sformatf("EVICTIONS under traffic reads %0d: %0d victims snooped before the read, %0d by its reply, %0d read before",
+                       value, low, expected_evictions(), last));
+      end
+      last = value;
     end
   endtask
 
@@ -2026,16 +2064,372 @@ module qsf_slice_tb;
   endtask
 
   // ==========================================================================
+  // ECO 1: EVICTIONS
+  // ==========================================================================
+
+  // Every seed is written 0, so each way indexes set addr[11:3] and a set
+  // holds four lines. With CAND_LIMIT 0 and MOVE_LIMIT 0 an insert into a
+  // full set evicts one of its four lines, so each insert below is exactly
+  // one victim. AGE_RATE 7 keeps the ageing sweep out of the way.
+  localparam logic [31:0] EVICT_WALK = 32'h0000_7000;
+  localparam int          EDGE_SET   = 9;
+  localparam int          RESET_SETS = 4;
+  localparam int          SAT_SETS   = 64;
+
+  int evict_turn = 0;
+
+  task automatic evict_setup(input int first_set, input int sets);
+    logic [1:0] status;
+    zero_seeds();
+    ring_write(REG_WALK, EVICT_WALK, status);
+    if (status != RING_OK) begin
+      fail($sformatf("WALK write of %08h answered status %0d", EVICT_WALK, status));
+    end
+    for (int set = 0; set < sets; set++) begin
+      for (int k = 0; k < 4; k++) begin
+        while (request_queue.size() >= 4 || free_tags.size() == 0) @(negedge core_clk);
+        send(set_line(first_set + set), OP_READ_SHARED, 4'(k));
+      end
+    end
+    settle(20000);
+    if (present_list.size() != 4 * sets) begin
+      fail($sformatf("%0d lines held after filling %0d sets, %0d wanted", present_list.size(), sets, 4 * sets));
+    end
+    evict_turn = 0;
+  endtask
+
+  // count inserts into the full sets, one set after another
+  task automatic evict_lines(input int count, input int first_set, input int sets);
+    for (int k = 0; k < count; k++) begin
+      while (request_queue.size() >= 4 || free_tags.size() == 0) @(negedge core_clk);
+      send(set_line(first_set + evict_turn), OP_READ_SHARED, 4'(below(16)));
+      evict_turn = (evict_turn + 1) % sets;
+    end
+  endtask
+
+  task automatic expect_evictions(input int count, input string when);
+    logic [31:0] value;
+    ring_read(REG_EVICTIONS, value);
+    if (expected_evictions() != count) begin
+      fail($sformatf("bench: %0d victims snooped %s, %0d wanted", expected_evictions(), when, count));
+    end
+    if (value != 32'(count)) begin
+      fail($sformatf("EVICTIONS reads %0d %s, expected %0d", value, when, count));
+    end
+  endtask
+
+  // One access to EVICTIONS and one evicting insert, accepted offset
+  // cycles after the access's first byte is queued. Returns the reply's
+  // value, the count once the victim is in, and the accepting offset.
+  task automatic edge_trial(input bit write, input int offset, output logic [31:0] at_access,
+                            output logic [31:0] after, output int accepted_at);
+    logic [47:0] reply;
+    bit          got;
+    Request      insert;
+    int          start;
+    @(negedge ring_clk);
+    start  = cycle;
+    insert = queue_at(set_line(EDGE_SET), OP_READ_SHARED, start + offset);
+    ring_access(write, {1'b0, SLICE_ID}, REG_EVICTIONS, 32'hFFFF_FFFF, reply, got);
+    if (!got || reply[47:40] !== {1'b1, write, RING_OK, 1'b0, SLICE_ID} || reply[39:32] !== REG_EVICTIONS) begin
+      fail($sformatf("EVICTIONS %s answered %012h", write ? "write" : "read", reply));
+    end
+    at_access = reply[31:0];
+    drain(4000);
+    ring_read(REG_EVICTIONS, after);
+    accepted_at = insert.accept - start;
+  endtask
+
+  // A clearing write whose edge the victim meets at offset. The counter
+  // holds at least one victim before it, so a write that kept the old count
+  // would show more than 1. Returns 1 when the reply shows the victim.
+  task automatic edge_write(input int offset, output bit met, output int accepted_at, output bit counted);
+    logic [31:0] at_write;
+    logic [31:0] after;
+    evict_lines(1, EDGE_SET, 1);
+    drain(4000);
+    edge_trial(1'b1, offset, at_write, after, accepted_at);
+    if (at_write > 1 || after > 1 || at_write > after) begin
+      fail($sformatf("clearing write of EVICTIONS with a victim accepted %0d cycles after it started: reply %0d, then %0d",
+                     accepted_at, at_write, after));
+    end
+    met     = at_write == 1;
+    counted = after == 1;
+    evictions_base = evictions - int'(after > 1 ? 1 : after);
+    if (trace) begin
+      $display("edge write: insert at +%0d, reply %0d, then %0d", accepted_at, at_write, after);
+    end
+  endtask
+
+  // A read after a clear, with the victim at offset. Returns its value.
+  task automatic edge_read(input int offset, output logic [31:0] at_read, output int accepted_at);
+    logic [31:0] after;
+    logic [1:0]  status;
+    ring_write(REG_EVICTIONS, 32'h0, status);
+    evictions_base = evictions;
+    edge_trial(1'b0, offset, at_read, after, accepted_at);
+    if (at_read > 1 || after != 1) begin
+      fail($sformatf("EVICTIONS read with a victim accepted %0d cycles after it started: reply %0d, then %0d",
+                     accepted_at, at_read, after));
+    end
+    if (trace) begin
+      $display("edge read: insert at +%0d, reply %0d, then %0d", accepted_at, at_read, after);
+    end
+  endtask
+
+  // Table 5-1 rows 13 and 14. The ring access lands at one core edge whose
+  // place the clocks' phase moves by a cycle, so the sweep first finds the
+  // offsets around the write's edge, then repeats them until a write's reply
+  // shows the victim: that victim was taken at the write's edge and must
+  // stay counted. A read between two such writes at the same offset meets
+  // the victim at its own edge and must include it.
+  task automatic run_evict_edge();
+    bit met;
+    bit counted;
+    bit met_once = 1'b0;
+    bit bracketed = 1'b0;
+    int at;
+    int cleared_last = -1000;
+    int counted_first = 1000;
+    int meet_offset = -1;
+    int trials = 0;
+    logic [31:0] at_read;
+    int stale_base;
+    core_reset(16);
+    stale_base = stale_sent;
+    expect_evictions(0, "after a core reset");
+    evict_setup(EDGE_SET, 1);
+    agent_delay = 16;
+
+    // coarse sweep: cleared while the victim is early, counted once late
+    for (int offset = 0; offset <= 160; offset += 8) begin
+      edge_write(offset, met, at, counted);
+      trials++;
+      if (met) begin
+        met_once    = 1'b1;
+        meet_offset = at;
+      end
+      if (counted) begin
+        counted_first = at < counted_first ? at : counted_first;
+      end else begin
+        if (at > counted_first) begin
+          fail($sformatf("victim at +%0d cleared by the write, one at +%0d was counted", at, counted_first));
+        end
+        cleared_last = at > cleared_last ? at : cleared_last;
+      end
+    end
+    if (cleared_last < 0 || counted_first > 160) begin
+      fail($sformatf("sweep did not reach both sides of the clearing write: cleared up to +%0d, counted from +%0d",
+                     cleared_last, counted_first));
+      return;
+    end
+
+    // fine sweep between them
+    for (int offset = cleared_last + 1; offset < counted_first; offset++) begin
+      edge_write(offset, met, at, counted);
+      trials++;
+      if (met) begin
+        met_once    = 1'b1;
+        meet_offset = at;
+      end
+      if (counted && at < counted_first) begin
+        counted_first = at;
+      end
+    end
+
+    // around the meeting offset, until a write meets the victim and a read
+    // between two meeting writes is found
+    for (int round = 0; round < 16 && !bracketed; round++) begin
+      for (int delta = 0; delta < 3 && !bracketed; delta++) begin
+        int offset = (meet_offset >= 0 ? meet_offset : counted_first) + (delta == 0 ? 0 : delta == 1 ? -1 : 1);
+        edge_write(offset, met, at, counted);
+        trials++;
+        if (met) begin
+          int at_r;
+          int at_w;
+          met_once    = 1'b1;
+          meet_offset = at;
+          edge_read(at, at_read, at_r);
+          edge_write(at, met, at_w, counted);
+          trials += 2;
+          if (met && at_r == at && at_w == at) begin
+            bracketed = 1'b1;
+            $display("EVICTIONS read at the edge of a victim accepted at +%0d reads %0d", at, at_read);
+            if (at_read != 1) begin
+              fail($sformatf("EVICTIONS read carried out at the edge at which a victim was taken replied %0d, not 1",
+                             at_read));
+            end
+          end
+        end
+      end
+      repeat (120) @(negedge ring_clk);
+    end
+    $display("EVICTIONS edge: %0d write trials and reads; cleared up to +%0d, counted from +%0d, met at +%0d",
+             trials, cleared_last, counted_first, meet_offset);
+    if (!met_once) begin
+      fail("no clearing write of EVICTIONS replied 1: a victim taken at the write's edge was not counted");
+    end else if (!bracketed) begin
+      fail("no EVICTIONS read fell between two clearing writes that met their victims");
+    end
+    check_counters(stale_sent - stale_base, 0);
+  endtask
+
+  // The count across a ring reset alone, which leaves it and counts the
+  // victims taken while it holds, and across a core reset alone, which
+  // clears it with victims open.
+  task automatic run_evict_resets();
+    logic [31:0] value;
+    logic [1:0]  status;
+    logic [47:0] reply;
+    bit          got;
+    int          stale_base;
+    core_reset(16);
+    stale_base = stale_sent;
+    expect_evictions(0, "after a core reset with the ring's");
+    // the addresses beside EVICTIONS and above it hold no register
+    ring_check(1'b1, {1'b0, SLICE_ID}, 8'h0E, 32'h0000_0001, RING_NO_TARGET, 32'h0, 0);
+    ring_check(1'b0, {1'b0, SLICE_ID}, 8'h10, 32'h0, RING_NO_TARGET, 32'h0, 0);
+    ring_check(1'b1, {1'b0, SLICE_ID}, 8'h13, 32'h0123_4567, RING_NO_TARGET, 32'h0, 0);
+    ring_check(1'b0, {1'b0, SLICE_ID}, 8'h1D, 32'h0, RING_NO_TARGET, 32'h0, 0);
+    evict_setup(0, RESET_SETS);
+    agent_delay = 24;
+    evict_lines(5, 0, RESET_SETS);
+    drain(4000);
+    expect_evictions(5, "after five victims");
+
+    // ring reset alone, three victims taken while it holds
+    fork
+      ring_reset_then(40, 1'b0, REG_EVICTIONS, 32'h0, reply, got);
+      begin
+        core_cycles(30);
+        evict_lines(3, 0, RESET_SETS);
+        settle(2000);
+      end
+    join
+    if (!got || reply !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_EVICTIONS, 32'd8}) begin
+      fail($sformatf("EVICTIONS read in the first cycle after a ring reset alone answered %012h, expected 8", reply));
+    end
+    drain(4000);
+    expect_evictions(8, "after a ring reset alone");
+
+    // a clear, two victims, and a ring reset alone with nothing moving
+    ring_write(REG_EVICTIONS, 32'h0000_0007, status);
+    evictions_base = evictions;
+    if (status != RING_OK) begin
+      fail($sformatf("EVICTIONS write answered status %0d", status));
+    end
+    evict_lines(2, 0, RESET_SETS);
+    drain(4000);
+    ring_reset_then(8, 1'b0, REG_EVICTIONS, 32'h0, reply, got);
+    if (!got || reply !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_EVICTIONS, 32'd2}) begin
+      fail($sformatf("EVICTIONS read after a clear, two victims and a ring reset alone answered %012h", reply));
+    end
+
+    // core reset alone with four victims open and three counted before
+    agent_delay = 1000000;
+    evict_lines(4, 0, RESET_SETS);
+    settle(2000);
+    core_cycles(40);
+    if (open_victims() != 4) begin
+      fail($sformatf("bench: %0d victims open before the core reset, 4 wanted", open_victims()));
+    end
+    ring_read(REG_EVICTIONS, value);
+    if (value != 32'd6) begin
+      fail($sformatf("EVICTIONS reads %0d with four victims open, expected 6", value));
+    end
+    hold_core_reset = 1'b1;
+    clear_scoreboard();
+    stale_base  = stale_sent;
+    agent_delay = 24;
+    core_cycles(12);
+    ring_abort(1'b0, REG_EVICTIONS, 32'h0, "during a core reset alone");
+    hold_core_reset = 1'b0;
+    core_cycles(1);
+    ring_abort(1'b1, REG_EVICTIONS, 32'h0, "after a core reset alone");
+    ring_reset_then(8, 1'b0, REG_EVICTIONS, 32'h0, reply, got);
+    if (!got || reply !== {2'b10, RING_OK, 1'b0, SLICE_ID, REG_EVICTIONS, 32'd0}) begin
+      fail($sformatf("EVICTIONS read after a core reset alone answered %012h, expected 0", reply));
+    end
+    core_cycles(400);
+
+    // counting starts again from 0
+    evict_setup(0, RESET_SETS);
+    evict_lines(3, 0, RESET_SETS);
+    drain(4000);
+    expect_evictions(3, "after the core reset alone and three victims");
+    check_counters(stale_sent - stale_base, 0);
+  endtask
+
+  // Saturation, reached with real victims: 65,534 read exactly, then one
+  // more reads 0xFFFF, three more stay at 0xFFFF, and a clear starts again.
+  task automatic run_evict_saturate();
+    logic [1:0] status;
+    logic [31:0] value;
+    int start;
+    int stale_base;
+    core_reset(16);
+    stale_base = stale_sent;
+    evict_setup(0, SAT_SETS);
+    agent_delay = 4;
+    start = cycle;
+    evict_lines(32'hFFFE, 0, SAT_SETS);
+    drain(20000);
+    $display("EVICTIONS saturation: %0d victims in %0d cycles", evictions - evictions_base, cycle - start);
+    expect_evictions(32'hFFFE, "one below saturation");
+    evict_lines(1, 0, SAT_SETS);
+    drain(4000);
+    expect_evictions(32'hFFFF, "at saturation");
+    evict_lines(3, 0, SAT_SETS);
+    drain(4000);
+    ring_read(REG_EVICTIONS, value);
+    if (value != 32'hFFFF || evictions - evictions_base != 32'h10002) begin
+      fail($sformatf("EVICTIONS reads %08h after %0d victims, expected 0000ffff", value, evictions - evictions_base));
+    end
+    ring_write(REG_EVICTIONS, 32'hFFFF_FFFF, status);
+    evictions_base = evictions;
+    if (status != RING_OK) begin
+      fail($sformatf("EVICTIONS write at saturation answered status %0d", status));
+    end
+    expect_evictions(0, "after a clear at saturation");
+    evict_lines(1, 0, SAT_SETS);
+    drain(4000);
+    expect_evictions(1, "after a clear at saturation and one victim");
+    check_counters(stale_sent - stale_base, 0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   int watchdog_cycles = 400000;
+
+  task automatic run_then(input string name);
+    case (name)
+      "held_reset": run_held_reset();
+      "engine_race": begin
+        core_reset(16);
+        play({cases, "/slice_engine_race.hex"});
+      end
+      "tracker_overlap": begin
+        core_reset(16);
+        play({cases, "/slice_tracker_overlap.hex"});
+      end
+      "evict_edge":     run_evict_edge();
+      "evict_resets":   run_evict_resets();
+      "evict_saturate": run_evict_saturate();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     int    seed_value;
     string then_name;
     $timeformat(-9, 1, " ns", 12);
     trace = $test$plusargs("trace");
+    if ($test$plusargs("then=evict_saturate") || $test$plusargs("then2=evict_saturate")
+        || $test$plusargs("test=evict_saturate")) begin
+      watchdog_cycles = 1500000;
+    end
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases";
     end
@@ -2099,24 +2493,20 @@ module qsf_slice_tb;
         minimum = 200;
         run_held_reset();
       end
+      "evict_edge", "evict_resets", "evict_saturate": begin
+        minimum = 20;
+        run_then(test_name);
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     // The bench takes twelve runs at most, so a run may go on to a second
-    // test after the first.
+    // and a third test after the first.
     if ($value$plusargs("then=%s", then_name)) begin
-      case (then_name)
-        "held_reset": run_held_reset();
-        "engine_race": begin
-          core_reset(16);
-          play({cases, "/slice_engine_race.hex"});
-        end
-        "tracker_overlap": begin
-          core_reset(16);
-          play({cases, "/slice_tracker_overlap.hex"});
-        end
-        default:      fail($sformatf("unknown test %s", then_name));
-      endcase
+      run_then(then_name);
+    end
+    if ($value$plusargs("then2=%s", then_name)) begin
+      run_then(then_name);
     end
 
     foreach (lines[addr]) begin

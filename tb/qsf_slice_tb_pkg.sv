@@ -35,6 +35,7 @@ package qsf_slice_tb_pkg;
   localparam logic [7:0] REG_STALE_CMP  = 8'h0A;
   localparam logic [7:0] REG_REJECTED   = 8'h0B;
   localparam logic [7:0] REG_VALID      = 8'h0C;
+  localparam logic [7:0] REG_EVICTIONS  = 8'h0D;
 
   localparam logic [27:0] RESET_SEED [4] = '{28'h5A3C96E, 28'hB1E4D27, 28'h2D7F0B9, 28'hE6918C5};
 

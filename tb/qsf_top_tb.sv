@@ -252,6 +252,7 @@ module qsf_top_tb;
   bit [15:0] snooped_hosts   = '0;
   bit [7:0]  victim_slices   = '0;
   int      victims_per_slice [8];
+  int      evictions_base    [8];     // victims before the last core reset or clear of EVICTIONS
 
   // completions
   typedef struct {
@@ -1116,6 +1117,14 @@ module qsf_top_tb;
 
   // Everything in flight is dropped by the filter, and the agent drops the
   // completions of snoops sent before the reset.
+  // EVICTIONS of a slice as the bench counts victims: one at each victim's
+  // first snoop since the last core reset or clearing write, saturating
+  function automatic int exp_evictions(int slice);
+    int count;
+    count = victims_per_slice[slice] - evictions_base[slice];
+    return count > 32'hFFFF ? 32'hFFFF : count;
+  endfunction
+
   function automatic void bench_core_reset();
     foreach (line_flight[line]) begin
       int flight [$];
@@ -1151,6 +1160,7 @@ module qsf_top_tb;
       poisoned_slice[slice]   = 1'b0;
       exp_stale[slice]        = 0;
       exp_ecc_corr[slice]     = 0;
+      evictions_base[slice]   = victims_per_slice[slice];
       latency_line_set[slice] = 1'b0;
       for (int way = 0; way < 4; way++) seeds[slice][way] = RESET_SEED[way];
       for (int entry = 0; entry < 16; entry++) begin
@@ -1735,6 +1745,7 @@ module qsf_top_tb;
     #(real'(random_below(1000)) * core_period / 1000.0);
     core_rst_n         = 1'b1;
     core_release_cycle = cycle;
+    for (int slice = 0; slice < 8; slice++) evictions_base[slice] = victims_per_slice[slice];
     core_release_ring  = ring_cycle;
     slices_out_cycle   = -1;
     for (int port = 0; port < 4; port++) begin
@@ -1903,6 +1914,25 @@ module qsf_top_tb;
         end
       end
       ring_expect(4'(slice), REG_STALE_CMP, 32'(exp_stale[slice]));
+      ring_expect(4'(slice), REG_EVICTIONS, 32'(exp_evictions(slice)));
+    end
+  endtask
+
+  // EVICTIONS read through the ring while victims are still being taken. A
+  // victim is counted when the slice writes it into its buffer, before its
+  // first snoop, so the read finds at least the victims snooped before it
+  // started and at most those snooped by its reply and the 16 that the
+  // buffer may hold unsnooped.
+  task automatic evictions_bounded(int slice, string when);
+    bit [31:0] value;
+    int        low;
+    low = exp_evictions(slice);
+    ring_read(4'(slice), REG_EVICTIONS, value);
+    note($sformatf("slice %0d EVICTIONS reads %0d %s: %0d victims snooped before the read, %0d by its reply",
+                   slice, value, when, low, exp_evictions(slice)));
+    if (value < low || value > exp_evictions(slice) + 16) begin
+      fail($sformatf("slice %0d EVICTIONS reads %0d %s: %0d victims snooped before the read, %0d by its reply",
+                     slice, value, when, low, exp_evictions(slice)));
     end
   endtask
 
@@ -1949,7 +1979,17 @@ module qsf_top_tb;
     window_open = 1'b0;
     window_end  = cycle + 1;
     traffic_on  = 1'b0;
+
+    // EVICTIONS of the farthest slice through the whole ring: while its
+    // last victims are taken, exactly once quiet, and cleared by a write
+    evictions_bounded(heavy_slice, "as the traffic stops");
     drain(6000);
+    ring_expect(4'(heavy_slice), REG_EVICTIONS, 32'(exp_evictions(heavy_slice)));
+    note($sformatf("slice %0d EVICTIONS reads %0d once quiet", heavy_slice, exp_evictions(heavy_slice)));
+    if (exp_evictions(heavy_slice) != victims_per_slice[heavy_slice]) fail("bench: EVICTIONS base moved in the workload");
+    ring_write_expect(4'(heavy_slice), REG_EVICTIONS, 32'h0000_0100, RING_OK, 32'd0, 1'b1);
+    evictions_base[heavy_slice] = victims_per_slice[heavy_slice];
+    ring_expect(4'(heavy_slice), REG_EVICTIONS, 32'd0);
 
     served = 0;
     foreach (window_ids[i]) begin
@@ -2272,7 +2312,8 @@ module qsf_top_tb;
       queue_ring_check(station == 12, 4'(station), 8'h00, 32'h55, RING_NO_TARGET, 0, 0);
     end
     queue_ring_check(0, 4'd2, 8'h06, 0, RING_NO_TARGET, 0, 0);
-    queue_ring_check(1, 4'd7, 8'h0D, 32'h55, RING_NO_TARGET, 0, 0);
+    queue_ring_check(1, 4'd7, REG_EVICTIONS, 32'h55, RING_OK, 0, 1);
+    queue_ring_check(0, 4'd7, 8'h0E, 0, RING_NO_TARGET, 0, 0);
     queue_ring_check(0, 4'd5, 8'hFF, 0, RING_NO_TARGET, 0, 0);
     queue_ring_check(0, STATION_TOP, 8'h01, 0, RING_NO_TARGET, 0, 0);
     queue_ring_check(1, STATION_TOP, 8'h80, 32'h55, RING_NO_TARGET, 0, 0);
@@ -2368,6 +2409,7 @@ module qsf_top_tb;
     end
     wait_core_ready();
     ring_expect(4'd7, REG_ECC_UNCORR, 32'd0);
+    ring_expect(4'd7, REG_EVICTIONS, 32'd0);
     ring_expect(4'd3, REG_REJECTED, 32'd0);
     ring_expect(4'd2, REG_WALK, walk_reset_value());
     ring_expect(4'd4, REG_SEED0 + 8'd1, {4'h0, RESET_SEED[1]});
@@ -3016,7 +3058,7 @@ module qsf_top_tb;
 
   task automatic test_ageing();
     bit [7:0] unknown_register [8];
-    unknown_register = '{8'h06, 8'h07, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h80, 8'hFF};
+    unknown_register = '{8'h06, 8'h07, 8'h11, 8'h0E, 8'h0F, 8'h10, 8'h80, 8'hFF};
     watch_slices     = 8'h41;
     snoop_delay_min  = 5;
     snoop_delay_max  = 40;
@@ -3764,6 +3806,7 @@ module qsf_top_tb;
       latency_line_set[slice]  = 1'b0;
       latency_line[slice]      = '0;
       victims_per_slice[slice] = 0;
+      evictions_base[slice]    = 0;
       for (int way = 0; way < 4; way++) begin
         seeds[slice][way]           = RESET_SEED[way];
         cluster_pattern[slice][way] = '0;

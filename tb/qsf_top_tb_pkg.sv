@@ -47,6 +47,7 @@ package qsf_top_tb_pkg;
   localparam bit [7:0] REG_STALE_CMP  = 8'h0A;
   localparam bit [7:0] REG_REJECTED   = 8'h0B;
   localparam bit [7:0] REG_VALID      = 8'h0C;
+  localparam bit [7:0] REG_EVICTIONS  = 8'h0D;
 
   // top register
   localparam bit [7:0]  REG_ID  = 8'h00;
