@@ -176,8 +176,12 @@ misses.
    5 to 7  reserved          status ERROR, no change          status ERROR, no change
    ======  ================  ===============================  ================================
 
-Every request that changes an entry also sets its age to the slice's age
-counter. ``LOOKUP`` changes nothing.
+An insert writes its new entry with the slice's age counter as its age. A
+``READ_SHARED`` or ``READ_OWN`` hit, and a ``RELEASE`` by a sharer that leaves
+other sharers, write the entry and set its age to the slice's age counter,
+also when its sharers and state stay as they were. ``LOOKUP``, a ``RELEASE``
+by a host that is not a sharer and a reserved opcode leave the entry and its
+age as they are.
 
 3.2 Status
 ----------
@@ -211,6 +215,8 @@ A request gets ``RETRY`` and changes nothing when:
 1. its line is in the victim buffer, waiting for completions;
 2. its line is the subject of an insert whose relocation walk has not yet
    decided.
+
+A reserved opcode gets ``ERROR`` in these cases too.
 
 4 Directory organisation
 ========================
@@ -257,11 +263,14 @@ parity of all positions from 1 to 63 whose index has bit k set, so the
 syndrome of a good word is 0. Word bit 0 makes the parity of all 64 bits even.
 The all-zero word is a valid invalid entry.
 
-A single-bit error is corrected, counted in ``ECC_CORR`` and written back
-corrected when the request or walk that read it writes that slot. A
-double-bit error is counted in ``ECC_UNCORR``. A request that needs the
-uncorrectable word (a hit candidate or a free-slot candidate) gets ``ERROR``,
-and a walk treats the slot as neither free nor movable.
+A single-bit error that a request or walk reads is corrected, counted in
+``ECC_CORR`` and written back corrected when that request or walk writes the
+slot. A double-bit error that a request or walk reads is counted in
+``ECC_UNCORR``. The ageing sweep counts neither, and writes the entries that
+it rewrites corrected. A request that needs the uncorrectable word (a hit
+candidate or a free-slot candidate) gets ``ERROR``, and a walk treats the
+slot as neither free nor movable. An uncorrectable word stays in its slot,
+and is counted in ``VALID``, until a core reset.
 
 4.3 Placement and eviction
 --------------------------
@@ -273,11 +282,18 @@ it as a destination.
 With no free slot, a relocation walk reads up to ``CAND_LIMIT`` further
 candidates (at most ``N_CAND``) in breadth-first order: for each first-level
 slot in way order, its entry's slots in the three other ways in ascending way
-order, then the same for second-level candidates in order. The walk stops at
-the shallowest free slot and moves the chain of entries towards it, at most
-``MOVE_LIMIT`` moves. With no free slot, the candidate with the largest age
-distance is evicted, where distance is ``min((counter - age) mod 256, 128)``
-and ties go to the earliest candidate in breadth-first order. Only candidates
+order, then the same for second-level candidates in order. A second- or
+third-level candidate whose slot (way and index) is one of the new line's
+four first-level slots is skipped. The skipped candidate and the three slots
+below it are not read, are neither free slots nor victims, and keep their
+places in breadth-first order, so they still count against ``CAND_LIMIT``.
+The three slots below an uncorrectable candidate are not read and still count
+against ``CAND_LIMIT``.
+
+The walk stops at the shallowest free slot and moves the chain of entries
+towards it, at most ``MOVE_LIMIT`` moves. A moved entry keeps its age. With
+no free slot, the candidate with the largest age distance is evicted, and
+ties go to the earliest candidate in breadth-first order. Only candidates
 whose depth allows a chain of at most ``MOVE_LIMIT`` moves are considered.
 The evicted line goes to the victim buffer, and the chain from the new line's
 first-level slot to the victim's slot moves up to two entries.
@@ -287,19 +303,35 @@ The age counter is 0 after core reset and advances by one every
 once in 64 ticks and rewrites an entry whose distance is 128 or more so that
 its distance is exactly 128.
 
+A walk compares all its candidates, the first-level words included, at one
+counter value c0. This is the age counter's value in the cycle in which the
+insert takes its first-level distances in S3 (specification, section 3.3). A
+walk that restarts takes its first-level words again and takes c0 anew with
+them. With g = (c0 - age) mod 256, a candidate's distance is ``min(g, 128)``
+when g is below 192 and 0 otherwise. The sweep keeps stored distances below
+192, so only an entry stamped after c0 gives a g of 192 or more.
+
+A slice has four walk engines, and each runs one walk. While no walk engine
+is free for it, an allocating request waits, and the requests behind it wait
+too; it never gets ``RETRY`` for that.
+
 4.4 Victim buffer and snoops
 ----------------------------
 
 The victim buffer holds 16 lines. For each victim the slice sends one snoop to
 each sharer, one a cycle, lowest host first. The back-invalidate tag is
-``{slice, entry, generation}``, and the generation of an entry advances each
-time it is reused. A completion whose tag names a live entry at its current
-generation with the completion's host still outstanding clears that host.
-The entry is freed when no host is outstanding. Any other completion is
-stale: it is counted in ``STALE_CMP`` and changes nothing.
+``{slice, entry, generation}``, and the generation of an entry advances by
+one, modulo 32, each time it is reused. A completion whose tag names a live
+entry at its current generation with the completion's host still outstanding
+clears that host. The entry is freed when no host is outstanding. Any other
+completion is stale: it is counted in ``STALE_CMP`` and changes nothing. The
+agent must not send a completion for a snoop that it has not taken; the
+outcome of one is free.
 
 A walk that needs an eviction while the victim buffer is full waits, and
 requests behind it keep flowing. The walk decides once an entry frees.
+Responses to other lines do not wait for it, and neither does a ``RETRY`` for
+its own line (section 2.1).
 
 5 Meeting on one line or resource
 =================================
@@ -319,11 +351,13 @@ earlier one's result exactly as if they had been sent far apart.
                                                              input arbiter order is free
    3   two inserts of different lines whose free slot is     in order: the second sees the slot taken and
        the same slot                                         picks another slot or walks
-   4   request to a line whose insert walk has not decided   ``RETRY``
+   4   request to a line whose insert walk has not decided   ``RETRY``, or ``ERROR`` for a reserved opcode
    5   request to a line that the tracker holds in flight    in order, using the tracker's copy, unless a
                                                              younger write to the slot has landed since
                                                              the request's read, which then wins
-   6   request to a line in the victim buffer                ``RETRY``
+   6   request to a line in the victim buffer                ``RETRY``, or ``ERROR`` for a reserved opcode.
+                                                             A request and the completion that frees its
+                                                             line may take effect in either order
    7   update or fill of a slot that a walk has read         the update lands; the walk restarts. After two
                                                              restarts the slice takes no new request until
                                                              the walk ends
@@ -430,7 +464,8 @@ A seed write is accepted only when ``VALID`` is 0 and no request, walk or
 tracker entry is in flight, and new requests are held during the update.
 ``CAND_LIMIT`` above ``N_CAND`` is stored as ``N_CAND`` and ``MOVE_LIMIT``
 above 2 as 2. ``INJECT`` flips the enabled bits of the next SRAM word that the
-slice writes and then clears its enables. Bits outside the fields read as 0.
+slice writes (a bit that both fields enable is flipped once) and then clears
+its enables. Bits outside the fields read as 0.
 
 ``EVICTIONS`` counts one for each line that the victim buffer takes, whatever
 its sharer count. The event is taken at the ``core_clk`` edge at which the
@@ -460,10 +495,12 @@ Both resets are asynchronous at the top and synchronized there. A ring reset
 leaves the core's registers as they are; a core reset resets the register
 ring as well, since the ring serves only registers of the core. A reset must
 be held low for at least 16 cycles of its running clock, and ``ring_clk``
-must run during a core reset too. Outputs of a domain take their reset values
-by the fourth rising edge of its clock after its reset falls, and keep them
-until the reset rises. The resets may come in either order, overlap in any
-way, or come alone, at power-on too.
+must run during a core reset too. Outside a core reset ``ring_clk`` may stop;
+host-port traffic does not depend on it, and the ring serves again once it
+runs. Outputs of a domain take their reset values by the fourth rising edge
+of its clock after its reset falls, and keep them until the reset rises. The
+resets may come in either order, overlap in any way, or come alone, at
+power-on too.
 
 **Core reset.** While ``core_rst_n`` is low and until each slice has written an
 invalid word into all rows of its eight SRAMs, every ``hp<p>_req_ready`` is
@@ -533,5 +570,8 @@ is on the edge that faces the spine, in the order of the slice pin-order file.
    ``scan_out``             out    2      scan chain outputs
    =======================  =====  =====  =========================================
 
-Every slice output comes from a register. The slice takes one request a cycle
-and must sustain 0.5 a cycle when one request in four is an insert.
+Every slice output comes from a register. The slice takes at most one
+request a cycle. The ageing sweep takes one issue cycle once 6 << ``AGE_RATE``
+cycles have passed without a spare one, so a stream of lookups is taken in 24
+cycles of 25 at ``AGE_RATE`` 2 and 6 of 7 at ``AGE_RATE`` 0. The slice must
+sustain 0.5 requests a cycle when one request in four is an insert.
