@@ -49,9 +49,10 @@ more.
 In a skewed directory the age of an entry is global, kept as the time of
 its last access (same part of that paper). The paper's part "Coherence
 support" notes that replacing a directory entry back-invalidates copies that
-hosts may still be using. The slice therefore stamps each entry with its age
-counter and evicts the oldest of all the candidates it has read, so a
-back-invalidation falls on a line that has been idle for long.
+hosts may still be using. The slice therefore stamps an entry with its age
+counter whenever a request writes it, and evicts the oldest of all the
+candidates it has read, so a back-invalidation falls on a line that has been
+idle for long.
 
 2 Targets
 =========
@@ -342,8 +343,8 @@ following rules keep each line and each sharer in the directory once.
    select. A fill treats a destination slot in the tracker as occupied.
 5. A tracker entry is freed only after all lookups that matched it have left
    S3.
-6. A request that matches a line in the victim buffer gets ``RETRY`` and
-   changes nothing.
+6. A request that matches a line in the victim buffer gets ``RETRY``
+   (``ERROR`` for a reserved opcode) and changes nothing.
 7. Each request compares the way and set of its four words with all writes
    issued since its SRAM read, and substitutes the written word before it
    decides hit and free slot. Two close inserts of different lines that hash
@@ -351,15 +352,19 @@ following rules keep each line and each sharer in the directory once.
    slot or walks.
 8. The address of each missing line whose walk has not decided is held from
    S3 until its tracker entry exists. A request to that line gets ``RETRY``
-   and changes nothing, so a second allocating request cannot create a
-   duplicate entry.
+   (``ERROR`` for a reserved opcode) and changes nothing, so a second
+   allocating request cannot create a duplicate entry.
 
 Rule 8 has one visible effect on order. The ``RETRY`` of a request that meets
-an undecided walk leaves the slice ahead of the response to the walking
-insert, even when both came from one port. The ``RETRY`` changes nothing and
-carries the transaction tag of its request, so the agent loses nothing by it.
-This is the only case in which responses to one line from one port leave out
-of request order.
+an undecided walk leaves the slice without waiting for the response to the
+walking insert, even when both came from one port. The ``RETRY`` changes
+nothing and carries the transaction tag of its request, so the agent loses
+nothing by it. This is the only case in which responses to one line from one
+port leave out of request order. Any other response to the walking line from
+the same port (a reserved opcode's ``ERROR``, for example) leaves after the
+walk's response. A response held for a walk holds no response to another
+line behind it, so a walk that waits for a victim-buffer entry stops no other
+traffic.
 
 3.5 Relocation walk
 -------------------
@@ -367,25 +372,44 @@ of request order.
 An insert with no free slot among its four first-level candidates starts a
 walk. The walker reads up to ``CAND_LIMIT`` further candidates (at most
 ``N_CAND``) in breadth-first order. At ``N_CAND`` = 16 these are the twelve
-second-level slots (each first-level entry rehashed into its three other
-ways) and the first four third-level slots. The walk stops at the shallowest
-free slot and moves the chain of entries towards it, so the new line takes
-its first-level slot. With no free slot, the candidate with the largest
-saturated age distance is evicted into the victim buffer, and the chain from
-the new line's first-level slot to the victim's slot moves up to
-``MOVE_LIMIT`` (at most 2) entries. The order of candidates, the distance and
-the tie rule are those of section 4.3 of the interface specification.
+second-level slots (each first-level entry rehashed into its three other ways)
+and the first four third-level slots. A second- or third-level candidate whose
+slot is one of the new line's four first-level slots is skipped, with the
+slots below it, and keeps its place in that order. A chain runs through slots
+in different ways between neighbours and starts at a first-level slot, so this
+is the only way in which one chain could name one slot twice. Other repeated
+slots lie on different chains, and a write to a slot that the walk has read
+restarts it (section 3.4, rule 2). The walk stops at the shallowest free slot
+and moves the chain of entries towards it, so the new line takes its
+first-level slot. With no free slot, the candidate with the largest saturated
+age distance is evicted into the victim buffer, and the chain from the new
+line's first-level slot to the victim's slot moves up to ``MOVE_LIMIT`` (at
+most 2) entries. The order of candidates, the distance and the tie rule are
+those of section 4.3 of the interface specification.
 
+A walk measures every candidate, its first-level words included, against one
+value of the age counter, c0, which is taken in S3 with the insert's
+first-level distances (``start_dist``) and taken again when a restarted walk
+takes its first-level words again. Distances taken at different counter values would
+make a candidate read after a tick look one tick older than an equally old
+candidate read before it, and the running choice would compare unlike values.
 Victim choice compares ``min(distance, 128)``. The ageing sweep of section 3.6
-keeps true distances below 192, and saturation makes the choice independent of
-where the sweep has reached, so the reference model can predict it.
+keeps true distances below 192, so a difference of 192 or more comes only from
+an entry stamped after c0 and counts as distance 0. Saturation makes the
+choice independent of where the sweep has reached, so the reference model can
+predict it.
 
 The walker's reads share the banks with lookups, which go first, and its
-decided writes go ahead of lookups. Walks overlap, so a new walk can start
-every six cycles or less at ``N_CAND`` = 16 (est.). A walk whose chain crosses
-a slot that another walk has reserved restarts. A walk that needs an eviction
-while the victim buffer is full makes no decision and starts again when an
-entry frees. Requests behind it keep flowing.
+decided writes go ahead of lookups. Up to four walks overlap, one in each walk
+engine, and a new walk can start every six cycles or less at ``N_CAND`` = 16
+(est.). An allocating request leaves S0 only while an engine is free for it
+beyond those that the allocating requests in S1 to S3 may need. Until then it
+waits in S0 with the requests behind it. It has read nothing, so no walk's
+decision waits for it (section 3.4, rule 3), and it never gets ``RETRY`` for a
+busy walker. A walk whose chain crosses a slot that another walk has reserved
+restarts. A walk that needs an eviction while the victim buffer is full makes
+no decision and starts again when an entry frees. Requests behind it keep
+flowing.
 
 The pending-move tracker has eight entries. One decision fills at most four
 (two moved entries, the new entry and the victim), so two decisions can be in
@@ -395,12 +419,16 @@ flight while their writes land.
 ----------------
 
 The slice's 8-bit age counter advances every ``256 << AGE_RATE`` core cycles.
-An entry is stamped with the counter whenever it changes, and its distance is
-the counter minus its age, modulo 256. In spare bank cycles the ageing sweep
-visits each slot at least once in 64 ticks and rewrites an entry whose
-distance is 128 or more to a distance of exactly 128. A distance therefore
-grows to at most 128 + 64 = 192 between visits and cannot wrap. The sweep's
-writes go through S3 and obey the rules of section 3.4.
+An entry is stamped with the counter whenever a request writes it, and its
+distance is the counter minus its age, modulo 256. A moved entry keeps its
+age. In cycles in which S0 issues no request, and in one forced cycle after
+6 << ``AGE_RATE`` cycles without one, the ageing sweep visits each slot at
+least once in 64 ticks and rewrites an entry whose distance is 128 or more
+to a distance of exactly 128. The forced cycles alone visit all 2,048 slots
+in 2,048 x 7 = 14,336 cycles (56 ticks) at ``AGE_RATE`` = 0, and in fewer ticks
+at slower rates, which leaves at least 8 ticks for cycles in which the sweep
+is blocked. A distance therefore stays below 128 + 64 = 192 and cannot wrap.
+The sweep's writes go through S3 and obey the rules of section 3.4.
 
 At the fastest rate (``AGE_RATE`` = 0) the sweep must cover 2,048 slots in
 64 x 256 = 16,384 cycles, one slot every 8 cycles.
