@@ -146,9 +146,10 @@ slot bypass.
             victim-buffer match, on the line of an undecided walk, or for an
             insert that finds the walker busy
    walker   reads the second-level candidates in the cycle after it starts,
-            decides in the next cycle (at once when there is nothing to
-            read), writes its moves in the cycle after the decision. After a
-            restart it first reads its two first-level slots again.
+            skipping any that is one of the new line's own slots, decides in
+            the next cycle (at once when there is nothing to read), writes
+            its moves in the cycle after the decision. After a restart it
+            first reads its two first-level slots again.
    =======  ====================================================================
 
 S4 only registers the response, so the model checks each response when S3
@@ -213,7 +214,8 @@ The pipeline model leaves out the ageing sweep, ECC, the ring, the
 ``READ_OWN``, ``LOOKUP`` and ``INVALIDATE`` opcodes (which write the same
 slots as ``READ_SHARED`` and ``RELEASE``) and the bank arbitration between
 lookups and walker reads. It has one walker where the design overlaps walks,
-and an insert that needs a walk while the walker is busy gets ``RETRY``. Its
+and an insert that needs a walk while the walker is busy gets ``RETRY``, where
+the design holds the allocating request in S0 (decision 10 of section 6). Its
 walk reaches the second level only and moves at most one entry. The victim
 takes no tracker entry and is found through the victim buffer alone
 (decision 11 of section 6). The model holds requests after one restart, so
@@ -554,8 +556,13 @@ the Queanbeyan-SF specification.
 5. A core reset of the filter forgets every entry, so the agent must
    invalidate every host copy of the window before traffic resumes, and it
    drops completions of pre-reset snoops (case 5.4).
-6. (New.) A completion for a host whose snoop has not yet been sent is
-   stale: it is counted in ``STALE_CMP`` and changes nothing.
+6. The agent must not send a completion for a snoop that it has not taken,
+   and the outcome of one is free (interface specification, section 4.4).
+   The slice counts a host as outstanding once its snoop is queued for the
+   port, before the agent has taken it, so such a completion clears the host
+   and the agent's later completion of that snoop is counted stale. A home
+   agent that keeps the rules of section 8 of the integration datasheet never
+   sends one.
 7. (New.) A read and a write of one slot in one cycle give the read the old
    word, and the write issued in the read's cycle is among the writes that
    rule 7 substitutes. Rule 7 covers the walker's decided moves as well as
@@ -572,10 +579,12 @@ the Queanbeyan-SF specification.
    of the wide run (5,888,977 states). Rule 5 matters where the tracker's
    copy is forwarded over a refreshed word (case 5.7), and the specification
    keeps it.
-10. (New.) The specification must state what an insert gets when it needs a
-    walk and no walk context is free. The model answers ``RETRY``. A stall
-    at S3 instead must not count the stalled requests for rule 3, by the
-    argument of case 5.13.
+10. While no walk engine is free for it, an allocating request waits before
+    S1, and the requests behind it wait too. It never gets ``RETRY`` for
+    that (interface specification, section 4.3). The waiting request has
+    read no slot, so it does not hold back a walk's decision under rule 3,
+    by the argument of case 5.13. The pipeline model's ``RETRY`` for an
+    insert that finds the walker busy is its own simplification.
 11. The victim needs no tracker entry in the model. The victim-buffer compare
     in S2 covers every request that reads after the decision, provided a
     victim stays in the buffer for at least three cycles, which the snoop
