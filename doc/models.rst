@@ -541,16 +541,15 @@ The models forced the decisions below. Those marked as new are not yet in
 the interface specification or the plan. Rules are those of section 3.4 of
 the Queanbeyan-SF specification.
 
-1. (New.) A snoop to host h for line L voids every grant of L to h that the
-   agent has not yet sent to h, including one whose response has arrived
-   while the agent waits for its own invalidations or downgrades. Section 5.1
-   of the interface specification marks only requests still waiting for
-   their response, which fails (case 5.2).
-2. (New.) A voided response still obliges the agent to invalidate or
-   downgrade the other sharers that it reports before it sends the request
-   again, because the filter has already dropped them (case 5.3).
-3. (New.) A snoop can overtake a response on one port as well, because the
-   two are separate channels, so the agent rule applies whatever the ports.
+1. A snoop to host h for line L voids every grant of L to h that the agent has
+   not yet sent to h, including one whose response has arrived while the agent
+   waits for its own invalidations or downgrades. Marking only the requests
+   still waiting for their response fails (case 5.2).
+2. A voided response still obliges the agent to invalidate or downgrade the
+   other sharers that it reports before it sends the request again, because
+   the filter has already dropped them (case 5.3).
+3. A snoop can overtake a response on one port as well, because the two are
+   separate channels, so the agent rule applies whatever the ports.
 4. The agent keeps its messages to one host in order, so that a grant sent
    before a snoop reaches the host first. The message model relies on this.
 5. A core reset of the filter forgets every entry, so the agent must
@@ -569,16 +568,15 @@ the Queanbeyan-SF specification.
    the write-backs from S3 (case 5.9).
 8. (New.) A walk reserves a slot from the cycle in which it issues the read,
    for the same reason.
-9. (New.) In S3 a word that a write has replaced since the SRAM read beats
-   the tracker's copy (case 5.11). Table 5-1 of the interface specification
-   says that a request to a line in flight in the tracker uses the tracker's
-   copy, which is wrong once a younger update has landed. With this priority
-   and rule 7 covering the moves, the tracker forward never changed a
-   decision in the runs made: with rule 5 off the pipeline model passes its
-   safety checks at the size of Table 1-3 (1,568,476 states) and at the size
-   of the wide run (5,888,977 states). Rule 5 matters where the tracker's
-   copy is forwarded over a refreshed word (case 5.7), and the specification
-   keeps it.
+9. In S3 a word that a write has replaced since the SRAM read beats the
+   tracker's copy (case 5.11), as row 5 of Table 5-1 of the interface
+   specification states for a request to a line in flight in the tracker. With
+   this priority and rule 7 covering the moves, the tracker forward never
+   changed a decision in the runs made: with rule 5 off the pipeline model
+   passes its safety checks at the size of Table 1-3 (1,568,476 states) and at
+   the size of the wide run (5,888,977 states). Rule 5 matters where the
+   tracker's copy is forwarded over a refreshed word (case 5.7), and the
+   specification keeps it.
 10. While no walk engine is free for it, an allocating request waits before
     S1, and the requests behind it wait too. It never gets ``RETRY`` for
     that (interface specification, section 4.3). The waiting request has
