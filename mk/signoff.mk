@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: layout-slice layout-top layout-all own-checks power-sources abstract-top \
-        check-top-views check-top-views-cases
+        check-top-views check-top-views-cases slvt-share
 
 # Jobs of each sign-off run, from the measured memory of their checks
 # (run record signoff-m1): the slice's run goes beside the top's layout, and
@@ -20,7 +20,7 @@ SIGNOFF_LOGS       := $(BUILD)/signoff_logs
 # goes after the top's run; the rest go beside it.
 OWN_CHECKS_BESIDE  := check-floorplan check-top-floorplan scan-shift-slice scan-shift-top \
                       reset-x-rtl reset-x-netlist latency-netlist check-top-views-cases \
-                      check-slice-views-cases
+                      check-slice-views-cases slvt-share
 OWN_CHECKS_AFTER   := flat-timing
 OWN_CHECKS         := $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 
@@ -147,6 +147,23 @@ check-top-views-cases: check-top-views
 	@echo tests/cases/topviews_slow_as_fast.sed
 	$(call refused,$(TOP_VIEW_CHECK) $(TOP_VIEW_FILES) \
 	    --ff <(sed -f tests/cases/topviews_slow_as_fast.sed $(TOP_VIEW_DIR)/qsf_top_ss.lib))
+
+# ----------------------------------------------------------------------------
+# Threshold mix of the routed netlists
+# ----------------------------------------------------------------------------
+# At most 28% SLVT cells at each level, counted on the netlists that are
+# signed off. The top counts its own cells alone, since the slices are
+# macros in its netlist.
+
+SLVT_REPORT        := $(BUILD)/checks/slvt_share.txt
+
+slvt-share: $(SLICE_FINAL).v $(TOP_FINAL).v
+	@mkdir -p $(dir $(SLVT_REPORT)); : > $(SLVT_REPORT)
+	@for level in $^; do \
+	    printf '%-32s ' $$level | tee -a $(SLVT_REPORT); \
+	    python3 scripts/slvt_share.py $$level | tee -a $(SLVT_REPORT); \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Supply feed points of the top
