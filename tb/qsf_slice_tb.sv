@@ -79,7 +79,11 @@ module qsf_slice_tb;
   logic [1:0]  scan_in = '0;
   logic [1:0]  scan_out;
 
+`ifdef QSF_SLICE_N_CAND
+  qsf_slice #(.N_CAND(`QSF_SLICE_N_CAND)) dut (
+`else
   qsf_slice dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -546,7 +550,10 @@ module qsf_slice_tb;
       if (line.pending[i] == request) begin
         break;
       end
-      if (!line.pending[i].responded && line.pending[i].port == request.port) begin
+      // A RETRY may leave ahead of the response of the walking insert it met.
+      if (!line.pending[i].responded && line.pending[i].port == request.port
+          && !(request.status == ST_RETRY
+               && (line.pending[i].op == OP_READ_SHARED || line.pending[i].op == OP_READ_OWN))) begin
         fail($sformatf("response for tag %0d passed tag %0d of the same line and port",
                        tag, line.pending[i].tag));
       end
@@ -2398,6 +2405,398 @@ module qsf_slice_tb;
   endtask
 
   // ==========================================================================
+  // Ties across an age tick and repeated slots in a walk tree
+  // ==========================================================================
+
+  // Each trial starts from a core reset with the reset seeds. The lines of
+  // the new line's tree are placed by inserts into free slots, all inside
+  // one interval of the age counter, so every candidate is equally old and
+  // the victim must be candidate 0 whatever the moment of the tick. The
+  // counter starts with the init sweep, 256 cycles before req_ready rises,
+  // and the insert is swept across the estimated tick.
+  localparam int TIE_FROM  = -40;
+  localparam int TIE_TO    = 16;
+  localparam int TIE_STEP  = 2;
+  localparam int TIE_INIT  = 256;
+  localparam int FILL_GAP  = 64;       // cycles after the first tick before the fill starts
+  localparam int SET_SLOTS = 512;
+
+  localparam logic [31:0] TIE_WALK   = 32'h0000_210C;   // CAND_LIMIT 12, MOVE_LIMIT 1, AGE_RATE 2
+  localparam logic [31:0] CHAIN_WALK = 32'h0000_2218;   // CAND_LIMIT 24, MOVE_LIMIT 2, AGE_RATE 2
+
+  logic [39:0] shadow[int];            // way * SET_SLOTS + index to the line placed there
+  int          cand_slot[$];
+  int          cand_depth[$];
+  bit          cand_skip[$];
+
+  function automatic int slot_of(logic [39:0] addr, int way);
+    return way * SET_SLOTS + int'(way_index(RESET_SEED[way], addr));
+  endfunction
+
+  function automatic string slot_name(int slot);
+    return $sformatf("way %0d index %0d", slot / SET_SLOTS, slot % SET_SLOTS);
+  endfunction
+
+  function automatic logic [39:0] line_for(int slot);
+    logic [27:0] tag = 28'(random32());
+    logic [8:0]  base = 9'(slot % SET_SLOTS) ^ way_hash(RESET_SEED[slot / SET_SLOTS], tag);
+    return {tag, base, SLICE_ID};
+  endfunction
+
+  // A line lands in its first free way, so its slots in the lower ways are
+  // filled first.
+  task automatic place(input int slot, input int depth);
+    logic [39:0] addr;
+    if (shadow.exists(slot)) begin
+      return;
+    end
+    if (depth > 4) begin
+      fail($sformatf("bench: could not place a line in %s", slot_name(slot)));
+      return;
+    end
+    addr = line_for(slot);
+    for (int lower = 0; lower < slot / SET_SLOTS; lower++) begin
+      place(slot_of(addr, lower), depth + 1);
+    end
+    shadow[slot] = addr;
+    send(addr, OP_READ_SHARED, 4'(below(16)));
+  endtask
+
+  // Breadth-first tree of interface section 4.3. A later candidate that
+  // repeats a first-level slot keeps its number but has no children.
+  function automatic void build_tree(logic [39:0] addr, int limit);
+    int level[$];
+    int next[$];
+    int further = 0;
+    cand_slot.delete();
+    cand_depth.delete();
+    cand_skip.delete();
+    for (int way = 0; way < 4; way++) begin
+      cand_slot.push_back(slot_of(addr, way));
+      cand_depth.push_back(1);
+      cand_skip.push_back(1'b0);
+      level.push_back(way);
+    end
+    while (level.size() > 0 && further < limit) begin
+      next.delete();
+      foreach (level[k]) begin
+        int parent = level[k];
+        if (cand_skip[parent] || !shadow.exists(cand_slot[parent])) begin
+          continue;
+        end
+        for (int way = 0; way < 4 && further < limit; way++) begin
+          int child;
+          if (way == cand_slot[parent] / SET_SLOTS) begin
+            continue;
+          end
+          child = slot_of(shadow[cand_slot[parent]], way);
+          cand_slot.push_back(child);
+          cand_depth.push_back(cand_depth[parent] + 1);
+          cand_skip.push_back(child == cand_slot[0] || child == cand_slot[1]
+                              || child == cand_slot[2] || child == cand_slot[3]);
+          next.push_back(cand_slot.size() - 1);
+          further++;
+        end
+      end
+      level = next;
+    end
+  endfunction
+
+  task automatic fill_tree(input logic [39:0] addr, input int limit);
+    for (int round = 0; round < 200; round++) begin
+      int open = -1;
+      build_tree(addr, limit);
+      foreach (cand_slot[i]) begin
+        if (open < 0 && !cand_skip[i] && !shadow.exists(cand_slot[i])) begin
+          open = i;
+        end
+      end
+      if (open < 0) begin
+        return;
+      end
+      place(cand_slot[open], 0);
+    end
+    fail("bench: the candidate tree did not fill");
+  endtask
+
+  function automatic int candidate_of(logic [39:0] addr);
+    foreach (cand_slot[i]) begin
+      if (!cand_skip[i] && shadow.exists(cand_slot[i]) && shadow[cand_slot[i]] == addr) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Relocation case of interface section 4.3: A sits in the new line's
+  // way-0 slot S, and B, whose way-0 slot is also S, sits in A's way-1 slot
+  // M. Candidate 4 is then M and candidate 16, B's way-0 slot, is S again.
+  task automatic place_chain(input logic [39:0] addr, output logic [39:0] line_a,
+                             output logic [39:0] line_b);
+    int          s = slot_of(addr, 0);
+    logic [27:0] step = 0;
+    line_a = line_for(s);
+    for (int k = 0; k < 100000; k++) begin
+      logic [27:0] tried = 28'(random32());
+      if (tried != 0 && way_hash(RESET_SEED[0], tried) == way_hash(RESET_SEED[1], tried)) begin
+        step = tried;
+        break;
+      end
+    end
+    line_b = {line_a[39:12] ^ step, line_a[11:3] ^ way_hash(RESET_SEED[0], step), SLICE_ID};
+    if (step == 0 || slot_of(line_b, 0) != s || slot_of(line_b, 1) != slot_of(line_a, 1)) begin
+      fail("bench: no line shares both its way-0 and way-1 slots with A");
+    end
+    shadow[s] = line_a;
+    send(line_a, OP_READ_SHARED, 4'd1);
+    shadow[slot_of(line_a, 1)] = line_b;
+    send(line_b, OP_READ_SHARED, 4'd2);
+  endtask
+
+  // One trial: fill after the first tick, insert offset cycles from the
+  // estimated second one, then look every line up once the victim is gone.
+  task automatic tie_trial(input int offset, input logic [31:0] walk, input bit chain, inout int missed);
+    logic [1:0]  status;
+    logic [39:0] addr;
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    logic [39:0] expected;
+    logic [39:0] looked[$];
+    Request      insert;
+    Request      probes[$];
+    int          ready;
+    int          period;
+    int          tick;
+    int          first_victim;
+    int          found;
+    int          limit = int'(walk[4:0]) < n_cand ? int'(walk[4:0]) : n_cand;
+
+    core_reset(16);
+    strict_snoops = 1'b0;
+    shadow.delete();
+    while (req_ready !== 1'b1) begin
+      @(negedge core_clk);
+    end
+    ready  = cycle;
+    period = 256 << walk[14:12];
+    ring_write(REG_WALK, walk, status);
+    if (status != RING_OK) begin
+      fail($sformatf("WALK write of %08h answered status %0d", walk, status));
+    end
+    agent_delay = 16;
+    while (cycle < ready - TIE_INIT + period + FILL_GAP) begin
+      @(negedge core_clk);
+    end
+
+    // lines of the tree, all in one interval
+    addr = fresh_line();
+    if (chain) begin
+      place_chain(addr, line_a, line_b);
+    end
+    fill_tree(addr, limit);
+    settle(2000);
+    tick = ready - TIE_INIT + 2 * period;
+    if (cycle > tick + TIE_FROM - 8) begin
+      fail($sformatf("bench: the fill ended at cycle %0d, into the tick expected at %0d", cycle, tick));
+    end
+    if (evictions != evictions_base) begin
+      fail("bench: an insert of the fill walked and evicted");
+    end
+    expected = shadow[cand_slot[0]];
+    if (chain && (cand_slot[4] != slot_of(line_a, 1) || cand_slot[16] != cand_slot[0] || !cand_skip[16])) begin
+      fail("bench: candidate 16 does not repeat the new line's way-0 slot");
+    end
+
+    // the insert near the tick
+    first_victim = next_victim_id;
+    insert = make_request(addr, OP_READ_SHARED, 4'd5, 2'(below(4)));
+    insert.issue   = tick + offset;
+    insert.late_ok = 1'b1;
+    request_queue.push_back(insert);
+    settle(4000);
+    drain(4000);
+
+    found = 0;
+    for (int id = first_victim; id < next_victim_id; id++) begin
+      found++;
+      if (victims[id].addr != expected) begin
+        int position = candidate_of(victims[id].addr);
+        missed++;
+        fail($sformatf("insert %010h at tick %0d%+0d evicted %010h, candidate %0d (%s), expected candidate 0 (%010h): equal ages must tie to the earliest",
+                       addr, tick, offset, victims[id].addr, position,
+                       position < 0 ? "not in the tree" : slot_name(cand_slot[position]), expected));
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("insert %010h at tick %0d%+0d made %0d victims, 1 expected", addr, tick, offset, found));
+    end
+    if (insert.status != ST_MISS) begin
+      fail($sformatf("insert %010h answered %s", addr, status_name(insert.status)));
+    end
+
+    // every line once more: the new line and the rest hit, the victim misses
+    looked.push_back(addr);
+    foreach (shadow[slot]) begin
+      looked.push_back(shadow[slot]);
+    end
+    foreach (looked[k]) begin
+      Request probe = make_request(looked[k], OP_LOOKUP, 4'(below(16)), 2'(below(4)));
+      request_queue.push_back(probe);
+      probes.push_back(probe);
+    end
+    settle(4000);
+    foreach (probes[k]) begin
+      if (probes[k].addr == addr && probes[k].status != ST_SHARED) begin
+        fail($sformatf("new line %010h inserted at tick %0d%+0d is lost: LOOKUP answered %s",
+                       addr, tick, offset, status_name(probes[k].status)));
+      end else if (probes[k].addr == expected && probes[k].status != ST_MISS) begin
+        fail($sformatf("line %010h of candidate 0 is still tracked after the insert at tick %0d%+0d: LOOKUP answered %s",
+                       expected, tick, offset, status_name(probes[k].status)));
+      end else if (chain && probes[k].addr == line_b && probes[k].status != ST_SHARED) begin
+        fail($sformatf("line %010h of candidate 4 left its slot at tick %0d%+0d: LOOKUP answered %s",
+                       line_b, tick, offset, status_name(probes[k].status)));
+      end
+    end
+    drain(4000);
+  endtask
+
+  task automatic run_tie(input logic [31:0] walk, input bit chain);
+    int missed = 0;
+    int trials = 0;
+    if (chain && n_cand <= 12) begin
+      fail($sformatf("a walk tree with a third level needs N_CAND above 12, the slice has %0d", n_cand));
+      return;
+    end
+    for (int offset = TIE_FROM; offset <= TIE_TO; offset += TIE_STEP) begin
+      tie_trial(offset, walk, chain, missed);
+      trials++;
+    end
+    $display("%s: %0d of %0d inserts around an age tick evicted a later candidate",
+             chain ? "chain_repeat" : "tie_tick", missed, trials);
+  endtask
+
+  // ==========================================================================
+  // RETRY beside a walk that waits for the victim buffer
+  // ==========================================================================
+
+  // With CAND_LIMIT 0 and MOVE_LIMIT 0 an insert into a full set evicts at
+  // once. Sixteen victims whose completions are held fill the buffer, so the
+  // walk of X waits until the bench lets the completions go.
+  localparam int RETRY_SETS  = 8;
+  localparam int RETRY_BOUND = 16;     // accepting edge to response edge beside a waiting walk
+  localparam int RETRY_HOLD  = 300;
+  localparam int RETRY_FREE  = 64;     // first completion to the waiting insert's response
+
+  task automatic run_retry_walk();
+    logic [39:0] line;
+    Request      walker;
+    Request      retry;
+    Request      reserved;
+    Request      hits[$];
+    int          start;
+    int          port;
+    int          released;
+    int          stale_base;
+
+    core_reset(16);
+    strict_snoops = 1'b0;
+    stale_base = stale_sent;
+    evict_setup(0, RETRY_SETS);
+    agent_delay = 1000000;
+    evict_lines(16, 0, RETRY_SETS);
+    settle(4000);
+    for (int waited = 0; waited < 400 && open_victims() < 16; waited++) begin
+      @(negedge core_clk);
+    end
+    if (open_victims() != 16) begin
+      fail($sformatf("bench: %0d victims open, 16 wanted to fill the buffer", open_victims()));
+      return;
+    end
+
+    line   = set_line(below(RETRY_SETS));
+    port   = below(4);
+    start  = cycle + 4;
+    walker = make_request(line, OP_READ_OWN, 4'(below(16)), 2'(port));
+    walker.issue = start;
+    walker.late_ok = 1'b1;
+    request_queue.push_back(walker);
+    retry = make_request(line, OP_LOOKUP, 4'(below(16)), 2'(port));
+    retry.issue = start + 40;
+    retry.late_ok = 1'b1;
+    request_queue.push_back(retry);
+    reserved = make_request(line, 3'd5 + 3'(below(3)), 4'(below(16)), 2'(port));
+    reserved.issue = start + 41;
+    reserved.late_ok = 1'b1;
+    request_queue.push_back(reserved);
+    for (int k = 0; k < 6; k++) begin
+      Request hit = make_request(present_list[below(present_list.size())], OP_LOOKUP, 4'(below(16)),
+                                 2'(below(4)));
+      hit.issue   = start + 42 + k;
+      hit.late_ok = 1'b1;
+      request_queue.push_back(hit);
+      hits.push_back(hit);
+    end
+    while (cycle < start + RETRY_HOLD) begin
+      @(negedge core_clk);
+    end
+
+    // while the walk waits
+    if (!retry.responded || retry.status != ST_RETRY || retry.rsp_cycle - retry.accept > RETRY_BOUND) begin
+      fail($sformatf("LOOKUP of %010h beside its waiting insert: %s %0d cycles after it was taken, expected RETRY within %0d",
+                     line, retry.responded ? status_name(retry.status) : "no response",
+                     retry.responded ? retry.rsp_cycle - retry.accept : cycle - retry.accept, RETRY_BOUND));
+    end
+    foreach (hits[k]) begin
+      if (!hits[k].responded || hits[k].rsp_cycle - hits[k].accept > RETRY_BOUND) begin
+        fail($sformatf("LOOKUP of resident line %010h held behind a waiting walk: %s after %0d cycles, at most %0d",
+                       hits[k].addr, hits[k].responded ? "answered" : "no response",
+                       hits[k].responded ? hits[k].rsp_cycle - hits[k].accept : cycle - hits[k].accept,
+                       RETRY_BOUND));
+      end
+    end
+    if (walker.responded) begin
+      fail($sformatf("READ_OWN %010h answered %s while the victim buffer was full",
+                     line, status_name(walker.status)));
+    end
+    if (reserved.responded) begin
+      fail($sformatf("reserved opcode to %010h answered before the waiting insert of the same line and port",
+                     line));
+    end
+
+    // completions free the buffer
+    released = cycle;
+    foreach (completions[i]) begin
+      completions[i].due = cycle;
+    end
+    agent_delay = 16;
+    settle(4000);
+    if (!walker.responded || walker.status != ST_MISS || walker.rsp_cycle - released > RETRY_FREE) begin
+      fail($sformatf("READ_OWN %010h: %s %0d cycles after the completions were let go, expected MISS within %0d",
+                     line, walker.responded ? status_name(walker.status) : "no response",
+                     (walker.responded ? walker.rsp_cycle : cycle) - released, RETRY_FREE));
+    end
+    if (!reserved.responded || reserved.status != ST_ERROR || reserved.rsp_cycle < walker.rsp_cycle) begin
+      fail($sformatf("reserved opcode to %010h: %s at cycle %0d, expected ERROR after the insert's response at cycle %0d",
+                     line, reserved.responded ? status_name(reserved.status) : "no response",
+                     reserved.rsp_cycle, walker.rsp_cycle));
+    end
+    $display("retry_walk: RETRY after %0d cycles, lookups after at most %0d, insert answered %0d cycles after the completions",
+             retry.rsp_cycle - retry.accept, max_wait(hits), walker.rsp_cycle - released);
+    drain(20000);
+    check_counters(stale_sent - stale_base, 0);
+  endtask
+
+  function automatic int max_wait(Request requests[$]);
+    int most = 0;
+    foreach (requests[k]) begin
+      if (requests[k].responded && requests[k].rsp_cycle - requests[k].accept > most) begin
+        most = requests[k].rsp_cycle - requests[k].accept;
+      end
+    end
+    return most;
+  endfunction
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2417,6 +2816,9 @@ module qsf_slice_tb;
       "evict_edge":     run_evict_edge();
       "evict_resets":   run_evict_resets();
       "evict_saturate": run_evict_saturate();
+      "tie_tick":       run_tie(TIE_WALK, 1'b0);
+      "chain_repeat":   run_tie(CHAIN_WALK, 1'b1);
+      "retry_walk":     run_retry_walk();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2493,7 +2895,7 @@ module qsf_slice_tb;
         minimum = 200;
         run_held_reset();
       end
-      "evict_edge", "evict_resets", "evict_saturate": begin
+      "evict_edge", "evict_resets", "evict_saturate", "tie_tick", "chain_repeat", "retry_walk": begin
         minimum = 20;
         run_then(test_name);
       end
