@@ -65,9 +65,9 @@
    "+test=collide +then=engine_race",
    "+test=walk_race +then=held_reset",
    "+test=backpressure +then=evict_edge",
-   "+test=ecc_ring",
+   "+test=ecc_ring +then=tie_tick",
    "+test=resets +then=evict_resets",
-   "+test=core_alone",
+   "+test=core_alone +then=retry_walk",
    "+test=ring_alone +then=evict_saturate",
    "+test=random +seed=1",
    "+test=random +seed=2"
