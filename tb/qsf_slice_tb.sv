@@ -2622,13 +2622,13 @@ module qsf_slice_tb;
       if (victims[id].addr != expected) begin
         int position = candidate_of(victims[id].addr);
         missed++;
-        fail($sformatf("insert %010h at tick %0d%+0d evicted %010h, candidate %0d (%s), expected candidate 0 (%010h): equal ages must tie to the earliest",
+        fail($sformatf("insert %010h at tick %0d offset %0d evicted %010h, candidate %0d (%s), expected candidate 0 (%010h): equal ages must tie to the earliest",
                        addr, tick, offset, victims[id].addr, position,
                        position < 0 ? "not in the tree" : slot_name(cand_slot[position]), expected));
       end
     end
     if (found != 1) begin
-      fail($sformatf("insert %010h at tick %0d%+0d made %0d victims, 1 expected", addr, tick, offset, found));
+      fail($sformatf("insert %010h at tick %0d offset %0d made %0d victims, 1 expected", addr, tick, offset, found));
     end
     if (insert.status != ST_MISS) begin
       fail($sformatf("insert %010h answered %s", addr, status_name(insert.status)));
@@ -2647,13 +2647,13 @@ module qsf_slice_tb;
     settle(4000);
     foreach (probes[k]) begin
       if (probes[k].addr == addr && probes[k].status != ST_SHARED) begin
-        fail($sformatf("new line %010h inserted at tick %0d%+0d is lost: LOOKUP answered %s",
+        fail($sformatf("new line %010h inserted at tick %0d offset %0d is lost: LOOKUP answered %s",
                        addr, tick, offset, status_name(probes[k].status)));
       end else if (probes[k].addr == expected && probes[k].status != ST_MISS) begin
-        fail($sformatf("line %010h of candidate 0 is still tracked after the insert at tick %0d%+0d: LOOKUP answered %s",
+        fail($sformatf("line %010h of candidate 0 is still tracked after the insert at tick %0d offset %0d: LOOKUP answered %s",
                        expected, tick, offset, status_name(probes[k].status)));
       end else if (chain && probes[k].addr == line_b && probes[k].status != ST_SHARED) begin
-        fail($sformatf("line %010h of candidate 4 left its slot at tick %0d%+0d: LOOKUP answered %s",
+        fail($sformatf("line %010h of candidate 4 left its slot at tick %0d offset %0d: LOOKUP answered %s",
                        line_b, tick, offset, status_name(probes[k].status)));
       end
     end
