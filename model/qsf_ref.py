@@ -165,6 +165,7 @@ def ecc_decode(word):
 class Variant:
     """Implementation timing that the interface does not fix."""
     tick_phase: int = 0         # cycles the age tick lags a multiple of its period
+    start_latency: int = 3      # issue of an insert to its first-level distances (S3)
     decide_latency: int = 8     # issue of an insert to its walk decision
     snoop_latency: int = 4      # decision to the first snoop
     free_latency: int = 2       # last completion to the buffer entry freeing
@@ -227,6 +228,7 @@ class Slice:
         self.ticks = 0
         self.victims = []
         self.waiting = None
+        self.held = []
         self.last_kind = None
         self.agent_delay = 64
         self.cmp_plan = []
@@ -428,8 +430,17 @@ class Slice:
 
     def request(self, cycle, op, addr, host, tag, port=0):
         self.advance(cycle)
+        walking = self.waiting
         status, sharers = self._request(op, addr, host, tag, port)
-        if status is not None:
+        if status is None:
+            return status, sharers
+        # A RETRY may pass the waiting insert's response. Any other response
+        # to that line on its port leaves after it, and other lines are not
+        # held.
+        if (status != RETRY and walking is not None and self.waiting is walking
+                and walking.addr == addr and walking.port == port):
+            self.held.append(("rsp", tag, port, status, sharers))
+        else:
             self.events.append(("rsp", tag, port, status, sharers))
         return status, sharers
 
@@ -510,7 +521,8 @@ class Slice:
                 self.last_kind = "fill"
                 self._place_new(walk, slot, self.ticks)
                 return MISS, 0
-        return self._walk(walk, self.now + self.variant.decide_latency)
+        return self._walk(walk, self.now + self.variant.decide_latency,
+                          self.ticks_at(self.now + self.variant.start_latency))
 
     def _place_new(self, walk, slot, ticks):
         state = SHARED_STATE if walk.op == READ_SHARED else OWNED_STATE
@@ -518,6 +530,14 @@ class Slice:
 
     def ticks_at(self, cycle):
         return self.ticks + self.tick_cycles(self.now, cycle)
+
+    @staticmethod
+    def skipped(tree, position):
+        """A deeper candidate that repeats one of the new line's first-level
+        slots keeps its number but is neither free slot, victim nor parent,
+        so no chain names one slot twice."""
+        slot, depth, _ = tree[position]
+        return depth > 1 and slot in [tree[k][0] for k in range(4)]
 
     def candidates(self, addr):
         """Breadth-first candidate tree: (slot, depth, parent position)."""
@@ -527,6 +547,8 @@ class Slice:
         while level and further < self.cand_limit:
             next_level = []
             for parent in level:
+                if self.skipped(tree, parent):
+                    continue
                 slot = tree[parent][0]
                 valid, bad, fields = self.read(slot, count=False)
                 if not valid:
@@ -547,7 +569,7 @@ class Slice:
         ticks = self.ticks if ticks is None else ticks
         tree = self.candidates(addr)
         usable = [i for i, (slot, depth, _) in enumerate(tree)
-                  if depth - 1 <= self.move_limit]
+                  if depth - 1 <= self.move_limit and not self.skipped(tree, i)]
         for i in usable:
             valid, bad, _ = self.read(tree[i][0], count=False)
             if not valid and not bad:
@@ -565,13 +587,22 @@ class Slice:
         return "evict", tree, best
 
     def distance(self, slot, ticks=None):
+        """Age distance at counter value ticks. The ageing sweep keeps every
+        stored distance below 192, so the unbounded tick count stands in for
+        (counter - age) mod 256, and an entry stamped after ticks is at 0."""
         ticks = self.ticks if ticks is None else ticks
-        return min(ticks - self.touch[slot], 128)
+        gap = ticks - self.touch[slot]
+        if gap < 0:
+            return 0
+        return min(gap, 128)
 
-    def _walk(self, walk, decision):
-        ticks = self.ticks_at(decision)
+    def _walk(self, walk, decision, ticks):
+        """Every candidate of one decision is compared at ticks, the counter
+        when the insert's first-level distances were taken in S3."""
         kind, tree, target = self.plan_walk(walk.addr, ticks)
-        for slot, _, _ in tree[4:]:
+        for i, (slot, _, _) in enumerate(tree):
+            if i < 4 or self.skipped(tree, i):
+                continue
             if self.slot_is_bad(slot):
                 self.note("walk read a word with an error")
             self.read(slot)
@@ -580,7 +611,7 @@ class Slice:
             self.waiting = walk
             return None, None
         self.last_kind = "evict" if kind == "evict" else "walk"
-        self._chain(walk, tree, target, kind == "evict", decision, ticks)
+        self._chain(walk, tree, target, kind == "evict", decision, self.ticks_at(decision))
         return MISS, 0
 
     def _chain(self, walk, tree, target, victim, decision, ticks):
@@ -608,6 +639,8 @@ class Slice:
         status, sharers = self._insert_again(walk)
         if status is not None:
             self._respond(walk.tag, walk.port, status, sharers)
+            self.events.extend(self.held)
+            self.held = []
 
     def _insert_again(self, walk):
         first = self.slots_of(walk.addr)
@@ -618,7 +651,9 @@ class Slice:
             if not valid and not bad:
                 self._place_new(walk, slot, self.ticks_at(self.now + self.variant.decide_latency))
                 return MISS, 0
-        return self._walk(walk, self.now + self.variant.decide_latency)
+        # The first-level words are taken again, and the counter with them.
+        return self._walk(walk, self.now + self.variant.decide_latency,
+                          self.ticks_at(self.now + self.variant.start_latency))
 
     # ------------------------------------------------------------------
     # completions

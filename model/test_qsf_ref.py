@@ -336,6 +336,121 @@ def test_vector_tags_leave_the_burst_tags_free():
     assert max(tags) == gen_cases.BURST_TAGS - 1
 
 
+# ============================================================================
+# One counter value per decision and no slot twice in a tree
+# ============================================================================
+
+def put(m, slot, rng, touch=0, tag=None):
+    tag = rng.getrandbits(28) if tag is None else tag
+    m.write(slot, tag, 1 << rng.randrange(16), ref.SHARED_STATE, touch)
+    return m.entry_address(slot, tag)
+
+
+def fill_candidates(m, line, rng, touch=0, leave=()):
+    for _ in range(8):
+        for slot, _, _ in m.candidates(line):
+            if slot not in leave and not m.read(slot, count=False)[0]:
+                put(m, slot, rng, touch)
+
+
+def test_walk_compares_at_the_counter_of_its_first_level_reads():
+    # A tick falls between S3 (issue + 3) and the decision (issue + 8).
+    # At S3 candidate 4 is one tick older than candidate 0 and wins; a tick
+    # later both saturate at 128 and the tie would go to candidate 0.
+    rng = random.Random(31)
+    m = ref.Slice(SLICE, n_cand=N_CAND)
+    m.age_rate, m.move_limit, m.cand_limit = 0, 1, N_CAND
+    line = fresh(rng)
+    fill_candidates(m, line, rng, touch=200)
+    tree = m.candidates(line)
+    m.touch[tree[0][0]] = 200 - 127
+    m.touch[tree[4][0]] = 200 - 128
+    older = m.entry_address(tree[4][0], m.read(tree[4][0], count=False)[2][0])
+    first = m.entry_address(tree[0][0], m.read(tree[0][0], count=False)[2][0])
+    issue = 201 * 256 - 5
+    assert m.ticks_at(issue + 3) == 200 and m.ticks_at(issue + 8) == 201
+    before = len(m.events)
+    assert m.request(issue, ref.READ_SHARED, line, 5, 1) == (ref.MISS, 0)
+    snooped = {e[2] for e in m.events[before:] if e[0] == "snp"}
+    assert snooped == {older}, "victim %s, expected candidate 4 %010x" % (snooped, older)
+    assert m.find(line) == tree[0][0]
+    assert m.find(first) == tree[4][0]
+    assert m.check() > 0
+
+
+def test_entry_stamped_after_the_decision_counter_is_at_distance_0():
+    rng = random.Random(32)
+    m = ref.Slice(SLICE)
+    slot = (2, 17)
+    put(m, slot, rng, touch=41)
+    assert m.distance(slot, 40) == 0
+    assert m.distance(slot, 41) == 0
+    assert m.distance(slot, 300) == 128
+
+
+def test_candidate_repeating_a_first_level_slot_has_no_children():
+    # A sits in the new line's way-0 slot and shares its way-1 slot, so
+    # candidate 4 repeats candidate 1. Skipped, it gives no children, and the
+    # third level reaches the children of candidate 8, one of them free.
+    rng = random.Random(33)
+    m = ref.Slice(SLICE, n_cand=24)
+    m.cand_limit, m.move_limit = 24, 2
+    line = fresh(rng)
+    tag_n = ref.split_address(line)[0]
+    step = next(t for t in iter(lambda: rng.getrandbits(28), None)
+                if t and ref.way_hash(m.seeds[0], t) == ref.way_hash(m.seeds[1], t))
+    slots = m.slots_of(line)
+    a = put(m, slots[0], rng, tag=tag_n ^ step)
+    assert m.slots_of(a)[1] == slots[1]
+    for slot in slots[1:]:
+        put(m, slot, rng)
+    for slot, depth, _ in m.candidates(line):
+        if depth == 2 and not m.read(slot, count=False)[0]:
+            put(m, slot, rng)
+    tree = m.candidates(line)
+    assert tree[4][0] == slots[1]
+    target = next((i for i, (_, depth, parent) in enumerate(tree) if depth == 3 and parent == 8), None)
+    assert target is not None, "candidate 8 has no child within CAND_LIMIT"
+    free = tree[target][0]
+    assert free not in [slot for slot, _, _ in tree[:target]]
+    for _ in range(4):
+        for slot, _, _ in m.candidates(line):
+            if slot != free and not m.read(slot, count=False)[0]:
+                put(m, slot, rng)
+    before = len(m.events)
+    assert m.request(10, ref.READ_SHARED, line, 5, 1) == (ref.MISS, 0)
+    assert not [e for e in m.events[before:] if e[0] == "snp"], "walk evicted beside a free slot"
+    assert m.last_kind == "walk", m.last_kind
+    assert m.find(line) == tree[tree[8][2]][0]
+    assert m.read(free, count=False)[0]
+    assert m.check() > 0
+
+
+def test_error_to_a_waiting_line_follows_its_response():
+    b = gen_cases.Builder(34, SLICE, N_CAND)
+    m = b.model
+    b.ring(True, ref.REG_WALK, gen_cases.walk_word(0, 0, 7))
+    m.set_agent(delay=5000)
+    lines = []
+    for _ in range(17):
+        line = b.fresh_line()
+        for slot in m.slots_of(line):
+            b.occupy(slot)
+        lines.append(line)
+    cycle = b.cycle + 100
+    for k, line in enumerate(lines[:16]):
+        m.request(cycle + 20 * k, ref.READ_SHARED, line, 1, 100 + k, port=0)
+    cycle += 400
+    walker = lines[16]
+    before = len(m.events)
+    assert m.request(cycle, ref.READ_OWN, walker, 2, 200, port=1) == (None, None)
+    assert m.request(cycle + 40, ref.LOOKUP, walker, 3, 201, port=1) == (ref.RETRY, 0)
+    assert m.request(cycle + 41, 5, walker, 3, 202, port=1) == (ref.ERROR, 0)
+    m.advance(cycle + 6000)
+    order = [e[1] for e in m.events[before:] if e[0] == "rsp"]
+    assert order == [201, 200, 202], order
+
+
 if __name__ == "__main__":
     names = [name for name in sorted(globals()) if name.startswith("test_")]
     failed = 0
