@@ -621,6 +621,69 @@ The ``core_alone`` run needs a simulator that starts every register at a
 value. In the four-state simulator its station's ring side stays X, its
 first access gets no reply, and the run fails.
 
+1.9 Age ties, repeated slots and waiting walks
+----------------------------------------------
+
+Three tests check the rules of interface specification sections 2.1, 4.3
+and 4.4 at the ports. The tie tests build the new line's candidate tree with
+the reset seeds, placing each line by an insert into a free slot while the
+bench keeps its own copy of the slots, so the tree and the expected victim
+are known. Every tree line is placed inside one interval of the age counter,
+so all candidates are equally old and candidate 0 must be evicted with no
+move. The insert is swept across the second tick after a core reset, whose
+cycle is estimated from the rise of ``req_ready`` (the counter starts with
+the 256-cycle init sweep). Each trial starts from its own core reset.
+
+Table 1-7 lists the tests. They are selected by ``+test=NAME`` or
+``+then=NAME``.
+
+.. table:: Table 1-7. Tie and retry tests
+
+   ================  ======================================================  ======================================================
+   test              drives                                                  checks
+   ================  ======================================================  ======================================================
+   ``tie_tick``      ``WALK`` with ``CAND_LIMIT`` 12, ``MOVE_LIMIT`` 1 and   one victim, the line in candidate 0; the new line hits
+                     ``AGE_RATE`` 2; a full tree (12 candidates at           afterwards, the victim misses and every other tree
+                     ``N_CAND`` 8); ``READ_SHARED`` from host 5 at 29        line still hits
+                     offsets, -40 to +16 cycles in steps of 2, from the
+                     estimated tick
+   ``chain_repeat``  ``WALK`` 24, 2, 2; line A in the new line's way-0 slot  as ``tie_tick``, and B stays in its slot. Candidate 16
+                     S, line B with way-0 slot S in A's way-1 slot, the      repeats S, which the bench confirms before the insert.
+                     rest of the 28 candidates filled; the same sweep        Needs ``N_CAND`` above 12
+   ``retry_walk``    zero seeds, ``WALK`` 0, 0, 7; 16 evictions with         ``RETRY`` and the six hits within 16 cycles of their
+                     completions held; ``READ_OWN`` X into a full set,       acceptance while the walk waits; no response to X or
+                     ``LOOKUP`` X 40 cycles later and a reserved opcode to   to the reserved opcode before the completions;
+                     X on the same port, then six lookups of resident        ``MISS`` for X within 64 cycles of them, and ``ERROR``
+                     lines; the completions are let go 300 cycles after X    after X's response
+   ================  ======================================================  ======================================================
+
+The scoreboard's order check lets a ``RETRY`` pass an unanswered
+``READ_SHARED`` or ``READ_OWN`` of the same line and port, because a
+``RETRY`` is only given to a request that meets a walking insert. Every
+other response must still keep request order per line and port.
+
+``tie_tick`` runs after ``ecc_ring`` and ``retry_walk`` after
+``core_alone`` in the sign-off bench list, at ``N_CAND`` 8. ``make
+bench-wide`` builds the bench with the slice at ``N_CAND`` 24 (the bench
+passes the size only when ``QSF_SLICE_N_CAND`` is defined) and runs all
+three tests, failing on any error.
+
+On the RTL of commit b26a088 every test fails. ``tie_tick`` evicts
+candidates 4, 7 or 10 at offsets -12 to -6, ``chain_repeat`` loses the new
+line at offset -14 (candidate 16 is taken and A stays tracked) and evicts a
+later candidate at five other offsets, and in ``retry_walk`` the ``RETRY``
+and the hits wait about 260 cycles, until the completions.
+
+The tests leave some points unchecked. The counter value that a decision
+uses is seen only through ties of equal ages, so a walk that takes its
+counter one tick late but compares every candidate at that value passes. A
+walk that restarts is not driven across a tick. The repeated-slot rule is
+driven only through the case of candidate 16, and a repeated second-level
+candidate is covered by the model alone. The tick estimate assumes that the
+counter and the init sweep start together, and the sweep of 56 cycles
+allows for some error in it. Which walk stage reads which candidate is not
+seen, so the offsets that fail depend on the RTL.
+
 2 Top testbench
 ===============
 
