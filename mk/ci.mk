@@ -15,7 +15,7 @@ CI_TOP_CHECKS ?= lock,design,bench,coverage
 # Function: lock, design, bench, mutants and coverage at both levels
 # ----------------------------------------------------------------------------
 
-ci-function: ci-function-slice ci-function-top ci-model-tests
+ci-function: ci-function-slice ci-function-top ci-model-tests bench-wide
 
 ci-model-tests:
 	python3 model/test_qsf_ref.py

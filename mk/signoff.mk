@@ -20,7 +20,7 @@ SIGNOFF_LOGS       := $(BUILD)/signoff_logs
 # goes after the top's run; the rest go beside it.
 OWN_CHECKS_BESIDE  := check-floorplan check-top-floorplan scan-shift-slice scan-shift-top \
                       reset-x-rtl reset-x-netlist latency-netlist check-top-views-cases \
-                      check-slice-views-cases slvt-share
+                      check-slice-views-cases slvt-share bench-wide
 OWN_CHECKS_AFTER   := flat-timing
 OWN_CHECKS         := $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 
