@@ -3,11 +3,14 @@
 // ============================================================================
 
 module qsf_bank_read #(
-  parameter int EW = 2
+  parameter int WALKS = 3,
+  parameter int EW    = 2
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
-  input  logic [7:0]           counter,
+
+  // counter value at which each walk takes its distances
+  input  logic [WALKS-1:0][7:0] walk_counter,
 
   // read issued on this edge, and its owner
   input  logic [7:0][1:0]      issue_kind,
@@ -101,15 +104,18 @@ module qsf_bank_read #(
     end
   end
 
+  // Each word's distance is taken at its walk's own counter value, so that
+  // words read before and after a tick of the counter compare alike. The
+  // value is selected from flops while the word is still being decoded.
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 8; b++) begin
       logic [7:0] age_gap;
-      age_gap        = counter - word_data[b][10:3];
+      age_gap        = walk_counter[data_engine[b]] - word_data[b][10:3];
       walk_engine[b] <= data_engine[b];
       walk_cand[b]   <= data_cand[b];
       walk_data[b]   <= word_data[b];
       walk_uncorr[b] <= word_uncorr[b];
-      walk_dist[b]   <= age_gap[7] ? 8'd128 : age_gap;
+      walk_dist[b]   <= (age_gap[7:6] == 2'b11) ? 8'd0 : age_gap[7] ? 8'd128 : age_gap;
     end
   end
 

@@ -201,6 +201,7 @@ module qsf_slice #(
 
   logic [WALKS-1:0]           walk_busy;
   logic [WALKS-1:0][39:0]     pending_line;
+  logic [WALKS-1:0][7:0]      dist_counter;
   logic                       walk_hold;
   logic                       claim;
   logic                       walk_active;
@@ -378,11 +379,12 @@ module qsf_slice #(
   );
 
   qsf_bank_read #(
-    .EW (EW)
+    .WALKS (WALKS),
+    .EW    (EW)
   ) u_bank_read (
     .core_clk       (core_clk),
     .core_rst_n     (rst_n),
-    .counter        (counter),
+    .walk_counter   (dist_counter),
     .issue_kind     (issue_kind),
     .issue_engine   (issue_engine),
     .issue_cand     (issue_cand),
@@ -426,6 +428,7 @@ module qsf_slice #(
     .active         (walk_active),
     .pending_line   (pending_line),
     .hold           (walk_hold),
+    .dist_counter   (dist_counter),
     .offer_valid    (offer_valid),
     .offer_bank     (offer_bank),
     .offer_row      (offer_row),

@@ -136,10 +136,12 @@ module qsf_slice_pipe #(
     logic [7:0]        match;
   } late_op_t;
 
+  // A gap of 192 or more belongs to an entry stamped after the walk's
+  // counter value, and counts as the youngest.
   function automatic logic [7:0] distance(logic [7:0] now, logic [7:0] age);
     logic [7:0] gap;
     gap = now - age;
-    return gap[7] ? 8'd128 : gap;
+    return (gap[7:6] == 2'b11) ? 8'd0 : gap[7] ? 8'd128 : gap;
   endfunction
 
   function automatic logic is_alloc(logic [2:0] opcode);

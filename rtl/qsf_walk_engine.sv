@@ -26,6 +26,7 @@ module qsf_walk_engine #(
   output logic                 busy,
   output logic [39:0]          line,
   output logic [1:0]           restarts,
+  output logic [7:0]           dist_counter,
 
   // reads
   output logic [3:0]           offer_valid,
@@ -150,6 +151,7 @@ module qsf_walk_engine #(
   logic [NC-1:0][8:0]    idx;
   logic [NC-1:0]         occupied;
   logic [NC-1:0]         uncorr;
+  logic [NC-1:0]         repeated;
   logic [NPT-1:0][56:0]  pdata;
   logic [NPT-1:0][8:0]   pbase;
   logic [NPT-1:0]        hashed;
@@ -327,7 +329,7 @@ module qsf_walk_engine #(
       parent_off = dead[parent_of(k)] ||
                    (status[parent_of(k)] == DONE && (!occupied[parent_of(k)] || uncorr[parent_of(k)]));
       stop       = (level_of(k) == 2) ? l1_free : any_free;
-      dead[k]    = unread & (over_limit | parent_off | stop);
+      dead[k]    = unread & (over_limit | parent_off | stop | repeated[k]);
     end
   end
 
@@ -370,6 +372,17 @@ module qsf_walk_engine #(
 
   assign result = hash_valid & ~draining;
   assign job_k  = victim_k;
+
+  // A child on one of the new line's own first-level slots would let a
+  // chain write that slot twice, so it is dropped unread. It keeps its
+  // number and its place under the candidate limit.
+  logic [3:0] child_repeat;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      child_repeat[w] = (hash_child_idx[w] == l1_idx[w]);
+    end
+  end
 
   always_comb begin
     job_valid  = 1'b0;
@@ -425,7 +438,7 @@ module qsf_walk_engine #(
     offer_row   = '0;
     offer_cand  = '0;
     for (int k = NC - 1; k >= 0; k--) begin
-      if (busy && !draining && status[k] == NEED) begin
+      if (busy && !draining && status[k] == NEED && !repeated[k]) begin
         offer_valid[way_of(k)] = 1'b1;
         offer_bank[way_of(k)]  = slot[k][0];
         offer_row[way_of(k)]   = slot[k][8:1];
@@ -480,6 +493,7 @@ module qsf_walk_engine #(
       start_pending  <= 1'b0;
       status         <= '0;
       hashed         <= '0;
+      repeated       <= '0;
       step_valid     <= 1'b0;
       victim_asked   <= 1'b0;
       free_found     <= 1'b0;
@@ -491,6 +505,7 @@ module qsf_walk_engine #(
       start_pending  <= 1'b1;
       status         <= '0;
       hashed         <= '0;
+      repeated       <= '0;
       step_valid     <= 1'b0;
       victim_asked   <= 1'b0;
       free_found     <= 1'b0;
@@ -507,6 +522,7 @@ module qsf_walk_engine #(
       start_pending  <= 1'b0;
       status         <= '0;
       hashed         <= '0;
+      repeated       <= '0;
       step_valid     <= 1'b0;
       victim_asked   <= 1'b0;
       free_found     <= 1'b0;
@@ -554,6 +570,9 @@ module qsf_walk_engine #(
       end
       if (result && !hash_victim) begin
         for (int k = 4; k < NC; k++) begin
+          if (parent_of(k) == int'(hash_parent)) begin
+            repeated[k] <= child_repeat[way_of(k)];
+          end
           if (parent_of(k) == int'(hash_parent) && status[k] == IDLE && in_limits[k]) begin
             status[k] <= NEED;
           end
@@ -587,6 +606,15 @@ module qsf_walk_engine #(
       port    <= start_port;
       l1_idx  <= start_idx;
       l1_dist <= start_dist;
+    end
+
+    // Every distance of one pass is taken at one counter value: the one S3
+    // used for the first-level words, or the one current when a restart
+    // clears the pass, since the first level is then read again.
+    if (load && !busy) begin
+      dist_counter <= counter;
+    end else if (restart_pending) begin
+      dist_counter <= counter;
     end
     for (int k = 0; k < 4; k++) begin
       if (load && !busy) begin

@@ -33,6 +33,7 @@ module qsf_walker #(
   output logic                          active,
   output logic [WALKS-1:0][39:0]        pending_line,
   output logic                          hold,
+  output logic [WALKS-1:0][7:0]         dist_counter,
 
   // reads
   output logic [WALKS-1:0][3:0]         offer_valid,
@@ -164,6 +165,7 @@ module qsf_walker #(
       .busy           (e_busy[e]),
       .line           (pending_line[e]),
       .restarts       (restarts[e]),
+      .dist_counter   (dist_counter[e]),
       .offer_valid    (offer_valid[e]),
       .offer_bank     (offer_bank[e]),
       .offer_row      (offer_row[e]),
