@@ -261,6 +261,7 @@ module qsf_slice #(
   logic                       rsp_slot;
   logic                       rsp_push;
   logic                       rsp_follow;
+  logic                       rsp_retry;
   logic [EW-1:0]              rsp_engine;
   logic [31:0]                rsp_word;
   logic [3:0]                 rsp_space;
@@ -331,6 +332,7 @@ module qsf_slice #(
     .rsp_slot      (rsp_slot),
     .rsp_push      (rsp_push),
     .rsp_follow    (rsp_follow),
+    .rsp_retry     (rsp_retry),
     .rsp_engine    (rsp_engine),
     .rsp_word      (rsp_word),
     .s4_valid      (s4_valid),
@@ -526,6 +528,7 @@ module qsf_slice #(
     .walk_status (walk_status),
     .pipe_slot   (rsp_slot),
     .pipe_follow (rsp_follow),
+    .pipe_retry  (rsp_retry),
     .pipe_engine (rsp_engine),
     .pipe_valid  (rsp_push),
     .pipe_data   (rsp_word),

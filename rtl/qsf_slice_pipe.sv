@@ -71,6 +71,7 @@ module qsf_slice_pipe #(
   output logic                      rsp_slot,
   output logic                      rsp_push,
   output logic                      rsp_follow,
+  output logic                      rsp_retry,
   output logic [EW-1:0]             rsp_engine,
   output logic [31:0]               rsp_word,
 
@@ -629,6 +630,7 @@ module qsf_slice_pipe #(
   assign rsp_slot   = (s3.kind == OP_REQUEST);
   assign rsp_push   = respond;
   assign rsp_follow = (s3.kind == OP_REQUEST) & (|walk_match);
+  assign rsp_retry  = ~s3.error;
   assign rsp_engine = walk_index;
   assign rsp_word   = {s3.port, s3.txn, status, sharers};
   assign count_up   = filled;
