@@ -178,9 +178,21 @@ module qsf_slice_rsp_queue #(
     end
   end
 
+  // The places to close up are known from flops, and rsp_ready only
+  // enables them, one gate ahead of the entry multiplexers.
+  logic [DEPTH-1:0] behind;
+  logic [DEPTH-1:0] close_up;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      behind[i]   = any_free & (3'(i) >= pick);
+      close_up[i] = out_free & behind[i];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (from_queue && 3'(i) >= pick) begin
+      if (close_up[i]) begin
         entry[i] <= next_entry[i+1];
         place[i] <= next_place[i+1];
         owner[i] <= next_owner[i+1];
@@ -199,7 +211,7 @@ module qsf_slice_rsp_queue #(
       waiting <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        waiting[i] <= (from_queue && 3'(i) >= pick) ? next_waiting[i+1] : next_waiting[i];
+        waiting[i] <= close_up[i] ? next_waiting[i+1] : next_waiting[i];
       end
     end
   end
