@@ -201,6 +201,7 @@ module qsf_slice #(
 
   logic [WALKS-1:0]           walk_busy;
   logic [WALKS-1:0][39:0]     pending_line;
+  logic [WALKS-1:0][7:0]      dist_counter;
   logic                       walk_hold;
   logic                       claim;
   logic                       walk_active;
@@ -260,6 +261,7 @@ module qsf_slice #(
   logic                       rsp_slot;
   logic                       rsp_push;
   logic                       rsp_follow;
+  logic                       rsp_retry;
   logic [EW-1:0]              rsp_engine;
   logic [31:0]                rsp_word;
   logic [3:0]                 rsp_space;
@@ -330,6 +332,7 @@ module qsf_slice #(
     .rsp_slot      (rsp_slot),
     .rsp_push      (rsp_push),
     .rsp_follow    (rsp_follow),
+    .rsp_retry     (rsp_retry),
     .rsp_engine    (rsp_engine),
     .rsp_word      (rsp_word),
     .s4_valid      (s4_valid),
@@ -378,11 +381,12 @@ module qsf_slice #(
   );
 
   qsf_bank_read #(
-    .EW (EW)
+    .WALKS (WALKS),
+    .EW    (EW)
   ) u_bank_read (
     .core_clk       (core_clk),
     .core_rst_n     (rst_n),
-    .counter        (counter),
+    .walk_counter   (dist_counter),
     .issue_kind     (issue_kind),
     .issue_engine   (issue_engine),
     .issue_cand     (issue_cand),
@@ -426,6 +430,7 @@ module qsf_slice #(
     .active         (walk_active),
     .pending_line   (pending_line),
     .hold           (walk_hold),
+    .dist_counter   (dist_counter),
     .offer_valid    (offer_valid),
     .offer_bank     (offer_bank),
     .offer_row      (offer_row),
@@ -523,6 +528,7 @@ module qsf_slice #(
     .walk_status (walk_status),
     .pipe_slot   (rsp_slot),
     .pipe_follow (rsp_follow),
+    .pipe_retry  (rsp_retry),
     .pipe_engine (rsp_engine),
     .pipe_valid  (rsp_push),
     .pipe_data   (rsp_word),

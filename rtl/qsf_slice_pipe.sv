@@ -71,6 +71,7 @@ module qsf_slice_pipe #(
   output logic                      rsp_slot,
   output logic                      rsp_push,
   output logic                      rsp_follow,
+  output logic                      rsp_retry,
   output logic [EW-1:0]             rsp_engine,
   output logic [31:0]               rsp_word,
 
@@ -136,10 +137,12 @@ module qsf_slice_pipe #(
     logic [7:0]        match;
   } late_op_t;
 
+  // A gap of 192 or more belongs to an entry stamped after the walk's
+  // counter value, and counts as the youngest.
   function automatic logic [7:0] distance(logic [7:0] now, logic [7:0] age);
     logic [7:0] gap;
     gap = now - age;
-    return gap[7] ? 8'd128 : gap;
+    return (gap[7:6] == 2'b11) ? 8'd0 : gap[7] ? 8'd128 : gap;
   endfunction
 
   function automatic logic is_alloc(logic [2:0] opcode);
@@ -627,6 +630,7 @@ module qsf_slice_pipe #(
   assign rsp_slot   = (s3.kind == OP_REQUEST);
   assign rsp_push   = respond;
   assign rsp_follow = (s3.kind == OP_REQUEST) & (|walk_match);
+  assign rsp_retry  = ~s3.error;
   assign rsp_engine = walk_index;
   assign rsp_word   = {s3.port, s3.txn, status, sharers};
   assign count_up   = filled;
