@@ -306,8 +306,8 @@ its distance is exactly 128.
 A walk compares all its candidates, the first-level words included, at one
 counter value c0. This is the age counter's value in the cycle in which the
 insert takes its first-level distances in S3 (specification, section 3.3). A
-walk that restarts takes its first-level words again and takes c0 anew with
-them. With g = (c0 - age) mod 256, a candidate's distance is ``min(g, 128)``
+walk that restarts takes c0 anew, at the counter's value in the cycle in
+which it restarts, and reads its first-level words again. With g = (c0 - age) mod 256, a candidate's distance is ``min(g, 128)``
 when g is below 192 and 0 otherwise. The sweep keeps stored distances below
 192, so only an entry stamped after c0 gives a g of 192 or more.
 
