@@ -2786,6 +2786,156 @@ module qsf_slice_tb;
     check_counters(stale_sent - stale_base, 0);
   endtask
 
+  // ==========================================================================
+  // Errors held behind a waiting walk, with the response queue full
+  // ==========================================================================
+
+  // The walk of X waits for the victim buffer as in retry_walk, and every
+  // reserved opcode to X on X's port must answer after X. With rsp_ready
+  // low, two lookups stand in the output register and the queue when the
+  // first reserved opcode arrives, and must still leave once rsp_ready
+  // rises. Six reserved opcodes and the place kept for X then take seven
+  // queue places, a lookup takes the output register and the next one the
+  // eighth place, which must leave right behind it.
+  localparam int FULL_ERRORS = 6;
+  localparam int FULL_STALL  = 40;     // cycles rsp_ready stays low
+
+  function automatic Request queue_on(logic [39:0] addr, logic [2:0] op, int port, int issue);
+    Request request = make_request(addr, op, 4'(below(16)), 2'(port));
+    request.issue   = issue;
+    request.late_ok = 1'b1;
+    request_queue.push_back(request);
+    return request;
+  endfunction
+
+  function automatic Request resident_lookup(int issue);
+    return queue_on(present_list[below(present_list.size())], OP_LOOKUP, below(4), issue);
+  endfunction
+
+  task automatic check_left(Request lookups[$], int released, string when);
+    foreach (lookups[k]) begin
+      if (!lookups[k].responded || lookups[k].rsp_cycle - released > RETRY_BOUND) begin
+        fail($sformatf("LOOKUP of resident line %010h %s: %s %0d cycles after rsp_ready rose, at most %0d",
+                       lookups[k].addr, when, lookups[k].responded ? "answered" : "no response",
+                       (lookups[k].responded ? lookups[k].rsp_cycle : cycle) - released, RETRY_BOUND));
+      end
+    end
+  endtask
+
+  task automatic run_queue_full();
+    logic [39:0] line;
+    Request      walker;
+    Request      errors[$];
+    Request      ahead[$];
+    Request      last[$];
+    int          start;
+    int          port;
+    int          ahead_released;
+    int          last_released;
+    int          released;
+    int          stale_base;
+
+    core_reset(16);
+    strict_snoops = 1'b0;
+    stale_base = stale_sent;
+    evict_setup(0, RETRY_SETS);
+    agent_delay = 1000000;
+    evict_lines(16, 0, RETRY_SETS);
+    settle(4000);
+    for (int waited = 0; waited < 400 && open_victims() < 16; waited++) begin
+      @(negedge core_clk);
+    end
+    if (open_victims() != 16) begin
+      fail($sformatf("bench: %0d victims open, 16 wanted to fill the buffer", open_victims()));
+      return;
+    end
+
+    // lookups queued ahead of the first reserved opcode
+    line      = set_line(below(RETRY_SETS));
+    port      = below(4);
+    rsp_stall = 1'b1;
+    start     = cycle + 4;
+    ahead.push_back(resident_lookup(start));
+    ahead.push_back(resident_lookup(start + 1));
+    walker = queue_on(line, OP_READ_OWN, port, start + 2);
+    for (int k = 0; k < FULL_ERRORS - 1; k++) begin
+      errors.push_back(queue_on(line, 3'd5 + 3'(below(3)), port, start + 40 + k));
+    end
+    while (cycle < start + 40 + FULL_STALL) begin
+      @(negedge core_clk);
+    end
+    if (outstanding.size() != FULL_ERRORS + 2) begin
+      fail($sformatf("bench: %0d requests open with rsp_ready low, %0d expected", outstanding.size(),
+                     FULL_ERRORS + 2));
+    end
+    rsp_stall      = 1'b0;
+    ahead_released = cycle;
+    core_cycles(RETRY_BOUND + 4);
+    check_left(ahead, ahead_released, "queued before a reserved opcode met its walking line");
+
+    // all eight places taken, the oldest free one last
+    rsp_stall = 1'b1;
+    start     = cycle + 4;
+    errors.push_back(queue_on(line, 3'd5 + 3'(below(3)), port, start));
+    last.push_back(resident_lookup(start + 8));
+    last.push_back(resident_lookup(start + 9));
+    while (cycle < start + FULL_STALL) begin
+      @(negedge core_clk);
+    end
+    if (outstanding.size() != FULL_ERRORS + 3) begin
+      fail($sformatf("bench: %0d requests open with rsp_ready low, %0d expected", outstanding.size(),
+                     FULL_ERRORS + 3));
+    end
+    rsp_stall     = 1'b0;
+    last_released = cycle;
+    core_cycles(RETRY_BOUND + 4);
+    check_left(last, last_released, "behind seven places held for a walk");
+    if (walker.responded) begin
+      fail($sformatf("READ_OWN %010h answered %s while the victim buffer was full",
+                     line, status_name(walker.status)));
+    end
+    foreach (errors[k]) begin
+      if (errors[k].responded) begin
+        fail($sformatf("reserved opcode %0d of %0d to %010h answered before the waiting insert of the same line and port",
+                       k + 1, FULL_ERRORS, line));
+      end
+    end
+
+    // completions free the buffer
+    released = cycle;
+    foreach (completions[i]) begin
+      completions[i].due = cycle;
+    end
+    agent_delay = 16;
+    settle(4000);
+    if (!walker.responded || walker.status != ST_MISS || walker.rsp_cycle - released > RETRY_FREE) begin
+      fail($sformatf("READ_OWN %010h: %s %0d cycles after the completions were let go, expected MISS within %0d",
+                     line, walker.responded ? status_name(walker.status) : "no response",
+                     (walker.responded ? walker.rsp_cycle : cycle) - released, RETRY_FREE));
+    end
+    foreach (errors[k]) begin
+      if (!errors[k].responded || errors[k].status != ST_ERROR || errors[k].rsp_cycle < walker.rsp_cycle) begin
+        fail($sformatf("reserved opcode %0d of %0d to %010h: %s at cycle %0d, expected ERROR after the insert's response at cycle %0d",
+                       k + 1, FULL_ERRORS, line, errors[k].responded ? status_name(errors[k].status) : "no response",
+                       errors[k].rsp_cycle, walker.rsp_cycle));
+      end
+    end
+    $display("queue_full: lookups left %0d and %0d cycles after rsp_ready rose, insert answered %0d cycles after the completions",
+             last_answer(ahead) - ahead_released, last_answer(last) - last_released, walker.rsp_cycle - released);
+    drain(20000);
+    check_counters(stale_sent - stale_base, 0);
+  endtask
+
+  function automatic int last_answer(Request requests[$]);
+    int latest = 0;
+    foreach (requests[k]) begin
+      if (requests[k].responded && requests[k].rsp_cycle > latest) begin
+        latest = requests[k].rsp_cycle;
+      end
+    end
+    return latest;
+  endfunction
+
   function automatic int max_wait(Request requests[$]);
     int most = 0;
     foreach (requests[k]) begin
@@ -2819,6 +2969,7 @@ module qsf_slice_tb;
       "tie_tick":       run_tie(TIE_WALK, 1'b0);
       "chain_repeat":   run_tie(CHAIN_WALK, 1'b1);
       "retry_walk":     run_retry_walk();
+      "queue_full":     run_queue_full();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2895,7 +3046,8 @@ module qsf_slice_tb;
         minimum = 200;
         run_held_reset();
       end
-      "evict_edge", "evict_resets", "evict_saturate", "tie_tick", "chain_repeat", "retry_walk": begin
+      "evict_edge", "evict_resets", "evict_saturate", "tie_tick", "chain_repeat", "retry_walk",
+      "queue_full": begin
         minimum = 20;
         run_then(test_name);
       end
