@@ -67,7 +67,7 @@
    "+test=backpressure +then=evict_edge",
    "+test=ecc_ring +then=tie_tick",
    "+test=resets +then=evict_resets",
-   "+test=core_alone +then=retry_walk",
+   "+test=core_alone +then=retry_walk +then2=queue_full",
    "+test=ring_alone +then=evict_saturate",
    "+test=random +seed=1",
    "+test=random +seed=2"
