@@ -684,6 +684,67 @@ counter and the init sweep start together, and the sweep of 56 cycles
 allows for some error in it. Which walk stage reads which candidate is not
 seen, so the offsets that fail depend on the RTL.
 
+1.10 Full response queue
+------------------------
+
+The ``queue_full`` test runs after ``retry_walk`` in the sign-off bench list
+and was written for two mutants of the response queue that survived the
+mutants check of the slice (control draw). Number 98 holds the place compare
+of a held walk place at 1, so a reserved opcode that meets a waiting walk
+turns every queued response into a place of that walk. Number 108 holds
+``free_to_leave[7]`` at 0, so a response in the eighth place leaves only
+after the walk's response. No earlier run had a response queued when a
+reserved opcode met a walking line, or all eight places taken.
+
+The test sets up the waiting walk as ``retry_walk`` does, with zero seeds,
+``WALK`` 0, 0, 7 and 16 victims whose completions are held. With
+``rsp_ready`` low, two lookups of resident lines take the output register
+and the first queue place, the insert X walks, and five reserved opcodes to
+X on X's port follow. ``rsp_ready`` rises after 40 cycles, and both lookups
+must be answered within 16 cycles (interface specification, section 4.4).
+With ``rsp_ready`` low again, a sixth reserved opcode takes the seventh held
+place and two lookups follow. The first goes to the output register and the
+second to the eighth place, and both must be answered within 16 cycles of
+``rsp_ready`` rising. Neither X nor a reserved opcode may be answered before
+the completions are let go. Then X must get ``MISS`` within 64 cycles, and
+all six reserved opcodes ``ERROR`` after it (sections 2.1 and 3.3, Table
+5-1 row 4).
+
+Each mutant was applied by hand to a copy of the RTL, and the twelve runs of
+the bench list were run against it. Only the ``core_alone`` run, which
+holds ``queue_full``, fails. Table 1-8 gives its first error.
+
+.. table:: Table 1-8. Response-queue mutants against ``queue_full``
+
+   ======  ============================================  ==================================================
+   number  first error with the mutant                   further errors
+   ======  ============================================  ==================================================
+   98      ``LOOKUP of resident line 000003700d queued   the lookups of the full queue wait too, the walk's
+           before a reserved opcode met its walking      response comes twice and one lookup is never
+           line: no response 20 cycles after rsp_ready   answered (6 errors)
+           rose, at most 16``
+   108     ``LOOKUP of resident line 000004f03d behind   none (1 error)
+           seven places held for a walk: no response 20
+           cycles after rsp_ready rose, at most 16``
+   ======  ============================================  ==================================================
+
+On the RTL the lookups leave 2 cycles after ``rsp_ready`` rises, and X is
+answered 7 cycles after the completions. The test checks the eighth place
+only with seven held places of one walk, and never with places of several
+walks.
+
+Two further survivors of that draw have no test. Number 102 advances the
+hash-unit rotation by 0, as 100 and 101 in Table 1-6 did. It does change the
+timing at the ports: in the ``workload`` and ``evict_all`` runs some
+responses come a few cycles earlier or later. Every outcome stays one that
+the interface allows, because it gives no bound on walk latency, and the
+throughput figures moved from 0.597 to 0.601 and from 0.490 to 0.489. Number
+104 is bit 174 of the tracker's ``data``, age bit 0 of entry 3, never
+written, as 103 in section 1.6. It is equivalent: the tracker's age bits are
+read only through the S3 forward, which feeds only a hit, and a hit writes
+the counter as the new age or writes nothing. Every run passes with either
+mutant.
+
 2 Top testbench
 ===============
 
