@@ -2936,6 +2936,100 @@ module qsf_slice_tb;
     return latest;
   endfunction
 
+  // ==========================================================================
+  // Held places of two walks at once
+  // ==========================================================================
+
+  // X and Y, in different sets, both wait for the victim buffer, and a
+  // reserved opcode to each on its own port must answer after its insert.
+  // With rsp_ready low, four lookups fill the output register and three
+  // queue places. The held place of X then lands at place 3 with its error
+  // at place 4, and the place of Y is taken behind all five.
+  localparam int TWO_LOOKUPS = 4;
+
+  task automatic run_two_walks();
+    logic [39:0] inserted[2];
+    int          ports[2];
+    int          sets[2];
+    Request      walkers[2];
+    Request      errors[2];
+    Request      ahead[$];
+    int          start;
+    int          released;
+    int          stale_base;
+
+    core_reset(16);
+    strict_snoops = 1'b0;
+    stale_base = stale_sent;
+    evict_setup(0, RETRY_SETS);
+    agent_delay = 1000000;
+    evict_lines(16, 0, RETRY_SETS);
+    settle(4000);
+    for (int waited = 0; waited < 400 && open_victims() < 16; waited++) begin
+      @(negedge core_clk);
+    end
+    if (open_victims() != 16) begin
+      fail($sformatf("bench: %0d victims open, 16 wanted to fill the buffer", open_victims()));
+      return;
+    end
+
+    // two inserts wait, each with an error held behind it
+    sets[0] = below(RETRY_SETS);
+    sets[1] = (sets[0] + 1 + below(RETRY_SETS - 1)) % RETRY_SETS;
+    rsp_stall = 1'b1;
+    start     = cycle + 4;
+    for (int k = 0; k < TWO_LOOKUPS; k++) begin
+      ahead.push_back(resident_lookup(start + k));
+    end
+    foreach (walkers[w]) begin
+      inserted[w] = set_line(sets[w]);
+      ports[w]    = below(4);
+      walkers[w]  = queue_on(inserted[w], OP_READ_OWN, ports[w], start + TWO_LOOKUPS + w);
+      errors[w]   = queue_on(inserted[w], 3'd5 + 3'(below(3)), ports[w], start + 40 + 4 * w);
+    end
+    while (cycle < start + 40 + FULL_STALL) begin
+      @(negedge core_clk);
+    end
+    if (outstanding.size() != TWO_LOOKUPS + 4) begin
+      fail($sformatf("bench: %0d requests open with rsp_ready low, %0d expected", outstanding.size(),
+                     TWO_LOOKUPS + 4));
+    end
+    rsp_stall = 1'b0;
+    released  = cycle;
+    core_cycles(RETRY_BOUND + 4);
+    check_left(ahead, released, "queued before two walks took held places");
+    foreach (walkers[w]) begin
+      if (walkers[w].responded || errors[w].responded) begin
+        fail($sformatf("%010h answered while the victim buffer was full", inserted[w]));
+      end
+    end
+
+    // completions free the buffer
+    released = cycle;
+    foreach (completions[i]) begin
+      completions[i].due = cycle;
+    end
+    agent_delay = 16;
+    settle(4000);
+    foreach (walkers[w]) begin
+      if (!walkers[w].responded || walkers[w].status != ST_MISS || walkers[w].rsp_cycle - released > RETRY_FREE) begin
+        fail($sformatf("READ_OWN %010h: %s %0d cycles after the completions were let go, expected MISS within %0d",
+                       inserted[w], walkers[w].responded ? status_name(walkers[w].status) : "no response",
+                       (walkers[w].responded ? walkers[w].rsp_cycle : cycle) - released, RETRY_FREE));
+      end
+      if (!errors[w].responded || errors[w].status != ST_ERROR || errors[w].rsp_cycle < walkers[w].rsp_cycle) begin
+        fail($sformatf("reserved opcode to %010h: %s at cycle %0d, expected ERROR after the insert's response at cycle %0d",
+                       inserted[w], errors[w].responded ? status_name(errors[w].status) : "no response",
+                       errors[w].rsp_cycle, walkers[w].rsp_cycle));
+      end
+    end
+    $display("two_walks: inserts answered %0d and %0d cycles after the completions, errors %0d and %0d",
+             walkers[0].rsp_cycle - released, walkers[1].rsp_cycle - released,
+             errors[0].rsp_cycle - released, errors[1].rsp_cycle - released);
+    drain(20000);
+    check_counters(stale_sent - stale_base, 0);
+  endtask
+
   function automatic int max_wait(Request requests[$]);
     int most = 0;
     foreach (requests[k]) begin
@@ -2970,6 +3064,7 @@ module qsf_slice_tb;
       "chain_repeat":   run_tie(CHAIN_WALK, 1'b1);
       "retry_walk":     run_retry_walk();
       "queue_full":     run_queue_full();
+      "two_walks":      run_two_walks();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3047,7 +3142,7 @@ module qsf_slice_tb;
         run_held_reset();
       end
       "evict_edge", "evict_resets", "evict_saturate", "tie_tick", "chain_repeat", "retry_walk",
-      "queue_full": begin
+      "queue_full", "two_walks": begin
         minimum = 20;
         run_then(test_name);
       end
