@@ -66,7 +66,7 @@
    "+test=walk_race +then=held_reset",
    "+test=backpressure +then=evict_edge",
    "+test=ecc_ring +then=tie_tick",
-   "+test=resets +then=evict_resets",
+   "+test=resets +then=evict_resets +then2=two_walks",
    "+test=core_alone +then=retry_walk +then2=queue_full",
    "+test=ring_alone +then=evict_saturate",
    "+test=random +seed=1",
