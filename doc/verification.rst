@@ -690,8 +690,9 @@ seen, so the offsets that fail depend on the RTL.
 The ``queue_full`` test runs after ``retry_walk`` in the sign-off bench list
 and was written for two mutants of the response queue that survived the
 mutants check of the slice (control draw). Number 98 holds the place compare
-of a held walk place at 1, so a reserved opcode that meets a waiting walk
-turns every queued response into a place of that walk. Number 108 holds
+of a held walk place at 1. Applied by hand at every place, it lets a
+reserved opcode that meets a waiting walk turn every queued response into a
+place of that walk. Number 108 holds
 ``free_to_leave[7]`` at 0, so a response in the eighth place leaves only
 after the walk's response. No earlier run had a response queued when a
 reserved opcode met a walking line, or all eight places taken.
@@ -732,6 +733,50 @@ On the RTL the lookups leave 2 cycles after ``rsp_ready`` rises, and X is
 answered 7 cycles after the completions. The test checks the eighth place
 only with seven held places of one walk, and never with places of several
 walks.
+
+Sign-off still reported 98 as a survivor, because its netlist holds the
+compare at 1 for place 4 alone. The AND that the compare feeds sets the
+waiting, place and owner bits of place 4 together, so every new held place
+also turns the response at place 4 into a held place of the same walk. That
+response is lost and the walk's response leaves twice. This needs a held
+place taken behind at least five queued responses, which ``queue_full``
+never does.
+
+The ``two_walks`` test runs after ``evict_resets`` and fills the victim
+buffer as ``queue_full`` does. With ``rsp_ready`` low, four lookups of
+resident lines take the output register and queue places 0 to 2. Inserts X
+and Y of two different sets walk and wait, and a reserved opcode to each on
+its own port follows 40 and 44 cycles later. The held place of X and its
+error take places 3 and 4, and the held place of Y is taken at place 5. The
+lookups must leave within 16 cycles of ``rsp_ready`` rising, and nothing of
+X or Y may be answered before the completions are let go. Then X and Y must
+each get one ``MISS`` within 64 cycles, and each reserved opcode ``ERROR``
+after its own insert, which also checks that the walk deciding first
+releases only its own line. The bench was built against the mutated netlist
+of the mutants check, and Table 1-9 gives the errors of the ``resets`` run
+with mutant 98 selected. With no mutant selected, and on the RTL, the run
+passes, with the inserts answered 7 and 10 cycles after the completions and
+the errors 8 and 11.
+
+.. table:: Table 1-9. Mutant 98 against ``two_walks``
+
+   ======  =========================================================  =================================
+   number  error                                                      cause
+   ======  =========================================================  =================================
+   1       ``response with tag 54 that no outstanding request         second response of Y
+           carries``
+   2       ``reserved opcode to 000006200d: no response``             error of X lost at place 4
+   3       ``not quiet after 20000 cycles: 1 requests``               the same error, still open
+   ======  =========================================================  =================================
+
+Number 28 (Table 1-6) still has no test. In engine 3 it reads
+``target_level == 1`` for the way of the second write. At a first-level
+target that write is off, and its way reaches the tracker and the S1 to S3
+check only together with its valid bit, so the changed way is never used.
+The only other change is at a third-level target, which a slice of
+``N_CAND`` 8 never has. The mutant can therefore change nothing at the ports
+of the delivered slice. It could be caught only at ``N_CAND`` 24, which the
+mutants check does not build, so it stays a weakness of the check.
 
 Two further survivors of that draw have no test. Number 102 advances the
 hash-unit rotation by 0, as 100 and 101 in Table 1-6 did. It does change the
