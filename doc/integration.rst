@@ -15,17 +15,12 @@ abuts the home agent. Ports, fields, opcodes and outcomes are those of the
 Queanbeyan-SF interface specification. This datasheet gives what chip
 integration needs beyond them.
 
-This datasheet describes release 1.0 and, in section 11, release 1.1, which
-is ECO 1 on the layouts of release 1.0 and is not yet signed off under the
-release bars (run signoff-m5). Section 11 gives what the ECO changed;
-sections 1 to 10 give release 1.0 (commit ``b0ba7bb``) and stand for
-release 1.1 except where section 11 says otherwise. Figures that
-come from a layout name the run that made them. The layouts are those of
-runs slice-r12 and top-r12, as ``make signoff`` rebuilt them from a clean
-checkout of commit ``14cfdc6`` in run signoff-m2 and signed them off (runs
-slice-s6 and top-s5). The release build of run signoff-m3 made the same
-layouts to the byte and signed them off again under the release bars (runs
-slice-s8 and top-s6), with the same figures. The hand-off files were
+This datasheet describes release 1.2, which section 11 sets against
+release 1.0. Sections 1 to 10 give release 1.0 (commit ``b0ba7bb``) and
+stand for release 1.2 except where section 11 says otherwise. Figures that
+come from a layout name the run that made them. Release 1.0's layouts are
+those of runs slice-r12 and top-r12, signed off under the release bars in
+run signoff-m3 (runs slice-s8 and top-s6), and its hand-off files were
 written from that build (run handoff-h3).
 
 1 Placement and pins
@@ -476,10 +471,12 @@ The filter's correctness depends on the following rules at the home agent.
    to accept requests or for any response, so that a full victim buffer can
    always drain.
 2. A snoop can overtake the response that granted its line to the same host,
-   because the two leave on different ports. The agent completes the snoop at
-   once, marks that host's allocating requests to the line that still wait
-   for their response, and discards the grant of a marked request and sends
-   the request again (section 5.1 of the interface specification).
+   because the response and the snoop travel on separate channels. The
+   agent completes the snoop at once and voids every grant of that line to
+   that host that it has not yet passed to the host, including a grant that
+   it holds while it collects its own invalidations. It sends a voided
+   request again and still invalidates the sharers that the voided response
+   reported (section 5.1 of the interface specification).
 3. The agent drops each completion of a snoop that was sent before a core
    reset of the filter, because a reused back-invalidate tag would otherwise
    match it.
@@ -528,16 +525,16 @@ off the pin columns, and its floorplan stops on any supply via nearer than
 their 558 windows, which lie over the pin columns of every SRAM slot in
 four to six of the eight slices.
 
-11 Release 1.1
+11 Release 1.2
 ==============
 
-Release 1.1 is ECO 1 on the routed layouts of release 1.0. It adds the
-slice register ``EVICTIONS`` and widens the top's slew margin. Release 1.0's
-RTL, constraints, layout scripts and testbenches are unchanged in the
-repository, so ``make signoff-1.0`` and ``make handoff-1.0`` still rebuild
-release 1.0 to the byte. The RTL, model and testbench changes are patches in
-``eco/``, and the layouts are changed by scripts on the release databases
-(``flow/eco/slice_evictions.tcl`` and ``flow/eco/top_slew.tcl``).
+Release 1.2 is a new layout of both levels, made by the flow of release
+1.0 from RTL that adds the slice register ``EVICTIONS`` and mends three
+faults of the slice's walk and response queue. Pins, pin order, outlines,
+supply pins and obstructions of both levels are those of release 1.0, and
+both abstracts are equal to release 1.0's to the byte, so the block remains
+a drop-in at the chip and the slice a drop-in at the top. The port budgets
+of Tables 8 and 8a and the constraints are unchanged.
 
 11.1 EVICTIONS
 --------------
@@ -553,99 +550,76 @@ it (rows 13 and 14 of Table 5-1 of the interface specification). Software
 that reads the register of release 1.0 must treat ``NO_TARGET`` as "no
 counter", since the address is otherwise unused.
 
-11.2 Layouts
-------------
+11.2 What the agent sees
+------------------------
 
-The release databases have no spare cells, so the slice's ECO changes every
-layer from the cells up. It places 16 scan flops (SDFHx1) and 122 gates in
-free sites next to the logic that they join, and no existing cell moves or
-is removed. The new flops join the slice's chain 1 ahead of
-``u_regs.rejected[15]``. The top's ECO adds a BUFx4 beside each of three
-weak scan flops of the return fence, whose far load buffers had the block's
-worst slews, and sizes one load buffer from BUFx2 to BUFx3 in place. Table
-11 gives the changes.
+Three changes of the slice show at the host ports. None changes a rule of
+section 8.
 
-.. table:: Table 11. Layout changes of release 1.1
-
-   ===========================  ===================  ===================
-   figure                       slice                top
-   ===========================  ===================  ===================
-   cells added                  138                  3
-   cells resized                0                    1
-   cells moved or removed       0                    0
-   nets with new wiring         197         8
-   scan chain lengths           chain 1: 4,225       unchanged
-                                (4,209 before)
-   ===========================  ===================  ===================
+* A ``RETRY`` for a line whose insert is still walking leaves at once, ahead
+  of the insert's own response, as interface section 2.1 allows. In release
+  1.0 it left after that response.
+* Responses to other lines no longer wait behind a walk that waits for a
+  victim-buffer entry. In release 1.0 such a walk held every later response
+  of its slice, and then the slice's requests, until a completion freed an
+  entry.
+* A walk compares all its candidates at one counter value and skips a
+  candidate that repeats one of the new line's first-level slots (interface
+  section 4.3). In release 1.0 a walk across an age tick could evict a
+  younger line than the rule allows, and at ``N_CAND`` above 12 a chain
+  could lose the new line and keep its victim. The delivered ``N_CAND`` of 8
+  had the first fault only.
 
 11.3 Hand-off files
 -------------------
 
-``make handoff`` now writes the files of Table 9 from the ECO's databases
-and views, with the same names. Table 12 gives what changed in each, from
-the checksums of ``make handoff`` and ``make handoff-1.0`` on one build
-(run signoff-m5).
-
-.. table:: Table 12. Hand-off files of release 1.1 against release 1.0
-
-   ==================================  =============================================================
-   file                                change
-   ==================================  =============================================================
-   ``qsf_slice.v``                     138 more cells, the new flops on chain 1
-   ``qsf_slice.gds``                   new cells and wires inside the same outline
-   ``qsf_slice.lef``                   none: equal to release 1.0's to the byte
-   ``qsf_slice_ss.lib``, ``_tt``,      written again from the ECO's database, with the same pins
-   ``_ff``                             and clocks
-   ``qsf_slice_ss.spef``, ``_tt``,     extracted again
-   ``_ff``
-   ``qsf_slice_func.sdc``,             written again from the same constraints
-   ``qsf_slice_shift.sdc``
-   ``qsf_slice.pins``                  none
-   ``qsf_top.v``                       three buffers more and one buffer sized
-   ``qsf_top.gds``                     the new buffers and wires, and eight copies of the new
-                                       slice layout
-   ``qsf_top.lef``                     none: equal to release 1.0's to the byte
-   ``qsf_top_ss.lib``, ``_tt``,        written again from the ECO's database and the new slice
-   ``_ff``                             views
-   ``qsf_top_ss.spef``, ``_tt``,       extracted again
-   ``_ff``
-   ``qsf_top_func.sdc``,               none: equal to release 1.0's to the byte
-   ``qsf_top_shift.sdc``
-   ``qsf_top.pins``                    none
-   ``qsf_top_scan_chains.txt``         each slice's chain 1 is 16 flops longer
-   ``qsf_top_latency.txt``             the same 11 cycles, on the ECO's netlists
-   ==================================  =============================================================
-
-Pins, pin order, outlines, supply pins and obstructions of both levels are
-unchanged, so the block remains a drop-in for release 1.0 at the chip and
-the slice a drop-in at the top. The port budgets of Tables 8 and 8a and
-the constraints are unchanged. Flat timing of the two ECO'd levels has not
-run yet (run signoff-m5).
+``make handoff`` writes the files of Table 9 from the layouts of release
+1.2, with the same names (run signoff-m6). Both abstracts
+(``qsf_slice.lef`` and ``qsf_top.lef``) and both pin files are equal to
+release 1.0's to the byte. The netlists, GDS, Liberty views, SPEF, scan
+trace and latency report are written anew, and so are the hand-off SDC
+files, whose port delays count from the new clock arrivals. The scan trace
+gives each slice's chain 0 as 4,257 flops, now inverted, and chain 1 as
+4,258 flops, now true (Table 7 gives release 1.0's). The SDC files read
+back the slack that they were written with: slice func setup +37.59 ps and
+hold +24.75 ps, top func setup +41.24 ps and hold +38.82 ps. The latency
+report gives 11 cycles.
 
 11.4 Figures
 ------------
 
-Table 13 compares figures of the two releases. Sections 1 to
-10 give release 1.0's figures, and those not in Table 13 stand for release
-1.1.
+Table 11 compares figures of the two releases. Sections 1 to 10 give
+release 1.0's figures, and those not in Table 11 stand for release 1.2.
 
-.. table:: Table 13. Figures of release 1.0 and release 1.1
+.. table:: Table 11. Figures of release 1.0 and release 1.2
 
    ===============================  ==================  ==================
-   figure                           release 1.0         release 1.1
+   figure                           release 1.0         release 1.2
    ===============================  ==================  ==================
-   slice setup slack, func SS       +38.1 ps            +39.8 ps
-   slice hold slack, func FF        +9.6 ps             +9.6 ps
-   slice worst slew, SS             259.1 ps            259.1 ps
-   slice power, workload            39.94 mW            39.81 mW
-   slice placed cells               56,253              56,391
-   top worst slew, SS               314.5 ps            287.5 ps
-   top setup slack, func SS         +67.0 ps            +67.0 ps
-   top hold slack, shift FF         +12.5 ps            +12.5 ps
-   top power, workload              330.71 mW           329.49 mW
+   slice setup slack, func SS       +38.1 ps            +45.0 ps
+   slice hold slack, func FF        +9.6 ps             +9.3 ps
+   slice worst slew, SS             259.1 ps            273.0 ps
+   slice power, workload            39.94 mW            40.03 mW
+   slice placed cells               56,253              58,053
+   slice scan chain lengths         4,208 and 4,209     4,257 and 4,258
+   top worst slew, SS               314.5 ps            319.5 ps
+   top setup slack, func SS         +67.0 ps            +48.7 ps
+   top hold slack, shift FF         +12.5 ps            +10.7 ps
+   top power, workload              330.71 mW           331.19 mW
    farthest-slice latency           11 cycles           11 cycles
    ===============================  ==================  ==================
 
-Release 1.0's figures are those of runs slice-s8 and top-s6. Release
-1.1's are those of the whole runs slice-s11 and top-s8, made without the
-release bars, and the latency is the hand-off's netlist run.
+Release 1.0's figures are those of runs slice-s8 and top-s6, and release
+1.2's those of runs slice-s12 and top-s9 (run signoff-m6), made without the
+release bars. The latency is the netlist run of ``make latency-netlist`` on
+the same layouts.
+
+Flat timing of the two levels together, which passed in every mode and
+corner for release 1.0, fails for release 1.2 (run signoff-m6). In shift
+mode at FF three of the top's own paths from input ports miss hold, by
+-10.4 ps at worst (``ring_rst_n`` to the removal check of the ring reset
+synchronizer). At func SS the top takes 665.6 ps of the 611 ps budget of
+Table 8 into ``cmp_*`` and 664.0 ps into ``req_*`` of slice 2, so a slice
+laid out again to those budgets would not fit this top. Setup across both
+levels still has +48.6 ps at SS. The top's worst slew, 319.5 ps, leaves
+0.5 ps to the limit.

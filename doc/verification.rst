@@ -1901,29 +1901,24 @@ that each flavour has the function of its RVT twin. A dedicated run of reset,
 initialization and the measurement alone would take about half the run
 time, but was not added to the testbench.
 
-6 ECO 1: the EVICTIONS register
-===============================
+6 The EVICTIONS register
+========================
 
-ECO 1 adds the counter ``EVICTIONS`` (0x0D) to the slice, as given in Table
-6-3 of the interface specification, the paragraph after it and rows 13 and 14
-of Table 5-1. Release 1.0's RTL, testbenches, model and vectors are not
-changed. The ECO changes them only through ``eco/rtl.patch``,
-``eco/model.patch`` and ``eco/tb.patch``, which ``make eco-src`` applies to a
-copy of ``rtl``, ``tb``, ``model`` and ``tests/cases`` under
-``build/eco/src``.
+The slice's counter ``EVICTIONS`` (0x0D) is given in Table 6-3 of the
+interface specification, the paragraph after it and rows 13 and 14 of Table
+5-1. It came first as ECO 1 on release 1.0 and is now part of the RTL,
+model, testbenches and vectors.
 
 6.1 Runs
 --------
 
-``signoff/qsf_slice_eco.toml`` reads the copy through
-``designs/qsf_slice_eco.json``. Its bench keeps the twelve runs of Table 1-3
-with the copy's vectors, and three runs go on to a new case: ``backpressure``
-to ``evict_edge``, ``resets`` to ``evict_resets`` and ``ring_alone`` to
-``evict_saturate``. CI runs its ``--only lock,design,bench`` (``make
-ci-function-slice-eco``) and the unit tests of both models and of
-``model/test_evictions.py`` in the copy. The patched top testbench runs only
-in the sign-off of ``signoff/qsf_top_eco.toml``. The bench, coverage and
-mutant figures are in the run records of the ECO's sign-off.
+The slice bench keeps the twelve runs of Table 1-3, and three runs go on to
+a new case: ``backpressure`` to ``evict_edge``, ``resets`` to
+``evict_resets`` and ``ring_alone`` to ``evict_saturate``. CI runs the unit
+tests of ``model/test_qsf_ref.py`` and ``model/test_evictions.py``. The top
+testbench reads the register of the farthest slice through the ring. The
+bench, coverage and mutant figures are in the run records of each
+sign-off.
 
 6.2 Reference model
 -------------------
@@ -1947,15 +1942,15 @@ and a generated case whose variants agree on a settled count.
 6.3 Vectors
 -----------
 
-The testbench patch also changes ``model/gen_cases.py`` and carries the
-regenerated ``slice_directed.hex``. ``ring_registers`` no longer expects
+``model/gen_cases.py`` writes ``slice_directed.hex`` with the register.
+``ring_registers`` no longer expects
 ``NO_TARGET`` at 0x0D and reads ``EVICTIONS`` at its reset value. A new case,
 ``evictions_counted``, follows ``seed_rejected``. Once the slice is quiet it
 reads 41, the model's count of every victim since the start of the file,
 writes 0xABCD, which must reply ``OK`` with 0, and reads 0. The file ends with
-a read of 2, the victims since its core reset. The copy's generator, run as in
-section 1.3, writes that file with 1,196 records instead of 1,192 and the
-other six files unchanged.
+a read of 2, the victims since its core reset. The generator, run as in
+section 1.3, writes that file with 1,196 records, four more than without
+the register, and the other six files as before.
 
 6.4 Slice testbench
 -------------------
