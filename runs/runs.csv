@@ -79,3 +79,9 @@ slice-s10,12_eco,39.8,0,9.6,0,0,8117,whole sign-off of the slice ECO at a8db9ad 
 top-s7,12_eco,-,-,-,-,-,-,whole sign-off of the top ECO (signoff-m4): 15 checks passed when the machine was shut down; no verdict
 slice-s11,12_eco,39.8,0,9.6,0,0,8117,record run of the slice ECO at b589582 (signoff-m5): SIGNOFF PASS with 29 checks; mutants 29 of 30 and 17 of 20
 top-s8,12_eco,67.0,0,12.5,0,0,5719,record run of the top ECO at b589582 (signoff-m5): SIGNOFF PASS with 30 checks; worst slew 287.5 ps of 288; 3 added 1 resized
+top-x1,10_eco,-85.7,-3788.9,11.8,-,1352,-,trial layout of b26a088 before the slice mends: the ECO's first round left 1352 router violations; not a result
+slice-r13,11_final,46.5,0,9.7,0,0,8272,new layout of 9e6614d (EVICTIONS and the walk and queue mends) by the release flow; ECO stage changed nothing
+top-r13,11_final,5.6,0,14.7,0,0,5687,new layout against slice-r13's views; ECO mended -35.7 ps and 29 slews in one round: 165 added 144 resized 421 nets
+slice-s12,11_final,45.0,0,9.3,0,0,8272,make signoff --record of 9e6614d (signoff-m6): SIGNOFF PASS with 28 checks; mutants 29 of 30 and 16 of 20
+top-s9,11_final,48.7,0,10.7,0,0,5687,make signoff --record of 9e6614d (signoff-m6): SIGNOFF PASS with 29 checks; worst slew 319.5 ps; flat timing fails shift FF hold -10.4 ps and two input budgets
+bench-t3,-,-,-,-,-,-,-,slice bench coverage and mutants at 4aa76e8 with queue_full and two_walks: 28 of 30 and 18 of 20 caught; 98 and 108 caught

@@ -1,19 +1,19 @@
 name,figure,value
-qsf_slice,bench_evict_all_throughput,0.481
-qsf_slice,bench_slice_throughput,0.606
-qsf_slice,cell_area_um2,8097.43
+qsf_slice,bench_evict_all_throughput,0.49
+qsf_slice,bench_slice_throughput,0.597
+qsf_slice,cell_area_um2,8271.57
 qsf_slice,core_area_um2,24110.9
 qsf_slice,die_area_um2,24798.6
 qsf_slice,excepted_endpoints,187
 qsf_slice,exceptions,7
-qsf_slice,hold_slack_ns,0.009639
+qsf_slice,hold_slack_ns,0.009343
 qsf_slice,max_delays_ns,7.722
 qsf_slice,period_ns,1.111
-qsf_slice,power_mw,39.9382
-qsf_slice,setup_slack_ns,0.038095
-qsf_slice,synth_cells,50547
-qsf_slice,timed_endpoints,35032
-qsf_slice,wire_length_um,435774
+qsf_slice,power_mw,40.0343
+qsf_slice,setup_slack_ns,0.04497
+qsf_slice,synth_cells,51892
+qsf_slice,timed_endpoints,35424
+qsf_slice,wire_length_um,443227
 qsf_slice_eco,bench_evict_all_throughput,0.481
 qsf_slice_eco,bench_slice_throughput,0.606
 qsf_slice_eco,cell_area_um2,8116.73
@@ -30,20 +30,20 @@ qsf_slice_eco,synth_cells,50851
 qsf_slice_eco,timed_endpoints,35096
 qsf_slice_eco,wire_length_um,438068
 qsf_top,bench_far_slice_latency_cycles,11
-qsf_top,bench_slice_throughput,0.616
-qsf_top,cell_area_um2,5719.03
+qsf_top,bench_slice_throughput,0.589
+qsf_top,cell_area_um2,5686.75
 qsf_top,core_area_um2,267358
 qsf_top,die_area_um2,269830
 qsf_top,excepted_endpoints,96
 qsf_top,exceptions,10
-qsf_top,hold_slack_ns,0.012549
+qsf_top,hold_slack_ns,0.010727
 qsf_top,max_delays_ns,11.111
 qsf_top,period_ns,1.111
-qsf_top,power_mw,330.707
-qsf_top,setup_slack_ns,0.067033
+qsf_top,power_mw,331.191
+qsf_top,setup_slack_ns,0.048733
 qsf_top,synth_cells,23289
 qsf_top,timed_endpoints,26148
-qsf_top,wire_length_um,1.44513e+06
+qsf_top,wire_length_um,1.42335e+06
 qsf_top_eco,bench_far_slice_latency_cycles,11
 qsf_top_eco,bench_slice_throughput,0.616
 qsf_top_eco,cell_area_um2,5719.35
