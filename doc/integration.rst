@@ -557,7 +557,9 @@ Three changes of the slice show at the host ports. None changes a rule of
 section 8.
 
 * A ``RETRY`` for a line whose insert is still walking leaves at once, ahead
-  of the insert's own response, as interface section 2.1 allows. In release
+  of the insert's own response, as interface section 2.1 allows, unless a
+  response to that line from any port (a reserved opcode's ``ERROR``, for
+  example) already waits for the walk (interface section 4.4). In release
   1.0 it left after that response.
 * Responses to other lines no longer wait behind a walk that waits for a
   victim-buffer entry. In release 1.0 such a walk held every later response

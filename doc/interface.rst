@@ -330,8 +330,9 @@ outcome of one is free.
 
 A walk that needs an eviction while the victim buffer is full waits, and
 requests behind it keep flowing. The walk decides once an entry frees.
-Responses to other lines do not wait for it, and neither does a ``RETRY`` for
-its own line (section 2.1).
+Responses to other lines do not wait for it. A ``RETRY`` for its own line does
+not wait for it either, unless a response to that line from any port (a
+reserved opcode's ``ERROR``, for example) already waits for the walk.
 
 5 Meeting on one line or resource
 =================================

@@ -330,8 +330,8 @@ following rules keep each line and each sharer in the directory once.
 2. From its first candidate read to its last write, a walk reserves every
    slot that it has read. A fill, update or release from S3 to a reserved slot
    lands and restarts the walk. After two restarts of one insert's walk, the
-   slice lowers ``req_ready`` and pauses the ageing sweep until that walk
-   ends. Requests that were already accepted drain through the pipeline as
+   slice lowers ``req_ready`` until that walk ends. The ageing sweep goes
+   on. Requests that were already accepted drain through the pipeline as
    usual, so no held request stands in S0 to block the decision of rule 3.
 3. A walk decides only when no request in S0 to S3 has read, or will read, a
    slot of its chain or its victim. The decided writes take their banks ahead
@@ -357,7 +357,9 @@ following rules keep each line and each sharer in the directory once.
 
 Rule 8 has one visible effect on order. The ``RETRY`` of a request that meets
 an undecided walk leaves the slice without waiting for the response to the
-walking insert, even when both came from one port. The ``RETRY`` changes
+walking insert, even when both came from one port, unless a response to that
+line from any port (a reserved opcode's ``ERROR``, for example) already waits
+for the walk. The ``RETRY`` changes
 nothing and carries the transaction tag of its request, so the agent loses
 nothing by it. This is the only case in which responses to one line from one
 port leave out of request order. Any other response to the walking line from
