@@ -33,6 +33,10 @@ PNR_RUN       = $(PNR_TOOL) -exit -no_init -threads $(THREADS)
 # FLOW_HOOK.
 PNR_TOP_HOOK  := tools/top_layout.tcl
 
+# Settings of the layout tool's own for the top's routed ECO, sourced by
+# its stage through FLOW_ECO_HOOK.
+PNR_TOP_ECO_HOOK := tools/top_eco.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
