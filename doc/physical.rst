@@ -805,12 +805,11 @@ stacks under the denser M7 straps of section 9.6 block more of M3 to M6 in
 the spine.
 ``runs/qsf_top_routed.png`` shows the routed top without its fillers.
 
-9.10 Changes of runs top-r10 and top-r11
------------------------------------------
+9.10 What the flow does for flat timing
+---------------------------------------
 
-Flat timing of the layouts after top-r6 found four faults that the top's
-own timing does not see. Each is now handled in the flow, as runs top-r10
-and top-r11 record.
+Flat timing finds faults that the top's own timing does not see, because
+there the slices are views. The flow handles each of them as follows.
 
 * ``ring_clk`` must lead ``core_clk`` inside the slices by about 20 to
   140 ps at FF, for shift hold of the crossings inside them. Buffers at the
@@ -819,23 +818,41 @@ and top-r11 record.
 * The core reset pipe's stages, and the gates that only they drive, move up
   the spine a third of the way each, since global placement packed them at
   the base and the far pair's reset missed its 611 ps input budget.
-* ``repair_design`` keeps 20% of slew and 15% of capacitance in hand, so
-  routed slews stay clear of the 320 ps limit.
-* While the top is placed and repaired, each slice output arc in
-  ``core_clk`` is timed at the slice's whole share of the cycle (its SS
-  insertion plus 381 ps, 694.7 ps) where the Liberty gives less, so that
-  the top's part stays within the 700 ps output budget.
+* While the top is placed and repaired, each slice arc in ``core_clk`` is
+  timed at the slice's whole share of the cycle where the Liberty asks
+  less: a clock-to-output arc at the SS insertion plus 381 ps, and an input's
+  setup check at 470 ps less that insertion. With the views of slice-r13
+  these are 709.0 ps and 142.0 ps. The top's part then stays within the
+  700 ps output and 611 ps input budgets. The ring ports keep their
+  Liberty arcs, since their paths run from slice to slice and timing both
+  ends at their shares would count each slice's part twice.
+* The top's port delays count from the register nearest the mean clock
+  arrival. In the top's own timing that mean is over the top's registers;
+  in flat timing the slices' registers join it, and the top's tree clocks
+  its own registers later than those. The flat mean lies between the
+  top's mean and the slices' inside mean (each clock pin's arrival plus the
+  view's insertion). From the tree on, each stage moves an input's minimum
+  and an output's maximum delay by the gap from the reference register's
+  arrival to the earlier of the two means, and an input's maximum and an
+  output's minimum to the later, by the worst scene. Hold and setup repair
+  at the ports then hold against the flat reference too.
+* ``repair_design`` keeps 25% of slew at global routing and 15% of
+  capacitance. Sign-off read the top's slews up to 18% higher than the
+  flow's own timer (run top-s9), so the ECO stage holds every slew to
+  240 ps by that timer, to keep 288 ps, 10% under the limit, at sign-off.
 
 Stage ``10_eco`` runs between detailed routing and the final stage at both
 levels. It times the routed block in both modes at SS and FF, repairs slew,
 capacitance, setup and hold only where a check fails, and routes again only
-the nets it touched (run eco-e1). On top-r11 it mended 11.4 ps of setup
-at SS and two slew misses left by detailed routing, with 494 cells added.
-At the top, hold starts a repair below 12 ps and is repaired to 15 ps,
-because sign-off read the shift-mode hold from ``scan_in[17]`` 8.1 ps
-worse than the stage's own timer (run top-s4, +1.8 ps against -6.3 ps);
-on top-r12 that took 99 hold buffers and left +12.5 ps at sign-off. The
-slice keeps a trigger of 0 ps, and its stage changes nothing.
+the nets it touched (run eco-e1). At the top, each extraction and each
+reading of the constraints is followed by a new reading of both modes'
+constraints on the extracted wires, the port delay move above and the
+240 ps slew bar. Setup repair there changes a few cells at a time and moves
+none (``tools/top_eco.tcl``), since a round that buffered freely left
+detailed routing with 4,261 violations (first trial of run top-r14). Hold starts a repair below 12 ps and is
+repaired to 15 ps, because sign-off read the shift-mode hold from
+``scan_in[17]`` 8.1 ps worse than the stage's own timer (run top-s4, +1.8 ps
+against -6.3 ps). The slice keeps a trigger of 0 ps.
 
 9.11 Checks
 -----------

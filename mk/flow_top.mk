@@ -15,7 +15,8 @@ TOP_SLICE_FILES  := $(TOP_SLICE_VIEWS)/qsf_slice.lef $(TOP_SLICE_VIEWS)/qsf_slic
                     $(TOP_SLICE_VIEWS)/qsf_slice_ff.lib
 
 TOP_STAGE_ENV    = FLOW_BLOCK=qsf_top FLOW_DIR=$(TOP_DIR) FLOW_THREADS=$(THREADS) \
-                   FLOW_NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(TOP_SLICE_VIEWS) FLOW_HOOK=$(PNR_TOP_HOOK)
+                   FLOW_NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(TOP_SLICE_VIEWS) FLOW_HOOK=$(PNR_TOP_HOOK) \
+                   FLOW_ECO_HOOK=$(PNR_TOP_ECO_HOOK)
 TOP_SETUP        = flow/qsf_top/setup.tcl flow/qsf_top/procs.tcl constraints/qsf_top.sdc \
                    constraints/qsf_top_shift.sdc $(FLOW_LIB) $(TOP_SLICE_FILES) $(PNR_TOP_HOOK)
 
@@ -57,7 +58,7 @@ $(eval $(call top_stage,8_shift_hold,7_clock,top_shift_hold))
 $(eval $(call top_stage,9_global_route,8_shift_hold,top_global_route))
 $(eval $(call top_stage,10_detail_route,9_global_route,top_detail_route))
 $(eval $(call top_stage,10_eco,10_detail_route,top_eco,flow/stages/eco_procs.tcl flow/stages/eco_repair.tcl \
-    flow/qsf_top/eco.tcl))
+    flow/qsf_top/eco.tcl $(PNR_TOP_ECO_HOOK)))
 $(eval $(call top_stage,11_final,10_eco,top_final))
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb

@@ -15,5 +15,11 @@ set eco_setup_margin     5
 # skew 8.1 ps larger. Hold is therefore repaired below 12 ps, to 15 ps.
 set eco_hold_below       12
 set eco_hold_margin      15
-set eco_slew_margin      10
+
+# Sign-off read the top's slews up to 18% higher than this tool's extraction
+# does (load_slew47845/A: 290.8 ps against 247.0, run top-s9). The top keeps
+# its slews 10% under the kit's 320 ps at sign-off, 288 ps, so the repair
+# holds them to 240 ps here and sizes for 5% under that.
+set eco_slew_bar         240
+set eco_slew_margin      5
 set eco_cap_margin       10

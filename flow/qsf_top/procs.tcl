@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/stage.tcl
+source flow/lib/clocks.tcl
 
 # The kit's views and the slice's, at one corner or as scenes by corner.
 proc top_read_views {{corners SS}} {
@@ -312,54 +313,221 @@ proc top_spread_reset_pipe {} {
 }
 
 # ----------------------------------------------------------------------------
-# Slice output budgets in repair
+# Slice port budgets in repair
 # ----------------------------------------------------------------------------
-# The top may take 700 ps after a slice's core_clk output, counted from the
-# slice's registers' mean clock, so the slice may take the rest of the cycle
-# (1111 - 30 - 700 = 381 ps) from that clock to its pin. Its Liberty arcs are
-# 160 to 230 ps shorter, so the top's own timing let its part grow to 743 to
-# 799 ps in flat timing (run top-r10). While the top is placed and repaired,
-# each such arc shorter than the slice's whole share, insertion at SS
-# included, is timed at that share, in the functional scenes given or in
-# the session's one scene. Sign-off, the final reports and the top's views
-# see the arcs as the Liberty gives them.
+# The slice's core_clk budgets count from its registers' mean clock: the top
+# may take 700 ps after an output and 611 ps up to an input, and the slice
+# the rest of the cycle (1111 - 30 - 700 = 381 ps to an output, 1111 - 30 -
+# 611 = 470 ps from an input). Its Liberty arcs ask less: clock-to-output
+# arcs 160 to 230 ps shorter than its share, which let the top's part grow to
+# 743 to 799 ps in flat timing (run top-r10), and setup times of about
+# -130 ps at SS on req_data and cmp_data, which let it grow to 666 ps of the
+# 611 (run signoff-m6). While the top is placed and repaired, each arc is
+# timed at the slice's whole share, insertion at SS included: a
+# clock-to-output arc at 381 ps plus insertion where it is shorter, and a
+# setup check at 470 ps less insertion where it asks less. The capture clock
+# of that check is the pin's early arrival, so the top's part is held a few
+# picoseconds under the budget, which flat timing counts from the slice's
+# late mean. The scenes given are the functional ones, or the session's one.
+# Sign-off, the final reports and the top's views see the arcs as the
+# Liberty gives them.
+#
+# The ring ports stay as the Liberty gives them. Their paths run from slice
+# to slice, so timing both ends at their shares would count each slice's
+# part twice; flat timing gave them 3,705 ps or more to spare (run
+# signoff-m6).
 
-proc top_budget_slice_outputs {{scenes {}}} {
-    global slice_master slice_output_ports slice_output_budget core_period core_uncertainty
-    set share [expr {$core_period - $core_uncertainty - $slice_output_budget
-                     + [top_view_insertion core_clk SS]}]
-    set assigned 0
+proc top_budget_arcs {kind value scenes args} {
+    set command [expr {$kind eq "output" ? {set_assigned_delay -cell -max} : {set_assigned_check -setup}}]
+    if {[llength $scenes]} {
+        foreach scene $scenes {
+            {*}$command -scene $scene {*}$args $value
+        }
+    } else {
+        {*}$command {*}$args $value
+    }
+}
+
+# The worst arc value of one kind between a clock pin and a port pin: the
+# longest clock-to-output delay, or the largest setup time.
+proc top_budget_arc_value {kind clock pin} {
+    set worst {}
+    foreach edge [get_timing_edges -from $clock -to $pin] {
+        set role [$edge role]
+        if {$kind eq "input" ? $role ne "setup" : $role in {setup hold}} continue
+        foreach property {delay_max_rise delay_max_fall} {
+            set value [get_property $edge $property]
+            if {[string is double -strict $value] && ($worst eq "" || $value > $worst)} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+
+proc top_budget_slices {{scenes {}}} {
+    global slice_master slice_output_ports slice_output_budget slice_input_ports slice_input_budget
+    global core_period core_uncertainty
+    set insertion    [top_view_insertion core_clk SS]
+    set output_share [expr {$core_period - $core_uncertainty - $slice_output_budget + $insertion}]
+    set input_setup  [expr {$core_period - $core_uncertainty - $slice_input_budget - $insertion}]
+    set count {output 0 input 0 unread 0}
     foreach inst [get_cells -filter "ref_name == $slice_master"] {
         set name  [get_full_name $inst]
         set clock [get_pins $name/core_clk]
-        foreach port $slice_output_ports {
-            foreach pin [get_pins $name/$port] {
-                set longest 0.0
-                foreach edge [get_timing_edges -from $clock -to $pin] {
-                    foreach property {delay_max_rise delay_max_fall} {
-                        set value [get_property $edge $property]
-                        if {[string is double -strict $value] && $value > $longest} {
-                            set longest $value
-                        }
+        foreach {kind ports bound} [list output $slice_output_ports $output_share input $slice_input_ports $input_setup] {
+            foreach port $ports {
+                foreach pin [get_pins $name/$port] {
+                    set value [top_budget_arc_value $kind $clock $pin]
+                    # An input that reaches no register inside has no check.
+                    if {$value eq "" && $kind eq "input"} {
+                        dict incr count unread
+                        continue
                     }
-                }
-                if {$longest == 0.0} {
-                    error "no clock-to-output arc from $name/core_clk to [get_full_name $pin]"
-                }
-                if {$longest < $share} {
-                    if {[llength $scenes]} {
-                        foreach scene $scenes {
-                            set_assigned_delay -cell -max -scene $scene -from $clock -to $pin $share
-                        }
-                    } else {
-                        set_assigned_delay -cell -max -from $clock -to $pin $share
+                    if {$value eq ""} {
+                        error "no clock-to-output arc from $name/core_clk to [get_full_name $pin] in the slice's view"
                     }
-                    incr assigned
+                    if {$value < $bound} {
+                        top_budget_arcs $kind $bound $scenes -from $clock -to $pin
+                        dict incr count $kind
+                    }
                 }
             }
         }
     }
-    puts [format "slice outputs timed at their budget share of %.1f ps: %d arcs" $share $assigned]
+    puts [format "slice outputs timed at their share of %.1f ps: %d arcs" $output_share [dict get $count output]]
+    puts [format "slice inputs timed at a setup of %.1f ps: %d checks, %d inputs without one" \
+        $input_setup [dict get $count input] [dict get $count unread]]
+}
+
+# ----------------------------------------------------------------------------
+# Flat clock reference of the port budgets
+# ----------------------------------------------------------------------------
+# The constraints count the top's port delays from the register nearest the
+# mean clock arrival. In the top's own sessions the slices are views, so
+# that mean is the top's registers' alone; in flat timing the slices' own
+# registers, nine in ten of the whole, join it. The top's tree clocks its
+# registers later than the registers inside the slices, so flat timing
+# launched the top's inputs 21 ps earlier and missed hold at ring_rst_n and
+# scan_in[16] by up to 10.4 ps in shift mode at FF (run signoff-m6), where
+# the top's own sign-off found +10.7 ps.
+#
+# The flat mean lies between the top's registers' mean and the slices'
+# inside mean, each slice's clock pin arrival plus its view's insertion.
+# For each clock and scene, the port delays of the current mode are moved
+# by the gap from the reference register's arrival to the far end of that
+# range, in the direction in which it shortens a check: an input's minimum
+# and an output's maximum when the flat reference is earlier, an input's
+# maximum and an output's minimum when it is later. The worst scene sets
+# the move, since a port delay holds in every scene. Repair then meets hold
+# and setup at the ports against either reference.
+
+proc top_inside_mean {clock scene corner} {
+    global slice_master
+    set insertion [top_view_insertion $clock $corner]
+    set times {}
+    foreach inst [get_cells -filter "ref_name == $slice_master"] {
+        set time [clock_latency [get_pins [get_full_name $inst]/$clock] $scene $clock]
+        if {$time eq ""} {
+            error "no $clock arrival at [get_full_name $inst] in scene $scene"
+        }
+        lappend times [expr {$time + $insertion}]
+    }
+    clock_mean $times
+}
+
+proc top_register_mean {clock scene} {
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        set time [clock_latency $pin $scene $clock]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} {
+        error "no register of $clock has an arrival in scene $scene"
+    }
+    clock_mean $times
+}
+
+# scene_corners: {scene corner ...} of the current mode, named by mode. A
+# session may call it again after new wires or a new reading of the
+# constraints: each move starts from the value that the constraints set,
+# which is kept from the first call.
+proc top_flat_reference {scene_corners {mode default}} {
+    global stage_dir top_flat_original
+    set file $stage_dir/flat_reference_[pid].sdc
+    write_sdc -no_timestamp -digits 4 $file
+    set in [open $file]
+    set lines [split [read $in] \n]
+    close $in
+    file delete $file
+
+    # Port delay lines with a reference pin, and the pin of each clock
+    set delays {}
+    set references {}
+    foreach line $lines {
+        if {![regexp {^set_(input|output)_delay (-?[0-9.]+) (.*)$} $line -> direction value rest]} continue
+        if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $rest -> clock]} continue
+        if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $rest -> pin]} continue
+        if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+            error "$clock has port delays against two reference pins: [dict get $references $clock] and $pin"
+        }
+        dict set references $clock $pin
+        lappend delays [list $direction $value $rest $clock]
+    }
+    if {![llength $delays]} {
+        puts "flat reference: no port delay has a reference pin"
+        return
+    }
+
+    # The move of each clock's reference, earliest and latest over scenes
+    set moves {}
+    dict for {clock pin} $references {
+        set early 0.0
+        set late  0.0
+        set notes {}
+        foreach {scene corner} $scene_corners {
+            set here [clock_latency [get_pins $pin] $scene $clock]
+            if {$here eq ""} {
+                error "no $clock arrival at the reference pin $pin in scene $scene"
+            }
+            set inside [top_inside_mean $clock $scene $corner]
+            set top    [top_register_mean $clock $scene]
+            set early  [expr {min($early, min($inside, $top) - $here)}]
+            set late   [expr {max($late,  max($inside, $top) - $here)}]
+            lappend notes [format "%s reference %.1f, top mean %.1f, inside mean %.1f" $scene $here $top $inside]
+        }
+        dict set moves $clock [list $early $late]
+        puts [format "flat reference of %s: %.1f to %+.1f ps (%s)" $clock $early $late [join $notes "; "]]
+    }
+
+    # Stricter port delays, added to the ones that the constraints set
+    set added 0
+    foreach item $delays {
+        lassign $item direction value rest clock
+        lassign [dict get $moves $clock] early late
+        set sides {}
+        foreach side {min max} {
+            if {[regexp -- "(^| )-${side}( |\$)" $rest]} { lappend sides $side }
+        }
+        if {![llength $sides]} { set sides {min max} }
+        foreach side $sides {
+            set move 0.0
+            if {$direction eq "input"  && $side eq "min"} { set move $early }
+            if {$direction eq "input"  && $side eq "max"} { set move $late }
+            if {$direction eq "output" && $side eq "max"} { set move [expr {-$early}] }
+            if {$direction eq "output" && $side eq "min"} { set move [expr {-$late}] }
+            set options [string map {" -min" "" " -max" "" " -add_delay" ""} " $rest"]
+            set key [list $mode $direction $side [regsub {\-reference_pin \[get_pins \{[^\}]+\}\]} $options {}]]
+            if {![info exists top_flat_original($key)]} {
+                set top_flat_original($key) $value
+            }
+            if {$move == 0.0} continue
+            eval [list set_${direction}_delay] [expr {$top_flat_original($key) + $move}] -$side -add_delay $options
+            incr added
+        }
+    }
+    puts "flat reference: $added port delays added"
 }
 
 proc top_report_cells {name} {

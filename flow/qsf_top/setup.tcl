@@ -15,10 +15,13 @@ set slice_master         qsf_slice
 set slice_views          $::env(SLICE_VIEWS)
 set slice_lef            $slice_views/qsf_slice.lef
 
-# The slice's core_clk outputs and the time the top may take after them
-# (qsf_slice.sdc: core_clk period, setup uncertainty, output budget).
+# The slice's core_clk ports and the time the top may take after an output
+# and up to an input (qsf_slice.sdc: core_clk period, setup uncertainty,
+# output and input budgets).
 set slice_output_ports   {req_ready rsp_valid rsp_data* rsp_port* snp_valid snp_data* cmp_ready}
 set slice_output_budget  700
+set slice_input_ports    {core_rst_n req_valid req_data* req_port* rsp_ready snp_ready cmp_valid cmp_data*}
+set slice_input_budget   611
 set core_period          1111
 set core_uncertainty     30
 

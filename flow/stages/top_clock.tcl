@@ -18,11 +18,13 @@ source flow/$::env(FLOW_BLOCK)/clock.tcl
 top_close_fences
 
 # Port budgets count from the registers' mean clock arrival once the tree is
-# built, so the constraints are read again.
+# built, so the constraints are read again, and the port delays are moved
+# to the flat reference as far as it lies from the top's.
 set ::clock_tree_built 1
 read_sdc $design_sdc
-top_budget_slice_outputs {SS FF}
+top_budget_slices {SS FF}
 estimate_parasitics -placement
+top_flat_reference {SS SS FF FF}
 
 # ----------------------------------------------------------------------------
 # Repair at both corners

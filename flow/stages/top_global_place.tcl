@@ -5,7 +5,7 @@
 source flow/qsf_top/procs.tcl
 
 top_open 2_scan_swap
-top_budget_slice_outputs
+top_budget_slices
 
 # ----------------------------------------------------------------------------
 # Fences

@@ -7,7 +7,7 @@
 source flow/qsf_top/procs.tcl
 
 top_open 5_detail_place
-top_budget_slice_outputs
+top_budget_slices
 estimate_parasitics -placement
 
 repair_timing -setup

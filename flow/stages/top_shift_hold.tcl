@@ -11,6 +11,7 @@ source flow/qsf_top/procs.tcl
 set design_sdc [dict get $design_modes shift]
 top_open 7_clock {SS FF}
 estimate_parasitics -placement
+top_flat_reference {SS SS FF FF}
 
 repair_timing -hold -hold_margin $hold_margin
 top_join_regions
