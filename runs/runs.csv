@@ -85,3 +85,6 @@ top-r13,11_final,5.6,0,14.7,0,0,5687,new layout against slice-r13's views; ECO m
 slice-s12,11_final,45.0,0,9.3,0,0,8272,make signoff --record of 9e6614d (signoff-m6): SIGNOFF PASS with 28 checks; mutants 29 of 30 and 16 of 20
 top-s9,11_final,48.7,0,10.7,0,0,5687,make signoff --record of 9e6614d (signoff-m6): SIGNOFF PASS with 29 checks; worst slew 319.5 ps; flat timing fails shift FF hold -10.4 ps and two input budgets
 bench-t3,-,-,-,-,-,-,-,slice bench coverage and mutants at 4aa76e8 with queue_full and two_walks: 28 of 30 and 18 of 20 caught; 98 and 108 caught
+top-r14-t1,9_global_route,-52.0,-1984.7,10.2,0,-,5812,first trial of the repaired top flow: port delays moved on the tree's global-route estimate (66 ps at core_clk); stopped in detailed routing
+top-r14-t2,10_eco,-,-,-,0,4261,-,second trial: ECO round 2 closed -1.0 ps with 1184 buffers and left 4261 router violations
+top-r14,11_final,2.9,0,15.5,0,0,5797,repaired top flow of 68345b3 (the ECO's setup options then written in its stage script): global route +3.5 ps; ECO from -86.1 ps and 712 slews over 240 ps to +2.9 ps in two rounds: 337 added 340 resized 1011 nets

@@ -31,19 +31,19 @@ qsf_slice_eco,timed_endpoints,35096
 qsf_slice_eco,wire_length_um,438068
 qsf_top,bench_far_slice_latency_cycles,11
 qsf_top,bench_slice_throughput,0.589
-qsf_top,cell_area_um2,5686.75
+qsf_top,cell_area_um2,5797.01
 qsf_top,core_area_um2,267358
 qsf_top,die_area_um2,269830
 qsf_top,excepted_endpoints,96
 qsf_top,exceptions,10
-qsf_top,hold_slack_ns,0.010727
+qsf_top,hold_slack_ns,0.014805
 qsf_top,max_delays_ns,11.111
 qsf_top,period_ns,1.111
-qsf_top,power_mw,331.191
-qsf_top,setup_slack_ns,0.048733
+qsf_top,power_mw,331.245
+qsf_top,setup_slack_ns,0.014092
 qsf_top,synth_cells,23289
 qsf_top,timed_endpoints,26148
-qsf_top,wire_length_um,1.42335e+06
+qsf_top,wire_length_um,1.4281e+06
 qsf_top_eco,bench_far_slice_latency_cycles,11
 qsf_top_eco,bench_slice_throughput,0.616
 qsf_top_eco,cell_area_um2,5719.35
