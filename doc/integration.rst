@@ -366,12 +366,11 @@ in the slice's SDC. Table 8a gives them.
    every other port                            both    shift  5,000      5,000
    ==========================================  ======  =====  =========  =========
 
-On top-r6 the top used 738.0 ps after ``cmp_ready`` and 720.0 ps after
-``snp_data[13]`` against the 700 ps of the outputs, although flat timing
-met. Layouts top-r11 and top-r12 time the slices' output arcs at their
-budget share while they repair, and flat timing of signoff-m2 and signoff-m3 holds every
-budget of
-Table 8a in both orientations of the slice, the outputs with 108.9 ps or more to spare.
+The top's flow times the slices' ``core_clk`` arcs at their budget shares
+while it places and repairs it, and flat timing of run signoff-m8 holds every
+budget of Table 8a in both orientations of the slice: the top takes at most
+492.3 ps of the 611 ps of the inputs and 596.8 ps of the 700 ps of the
+outputs.
 
 7 Hand-off
 ==========
@@ -528,13 +527,17 @@ four to six of the eight slices.
 11 Release 1.2
 ==============
 
-Release 1.2 is a new layout of both levels, made by the flow of release
-1.0 from RTL that adds the slice register ``EVICTIONS`` and mends three
-faults of the slice's walk and response queue. Pins, pin order, outlines,
-supply pins and obstructions of both levels are those of release 1.0, and
-both abstracts are equal to release 1.0's to the byte, so the block remains
-a drop-in at the chip and the slice a drop-in at the top. The port budgets
-of Tables 8 and 8a and the constraints are unchanged.
+Release 1.2 is a new layout of both levels from RTL that adds the slice
+register ``EVICTIONS`` and mends three faults of the slice's walk and
+response queue. The slice is laid out by the flow of release 1.0, and the
+top by that flow with the repairs of section 9.10 of the physical design
+document: the slices' inputs are timed at their budget share, the top's
+port delays count from the clock reference of flat timing, and slews stay
+10% under the limit. Pins, pin order, outlines, supply pins and obstructions
+of both levels are those of release 1.0, and both abstracts are equal to
+release 1.0's to the byte, so the block remains a drop-in at the chip and
+the slice a drop-in at the top. The port budgets of Tables 8 and 8a and the
+constraints are unchanged.
 
 11.1 EVICTIONS
 --------------
@@ -576,16 +579,25 @@ section 8.
 -------------------
 
 ``make handoff`` writes the files of Table 9 from the layouts of release
-1.2, with the same names (run signoff-m6). Both abstracts
-(``qsf_slice.lef`` and ``qsf_top.lef``) and both pin files are equal to
-release 1.0's to the byte. The netlists, GDS, Liberty views, SPEF, scan
-trace and latency report are written anew, and so are the hand-off SDC
-files, whose port delays count from the new clock arrivals. The scan trace
-gives each slice's chain 0 as 4,257 flops, now inverted, and chain 1 as
-4,258 flops, now true (Table 7 gives release 1.0's). The SDC files read
-back the slack that they were written with: slice func setup +37.59 ps and
-hold +24.75 ps, top func setup +41.24 ps and hold +38.82 ps. The latency
-report gives 11 cycles.
+1.2, with the same names (run handoff-h4). Both abstracts (``qsf_slice.lef``
+and ``qsf_top.lef``) and both pin files are equal to release 1.0's to the
+byte. The netlists, GDS, Liberty views, SPEF, scan trace and latency report
+are written anew, and so are the hand-off SDC files, whose port delays
+count from the new clock arrivals. The scan trace gives each slice's chain
+0 as 4,257 flops, now inverted, and chain 1 as 4,258 flops, now true
+(Table 7 gives release 1.0's). The SDC files read back the slack that they
+were written with: slice func setup +37.59 ps and hold +24.75 ps, top
+func setup -19.48 ps and hold +39.57 ps. The hand-off script picks the
+top's reference register before it reads the SPEF. On the layout tool's
+extraction the register that it names
+(``u_snoop_arbiter.gen_lane[2].entry[107]``) is clocked 809.4 ps after the
+edge at SS, 21.2 ps after the mean of the top's registers (788.2 ps), so
+host inputs counted from it lose about that much: the top's hand-off SDC
+gives -19.48 ps at SS from ``hp1_snp_ready`` into
+``u_snoop_arbiter.gen_port[1].u_output``. Sign-off picks the register on
+its own extraction (``gen_ingress[2].u_queue.entry[210]``) and finds
++14.1 ps (run top-s11); an integrator who times the top by its SDC should
+name that register in the port delays. The latency report gives 11 cycles.
 
 11.4 Figures
 ------------
@@ -604,24 +616,23 @@ release 1.0's figures, and those not in Table 11 stand for release 1.2.
    slice power, workload            39.94 mW            40.03 mW
    slice placed cells               56,253              58,053
    slice scan chain lengths         4,208 and 4,209     4,257 and 4,258
-   top worst slew, SS               314.5 ps            319.5 ps
-   top setup slack, func SS         +67.0 ps            +48.7 ps
-   top hold slack, shift FF         +12.5 ps            +10.7 ps
-   top power, workload              330.71 mW           331.19 mW
+   top worst slew, SS               314.5 ps            278.0 ps
+   top setup slack, func SS         +67.0 ps            +14.1 ps
+   top hold slack, shift FF         +12.5 ps            +14.8 ps
+   top power, workload              330.71 mW           331.25 mW
+   top placed cells                 37,836              41,167
+   flat setup slack, func SS        +52.8 ps            +20.6 ps
+   flat hold slack, FF              +9.6 ps             +9.3 ps
    farthest-slice latency           11 cycles           11 cycles
    ===============================  ==================  ==================
 
-Release 1.0's figures are those of runs slice-s8 and top-s6, and release
-1.2's those of runs slice-s12 and top-s9 (run signoff-m6), made without the
-release bars. The latency is the netlist run of ``make latency-netlist`` on
-the same layouts.
+Release 1.0's figures are those of runs slice-s8 and top-s6 and of flat
+timing on them (run signoff-m3), and release 1.2's those of runs slice-s14
+and top-s11 (run signoff-m8), signed off under the release bars, and of flat
+timing on them. The latency is the netlist run of ``make latency-netlist``
+on the same layouts.
 
-Flat timing of the two levels together, which passed in every mode and
-corner for release 1.0, fails for release 1.2 (run signoff-m6). In shift
-mode at FF three of the top's own paths from input ports miss hold, by
--10.4 ps at worst (``ring_rst_n`` to the removal check of the ring reset
-synchronizer). At func SS the top takes 665.6 ps of the 611 ps budget of
-Table 8 into ``cmp_*`` and 664.0 ps into ``req_*`` of slice 2, so a slice
-laid out again to those budgets would not fit this top. Setup across both
-levels still has +48.6 ps at SS. The top's worst slew, 319.5 ps, leaves
-0.5 ps to the limit.
+The top's setup slack at SS is lower than release 1.0's. Its worst paths
+run from host input ports to their first registers, within the 445 ps that
+Table 8 leaves the agent, and carry hold buffers. The paths into the
+slices end within the slices' budget share (section 6).

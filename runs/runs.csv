@@ -88,3 +88,8 @@ bench-t3,-,-,-,-,-,-,-,slice bench coverage and mutants at 4aa76e8 with queue_fu
 top-r14-t1,9_global_route,-52.0,-1984.7,10.2,0,-,5812,first trial of the repaired top flow: port delays moved on the tree's global-route estimate (66 ps at core_clk); stopped in detailed routing
 top-r14-t2,10_eco,-,-,-,0,4261,-,second trial: ECO round 2 closed -1.0 ps with 1184 buffers and left 4261 router violations
 top-r14,11_final,2.9,0,15.5,0,0,5797,repaired top flow of 68345b3 (the ECO's setup options then written in its stage script): global route +3.5 ps; ECO from -86.1 ps and 712 slews over 240 ps to +2.9 ps in two rounds: 337 added 340 resized 1011 nets
+slice-s13,11_final,45.0,0,9.3,0,0,8272,signoff --record on slice-r13 with queue_full and two_walks in the bench list (signoff-m7): SIGNOFF PASS with 28 checks; figures equal slice-s12's
+top-s10,11_final,14.1,0,14.8,0,0,5797,signoff --record on top-r14 (signoff-m7): SIGNOFF PASS with 29 checks; worst slew 278.0 ps; flat timing passes with every budget held
+slice-s14,11_final,45.0,0,9.3,0,0,8272,make signoff --release of 332bd39 (signoff-m8): SIGNOFF PASS with 29 checks under the release bars; mutants 29 of 30 and 18 of 20
+top-s11,11_final,14.1,0,14.8,0,0,5797,make signoff --release of 332bd39 (signoff-m8): SIGNOFF PASS with 30 checks under the release bars; flat timing and every own check pass
+handoff-h4,11_final,-,-,-,-,-,-,hand-off files of the layouts of signoff-m8: view checks pass; latency 11 cycles; top func SDC reads -19.48 ps setup at SS
